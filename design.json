@@ -1,0 +1,27 @@
+{
+  "top": "boxfish_mte",
+  "files": [
+    "rtl/mte_clock_gate.sv",
+    "rtl/mte_sram_256x64.sv",
+    "rtl/mte_sram_128x64_1r1w.sv",
+    "rtl/boxfish_mte.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.25, "target_ns": 1.25}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "boxfish_mte_tb",
+    "files": ["tb/boxfish_mte_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/mte_ref_model.sv",
+  "macros": ["fakeram_256x64", "fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/boxfish_mte/setup.tcl", "sdc": ["constraints/boxfish_mte_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
