@@ -1,0 +1,434 @@
+..
+   ============================================================================
+   plan.rst
+   Architecture, floorplan and clocking plan
+   ============================================================================
+
+=========================
+Boxfish-MTE design plan
+=========================
+
+1 Design
+========
+
+Boxfish-MTE (``boxfish_mte``) is the remote-memory target engine of the
+far-memory NIC. The NIC carries four engines, one for each DDR5-6400 channel.
+An engine takes 4 KB page reads and page write-backs from up to 64 remote
+clients, orders the requests that meet on one page, schedules them onto the
+two subchannel controllers of its channel and returns completions with read
+data.
+
+The block is one flat ASAP7 design of about 50,000 instances and nine SRAM
+macros, clocked at 800 MHz (1.25 ns). It moves one 256-bit beat per cycle on
+ingress and one on egress, sustained, which is one page per 128 cycles in
+each direction. Ports, packets, the link protocol, reset and the ordering
+rules are given in the Boxfish-MTE interface specification. Where this plan
+and the specification differ, the specification holds.
+
+2 Units and data flow
+=====================
+
+2.1 Units
+---------
+
+The engine contains the units below, with one module and file for each.
+
+===================== ====================== ===============================
+Unit                  Module                 Contents
+===================== ====================== ===============================
+Ingress parser        ``mte_ingress``        skid buffer, checks, admission
+Conflict table        ``mte_conflict_table`` page match, allocate and free
+Descriptor queues     ``mte_desc_queues``    descriptor store, read queues
+Scheduler (two)       ``mte_dwrr``           write-backs, then reads by DWRR
+Staging buffer        ``mte_staging``        two banks of two page slots
+Subchannel port (two) ``mte_sc_port``        credits, read skid FIFO
+Egress merge          ``mte_egress``         completions, egress output
+Wrappers              ``mte_sram_*``         SRAM macros
+Wrapper               ``mte_clock_gate``     ``ICGx1`` clock gate
+===================== ====================== ===============================
+
+2.2 Data flow
+-------------
+
+A read header is registered at the port and decoded. In the next cycle it is
+matched against the conflict table and given an entry. Its descriptor is
+written to the descriptor store and linked to the read queue of its client on
+its subchannel, which bit 0 of the page selects. The scheduler of that
+subchannel picks it, the descriptor is read and registered, and the command
+leaves on ``scN_cmd_*`` with the entry number as its tag. The 128 response
+beats pass through the read skid FIFO to the egress merge, which sends them
+as one completion. The last response beat finishes the request.
+
+A write-back header also reserves a staging slot, and its 128 data beats
+fill the slot at one beat per cycle. Its command is sent as soon as it is
+not held and a command credit is free, which can be before the page is
+complete. Once the page is complete, the data drains from the slot onto
+``scN_wd_*`` in the order of write commands on that subchannel. The write
+acknowledgement finishes the request, and a one-beat completion follows.
+
+A new write-back takes a free slot in the bank that the drain will not need
+next, so fill and drain alternate between the two single-port banks.
+
+2.3 Entries and scheduling
+--------------------------
+
+An entry is freed when its request has finished and the egress merge has
+taken its completion header, which is built from the entry. A finished entry
+no longer takes part in matching.
+
+Each scheduler sends unheld write-backs first, in admission order, and
+keeps two of its eight command credits for them, because the four staging
+slots must drain promptly. Write-backs are not charged to any deficit, since
+ingress sets their order and rate. Reads are then served by weighted deficit
+round-robin over the 64 clients (interface specification, section 6.3). The
+deficit is loaded with the weight at each turn and nothing carries over a
+skipped turn, so it fits in 8 bits.
+
+2.4 Same-page ordering and retry
+--------------------------------
+
+Requests that meet on one page are ordered as the interface specification,
+section 7, states. The conflict table compares the page of a new header with
+every unfinished entry and writes the new entry in the same cycle, so the
+next header sees it without a bypass. A lookup that hits an entry finishing
+in that cycle treats it as finished. A held read waits in its client's
+queue, and the scheduler skips that client and serves the others.
+
+Admission follows section 5 of the specification. Each client has a reserve
+of one table entry (section 5.2). At most one write-back is held at a time
+(section 7.2). A request beyond either limit is answered with RETRY and has
+no effect, and clients resend retried write-backs under the rule of
+section 5.3. The table's message protocol and its pipeline are model-checked
+in Murphi before the table's RTL is written.
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Modes
+---------
+
+The block has one clock port (``clk``) and one clock domain. The subchannel
+controllers run on the same 800 MHz clock (the DDR5-6400 controller clock at
+1:4 gear), so no port crosses a domain. The timing modes are listed below.
+
+============== ============= ======== ================ ========================
+Mode           SDC clock     Period   Case analysis    Timed
+============== ============= ======== ================ ========================
+``func``       ``core_clk``  1.25 ns  ``scan_en`` = 0  operation, scan capture
+``scan_shift`` ``scan_clk``  10.0 ns  none             shift and ``scan_en``
+============== ============= ======== ================ ========================
+
+``scan_en`` is left free in ``scan_shift`` so that the paths from it and the
+shift paths are both timed at 10 ns. Setup is checked at the SS corner
+(0.63 V, 100 C) with OCV, and hold at SS and FF. Setup uncertainty is 30 ps
+and hold uncertainty 8 ps in both modes.
+
+3.2 Clock tree
+--------------
+
+The clock enters at the centre of the west edge. One tree drives the flops,
+the clock gates and the nine macros. The macros' clock pins are hung on the
+register tree after it is built, rather than on a separate tree, to keep them
+within the register skew and save hold cells on their inputs. Port registers
+sit beside their pins and are clocked near the mean arrival, because the port
+budgets count from it (section 6.2).
+
+3.3 Reset
+---------
+
+``rst_n`` is active low and synchronous. It is captured by a register at the
+port and spread through a pipelined register tree, so that no single net
+reaches all flops. Only control state is reset. ASAP7 scan flops have no
+asynchronous reset, which also calls for a synchronous one. The engine's
+reset is the channel's reset, and the port behaviour around it is given in
+the interface specification, section 9.
+
+3.4 Clock gating
+----------------
+
+Every register bank with an enable is behind an ``ICGx1`` clock gate,
+instantiated through ``mte_clock_gate`` with its test enable on ``scan_en``.
+A bank that is reset and sits behind a gate must have the reset ORed into the
+gate enable, or a bank whose enable is low in reset keeps an unknown value.
+
+``egr_tready`` is the one input with logic before its register. It drives
+the gate enable of the egress output register (about 320 flops) in the cycle
+in which it is sampled. That stage is placed at the west pins, and its gate
+is cloned so that each copy drives a small group, because a long gated
+sub-tree would take its delay out of the enable path.
+
+3.5 Scan
+--------
+
+Full scan uses eight balanced chains from ``scan_in[i]`` to ``scan_out[i]``.
+At the estimate of section 5.6 a chain holds about 3,240 flops, so one load
+takes about 32 us at the 100 MHz shift clock. The scan ports stand in the RTL
+with ``scan_out`` tied low. Flops are swapped for ``SDFHx1`` after the
+floorplan, and the chains are stitched by location after the first global
+placement. ``scan_en`` is driven through a buffer tree.
+
+4 Memories
+==========
+
+The nine macros below come from the ASAP7 platform.
+
+================== ====================== ============== ======= ============
+Use                Macro                  Size (um)      Count   Power (mW)
+================== ====================== ============== ======= ============
+Staging buffer     ``fakeram_256x64``     16.72 x 42.00  8       2.0 each
+Descriptor store   ``fakeregfile_128x64`` 8.36 x 33.60   1       1.2
+================== ====================== ============== ======= ============
+
+The staging buffer has two banks, macros 0 to 3 (bank 0) and 4 to 7
+(bank 1). Each macro holds 64 bits of each beat, and each bank holds two
+page slots of 128 beats. The descriptor store holds one 64-bit word per
+request.
+
+Both macros have a typical-corner view only, so they are timed with a 10%
+derate, and figures that rest on them are estimates. Their views give
+218 ps from clock to read data (240 ps derated) and 50 ps of setup and hold
+on each input. Read data is registered before any logic. The kit's model of
+the register file has the wrong ports, so the project supplies a model.
+
+5 Sizes and margins
+===================
+
+5.1 Conflict-table depth and outstanding bound
+----------------------------------------------
+
+At one page per 128 cycles in each direction, a request that lives a few
+hundred cycles needs only a few entries for the rate. The depth (DEPTH) is
+set by the requests that clients keep outstanding and by area. It is planned
+at 128, with 96 to 160 acceptable. An entry costs about 150 instances, so at
+the estimate of section 5.6 the block would reach 50,000 instances near
+DEPTH = 104. DEPTH is set from the count of the first synthesis.
+
+A request holds a descriptor word until the scheduler reads it. After that
+it holds one of the eight command credits of its subchannel until the
+controller returns the credit. If the controllers return a credit only after
+answering the command, no more than 128 + 2 x 8 = 144 requests can be
+unfinished. A DEPTH above 144 adds entries that cannot be used, so DEPTH
+is kept at or below 144 within the accepted range.
+
+5.2 Client reserve
+------------------
+
+A client with no request outstanding is always admitted, so up to 64 entries
+can be taken by the first requests of the 64 clients. The remaining
+DEPTH - 64 entries form a common part. At DEPTH = 128 the table is split
+into 64 reserved and 64 common entries, and one client can hold at most 65.
+At the low end of the range (96) the common part is 32 entries.
+
+5.3 Staging slots and held write-backs
+--------------------------------------
+
+Four slots in two banks serve one fill and one drain at full rate as long as
+a free slot exists in the bank that the drain does not use. With one held
+write-back, the three other slots leave a free slot in each bank whichever
+bank the drain is in. With two held write-backs, one in each bank, a
+released one drains from the bank whose only free slot is being filled, and
+fill and drain meet in one single-port bank. The limit is therefore one held
+write-back.
+
+5.4 Read skid FIFO
+-------------------
+
+The response credit round trip is about 8 cycles: the credit register (1),
+the spine (1), the controller's turnaround (up to 4), the response register
+(1) and the FIFO write (1). A FIFO of one round trip is just enough to
+stream at one beat per cycle, and to restart without a gap when the egress
+merge turns to a subchannel whose FIFO filled while it served the other. It
+is doubled to 16 entries, because the turnaround lies outside the block and
+one cycle over the estimate would leave a gap at each turn of the merge.
+The two FIFOs hold about 8,500 flops, which are counted in section 5.6.
+
+5.5 Write-data credit
+---------------------
+
+A refresh stops the controller's write buffer for about 236 cycles. The
+write-data credit is 256 beats, two pages, so a drain that starts with the
+buffer empty continues for 256 cycles at one beat per cycle and outlasts a
+refresh. One page alone would stop the drain for about 108 cycles.
+
+5.6 Cell and area estimate
+--------------------------
+
+The estimate at DEPTH = 128 is given below.
+
+================================================ ======== ===========
+Unit                                             Flops    Instances
+================================================ ======== ===========
+Conflict table, 128 entries                      8,400    19,000
+Subchannel ports (two, with 16-entry skid FIFOs) 9,700    15,600
+Descriptor queues                                3,000    7,000
+Schedulers and weights                           1,600    5,000
+Ingress, staging and egress                      3,200    7,000
+Total                                            25,900   53,600
+================================================ ======== ===========
+
+Scan flops (``SDFHx1``) take 0.36 um2 each, so the flops take about
+9,400 um2 and the standard cells about 11,600 um2 in all. The macros take
+8 x 16.72 x 42.0 + 8.36 x 33.6 = 5,900 um2.
+
+5.7 Outline
+-----------
+
+At the starting utilization of 48%, the core is (11,600 + 5,900) / 0.48 =
+36,500 um2. A rectangle 1.6 times as tall as it is wide then measures
+sqrt(36,500 / 1.6) = 151 um by 242 um. The margin to full is left for the
+cells that timing repair and hold fixing add, and a growth of 24% in cell
+area would bring utilization to 56%. The outline is computed the same way
+from the first synthesis and is fixed at RTL freeze. The figure used is kept
+in the run record of that synthesis.
+
+6 Budgets
+=========
+
+6.1 Latency
+-----------
+
+Without contention, a read or write-back header must reach its command at the
+subchannel port within 12 cycles. The planned stages are listed below.
+
+============================================ ========
+Stage                                        Cycles
+============================================ ========
+Ingress register and skid buffer             1
+Header decode                                1
+Conflict match and allocate                  1
+Descriptor write and queue link              1
+Scheduler request and pick                   2
+Descriptor read and register                 2
+Command register at the port                 1
+Total, against 12                            9
+============================================ ========
+
+6.2 Ports
+---------
+
+Port delays count from the mean clock arrival at the registers, so the
+insertion delay cancels between the block and its neighbours. The budgets
+are listed below.
+
+============ ============ ============= =============== =================
+Ports        Edge         Outside (ns)  Inside (ns)     Neighbour
+============ ============ ============= =============== =================
+``ing_*``    west         0.50          0.75            transport block
+``egr_*``    west         0.50          0.75            transport block
+``sc0_*``    east, north  0.65          0.60            controller 0
+``sc1_*``    east, south  0.65          0.60            controller 1
+``scan_*``   west, ends   4.00          6.00            test controller
+============ ============ ============= =============== =================
+
+Every port except ``egr_tready`` is registered next to its pin with no logic
+between. The ``egr_tready`` path to its clock gates has 0.75 ns less the
+setup uncertainty (30 ps) and the gate's setup.
+
+6.3 Hold
+--------
+
+The minimum input and output delay is 0 ps, because a neighbour's register
+can launch at the mean arrival. A port register clocked after the mean then
+needs one or two delay cells on its input at the fast corner. With about 870
+inputs, about 1,600 cells are counted in the instance budget. The macros'
+50 ps hold on their 672 driven inputs can take several delay cells each, and
+room is left for them beside the macro pins.
+
+7 Floorplan
+===========
+
+7.1 Placement
+-------------
+
+The floorplan follows the data flow from west to east. The eight staging
+macros stand in two columns of four, back to back on the vertical centre
+line. The table below gives their placement.
+
+========== =========== ============= ===================== ===================
+Column     Macros      Orientation   Pins face             Serves
+========== =========== ============= ===================== ===================
+West       bank 0      R0            west                  fill path
+East       bank 1      MY            east                  drain path
+========== =========== ============= ===================== ===================
+
+The columns are 33.4 um wide and 168 um tall, which leaves channels of about
+37 um above and below them at the planned height. The ingress parser, the
+conflict table and the egress output stage lie west of the columns. The
+descriptor store, the queues, the schedulers and the two subchannel ports lie
+east of them, subchannel 0 in the north-east and subchannel 1 in the
+south-east. The west side holds about 26,000 instances and the east side
+about 27,600.
+
+7.2 Pins
+--------
+
+The NIC ports take about 670 pins on the west edge and the subchannel ports
+about 1,140 on the east edge, subchannel 0 in the north half and subchannel 1
+in the south half. Over 242 um, the east edge gives 0.21 um a pin, which is
+more than four M4 tracks (48 nm pitch). Pins are placed on M4 and M6. ``clk``
+and ``rst_n`` are at the centre of the west edge, and the scan ports at its
+two ends.
+
+7.3 Crossing buses
+------------------
+
+Three 256-bit buses cross the macro columns: the fill data of bank 1, the
+drain data of bank 0 and the read data from the skid FIFOs to the egress
+merge. The macros block M1 to M4 only, so the 768 wires cross on M6 over the
+columns and through the channels above and below them. Over the columns
+alone, M6 has 168 / 0.064 = 2,625 tracks, of which the buses use 29%. Their
+congestion is judged at global route.
+
+7.4 M7 band
+-----------
+
+A third of the die's M7 tracks are kept for the top level to route the
+other engines' subchannel buses. At the planned width of 151 um the die has
+2,359 vertical M7 tracks (64 nm pitch), so at least 787 must stay free. They
+form one band over the macro columns, which need no vertical signal routing,
+and the band is kept by a routing blockage on M7.
+
+The block's supply stacks must pass through the band to reach the macros'
+M4 supply pins. The M9 straps over the band therefore stand at fixed
+positions, and their M7 pads are written into the LEF as obstructions. The
+band is 787 x 0.064 = 50.4 um wide plus 0.064 um for each M7 track that a
+pad blocks, so it reaches at least 8.5 um past each side of the columns. The
+free tracks are counted on the routed layout and in the LEF by a check of the
+project.
+
+8 Power
+=======
+
+Power uses M8 (horizontal) and M9 (vertical) straps, fed from the block's
+M9 pins. The M1 and M2 rails reach the straps through stacked vias. Any strap
+below M8 is added only where the drop analysis shows the need.
+
+The static drop must stay within 2.5% of the supply on each rail, which is
+17.5 mV at the typical 0.7 V, with 2.0 mW for each staging macro and 1.2 mW
+for the descriptor store. The macros alone draw 17.2 mW (about 25 mA). The
+standard cells' part comes from the workload run on the final netlist, and
+the strap pitch is set from that figure. The top level's drop to the M9 pins
+adds to the block's drop.
+
+9 Technology set-up and layers
+==============================
+
+The flow's technology set-up is generated from the installed kit at build
+time and only removes cells or tightens limits. Its dont-use list keeps
+``SDFHx1`` and ``ICGx1`` usable, unlike the stock flow's list, which bars
+scan flops and clock gates because that flow inserts neither.
+
+The layer and threshold-voltage rules are listed below.
+
+===================== ==================================================
+Item                  Rule
+===================== ==================================================
+Signal layers         M1 to M7, M7 outside the band of section 7.4
+Supply layers         M8 and M9, rails on M1 and M2
+Pin layers            M4 and M6
+LVT                   unrestricted
+SLVT                  at most 32% of instances
+===================== ==================================================
+
+SLVT goes first to the conflict match of section 2.4, where the page number
+fans out to every entry and folds back to a hit within one period.
