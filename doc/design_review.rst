@@ -1,0 +1,132 @@
+..
+   ============================================================================
+   design_review.rst
+   Findings of the plan review and their cover
+   ============================================================================
+
+===========================
+Boxfish-MTE design review
+===========================
+
+1 Review
+========
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it (area and
+pins against the floorplan, budgets across boundaries and corners, the clock
+and power plans and the design's hazards), recomputed its budgets and
+reported only faults that they could show. The plan was fixed after the
+review, and its current state is the Boxfish-MTE design plan.
+
+A finding is rated high when its case loses, repeats or corrupts data,
+stalls a client or misses a target, and medium when it costs rate or margin
+only. Bench runs are named by their ``+test`` argument and flow runs by what
+they check. A finding is closed when its covering test or run passes.
+
+2 Findings
+==========
+
+Findings R1 to R14 came from the review. H1 is a hazard that stood in the
+plan from the start, and S1 to S3 are later cases that also held against the
+plan as reviewed. Their fixes are in the Boxfish-MTE interface
+specification, at the sections named. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 32 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - ``egr_tready`` taken through a port register arrives a cycle late, so a beat is lost when ready falls or sent twice when it stays high.
+     - high
+     - ``egr_tready`` enables the egress output register's clock gate in the cycle it is sampled, and that stage sits at the west pins.
+     - ``+test=backpressure``, sign-off slack
+   * - R2
+     - Write-backs wait for their client's round-robin turn while holding slots. With 64 clients each sending a read and a write-back, ingress stops near cycle 6,550, at about 580 permille.
+     - high
+     - Unheld write-backs go first in admission order, with two command credits kept for them and no deficit charge.
+     - ``+test=workload``
+   * - R3
+     - The write acknowledgement frees the entry before the egress merge reads its context, so a reused entry returns client 50's tag on client 12's write-back.
+     - high
+     - Finish and free are separate. An entry stops matching at finish and is freed once the merge takes its header.
+     - ``+test=full``
+   * - R4
+     - With DEPTH above 144, more requests are admitted than the 128-word descriptor store holds, so a descriptor is overwritten.
+     - high
+     - Admission needs a free entry, a free descriptor word and, for a write-back, a free slot. DEPTH stays at or below 144.
+     - ``+test=full``
+   * - R5
+     - Every request to a page is serialized, so readers of a hot page wait on each other and the rate falls to about 790 permille.
+     - medium
+     - Reads of one page run together. A write-back waits for all earlier requests to its page, a read for the latest earlier write-back.
+     - ``+test=conflict``
+   * - R6
+     - A reset in mid-packet leaves the transport block out of step, so a leftover write-back beat decodes as a request and a cut completion has no ``egr_tlast``.
+     - high
+     - The transport ends and both controllers are reset with the engine, and the port states around reset are specified.
+     - ``+test=reset``
+   * - R7
+     - The synchronous reset misses registers behind clock gates whose enable is low in reset, so weights and credit counters stay unknown.
+     - high
+     - The reset is ORed into the gate enable of each reset bank behind a gate.
+     - four-state reset simulation, ``+test=reset``
+   * - R8
+     - A client skipped while its first read is held keeps adding its weight, reaches a deficit of 7,960 and then takes 500 turns in a row.
+     - high
+     - The deficit is loaded with the weight at each turn, and nothing carries over a skip.
+     - ``+test=fairness``
+   * - R9
+     - Four write-backs held behind one read take all four slots, and the next write-back to an idle page stops ingress for all clients.
+     - high
+     - Held write-backs are limited, and one beyond the limit gets RETRY with no effect. S3 set the limit to one.
+     - ``+test=retry``
+   * - R10
+     - A header beat makes a page 129 beats, so one page per 128 cycles cannot be met, and a figure counting header beats hides the loss.
+     - high
+     - Headers ride in TUSER on the first beat. The rate goals were raised from 980 to 990 permille.
+     - ``+test=workload``
+   * - R11
+     - Drain and egress serve one subchannel at a time, so a refresh of 236 cycles inside a read or a drain stalls the engine.
+     - high
+     - Reads return back to back once started, and the write-data credit is two pages. A dual drain was not adopted, since one drain holds the rate with ideal partners.
+     - ``+test=backpressure``, rate reported
+   * - R12
+     - The stock dont-use list bars ``SDF*`` and ``ICG*``, so scan and gating would need mux and latch cells and about 25,000 more instances.
+     - high
+     - The technology set-up is generated from the kit and keeps ``SDFHx1`` and ``ICGx1``.
+     - generated dont-use list, scan flops in the placed design
+   * - R13
+     - The supply stacks to the macros pass through the reserved M7 band, so the top level would route over their pads.
+     - high
+     - The M9 straps over the band are fixed, their M7 pads are LEF obstructions, and the band is widened to keep a third of the tracks free.
+     - M7 free-track script on the routed layout and the LEF
+   * - R14
+     - A 0 ps minimum input delay is estimated to need about ten hold buffers per input bit.
+     - medium
+     - Partly rejected. Budgets count from the mean clock arrival, so one or two cells an input remain, counted in the instance budget.
+     - hold at the fast corner, hold cells in the run record
+   * - H1
+     - A lookup hits an entry that finishes in the same cycle and waits for it, so the request waits for a release that has already passed.
+     - high
+     - An entry finishing in the cycle of a lookup is seen as finished (interface specification, section 7.1).
+     - Murphi pipeline model, ``+test=conflict``
+   * - S1
+     - A retried write-back is sent again after a newer write-back of the same client to the same page, so the older data is written last.
+     - high
+     - A retried request is resent before any newer request to its page (section 5.3). Clients in the testbench follow this rule.
+     - ``+test=retry``, ``+test=random``, Murphi message model
+   * - S2
+     - One client takes every table entry, and the other clients stall at ingress behind it.
+     - high
+     - Each client has a reserve of one entry, and a request beyond the common part gets RETRY (section 5.2).
+     - ``+test=retry``, ``+test=fairness``
+   * - S3
+     - With two write-backs held, one in each bank, a released one drains from the bank whose only free slot is filling, so fill and drain meet in one single-port bank.
+     - high
+     - One write-back may be held, and a second gets RETRY (section 7.2).
+     - ``+test=retry``, ``+test=workload``
