@@ -29,6 +29,48 @@ sdc  = ["constraints/boxfish_mte_func.sdc"]
 name = "scan_shift"
 sdc  = ["constraints/boxfish_mte_scan_shift.sdc"]
 
+# ============================================================================
+# Ports that the limits leave open
+# ============================================================================
+
+# clock port, driven like the data ports
+[[timing.port]]
+name   = "clk"
+driver = "BUFx4_ASAP7_75t_L"
+
+# synchronous reset, on the west edge with the NIC ports
+[[timing.port]]
+name     = "rst_n"
+modes    = ["func"]
+input_ns = [0.0, 0.5]
+driver   = "BUFx4_ASAP7_75t_L"
+
+# scan ports in capture, on the west edge with the NIC ports
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 3.0
+
+# functional ports in shift, 40% of the shift period like the scan ports
+[[timing.port]]
+name       = ["ing_*", "egr_*", "rst_n"]
+modes      = ["scan_shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+driver     = "BUFx4_ASAP7_75t_L"
+load_ff    = 3.0
+
+[[timing.port]]
+name       = ["sc0_*", "sc1_*"]
+modes      = ["scan_shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+driver     = "BUFx4_ASAP7_75t_L"
+load_ff    = 6.0
+
 # scan chains are stitched after placement
 [[inserted]]
 hold   = { scan_en = 0 }
