@@ -1,0 +1,53 @@
+# ============================================================================
+# eqcheck.mk
+# Equivalence of the last netlist with the RTL
+# ============================================================================
+
+EQCHECK_TOP     ?= boxfish_mte
+EQCHECK_THREADS ?= 4
+EQCHECK_REMOVED ?= scan_out
+EQCHECK_STAGES  ?= build/boxfish_mte/synth/stages
+EQCHECK_NETLIST ?= $(firstword $(wildcard build/boxfish_mte/place/boxfish_mte.v) build/boxfish_mte/synth/boxfish_mte.v)
+
+# RTL and libraries
+EQCHECK_RTL     := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+EQCHECK_INCLUDE := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["inc"])')
+EQCHECK_LIB_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lib/NLDM
+EQCHECK_LIBERTY := $(foreach vt,LVT RVT SLVT,$(wildcard $(EQCHECK_LIB_DIR)/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*)) \
+                   $(EQCHECK_LIB_DIR)/fakeram_256x64.lib \
+                   $(EQCHECK_LIB_DIR)/fakeregfile_128x64.lib
+
+# The checker refuses paths through links, and build/ is one.
+EQCHECK_DIR = $(shell mkdir -p build && realpath build)/eqcheck
+
+# Reference and job in $(EQCHECK_DIR)/$(1), with the inputs one folder below
+define eqcheck_prepare
+rm -rf $(EQCHECK_DIR)/$(1)
+mkdir -p $(EQCHECK_DIR)/$(1)/in
+gatesyn ref --top $(EQCHECK_TOP) $(EQCHECK_LIBERTY:%=--lib %) $(EQCHECK_INCLUDE:%=-I %) \
+	$(EQCHECK_REMOVED:%=--remove-port %) --findings $(EQCHECK_DIR)/$(1)/in/ref.findings \
+	-o $(EQCHECK_DIR)/$(1)/in/ref.v $(EQCHECK_RTL)
+liberty=$$(printf "'%s', " $(EQCHECK_LIBERTY) | sed 's/, $$//'); \
+hints=$$(test -d $(EQCHECK_STAGES) && printf "'%s'" "$$(realpath $(EQCHECK_STAGES))"); \
+sed -e "s|@TOP@|$(EQCHECK_TOP)|g" \
+    -e "s|@LIBERTY@|$$liberty|" \
+    -e "s|@HINTS@|$$hints|" \
+    -e "s|@THREADS@|$(EQCHECK_THREADS)|" \
+    tools/eqcheck.job.in > $(EQCHECK_DIR)/$(1)/job.yaml
+python3 scripts/remove_ports.py $(EQCHECK_NETLIST) $(EQCHECK_DIR)/$(1)/in/$(2) \
+	--top $(EQCHECK_TOP) $(EQCHECK_REMOVED:%=--port %)
+endef
+
+.PHONY: eqcheck eqcheck-bad
+
+# Only exit 0 is a proof. A real difference can also end as 2, no answer.
+eqcheck: $(EQCHECK_NETLIST) $(EQCHECK_RTL)
+	$(call eqcheck_prepare,main,net.v)
+	cd $(EQCHECK_DIR)/main && eqcheck --config job.yaml
+
+# The same job on the netlist with one gate changed must find a difference.
+eqcheck-bad: $(EQCHECK_NETLIST) $(EQCHECK_RTL)
+	$(call eqcheck_prepare,bad,clean.v)
+	python3 tests/cases/swap_gate.py $(EQCHECK_DIR)/bad/in/clean.v $(EQCHECK_DIR)/bad/in/net.v
+	cd $(EQCHECK_DIR)/bad && { eqcheck --config job.yaml; status=$$?; \
+	    test $$status -eq 1 || { echo "eqcheck-bad: exit $$status, where a changed gate must give 1" >&2; exit 1; }; }
