@@ -4,6 +4,15 @@
     "rtl/mte_clock_gate.sv",
     "rtl/mte_sram_256x64.sv",
     "rtl/mte_sram_128x64_1r1w.sv",
+    "rtl/mte_lowest_set.sv",
+    "rtl/mte_reset_tree.sv",
+    "rtl/mte_conflict_table.sv",
+    "rtl/mte_ingress.sv",
+    "rtl/mte_desc_queues.sv",
+    "rtl/mte_dwrr.sv",
+    "rtl/mte_staging.sv",
+    "rtl/mte_sc_port.sv",
+    "rtl/mte_egress.sv",
     "rtl/boxfish_mte.sv"
   ],
   "inc": [],

@@ -1,0 +1,403 @@
+// ============================================================================
+// mte_desc_queues.sv
+// Descriptor store, free list and per-client read queues
+// ============================================================================
+
+module mte_desc_queues #(
+    parameter  int DEPTH      = 128,
+    localparam int ENTRY_BITS = $clog2(DEPTH)
+) (
+    input  logic                  clk,
+    input  logic                  reset,
+    input  logic                  scan_en,
+
+    // new descriptors from admission
+    input  logic                  enqueue_valid,
+    input  logic                  enqueue_write,
+    input  logic [5:0]            enqueue_client,
+    input  logic [27:0]           enqueue_page,
+    input  logic [ENTRY_BITS-1:0] enqueue_entry,
+    input  logic [1:0]            enqueue_slot,
+    input  logic                  enqueue_held,
+    input  logic [ENTRY_BITS-1:0] enqueue_wait,
+    output logic                  descriptor_available,
+    output logic [6:0]            next_descriptor,
+
+    // finish broadcasts
+    input  logic                  finish0_valid,
+    input  logic [7:0]            finish0_tag,
+    input  logic                  finish1_valid,
+    input  logic [7:0]            finish1_tag,
+
+    // queue heads ready to issue, index {subchannel, client}
+    output logic [127:0]          read_ready,
+
+    // scheduler of subchannel 0
+    input  logic                  pop0_valid,
+    input  logic                  pop0_write,
+    input  logic [5:0]            pop0_client,
+    input  logic [6:0]            pop0_descriptor,
+    output logic                  pop0_grant,
+
+    // scheduler of subchannel 1
+    input  logic                  pop1_valid,
+    input  logic                  pop1_write,
+    input  logic [5:0]            pop1_client,
+    input  logic [6:0]            pop1_descriptor,
+    output logic                  pop1_grant,
+
+    // descriptor read
+    output logic [63:0]           read_data,
+    output logic                  read0_valid,
+    output logic                  read1_valid
+);
+
+    function automatic logic finished_now(input logic        valid0,
+                                          input logic [7:0]  tag0,
+                                          input logic        valid1,
+                                          input logic [7:0]  tag1,
+                                          input logic [ENTRY_BITS-1:0] wait_entry);
+        return (valid0 && (tag0 == 8'(wait_entry))) || (valid1 && (tag1 == 8'(wait_entry)));
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Free list
+    // ------------------------------------------------------------------------
+
+    logic [127:0] descriptor_free;
+    logic [127:0] descriptor_grant;
+    logic [127:0] descriptor_released;
+
+    mte_lowest_set #(
+        .WIDTH (128)
+    ) u_descriptor_pick (
+        .request (descriptor_free),
+        .grant   (descriptor_grant),
+        .index   (next_descriptor),
+        .found   (descriptor_available)
+    );
+
+    always_ff @(posedge clk) begin
+        if (reset)
+            descriptor_free <= '1;
+        else
+            descriptor_free <= (descriptor_free & ~(descriptor_grant & {128{enqueue_valid}})) | descriptor_released;
+    end
+
+    // ------------------------------------------------------------------------
+    // Descriptor write
+    // ------------------------------------------------------------------------
+
+    logic        write_clk;
+    logic        write_enable;
+    logic [6:0]  write_address;
+    logic [63:0] write_data;
+
+    mte_clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (enqueue_valid),
+        .test_enable (scan_en),
+        .gated_clk   (write_clk)
+    );
+
+    // descriptor word: slot, write flag, entry, page
+    always_ff @(posedge write_clk) begin
+        write_address <= next_descriptor;
+        write_data    <= {25'd0, enqueue_slot, enqueue_write, 8'(enqueue_entry), enqueue_page};
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset)
+            write_enable <= 1'b0;
+        else
+            write_enable <= enqueue_valid;
+    end
+
+    // ------------------------------------------------------------------------
+    // Link request
+    // ------------------------------------------------------------------------
+
+    logic                  link_clk;
+    logic                  link_valid;
+    logic [6:0]            link_queue;
+    logic [6:0]            link_descriptor;
+    logic                  link_held;
+    logic [ENTRY_BITS-1:0] link_wait;
+    logic                  link_held_now;
+    logic                  link_nonempty;
+    logic [6:0]            link_tail;
+
+    mte_clock_gate u_link_gate (
+        .clk         (clk),
+        .enable      (enqueue_valid & ~enqueue_write),
+        .test_enable (scan_en),
+        .gated_clk   (link_clk)
+    );
+
+    always_ff @(posedge link_clk) begin
+        link_queue      <= {enqueue_page[0], enqueue_client};
+        link_descriptor <= next_descriptor;
+        link_held       <= enqueue_held;
+        link_wait       <= enqueue_wait;
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset)
+            link_valid <= 1'b0;
+        else
+            link_valid <= enqueue_valid & ~enqueue_write;
+    end
+
+    assign link_held_now = link_held & ~finished_now(finish0_valid, finish0_tag, finish1_valid, finish1_tag, link_wait);
+
+    // ------------------------------------------------------------------------
+    // Queue and descriptor arrays
+    // ------------------------------------------------------------------------
+
+    logic [127:0]          queue_nonempty;
+    logic [127:0]          queue_held;
+    logic [6:0]            queue_head [128];
+    logic [6:0]            queue_tail [128];
+    logic [6:0]            next_pointer [128];
+    logic [127:0]          has_next;
+    logic [127:0]          descriptor_held;
+    logic [ENTRY_BITS-1:0] descriptor_wait [128];
+
+    assign link_nonempty = queue_nonempty[link_queue];
+    assign link_tail     = queue_tail[link_queue];
+    assign read_ready    = queue_nonempty & ~queue_held;
+
+    // ------------------------------------------------------------------------
+    // Pop arbitration
+    // ------------------------------------------------------------------------
+
+    // A read pop waits while its queue is being linked or refreshed, so the
+    // tail and head fields of one queue change for one reason at a time.
+    logic                  refresh_clk;
+    logic                  refresh_valid;
+    logic [6:0]            refresh_queue;
+    logic [6:0]            refresh_descriptor;
+    logic                  refresh_held;
+    logic [ENTRY_BITS-1:0] refresh_wait;
+    logic [6:0]            pop0_queue;
+    logic [6:0]            pop1_queue;
+    logic                  pop0_request;
+    logic                  pop1_request;
+    logic                  pop_priority;
+    logic                  pop_any;
+    logic                  pop_subchannel;
+    logic                  pop_write;
+    logic                  pop_read;
+    logic [6:0]            pop_queue;
+    logic [6:0]            pop_head;
+    logic [6:0]            pop_descriptor;
+    logic [6:0]            pop_next;
+    logic                  pop_has_next;
+
+    assign pop0_queue = {1'b0, pop0_client};
+    assign pop1_queue = {1'b1, pop1_client};
+
+    assign pop0_request = pop0_valid & (pop0_write | ~((link_valid & (link_queue == pop0_queue)) | (refresh_valid & (refresh_queue == pop0_queue))));
+    assign pop1_request = pop1_valid & (pop1_write | ~((link_valid & (link_queue == pop1_queue)) | (refresh_valid & (refresh_queue == pop1_queue))));
+
+    assign pop0_grant = pop0_request & (~pop1_request | ~pop_priority);
+    assign pop1_grant = pop1_request & (~pop0_request | pop_priority);
+
+    always_ff @(posedge clk) begin
+        if (reset)
+            pop_priority <= 1'b0;
+        else if (pop0_request & pop1_request)
+            pop_priority <= ~pop_priority;
+    end
+
+    assign pop_any        = pop0_grant | pop1_grant;
+    assign pop_subchannel = pop1_grant;
+    assign pop_write      = pop_subchannel ? pop1_write : pop0_write;
+    assign pop_read       = pop_any & ~pop_write;
+    assign pop_queue      = pop_subchannel ? pop1_queue : pop0_queue;
+    assign pop_head       = queue_head[pop_queue];
+    assign pop_descriptor = pop_write ? (pop_subchannel ? pop1_descriptor : pop0_descriptor) : pop_head;
+    assign pop_next       = next_pointer[pop_head];
+    assign pop_has_next   = has_next[pop_head];
+
+    always_comb begin
+        descriptor_released = '0;
+        descriptor_released[pop_descriptor] = pop_any;
+    end
+
+    // ------------------------------------------------------------------------
+    // Head refresh after a pop
+    // ------------------------------------------------------------------------
+
+    mte_clock_gate u_refresh_gate (
+        .clk         (clk),
+        .enable      (pop_read),
+        .test_enable (scan_en),
+        .gated_clk   (refresh_clk)
+    );
+
+    always_ff @(posedge refresh_clk) begin
+        refresh_queue      <= pop_queue;
+        refresh_descriptor <= pop_next;
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset)
+            refresh_valid <= 1'b0;
+        else
+            refresh_valid <= pop_read & pop_has_next;
+    end
+
+    assign refresh_wait = descriptor_wait[refresh_descriptor];
+    assign refresh_held = descriptor_held[refresh_descriptor] & ~finished_now(finish0_valid, finish0_tag, finish1_valid, finish1_tag, refresh_wait);
+
+    // ------------------------------------------------------------------------
+    // Queues
+    // ------------------------------------------------------------------------
+
+    for (genvar q = 0; q < 128; q++) begin : g_queue
+        logic                  link_here;
+        logic                  pop_here;
+        logic                  refresh_here;
+        logic                  queue_clk;
+        logic [6:0]            head_q;
+        logic [6:0]            tail_q;
+        logic [ENTRY_BITS-1:0] wait_q;
+
+        assign link_here    = link_valid & (link_queue == 7'(q));
+        assign pop_here     = pop_read & (pop_queue == 7'(q));
+        assign refresh_here = refresh_valid & (refresh_queue == 7'(q));
+
+        mte_clock_gate u_queue_gate (
+            .clk         (clk),
+            .enable      (link_here | pop_here | refresh_here),
+            .test_enable (scan_en),
+            .gated_clk   (queue_clk)
+        );
+
+        always_ff @(posedge queue_clk) begin
+            if (link_here)
+                tail_q <= link_descriptor;
+            if (link_here & ~queue_nonempty[q])
+                head_q <= link_descriptor;
+            else if (pop_here)
+                head_q <= pop_next;
+            if (link_here & ~queue_nonempty[q])
+                wait_q <= link_wait;
+            else if (refresh_here)
+                wait_q <= refresh_wait;
+        end
+
+        // The head reads as held between a pop and its refresh, so no
+        // scheduler can see the old head twice.
+        always_ff @(posedge clk) begin
+            if (reset)
+                queue_nonempty[q] <= 1'b0;
+            else if (link_here)
+                queue_nonempty[q] <= 1'b1;
+            else if (pop_here & ~pop_has_next)
+                queue_nonempty[q] <= 1'b0;
+
+            if (link_here & ~queue_nonempty[q])
+                queue_held[q] <= link_held_now;
+            else if (pop_here)
+                queue_held[q] <= 1'b1;
+            else if (refresh_here)
+                queue_held[q] <= refresh_held;
+            else if (finished_now(finish0_valid, finish0_tag, finish1_valid, finish1_tag, wait_q))
+                queue_held[q] <= 1'b0;
+        end
+
+        assign queue_head[q] = head_q;
+        assign queue_tail[q] = tail_q;
+    end
+
+    // ------------------------------------------------------------------------
+    // Descriptors
+    // ------------------------------------------------------------------------
+
+    for (genvar d = 0; d < 128; d++) begin : g_descriptor
+        logic                  new_here;
+        logic                  behind_here;
+        logic                  descriptor_clk;
+        logic [6:0]            next_q;
+        logic [ENTRY_BITS-1:0] wait_q;
+
+        assign new_here    = link_valid & (link_descriptor == 7'(d));
+        assign behind_here = link_valid & link_nonempty & (link_tail == 7'(d));
+
+        mte_clock_gate u_descriptor_gate (
+            .clk         (clk),
+            .enable      (new_here | behind_here),
+            .test_enable (scan_en),
+            .gated_clk   (descriptor_clk)
+        );
+
+        always_ff @(posedge descriptor_clk) begin
+            if (behind_here)
+                next_q <= link_descriptor;
+            if (new_here)
+                wait_q <= link_wait;
+        end
+
+        always_ff @(posedge clk) begin
+            if (new_here)
+                has_next[d] <= 1'b0;
+            else if (behind_here)
+                has_next[d] <= 1'b1;
+
+            if (new_here)
+                descriptor_held[d] <= link_held_now;
+            else if (finished_now(finish0_valid, finish0_tag, finish1_valid, finish1_tag, wait_q))
+                descriptor_held[d] <= 1'b0;
+        end
+
+        assign next_pointer[d]    = next_q;
+        assign descriptor_wait[d] = wait_q;
+    end
+
+    // ------------------------------------------------------------------------
+    // Descriptor read
+    // ------------------------------------------------------------------------
+
+    logic       read_enable;
+    logic [6:0] read_address;
+    logic       read_subchannel;
+    logic       read_pending;
+    logic       read_pending_subchannel;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            read_enable  <= 1'b0;
+            read_pending <= 1'b0;
+        end else begin
+            read_enable  <= pop_any;
+            read_pending <= read_enable;
+        end
+        read_address            <= pop_descriptor;
+        read_subchannel         <= pop_subchannel;
+        read_pending_subchannel <= read_subchannel;
+    end
+
+    assign read0_valid = read_pending & ~read_pending_subchannel;
+    assign read1_valid = read_pending & read_pending_subchannel;
+
+    mte_sram_128x64_1r1w u_store (
+        .clk           (clk),
+        .write         (write_enable),
+        .write_address (write_address),
+        .write_data    (write_data),
+        .read          (read_enable),
+        .read_address  (read_address),
+        .read_data     (read_data)
+    );
+
+    // ------------------------------------------------------------------------
+    // Invariants
+    // ------------------------------------------------------------------------
+
+    assert property (@(posedge clk) disable iff (reset) enqueue_valid |-> descriptor_available);
+    assert property (@(posedge clk) disable iff (reset) pop_read |-> queue_nonempty[pop_queue]);
+    assert property (@(posedge clk) disable iff (reset) pop_any |-> ~descriptor_free[pop_descriptor]);
+
+endmodule

@@ -1,0 +1,37 @@
+// ============================================================================
+// mte_reset_tree.sv
+// Pipelined synchronous reset distribution
+// ============================================================================
+
+module mte_reset_tree #(
+    parameter int UNITS = 9
+) (
+    input  logic             clk,
+    input  logic             rst_n,
+    output logic [3:0]       port_reset,
+    output logic [UNITS-1:0] unit_reset
+);
+
+    logic       root_reset;
+    logic [2:0] branch_reset;
+
+    // port stage
+    // The four port copies hold the output valids, ready and credits low from
+    // the first cycle of reset, before the tree below has reached the units.
+    always_ff @(posedge clk) begin
+        port_reset <= {4{~rst_n}};
+        root_reset <= ~rst_n;
+    end
+
+    // branch stage
+    always_ff @(posedge clk) begin
+        branch_reset <= {3{root_reset}};
+    end
+
+    // unit leaves
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < UNITS; i++)
+            unit_reset[i] <= branch_reset[i % 3];
+    end
+
+endmodule
