@@ -564,8 +564,8 @@ module mte_ingress #(
     // Invariants
     // ------------------------------------------------------------------------
 
-    assert property (@(posedge clk) disable iff (reset) port_beat |-> (skid_count != 3'd4) | skid_pop);
-    assert property (@(posedge clk) disable iff (reset) local_pop |-> local_valid);
-    assert property (@(posedge clk) disable iff (reset) local_push |-> ~local_full);
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) port_beat |-> (skid_count != 3'd4) | skid_pop);
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) local_pop |-> local_valid);
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) local_push |-> ~local_full);
 
 endmodule
