@@ -12,6 +12,7 @@ create_clock -name core_clk -period 1250 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold   8 [get_clocks core_clk]
 
+# Propagated once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

@@ -12,6 +12,7 @@ create_clock -name scan_clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks scan_clk]
 set_clock_uncertainty -hold   8 [get_clocks scan_clk]
 
+# Propagated once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
