@@ -7,7 +7,13 @@ EQCHECK_TOP     ?= boxfish_mte
 EQCHECK_THREADS ?= 4
 EQCHECK_REMOVED ?= scan_out
 EQCHECK_STAGES  ?= build/boxfish_mte/synth/stages
-EQCHECK_NETLIST ?= $(firstword $(wildcard build/boxfish_mte/place/boxfish_mte.v) build/boxfish_mte/synth/boxfish_mte.v)
+EQCHECK_PLACED  ?= build/boxfish_mte/place/boxfish_mte.v
+EQCHECK_SYNTH   ?= build/boxfish_mte/synth/boxfish_mte.v
+
+# The placed netlist is chosen when the recipe runs, because the flow may write
+# it earlier in the same make call. Until the flow places, the synthesized one
+# stands in.
+EQCHECK_NETLIST ?= $$(test -f $(EQCHECK_PLACED) && echo $(EQCHECK_PLACED) || echo $(EQCHECK_SYNTH))
 
 # RTL and libraries
 EQCHECK_RTL     := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
@@ -34,19 +40,19 @@ sed -e "s|@TOP@|$(EQCHECK_TOP)|g" \
     -e "s|@HINTS@|$$hints|" \
     -e "s|@THREADS@|$(EQCHECK_THREADS)|" \
     tools/eqcheck.job.in > $(EQCHECK_DIR)/$(1)/job.yaml
-python3 scripts/remove_ports.py $(EQCHECK_NETLIST) $(EQCHECK_DIR)/$(1)/in/$(2) \
-	--top $(EQCHECK_TOP) $(EQCHECK_REMOVED:%=--port %)
+netlist=$(EQCHECK_NETLIST); echo "eqcheck: $$netlist against the RTL"; \
+python3 scripts/remove_ports.py $$netlist $(EQCHECK_DIR)/$(1)/in/$(2) --top $(EQCHECK_TOP) $(EQCHECK_REMOVED:%=--port %)
 endef
 
 .PHONY: eqcheck eqcheck-bad
 
 # Only exit 0 is a proof. A real difference can also end as 2, no answer.
-eqcheck: $(EQCHECK_NETLIST) $(EQCHECK_RTL)
+eqcheck: $(EQCHECK_RTL)
 	$(call eqcheck_prepare,main,net.v)
 	cd $(EQCHECK_DIR)/main && eqcheck --config job.yaml
 
 # The same job on the netlist with one gate changed must find a difference.
-eqcheck-bad: $(EQCHECK_NETLIST) $(EQCHECK_RTL)
+eqcheck-bad: $(EQCHECK_RTL)
 	$(call eqcheck_prepare,bad,clean.v)
 	python3 tests/cases/swap_gate.py $(EQCHECK_DIR)/bad/in/clean.v $(EQCHECK_DIR)/bad/in/net.v
 	cd $(EQCHECK_DIR)/bad && { eqcheck --config job.yaml; status=$$?; \
