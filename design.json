@@ -20,11 +20,11 @@
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "boxfish_mte_tb",
-    "files": ["tb/boxfish_mte_tb.sv"],
+    "files": ["tb/mte_tb_pkg.sv", "tb/mte_tb_controller.sv", "tb/mte_ref_model.sv", "tb/boxfish_mte_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=conflict", "+test=fairness", "+test=backpressure", "+test=errors", "+test=retry", "+test=full", "+test=reset", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/mte_ref_model.sv",
