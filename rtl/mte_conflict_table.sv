@@ -103,8 +103,8 @@ module mte_conflict_table #(
     // Page match
     // ------------------------------------------------------------------------
 
-    // An entry finishing in this cycle already counts as finished, so a new
-    // request never waits for it.
+    // An entry that finishes in this cycle is left out of the match, because
+    // the new request must not wait for it.
     always_comb begin
         for (int i = 0; i < DEPTH; i++) begin
             page_equal[i] = entry_page[i] == match_page;
@@ -172,8 +172,8 @@ module mte_conflict_table #(
             entry_valid <= (entry_valid & ~free_select) | alloc_here;
     end
 
-    // Only the latest write-back of a page keeps last_write, so a read finds
-    // the one write-back it must wait for without a priority search.
+    // Only the latest write-back of a page keeps last_write. A read then finds
+    // the write-back it waits for without a search by age.
     always_ff @(posedge clk) begin
         for (int i = 0; i < DEPTH; i++) begin
             if (alloc_here[i]) begin

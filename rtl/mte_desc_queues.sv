@@ -171,8 +171,8 @@ module mte_desc_queues #(
     // Pop arbitration
     // ------------------------------------------------------------------------
 
-    // A read pop waits while its queue is being linked or refreshed, so the
-    // tail and head fields of one queue change for one reason at a time.
+    // A read pop waits while its queue is being linked or refreshed, to avoid
+    // two updates of one queue's head and tail in the same cycle.
     logic                  refresh_clk;
     logic                  refresh_valid;
     logic [6:0]            refresh_queue;
@@ -288,8 +288,8 @@ module mte_desc_queues #(
                 wait_q <= refresh_wait;
         end
 
-        // The head reads as held between a pop and its refresh, so no
-        // scheduler can see the old head twice.
+        // The head reads as held between a pop and its refresh, because the
+        // old head must not be seen twice.
         always_ff @(posedge clk) begin
             if (reset)
                 queue_nonempty[q] <= 1'b0;

@@ -53,8 +53,8 @@ module mte_dwrr (
     // Decision
     // ------------------------------------------------------------------------
 
-    // After a grant the queue heads need two cycles to settle, so the
-    // scheduler sits out one cycle before it decides again.
+    // The scheduler sits out one cycle after a grant, because a popped queue
+    // head takes two cycles to settle.
     logic       settling;
     logic       decide;
     logic       write_go;

@@ -184,9 +184,9 @@ module mte_egress (
     // Output stage
     // ------------------------------------------------------------------------
 
-    // egr_tready acts in the cycle it is sampled: it opens the output
-    // register's clock gate directly. Everything upstream sees only the
-    // registered skid state, so the pin reaches no other logic.
+    // egr_tready drives the output register's clock gate in the cycle it is
+    // sampled, as AXI4-Stream requires. Upstream stages see only the
+    // registered skid state, which keeps the pin off every other path.
     logic         output_take;
     logic         merge_move;
     logic         output_clk;

@@ -177,8 +177,8 @@ module mte_ingress #(
         end
     end
 
-    // Ready is registered, so it must leave room for the beat already in the
-    // port register and for one more beat accepted in the coming cycle.
+    // Ready is registered. It must leave room for the beat in the port
+    // register and for one more beat accepted in the coming cycle.
     always_ff @(posedge clk) begin
         if (port_reset | reset)
             ing_tready <= 1'b0;
@@ -289,8 +289,8 @@ module mte_ingress #(
     assign hold_retry   = is_write & match_any & held_busy;
     assign local_full   = local_count == 3'd4;
 
-    // A write-back may still be answered with RETRY once matched, so it waits
-    // for every resource it could need before it is resolved.
+    // A write-back waits for every resource it could need, because the match
+    // may still turn it into a RETRY in the cycle it is resolved.
     assign needs_resources = (is_write | (is_read & m_last)) & ~share_retry;
     assign resources_ok    = entry_available & descriptor_available & (~is_write | (|slot_free));
     assign resolve_ok      = ~local_full & (~needs_resources | resources_ok);
@@ -321,8 +321,8 @@ module mte_ingress #(
     // Slot choice
     // ------------------------------------------------------------------------
 
-    // Fill alternates between the banks, so the bank just filled is the one
-    // the drain needs next and the new page goes to the other one.
+    // Take the bank opposite to the last allocation. In a stream of
+    // write-backs that is the bank the drain will not need next.
     logic       preferred_bank;
     logic       chosen_bank;
     logic [1:0] chosen_slot;
@@ -435,8 +435,8 @@ module mte_ingress #(
                 weight_q <= m_weight;
         end
 
-        assign client_count[c]      = count_q;
-        assign weights[c*8 +: 8]    = weight_q;
+        assign client_count[c]   = count_q;
+        assign weights[c*8 +: 8] = weight_q;
     end
 
     // ------------------------------------------------------------------------

@@ -135,10 +135,9 @@ module mte_staging (
     logic       drain_issue;
     logic       order_ready;
 
-    // The next page may start in the cycle after its last fill beat, so the
-    // completing fill is taken as well as the registered complete flag. In a
-    // stream of write-backs the drain has no spare cycle before the fill
-    // returns to its bank.
+    // Start a page in the cycle after its last fill beat by taking the fill's
+    // complete flag directly. Back-to-back write-backs leave the drain no
+    // spare cycle before the fill returns to its bank.
     assign order_ready = order_valid & (slot_complete[order_slot] | (fill_complete & (fill_slot == order_slot)));
 
     assign drain_credit   = drain_subchannel ? credit1_available : credit0_available;
@@ -228,16 +227,16 @@ module mte_staging (
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            read_valid <= 1'b0;
+            read_valid    <= 1'b0;
             capture_valid <= 1'b0;
         end else begin
-            read_valid <= drain_issue;
+            read_valid    <= drain_issue;
             capture_valid <= read_valid;
         end
-        read_bank       <= drain_slot[1];
-        read_subchannel <= drain_subchannel;
-        read_last       <= drain_beat == 7'd127;
-        read_poison     <= slot_poison[drain_slot];
+        read_bank          <= drain_slot[1];
+        read_subchannel    <= drain_subchannel;
+        read_last          <= drain_beat == 7'd127;
+        read_poison        <= slot_poison[drain_slot];
         capture_bank       <= read_bank;
         capture_subchannel <= read_subchannel;
         capture_last       <= read_last;
@@ -264,7 +263,7 @@ module mte_staging (
         assign capture_data[b] = data_q;
     end
 
-    // Poisoned beats leave as zeros, so unwritten words never reach the link.
+    // Poisoned beats leave as zeros, to avoid sending unwritten words.
     assign drain0_valid = capture_valid & ~capture_subchannel;
     assign drain1_valid = capture_valid & capture_subchannel;
     assign drain_data   = ({256{~capture_poison & ~capture_bank}} & capture_data[0]) | ({256{~capture_poison & capture_bank}} & capture_data[1]);
