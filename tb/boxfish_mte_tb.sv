@@ -232,6 +232,20 @@ module boxfish_mte_tb;
     int    cycle_limit = 200000;
     int    first_error = -1;
 
+    // Own generator, so that +seed decides the traffic in any simulator
+    int unsigned random_state = 32'h2545_F491;
+
+    function automatic int unsigned random32();
+        random_state ^= random_state << 13;
+        random_state ^= random_state >> 17;
+        random_state ^= random_state << 5;
+        return random_state;
+    endfunction
+
+    function automatic int random_range(int maximum, int minimum = 0);
+        return minimum + int'(random32() % (maximum - minimum + 1));
+    endfunction
+
     function automatic void fail(string message);
         errors++;
         if (errors <= 10)
@@ -438,7 +452,7 @@ module boxfish_mte_tb;
                 sending    = 1;
                 beat_index = 0;
             end
-            if (sending && !(ingress_gap > 0 && $urandom_range(999) < ingress_gap)) begin
+            if (sending && !(ingress_gap > 0 && random_range(999) < ingress_gap)) begin
                 ing_tvalid     <= 1'b1;
                 ing_tlast      <= (beat_index == current.beats - 1);
                 ing_tuser      <= (beat_index == 0) ? request_header(current.op, current.client, current.tag, current.page,
@@ -478,7 +492,7 @@ module boxfish_mte_tb;
             packet.tag        = next_tag[client];
             next_tag[client]  = (next_tag[client] + 1) % 65536;
             packet.resend     = 1;
-            packet.not_before = cycle + $urandom_range(backoff_max, backoff_min);
+            packet.not_before = cycle + random_range(backoff_max, backoff_min);
             if (packet.op == OP_WRITE) begin
                 packet.version = next_version;
                 next_version++;
@@ -493,7 +507,7 @@ module boxfish_mte_tb;
     bit  egress_hold           = 0;
 
     always @(posedge clk) begin
-        egr_tready <= !egress_hold && (egress_ready_permille >= 1000 || $urandom_range(999) < egress_ready_permille);
+        egr_tready <= !egress_hold && (egress_ready_permille >= 1000 || random_range(999) < egress_ready_permille);
         if (!rst_n || reset_previous) begin
             in_egress = 0;
         end else if (egr_tvalid === 1'b1 && egr_tready === 1'b1) begin
@@ -515,6 +529,7 @@ module boxfish_mte_tb;
         u_sc0.latency_min      = 0;   u_sc1.latency_min      = 0;
         u_sc0.latency_max      = 0;   u_sc1.latency_max      = 0;
         u_sc0.random_order     = 0;   u_sc1.random_order     = 0;
+        u_sc0.acks_first       = 0;   u_sc1.acks_first       = 0;
         u_sc0.stall            = 0;   u_sc1.stall            = 0;
         u_sc0.refresh_period   = 0;   u_sc1.refresh_period   = 0;
         u_sc0.turnaround       = 0;   u_sc1.turnaround       = 0;
@@ -653,16 +668,16 @@ module boxfish_mte_tb;
 
     function automatic void odd_packet(int client);
         int choice;
-        choice = $urandom_range(9);
+        choice = random_range(9);
         case (choice)
-            0: void'(enqueue(OP_NONE, client, $urandom_range(page_pool - 1), $urandom_range(2, 1)));
-            1: void'(enqueue(OP_READ, client, $urandom_range(page_pool - 1), $urandom_range(3, 2)));
-            2: configure(client, $urandom_range(8, 1), 2);
+            0: void'(enqueue(OP_NONE, client, random_range(page_pool - 1), random_range(2, 1)));
+            1: void'(enqueue(OP_READ, client, random_range(page_pool - 1), random_range(3, 2)));
+            2: configure(client, random_range(8, 1), 2);
             3: configure(client, 0);
-            4: configure(client, $urandom_range(8, 1));
-            5: write(client, $urandom_range(page_pool - 1), $urandom_range(PAGE_BEATS - 1, 1));
-            6: write(client, $urandom_range(page_pool - 1), $urandom_range(PAGE_BEATS + 20, PAGE_BEATS + 1));
-            default: configure(client, $urandom_range(4, 1));
+            4: configure(client, random_range(8, 1));
+            5: write(client, random_range(page_pool - 1), random_range(PAGE_BEATS - 1, 1));
+            6: write(client, random_range(page_pool - 1), random_range(PAGE_BEATS + 20, PAGE_BEATS + 1));
+            default: configure(client, random_range(4, 1));
         endcase
     endfunction
 
@@ -672,16 +687,16 @@ module boxfish_mte_tb;
                 int client;
                 client = generate_first + step;
                 if (client_queue[client].size() == 0) begin
-                    if (odd_permille > 0 && $urandom_range(999) < odd_permille) begin
+                    if (odd_permille > 0 && random_range(999) < odd_permille) begin
                         odd_packet(client);
                     end else begin
                         bit is_write;
-                        is_write = alternate ? next_write[client] : ($urandom_range(999) < write_permille);
+                        is_write = alternate ? next_write[client] : (random_range(999) < write_permille);
                         next_write[client] = !next_write[client];
                         if (is_write)
-                            write(client, $urandom_range(page_pool - 1));
+                            write(client, random_range(page_pool - 1));
                         else
-                            read(client, $urandom_range(page_pool - 1));
+                            read(client, random_range(page_pool - 1));
                     end
                 end
             end
@@ -742,7 +757,7 @@ module boxfish_mte_tb;
                 fail($sformatf("no command seen for request %0d", id));
             if (latency > longest)
                 longest = latency;
-            wait_cycles($urandom_range(7));
+            wait_cycles(random_range(7));
         end
         $display("FIGURE cmd_latency_cycles %0d", longest);
     endtask
@@ -775,7 +790,7 @@ module boxfish_mte_tb;
         // a chain on one page from several clients, in a random order of kinds
         page = fresh_page(0);
         for (int step = 0; step < 24; step++) begin
-            if ($urandom_range(2) == 0)
+            if (random_range(2) == 0)
                 write(30 + step, page);
             else
                 read(30 + step, page);
@@ -848,9 +863,10 @@ module boxfish_mte_tb;
             fail($sformatf("weighted round on subchannel 1 checked only %0d turns", runs));
 
         // client 5 (weight 3) waits behind a write-back that waits behind a
-        // held read, while clients 10 to 17 are served
-        set_weights('{5, 10, 11, 12, 13, 14, 15, 16, 17}, '{3, 1, 1, 2, 2, 1, 1, 2, 2});
-        u_sc0.cmd_credit_delay = 120;
+        // held read, while clients 10 to 15 are served for several rounds
+        set_weights('{5, 10, 11, 12, 13, 14, 15}, '{3, 1, 1, 2, 2, 1, 1});
+        u_sc0.cmd_credit_delay = 300;
+        u_sc0.acks_first       = 1;
         page  = fresh_page(0);
         first = u_model.req.size();
         hold_page(page, 32'h7FFF_FFFF);
@@ -861,11 +877,11 @@ module boxfish_mte_tb;
         read(5, page);
         for (int count = 0; count < 6; count++)
             read(5, fresh_page(0));
-        for (int client = 10; client <= 17; client++)
-            for (int count = 0; count < 8; count++)
+        for (int client = 10; client <= 15; client++)
+            for (int count = 0; count < 10; count++)
                 read(client, fresh_page(0));
         wait_sent();
-        wait_cycles(600);
+        wait_cycles(1200);
         hold_page(page, 0);
         wait_quiet();
         held_read = find_request(5, page, OP_READ, first);
@@ -882,8 +898,11 @@ module boxfish_mte_tb;
         end else begin
             runs = u_model.check_rounds(0, from_edge, 5, focus_runs);
             $display("fairness: %0d turns after the held read issued, %0d of client 5", runs, focus_runs);
+            if (focus_runs < 1)
+                fail("no turn of client 5 was checked after its held read issued");
         end
         u_sc0.cmd_credit_delay = 0;
+        u_sc0.acks_first       = 0;
     endtask
 
     // ------------------------------------------------------------------------
@@ -1084,7 +1103,18 @@ module boxfish_mte_tb;
         hold_page(other_page, 0);
         wait_quiet();
 
-        // (c) write-backs at full rate while one is held
+        // (c) write-backs at full rate, first with none held, then with one held
+        start_beats = ingress_beats;
+        for (int client = 50; client < 58; client++)
+            write(client, fresh_page(client % 2));
+        while (ingress_beats == start_beats)
+            @(posedge clk);
+        start_edge = cycle;
+        while (ingress_beats < start_beats + 8 * PAGE_BEATS)
+            @(posedge clk);
+        $display("retry: eight write-backs with none held took %0d cycles", cycle - start_edge);
+        wait_quiet();
+
         held_page  = fresh_page(1);
         other_page = fresh_page(1);
         hold_page(held_page, 32'h7FFF_FFFF);
@@ -1217,7 +1247,7 @@ module boxfish_mte_tb;
             if (client % 4 == 0)
                 write(client, fresh_page(client % 2));
             else
-                read(client, fresh_page($urandom_range(1)));
+                read(client, fresh_page(random_range(1)));
         end
         wait_quiet();
         egress_ready_permille = 1000;
@@ -1234,7 +1264,7 @@ module boxfish_mte_tb;
         int page;
         foreach (client_queue[client])
             client_queue[client].delete();
-        page  = fresh_page($urandom_range(1));
+        page  = fresh_page(random_range(1));
         first = u_model.req.size();
         write(40, page, PAGE_BEATS, cycle + 2);
         reset_engine(length);
@@ -1351,23 +1381,23 @@ module boxfish_mte_tb;
     // ------------------------------------------------------------------------
     task automatic test_random();
         ideal_links();
-        rough_links($urandom_range(60), (seed % 2) ? 3000 : 0, $urandom_range(4), $urandom_range(8));
+        rough_links(random_range(60), (seed % 2) ? 3000 : 0, random_range(4), random_range(8));
         u_sc0.read_error_permille  = 5;
         u_sc1.first_error_permille = 20;
         u_sc0.write_error_permille = 50;
-        egress_ready_permille = 600 + $urandom_range(400);
-        ingress_gap           = $urandom_range(200);
-        client_limit          = 1 + $urandom_range(4);
+        egress_ready_permille = 600 + random_range(400);
+        ingress_gap           = random_range(200);
+        client_limit          = 1 + random_range(4);
         alternate             = 0;
-        write_permille        = 300 + $urandom_range(300);
+        write_permille        = 300 + random_range(300);
         odd_permille          = 60;
-        page_pool             = 32 + $urandom_range(200);
-        generate_first        = $urandom_range(16);
-        generate_count        = 16 + $urandom_range(CLIENTS - 1 - 16 - generate_first);
+        page_pool             = 32 + random_range(200);
+        generate_first        = random_range(16);
+        generate_count        = 16 + random_range(CLIENTS - 1 - 16 - generate_first);
         generate_on           = 1;
         wait_cycles(7000);
         if (seed == 3) begin
-            reset_engine(2 + $urandom_range(5));
+            reset_engine(2 + random_range(5));
             wait_cycles(3000);
         end
         generate_on = 0;
@@ -1378,12 +1408,12 @@ module boxfish_mte_tb;
     // Run
     // ========================================================================
     initial begin
-        process test_process;
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
         keep_going   = $test$plusargs("keep_going");
-        test_process = process::self();
-        test_process.srandom(seed);
+        random_state       = 32'h9E37_79B9 ^ seed;
+        u_sc0.random_state = 32'h85EB_CA6B ^ seed;
+        u_sc1.random_state = 32'hC2B2_AE35 ^ seed;
 
         rst_n = 1'b0;
         repeat (10) @(negedge clk);

@@ -54,11 +54,13 @@ module mte_ref_model (
     import mte_tb_pkg::*;
 
     // Margins that bound what the engine may decide from what the ports show.
-    // An entry released this many edges before a header may still look busy
-    // inside the engine, and one held past LATENCY_LIMIT edges after it is
-    // surely busy when the header is matched.
-    localparam int SLACK = 8;
-    localparam int NEVER = 32'h7FFF_FFFF;
+    // An entry released SLACK edges before a header may still look busy
+    // inside the engine. A header is matched no later than the acceptance of
+    // the SKID_BEATS-th ingress beat after it, because the engine cannot take
+    // more beats past a header it has not admitted.
+    localparam int SLACK      = 8;
+    localparam int SKID_BEATS = 6;
+    localparam int NEVER      = 32'h7FFF_FFFF;
 
     // ------------------------------------------------------------------------
     // Records
@@ -71,6 +73,7 @@ module mte_ref_model (
         int weight;
         int epoch;
         int header_edge;
+        int header_beat;
         int beats;
         bit closed;
         bit first_last;
@@ -106,6 +109,7 @@ module mte_ref_model (
     command_t cmd[$];
 
     int errors     = 0;
+    int beat_edge[$];
     int epoch      = 0;
     int epoch_req  = 0;
     int epoch_cmd  = 0;
@@ -197,6 +201,7 @@ module mte_ref_model (
             entry.weight          = int'(ing_tuser[59:52]);
             entry.epoch           = epoch;
             entry.header_edge     = now;
+            entry.header_beat     = beat_edge.size();
             entry.beats           = 0;
             entry.closed          = 0;
             entry.first_last      = ing_tlast;
@@ -221,6 +226,7 @@ module mte_ref_model (
                 by_version[entry.version] = packet;
         end
 
+        beat_edge.push_back(now);
         req[packet].beats++;
         if (req[packet].op == OP_WRITE) begin
             if (ing_tlast && req[packet].beats != PAGE_BEATS)
@@ -249,7 +255,9 @@ module mte_ref_model (
         if (tag_owner[tag] >= 0)
             fail($sformatf("tag %0d on subchannel %0d while command %0d still holds it", tag, sc, tag_owner[tag]));
         else if (previous >= 0 && !cmd[previous].claimed)
-            fail($sformatf("tag %0d reused before the completion of its previous request was sent", tag));
+            fail($sformatf("tag %0d reused on subchannel %0d before the completion of its previous request was sent (%s command %0d at edge %0d, finished at edge %0d)",
+                           tag, sc, cmd[previous].write ? "write" : "read", previous, cmd[previous].edge_number,
+                           cmd[previous].finish_edge));
 
         entry.sc             = sc;
         entry.page           = int'(page);
@@ -548,6 +556,12 @@ module mte_ref_model (
         return (req[id].command >= 0 && cmd[req[id].command].data_last_edge >= 0) ? cmd[req[id].command].data_last_edge : NEVER;
     endfunction
 
+    function automatic int matched_by(int id);
+        int beat;
+        beat = req[id].header_beat + SKID_BEATS;
+        return (beat < beat_edge.size()) ? beat_edge[beat] : NEVER;
+    endfunction
+
     // Admission is judged against both a generous and a strict view of the
     // table, because the engine matches a header some cycles after the port.
     function automatic void check_admission(bit at_reset);
@@ -568,10 +582,12 @@ module mte_ref_model (
             bit  other_upper;
             bit  other_lower;
             bit  maybe;
+            int  latest;
 
             if (req[id].op != OP_READ && req[id].op != OP_WRITE)
                 continue;
             edge_number = req[id].header_edge;
+            latest      = matched_by(id);
             client      = req[id].client;
 
             for (int index = live.size() - 1; index >= 0; index--)
@@ -593,12 +609,12 @@ module mte_ref_model (
             held_lower = 0;
             foreach (live[index]) begin
                 upper[req[live[index]].client]++;
-                if (sure[index] && release_of(live[index]) > edge_number + LATENCY_LIMIT)
+                if (sure[index] && latest < NEVER && release_of(live[index]) > latest + 1)
                     lower[req[live[index]].client]++;
                 if (req[live[index]].page == req[id].page) begin
                     if (finish_of(live[index]) > edge_number - SLACK)
                         held_upper = 1;
-                    if (sure[index] && finish_of(live[index]) > edge_number + LATENCY_LIMIT)
+                    if (sure[index] && latest < NEVER && finish_of(live[index]) > latest + 1)
                         held_lower = 1;
                 end
             end
@@ -613,7 +629,7 @@ module mte_ref_model (
             other_upper = held.size() > 0;
             other_lower = 0;
             foreach (held[index])
-                if (held_sure[index] && drained_of(held[index]) > edge_number + LATENCY_LIMIT)
+                if (held_sure[index] && latest < NEVER && drained_of(held[index]) > latest + 1)
                     other_lower = 1;
 
             maybe = at_reset && req[id].status < 0;

@@ -43,6 +43,7 @@ module mte_tb_controller #(
     int latency_min          = 0;
     int latency_max          = 0;
     bit random_order         = 0;
+    bit acks_first           = 0;
     bit stall                = 0;
     int refresh_period       = 0;
     int refresh_length       = 236;
@@ -127,6 +128,20 @@ module mte_tb_controller #(
         rsp_error  = 1'b0;
     end
 
+    // Own generator, so that +seed decides the traffic in any simulator
+    int unsigned random_state = 32'h2545_F491;
+
+    function automatic int unsigned random32();
+        random_state ^= random_state << 13;
+        random_state ^= random_state >> 17;
+        random_state ^= random_state << 5;
+        return random_state;
+    endfunction
+
+    function automatic int random_range(int maximum, int minimum = 0);
+        return minimum + int'(random32() % (maximum - minimum + 1));
+    endfunction
+
     function automatic void fail(string message);
         errors++;
         if (errors <= 10)
@@ -134,11 +149,11 @@ module mte_tb_controller #(
     endfunction
 
     function automatic int latency();
-        return (latency_max > latency_min) ? int'($urandom_range(latency_max, latency_min)) : latency_min;
+        return (latency_max > latency_min) ? random_range(latency_max, latency_min) : latency_min;
     endfunction
 
     function automatic bit chance(int permille);
-        return permille > 0 && int'($urandom_range(999)) < permille;
+        return permille > 0 && random_range(999) < permille;
     endfunction
 
     function automatic void clear_state();
@@ -355,15 +370,22 @@ module mte_tb_controller #(
         if (stall || refresh || next_edge < idle_until || rsp_credits < 1)
             return;
 
-        foreach (waiting[index])
-            if (ready(waiting[index], next_edge)) begin
-                choices.push_back(index);
-                if (!random_order)
+        if (acks_first)
+            foreach (waiting[index])
+                if (command[waiting[index]].write && ready(waiting[index], next_edge)) begin
+                    choices.push_back(index);
                     break;
-            end
+                end
+        if (choices.size() == 0)
+            foreach (waiting[index])
+                if (ready(waiting[index], next_edge)) begin
+                    choices.push_back(index);
+                    if (!random_order)
+                        break;
+                end
         if (choices.size() == 0)
             return;
-        pick = choices[(choices.size() > 1) ? $urandom_range(choices.size() - 1) : 0];
+        pick = choices[(choices.size() > 1) ? random_range(choices.size() - 1) : 0];
         id   = waiting[pick];
 
         // bus turnaround between reads and write acknowledgements
