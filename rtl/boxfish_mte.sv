@@ -151,8 +151,8 @@ module boxfish_mte #(
     logic [255:0]          fill_data;
     logic                  fill_complete;
     logic                  fill_poison;
-    logic                  drained_valid;
-    logic [1:0]            drained_slot;
+    logic                  sent_valid;
+    logic [1:0]            sent_slot;
     logic                  issue0_valid;
     logic [1:0]            issue0_slot;
     logic                  issue1_valid;
@@ -243,8 +243,8 @@ module boxfish_mte #(
         .enqueue_held         (enqueue_held),
         .enqueue_wait         (enqueue_wait),
         .slot_free            (slot_free),
-        .drained_valid        (drained_valid),
-        .drained_slot         (drained_slot),
+        .sent_valid           (sent_valid),
+        .sent_slot            (sent_slot),
         .slot_alloc_valid     (slot_alloc_valid),
         .slot_alloc           (slot_alloc),
         .fill_valid           (fill_valid),
@@ -414,8 +414,8 @@ module boxfish_mte #(
         .drain_data        (drain_data),
         .drain_last        (drain_last),
         .drain_poison      (drain_poison),
-        .drained_valid     (drained_valid),
-        .drained_slot      (drained_slot)
+        .sent_valid        (sent_valid),
+        .sent_slot         (sent_slot)
     );
 
     // ------------------------------------------------------------------------

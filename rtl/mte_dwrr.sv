@@ -171,7 +171,7 @@ module mte_dwrr (
         for (int i = 0; i < 4; i++) begin
             if (write_go & (i >= int'(list_index))) begin
                 kept_valid[i]      = (i < 3) ? list_valid[(i + 1) % 4] : 1'b0;
-                kept_held[i]       = list_held[(i + 1) % 4];
+                kept_held[i]       = (i < 3) ? list_held[(i + 1) % 4] : 1'b0;
                 kept_descriptor[i] = list_descriptor[(i + 1) % 4];
             end else begin
                 kept_valid[i]      = list_valid[i];
@@ -212,6 +212,6 @@ module mte_dwrr (
     // ------------------------------------------------------------------------
 
     assert property (@(posedge clk) disable iff (reset !== 1'b0) insert_valid |-> ~&kept_valid);
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(list_held));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(list_held & list_valid));
 
 endmodule

@@ -142,14 +142,12 @@ module mte_egress (
             current_source <= source;
     end
 
-    // header sent, the entry may be freed once finished
-    always_ff @(posedge clk) begin
-        if (reset)
-            header_taken_valid <= 1'b0;
-        else
-            header_taken_valid <= take & beat_first & (source != SOURCE_LOCAL);
-        header_taken_entry <= (source == SOURCE_SC1) ? sc1_entry : sc0_entry;
-    end
+    // first beat of a subchannel completion, tracked to the port
+    logic       beat_opens;
+    logic [7:0] beat_entry;
+
+    assign beat_opens  = beat_first & (source != SOURCE_LOCAL);
+    assign beat_entry  = (source == SOURCE_SC1) ? sc1_entry : sc0_entry;
 
     // ------------------------------------------------------------------------
     // Merge register
@@ -159,6 +157,8 @@ module mte_egress (
     logic [255:0] merge_data;
     logic [63:0]  merge_user;
     logic         merge_last;
+    logic         merge_header;
+    logic [7:0]   merge_entry;
 
     mte_clock_gate u_merge_gate (
         .clk         (clk),
@@ -168,9 +168,11 @@ module mte_egress (
     );
 
     always_ff @(posedge merge_clk) begin
-        merge_data <= beat_data;
-        merge_user <= beat_user;
-        merge_last <= beat_last;
+        merge_data   <= beat_data;
+        merge_user   <= beat_user;
+        merge_last   <= beat_last;
+        merge_header <= beat_opens;
+        merge_entry  <= beat_entry;
     end
 
     always_ff @(posedge clk) begin
@@ -194,6 +196,10 @@ module mte_egress (
     logic [255:0] skid_data;
     logic [63:0]  skid_user;
     logic         skid_last;
+    logic         skid_header;
+    logic [7:0]   skid_entry;
+    logic         output_header;
+    logic [7:0]   output_entry;
 
     assign output_take = egr_tready | ~egr_tvalid;
     assign merge_move  = merge_valid & ~skid_valid;
@@ -206,9 +212,11 @@ module mte_egress (
     );
 
     always_ff @(posedge output_clk) begin
-        egr_tdata <= skid_valid ? skid_data : merge_data;
-        egr_tuser <= skid_valid ? skid_user : merge_user;
-        egr_tlast <= skid_valid ? skid_last : merge_last;
+        egr_tdata     <= skid_valid ? skid_data : merge_data;
+        egr_tuser     <= skid_valid ? skid_user : merge_user;
+        egr_tlast     <= skid_valid ? skid_last : merge_last;
+        output_header <= skid_valid ? skid_header : merge_header;
+        output_entry  <= skid_valid ? skid_entry : merge_entry;
     end
 
     always_ff @(posedge clk) begin
@@ -226,9 +234,21 @@ module mte_egress (
     );
 
     always_ff @(posedge skid_clk) begin
-        skid_data <= merge_data;
-        skid_user <= merge_user;
-        skid_last <= merge_last;
+        skid_data   <= merge_data;
+        skid_user   <= merge_user;
+        skid_last   <= merge_last;
+        skid_header <= merge_header;
+        skid_entry  <= merge_entry;
+    end
+
+    // The entry is freed only after its header has moved on the port, so a
+    // tag is never reused while its completion still waits at egress.
+    always_ff @(posedge clk) begin
+        if (reset)
+            header_taken_valid <= 1'b0;
+        else
+            header_taken_valid <= egr_tvalid & egr_tready & output_header;
+        header_taken_entry <= output_entry;
     end
 
     always_ff @(posedge clk) begin
@@ -244,6 +264,6 @@ module mte_egress (
     // Invariants
     // ------------------------------------------------------------------------
 
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) (egr_tvalid & ~egr_tready) |=> egr_tvalid & $stable(egr_tdata) & $stable(egr_tuser) & $stable(egr_tlast));
+    assert property (@(posedge clk) disable iff ((reset !== 1'b0) || (port_reset !== 1'b0)) (egr_tvalid & ~egr_tready) |=> egr_tvalid & $stable(egr_tdata) & $stable(egr_tuser) & $stable(egr_tlast));
 
 endmodule

@@ -49,8 +49,8 @@ module mte_ingress #(
 
     // staging buffer
     input  logic [3:0]            slot_free,
-    input  logic                  drained_valid,
-    input  logic [1:0]            drained_slot,
+    input  logic                  sent_valid,
+    input  logic [1:0]            sent_slot,
     output logic                  slot_alloc_valid,
     output logic [1:0]            slot_alloc,
     output logic                  fill_valid,
@@ -246,7 +246,7 @@ module mte_ingress #(
     logic [2:0]             local_count;
     logic                   held_busy;
     logic [1:0]             held_slot;
-    logic                   last_bank;
+    logic [1:0]             last_slot;
 
     always_comb begin
         for (int c = 0; c < 64; c++) begin
@@ -292,7 +292,7 @@ module mte_ingress #(
     // A write-back waits for every resource it could need, because the match
     // may still turn it into a RETRY in the cycle it is resolved.
     assign needs_resources = (is_write | (is_read & m_last)) & ~share_retry;
-    assign resources_ok    = entry_available & descriptor_available & (~is_write | (|slot_free));
+    assign resources_ok    = entry_available & descriptor_available & (~is_write | slot_ok);
     assign resolve_ok      = ~local_full & (~needs_resources | resources_ok);
 
     assign m_done      = m_valid & (~m_header | resolve_ok);
@@ -321,33 +321,44 @@ module mte_ingress #(
     // Slot choice
     // ------------------------------------------------------------------------
 
-    // Take the bank opposite to the last allocation. In a stream of
-    // write-backs that is the bank the drain will not need next.
-    logic       preferred_bank;
+    // While the last page allocated is still in its slot, the drain will need
+    // that bank next, so the new page must wait for the other bank. Taking the
+    // same bank would stop the drain for the whole fill.
+    logic       last_bank;
+    logic       other_bank;
+    logic       last_busy;
+    logic       other_free;
+    logic       same_free;
+    logic       slot_ok;
     logic       chosen_bank;
     logic [1:0] chosen_slot;
 
-    assign preferred_bank = ~last_bank;
-    assign chosen_bank    = (slot_free[{preferred_bank, 1'b0}] | slot_free[{preferred_bank, 1'b1}]) ? preferred_bank : last_bank;
-    assign chosen_slot    = {chosen_bank, ~slot_free[{chosen_bank, 1'b0}]};
+    assign last_bank   = last_slot[1];
+    assign other_bank  = ~last_bank;
+    assign last_busy   = ~slot_free[last_slot];
+    assign other_free  = slot_free[{other_bank, 1'b0}] | slot_free[{other_bank, 1'b1}];
+    assign same_free   = slot_free[{last_bank, 1'b0}] | slot_free[{last_bank, 1'b1}];
+    assign slot_ok     = other_free | (~last_busy & same_free);
+    assign chosen_bank = other_free ? other_bank : last_bank;
+    assign chosen_slot = {chosen_bank, ~slot_free[{chosen_bank, 1'b0}]};
 
     assign slot_alloc_valid = admit & is_write;
     assign slot_alloc       = chosen_slot;
 
     always_ff @(posedge clk) begin
         if (reset)
-            last_bank <= 1'b1;
+            last_slot <= 2'd2;
         else if (slot_alloc_valid)
-            last_bank <= chosen_bank;
+            last_slot <= chosen_slot;
     end
 
-    // held write-back, until its slot has drained
+    // held write-back, until its last beat is at the port
     always_ff @(posedge clk) begin
         if (reset)
             held_busy <= 1'b0;
         else if (slot_alloc_valid & match_any)
             held_busy <= 1'b1;
-        else if (drained_valid & (drained_slot == held_slot))
+        else if (sent_valid & (sent_slot == held_slot))
             held_busy <= 1'b0;
     end
 

@@ -14,14 +14,23 @@ module mte_reset_tree #(
 
     logic       root_reset;
     logic [2:0] branch_reset;
+    logic [3:0] port_copy;
+    logic [3:0] port_delay1;
+    logic [3:0] port_delay2;
 
     // port stage
     // The four port copies hold the output valids, ready and credits low from
-    // the first cycle of reset, before the tree below has reached the units.
+    // the first cycle of reset. They are stretched over the depth of the tree,
+    // because a one-cycle pulse would otherwise release the ports before the
+    // units below have been reset.
     always_ff @(posedge clk) begin
-        port_reset <= {4{~rst_n}};
-        root_reset <= ~rst_n;
+        port_copy   <= {4{~rst_n}};
+        port_delay1 <= port_copy;
+        port_delay2 <= port_delay1;
+        root_reset  <= ~rst_n;
     end
+
+    assign port_reset = port_copy | port_delay1 | port_delay2;
 
     // branch stage
     always_ff @(posedge clk) begin

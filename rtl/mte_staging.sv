@@ -40,9 +40,9 @@ module mte_staging (
     output logic         drain_last,
     output logic         drain_poison,
 
-    // slot drained
-    output logic         drained_valid,
-    output logic [1:0]   drained_slot
+    // last beat of a slot at the port
+    output logic         sent_valid,
+    output logic [1:0]   sent_slot
 );
 
     // ------------------------------------------------------------------------
@@ -55,7 +55,11 @@ module mte_staging (
     logic       drain_done;
     logic [1:0] drain_slot;
 
-    assign slot_free = ~slot_busy;
+    // A slot is free again in the cycle its last beat is read.
+    always_comb begin
+        for (int s = 0; s < 4; s++)
+            slot_free[s] = ~slot_busy[s] | (drain_done & (drain_slot == 2'(s)));
+    end
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -169,15 +173,6 @@ module mte_staging (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (reset)
-            drained_valid <= 1'b0;
-        else
-            drained_valid <= drain_done;
-        if (drain_done)
-            drained_slot <= drain_slot;
-    end
-
     // ------------------------------------------------------------------------
     // Macros
     // ------------------------------------------------------------------------
@@ -214,6 +209,8 @@ module mte_staging (
     // ------------------------------------------------------------------------
 
     logic         read_valid;
+    logic [1:0]   read_slot;
+    logic [1:0]   capture_slot;
     logic         read_bank;
     logic         read_subchannel;
     logic         read_last;
@@ -233,6 +230,8 @@ module mte_staging (
             read_valid    <= drain_issue;
             capture_valid <= read_valid;
         end
+        read_slot          <= drain_slot;
+        capture_slot       <= read_slot;
         read_bank          <= drain_slot[1];
         read_subchannel    <= drain_subchannel;
         read_last          <= drain_beat == 7'd127;
@@ -269,6 +268,16 @@ module mte_staging (
     assign drain_data   = ({256{~capture_poison & ~capture_bank}} & capture_data[0]) | ({256{~capture_poison & capture_bank}} & capture_data[1]);
     assign drain_last   = capture_last;
     assign drain_poison = capture_poison;
+
+    // Reported as the last beat enters the port register, one cycle before it
+    // is visible on scN_wd_*.
+    always_ff @(posedge clk) begin
+        if (reset)
+            sent_valid <= 1'b0;
+        else
+            sent_valid <= capture_valid & capture_last;
+        sent_slot <= capture_slot;
+    end
 
     // ------------------------------------------------------------------------
     // Invariants
