@@ -232,18 +232,27 @@ module boxfish_mte_tb;
     int    cycle_limit = 200000;
     int    first_error = -1;
 
-    // Own generator, so that +seed decides the traffic in any simulator
-    int unsigned random_state = 32'h2545_F491;
+    // Own generators, one a process, so that +seed gives the same traffic in
+    // any simulator whatever order it runs the processes of one edge
+    localparam int TEST_STREAM    = 0;
+    localparam int DRIVER_STREAM  = 1;
+    localparam int EGRESS_STREAM  = 2;
+    localparam int TRAFFIC_STREAM = 3;
 
-    function automatic int unsigned random32();
-        random_state ^= random_state << 13;
-        random_state ^= random_state >> 17;
-        random_state ^= random_state << 5;
-        return random_state;
+    int unsigned random_state[4] = '{32'h2545_F491, 32'h9E37_79B9, 32'h85EB_CA6B, 32'hC2B2_AE35};
+
+    function automatic int draw(int stream, int maximum, int minimum = 0);
+        int unsigned state;
+        state = random_state[stream];
+        state ^= state << 13;
+        state ^= state >> 17;
+        state ^= state << 5;
+        random_state[stream] = state;
+        return minimum + int'(state % (maximum - minimum + 1));
     endfunction
 
     function automatic int random_range(int maximum, int minimum = 0);
-        return minimum + int'(random32() % (maximum - minimum + 1));
+        return draw(TEST_STREAM, maximum, minimum);
     endfunction
 
     function automatic void fail(string message);
@@ -357,7 +366,7 @@ module boxfish_mte_tb;
         packet.weight     = weight;
         packet.beats      = beats;
         packet.version    = (op == OP_WRITE) ? next_version : 0;
-        packet.not_before = not_before;
+        packet.not_before = (not_before > cycle) ? not_before : cycle + 1;
         packet.resend     = 0;
         next_tag[client]  = (next_tag[client] + 1) % 65536;
         if (op == OP_WRITE)
@@ -452,7 +461,7 @@ module boxfish_mte_tb;
                 sending    = 1;
                 beat_index = 0;
             end
-            if (sending && !(ingress_gap > 0 && random_range(999) < ingress_gap)) begin
+            if (sending && !(ingress_gap > 0 && draw(DRIVER_STREAM, 999) < ingress_gap)) begin
                 ing_tvalid     <= 1'b1;
                 ing_tlast      <= (beat_index == current.beats - 1);
                 ing_tuser      <= (beat_index == 0) ? request_header(current.op, current.client, current.tag, current.page,
@@ -492,7 +501,7 @@ module boxfish_mte_tb;
             packet.tag        = next_tag[client];
             next_tag[client]  = (next_tag[client] + 1) % 65536;
             packet.resend     = 1;
-            packet.not_before = cycle + random_range(backoff_max, backoff_min);
+            packet.not_before = cycle + draw(EGRESS_STREAM, backoff_max, backoff_min);
             if (packet.op == OP_WRITE) begin
                 packet.version = next_version;
                 next_version++;
@@ -507,7 +516,7 @@ module boxfish_mte_tb;
     bit  egress_hold           = 0;
 
     always @(posedge clk) begin
-        egr_tready <= !egress_hold && (egress_ready_permille >= 1000 || random_range(999) < egress_ready_permille);
+        egr_tready <= !egress_hold && (egress_ready_permille >= 1000 || draw(EGRESS_STREAM, 999) < egress_ready_permille);
         if (!rst_n || reset_previous) begin
             in_egress = 0;
         end else if (egr_tvalid === 1'b1 && egr_tready === 1'b1) begin
@@ -668,16 +677,16 @@ module boxfish_mte_tb;
 
     function automatic void odd_packet(int client);
         int choice;
-        choice = random_range(9);
+        choice = draw(TRAFFIC_STREAM, 9);
         case (choice)
-            0: void'(enqueue(OP_NONE, client, random_range(page_pool - 1), random_range(2, 1)));
-            1: void'(enqueue(OP_READ, client, random_range(page_pool - 1), random_range(3, 2)));
-            2: configure(client, random_range(8, 1), 2);
+            0: void'(enqueue(OP_NONE, client, draw(TRAFFIC_STREAM, page_pool - 1), draw(TRAFFIC_STREAM, 2, 1)));
+            1: void'(enqueue(OP_READ, client, draw(TRAFFIC_STREAM, page_pool - 1), draw(TRAFFIC_STREAM, 3, 2)));
+            2: configure(client, draw(TRAFFIC_STREAM, 8, 1), 2);
             3: configure(client, 0);
-            4: configure(client, random_range(8, 1));
-            5: write(client, random_range(page_pool - 1), random_range(PAGE_BEATS - 1, 1));
-            6: write(client, random_range(page_pool - 1), random_range(PAGE_BEATS + 20, PAGE_BEATS + 1));
-            default: configure(client, random_range(4, 1));
+            4: configure(client, draw(TRAFFIC_STREAM, 8, 1));
+            5: write(client, draw(TRAFFIC_STREAM, page_pool - 1), draw(TRAFFIC_STREAM, PAGE_BEATS - 1, 1));
+            6: write(client, draw(TRAFFIC_STREAM, page_pool - 1), draw(TRAFFIC_STREAM, PAGE_BEATS + 20, PAGE_BEATS + 1));
+            default: configure(client, draw(TRAFFIC_STREAM, 4, 1));
         endcase
     endfunction
 
@@ -687,16 +696,16 @@ module boxfish_mte_tb;
                 int client;
                 client = generate_first + step;
                 if (client_queue[client].size() == 0) begin
-                    if (odd_permille > 0 && random_range(999) < odd_permille) begin
+                    if (odd_permille > 0 && draw(TRAFFIC_STREAM, 999) < odd_permille) begin
                         odd_packet(client);
                     end else begin
                         bit is_write;
-                        is_write = alternate ? next_write[client] : (random_range(999) < write_permille);
+                        is_write = alternate ? next_write[client] : (draw(TRAFFIC_STREAM, 999) < write_permille);
                         next_write[client] = !next_write[client];
                         if (is_write)
-                            write(client, random_range(page_pool - 1));
+                            write(client, draw(TRAFFIC_STREAM, page_pool - 1));
                         else
-                            read(client, random_range(page_pool - 1));
+                            read(client, draw(TRAFFIC_STREAM, page_pool - 1));
                     end
                 end
             end
@@ -1411,7 +1420,10 @@ module boxfish_mte_tb;
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
         keep_going   = $test$plusargs("keep_going");
-        random_state       = 32'h9E37_79B9 ^ seed;
+        foreach (random_state[stream])
+            random_state[stream] ^= seed * 32'h0100_0193;
+        u_sc0.random_state ^= seed * 32'h0100_0193;
+        u_sc1.random_state ^= seed * 32'h01F3_5A07;
         u_sc0.random_state = 32'h85EB_CA6B ^ seed;
         u_sc1.random_state = 32'hC2B2_AE35 ^ seed;
 

@@ -668,7 +668,7 @@ module mte_ref_model (
         foreach (page_requests[page]) begin
             int expected;
             expected = epoch_base.exists(page) ? epoch_base[page] : 0;
-            foreach (page_requests[page][index]) begin
+            for (int index = 0; index < page_requests[page].size(); index++) begin
                 int id;
                 id = page_requests[page][index];
                 if (id < epoch_req)
