@@ -37,6 +37,14 @@ set_tie_cells -low {TIELOx1_ASAP7_75t_L L} -high {TIEHIx1_ASAP7_75t_L H} -per_po
 # ============================================================================
 
 read_rtl -top $top {*}$rtl_files
+
+# A count run keeps the units as modules only to report their cells, and
+# writes no netlist.
+set count_run [info exists env(FLOW_COUNT_UNITS)]
+if {$count_run} {
+    set_keep_hierarchy $block(units)
+}
+
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Instantiated clock gates stay, also those whose enable is constant.
@@ -50,32 +58,14 @@ if {[llength $gates]} {
 # Synthesis
 # ============================================================================
 
-synthesize -stages [file join $out_dir stages]
-
-write_netlist [file join $out_dir $top.v]
-
-report_results                  > [file join $report_dir synth_results.txt]
-report_cell_usage               > [file join $report_dir synth_cells.txt]
-report_estimate -path_count 4   > [file join $report_dir synth_estimate.txt]
-report_checks -path_count 20    > [file join $report_dir synth_paths.txt]
-
-# ============================================================================
-# Cells by unit
-# ============================================================================
-
-# Flat names begin with the instance of their unit.
-set count {}
-set area {}
-foreach cell [get_cells *] {
-    set name [get_full_name $cell]
-    set unit [expr {[regexp {^\\?([^.]+)\.} $name -> head] ? $head : "(top)"}]
-    dict incr count $unit
-    if {![dict exists $area $unit]} { dict set area $unit 0.0 }
-    dict set area $unit [expr {[dict get $area $unit] + [get_property $cell area]}]
+if {$count_run} {
+    synthesize
+    report_cell_usage > [file join $report_dir synth_units.txt]
+} else {
+    synthesize -stages [file join $out_dir stages]
+    write_netlist [file join $out_dir $top.v]
+    report_results                  > [file join $report_dir synth_results.txt]
+    report_cell_usage               > [file join $report_dir synth_cells.txt]
+    report_estimate -path_count 4   > [file join $report_dir synth_estimate.txt]
+    report_checks -path_count 20    > [file join $report_dir synth_paths.txt]
 }
-set channel [open [file join $report_dir synth_units.txt] w]
-puts $channel [format "%-28s %10s %12s" unit cells area_um2]
-foreach unit [lsort [dict keys $count]] {
-    puts $channel [format "%-28s %10d %12.1f" $unit [dict get $count $unit] [dict get $area $unit]]
-}
-close $channel
