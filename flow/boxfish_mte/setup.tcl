@@ -1,0 +1,101 @@
+# ============================================================================
+# setup.tcl
+# Boxfish-MTE block settings for the flow
+# ============================================================================
+
+# ============================================================================
+# Design
+# ============================================================================
+
+set block(top)               boxfish_mte
+set block(platform)          asap7
+set block(staging_macro)     fakeram_256x64
+set block(descriptor_macro)  fakeregfile_128x64
+set block(macros)            [list $block(staging_macro) $block(descriptor_macro)]
+set block(units)             {mte_ingress mte_conflict_table mte_desc_queues mte_dwrr
+                              mte_staging mte_sc_port mte_egress mte_reset_tree}
+
+# ============================================================================
+# Technology
+# ============================================================================
+
+# Synthesis maps to LVT alone. SLVT is offered only to timing repair, and the
+# placed design is held to the share below.
+set block(vt_logic)          L
+set block(vt_fast)           SL
+set block(slvt_max_share)    0.32
+
+set block(signal_layers)     M2-M7
+set block(clock_layers)      M4-M7
+set block(top_signal_layer)  M7
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# The outline follows the first synthesis until RTL freeze, when die_size is
+# set to the figure in the run record of that synthesis.
+set block(utilization)       0.48
+set block(utilization_limit) 0.56
+set block(aspect)            1.6
+set block(die_size)          {}
+set block(core_margin)       1.08
+
+set block(macro_halo)        2.0
+set block(tap_distance)      25.0
+
+# Staging columns and the descriptor store
+set block(bank_columns)      2
+set block(macros_per_column) 4
+set block(descriptor_offset) 0.5
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+set block(pin_layers_h)      {M4 M6}
+set block(pin_layers_v)      {M5}
+set block(pin_corner_gap)    3.0
+set block(pin_centre_span)   8.0
+set block(pin_scan_span)     12.0
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set block(power_net)         VDD
+set block(ground_net)        VSS
+set block(strap_width)       1.0
+set block(strap_pitch)       10.0
+set block(strap_offset)      2.5
+set block(rail_via_columns)  2
+set block(strap_cut_pitch)   0.114
+
+# M8 straps sit on rails of their own net, so pitch and gap are odd and even
+# multiples of the row height.
+set block(m8_width)          0.144
+set block(m8_gap)            [expr {21 * 0.270 - 0.144}]
+set block(m8_pitch)          [expr {42 * 0.270}]
+set block(m8_offset)         [expr {2 * 0.270 - 0.072}]
+
+# M7 tracks left to the top level over the macro columns
+set block(band_share)        [expr {1.0 / 3.0}]
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+set block(scan_chains)       8
+set block(scan_flop)         SDFHx1_ASAP7_75t_L
+set block(scan_enable)       scan_en
+set block(scan_in)           scan_in
+set block(scan_out)          scan_out
+set block(scan_fanout)       24
+set block(scan_buffer)       BUFx4_ASAP7_75t_L
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set block(place_density)     0.62
+set block(setup_target)      -62
