@@ -1,0 +1,171 @@
+# ============================================================================
+# Makefile
+# Boxfish-MTE flow from RTL to placement
+# ============================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN       ?= boxfish_mte
+THREADS      ?= 8
+BUILD        := build/$(DESIGN)
+BLOCK_DIR    := flow/$(DESIGN)
+SETUP        := $(BLOCK_DIR)/setup.tcl
+FLOW_HOME    ?= /opt/orfs/flow
+export FLOW_HOME
+
+include tools/tools.mk
+
+# ============================================================================
+# Design inputs from design.json
+# ============================================================================
+
+design_field  = $(shell python3 -c 'import json; print(*json.load(open("design.json"))$(1))')
+RTL_FILES    := $(call design_field,["files"])
+FUNC_SDC     := $(firstword $(call design_field,["flow"]["sdc"]))
+SCAN_SDC     ?= constraints/$(DESIGN)_scan_shift.sdc
+
+TECH         := $(BUILD)/tech/tech.tcl
+NETLIST      := $(BUILD)/synth/$(DESIGN).v
+FLOORPLAN    := $(BUILD)/floorplan/$(DESIGN).odb
+PLACED       := $(BUILD)/place/$(DESIGN).odb
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stage is redone when the sums of its inputs change, not their dates. The
+# stamp is rewritten only then, so make sees it as new only then.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+
+# ============================================================================
+# Technology set-up
+# ============================================================================
+
+.PHONY: tech
+tech: $(TECH)
+
+$(BUILD)/tech/inputs.sha: FORCE
+	$(call stamp,flow/lib/tech.tcl $(SETUP),$(FLOW_HOME))
+
+$(TECH): $(BUILD)/tech/inputs.sha
+	tclsh flow/lib/tech.tcl $(SETUP) $(@D)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+.PHONY: synth
+synth: $(NETLIST)
+
+$(BUILD)/synth/inputs.sha: $(TECH) FORCE
+	$(call stamp,$(RTL_FILES) $(FUNC_SDC) $(SETUP) $(TECH) $(SYNTH_SCRIPT),$(SYNTH_VERSION))
+
+$(NETLIST): $(BUILD)/synth/inputs.sha
+	rm -rf $(@D)/stages
+	$(call synth_run,$(TECH),$(SETUP),$(FUNC_SDC),$(@D),$(RTL_FILES)) 2>&1 | tee $(@D)/synth.log
+
+# Cells by unit come from a second run that keeps the units as modules.
+.PHONY: synth-units
+synth-units: $(BUILD)/synth/units/reports/synth_units.txt
+
+$(BUILD)/synth/units/reports/synth_units.txt: $(BUILD)/synth/inputs.sha
+	FLOW_COUNT_UNITS=1 $(call synth_run,$(TECH),$(SETUP),$(FUNC_SDC),$(BUILD)/synth/units,$(RTL_FILES)) \
+		2>&1 | tee $(BUILD)/synth/units/synth.log
+
+# ============================================================================
+# Layout stages
+# ============================================================================
+
+# Each stage starts from the database that the previous one saved.
+layout_env = FLOW_TECH=$(TECH) FLOW_SETUP=$(SETUP) FLOW_BLOCK_DIR=$(BLOCK_DIR) \
+	FLOW_SDC=$(FUNC_SDC) FLOW_SCAN_SDC=$(SCAN_SDC) FLOW_OUT=$(@D) FLOW_IN=$(1)
+
+.PHONY: floorplan place
+floorplan: $(FLOORPLAN)
+place: $(PLACED)
+
+$(BUILD)/floorplan/inputs.sha: $(NETLIST) FORCE
+	$(call stamp,$(NETLIST) $(TECH) $(FUNC_SDC) $(SETUP) $(BLOCK_DIR)/floorplan.tcl flow/lib/common.tcl \
+		flow/lib/floorplan.tcl flow/lib/pdn.tcl scripts/scan_swap.tcl,$(LAYOUT_VERSION) $(THREADS))
+
+$(FLOORPLAN): $(BUILD)/floorplan/inputs.sha
+	$(call layout_env,$(NETLIST)) $(call layout_run,flow/lib/floorplan.tcl,$(@D)/floorplan.log)
+
+$(BUILD)/place/inputs.sha: $(FLOORPLAN) FORCE
+	$(call stamp,$(FLOORPLAN) $(TECH) $(FUNC_SDC) $(SETUP) flow/lib/common.tcl flow/lib/place.tcl \
+		scripts/scan_stitch.tcl,$(LAYOUT_VERSION) $(THREADS))
+
+$(PLACED): $(BUILD)/place/inputs.sha
+	$(call layout_env,$(FLOORPLAN)) $(call layout_run,flow/lib/place.tcl,$(@D)/place.log)
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+.PHONY: check-floorplan check-floorplan-bad check-constraints check-constraints-bad ci-flow
+
+check_env = FLOW_TECH=$(TECH) FLOW_SETUP=$(SETUP) FLOW_CHECK_DB=$(PLACED)
+
+check-floorplan: $(PLACED)
+	$(check_env) FLOW_OUT=$(BUILD)/place \
+		$(call layout_run,scripts/check_floorplan.tcl,$(BUILD)/place/check_floorplan.log)
+
+# The check must fail on a placed design that misses the targets.
+check-floorplan-bad: $(PLACED)
+	if $(check_env) FLOW_OUT=$(BUILD)/place/bad FLOW_CHECK_CASE=tests/cases/floorplan_bad.tcl \
+		$(call layout_run,scripts/check_floorplan.tcl,$(BUILD)/place/check_floorplan_bad.log); then \
+		echo "check-floorplan-bad: the check passed a broken floorplan" >&2; exit 1; \
+	else \
+		echo "check-floorplan-bad: the check failed the broken floorplan, as it must"; \
+	fi
+
+check-constraints: $(PLACED)
+	$(check_env) FLOW_CHECK_SDC=$(FUNC_SDC) \
+		$(call layout_run,scripts/check_constraints.tcl,$(BUILD)/place/check_func.log)
+	$(check_env) FLOW_CHECK_SDC=$(SCAN_SDC) \
+		$(call layout_run,scripts/check_constraints.tcl,$(BUILD)/place/check_scan_shift.log)
+
+# The constraint check must fail on a constraint that matches nothing.
+check-constraints-bad: $(PLACED)
+	if $(check_env) FLOW_CHECK_SDC=tests/cases/constraints_unmatched.sdc \
+		$(call layout_run,scripts/check_constraints.tcl,$(BUILD)/place/check_unmatched.log); then \
+		echo "check-constraints-bad: the check passed an unmatched constraint" >&2; exit 1; \
+	else \
+		echo "check-constraints-bad: the check failed the unmatched constraint, as it must"; \
+	fi
+
+# Synthesis through placement, and the checks that CI holds it to
+ci-flow: check-constraints check-floorplan check-floorplan-bad check-constraints-bad
+
+# ============================================================================
+# Picture
+# ============================================================================
+
+.PHONY: picture
+picture: $(BUILD)/place/$(DESIGN).png
+
+$(BUILD)/place/$(DESIGN).png: $(PLACED)
+	QT_QPA_PLATFORM=offscreen FLOW_TECH=$(TECH) FLOW_DEF=$(BUILD)/place/$(DESIGN).def FLOW_PNG=$@ \
+		openroad -no_init -no_splash -exit scripts/picture.tcl
+
+# ============================================================================
+# Other engineers' parts
+# ============================================================================
+
+-include model/model.mk
+-include tools/eqcheck.mk
+-include scripts/early.mk
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,106 @@
+# ============================================================================
+# common.tcl
+# Settings and procedures shared by the stages
+# ============================================================================
+
+source $::env(FLOW_TECH)
+source $::env(FLOW_SETUP)
+set flow_out $::env(FLOW_OUT)
+set report_dir [file join $flow_out reports]
+file mkdir $report_dir
+
+# ============================================================================
+# Loading
+# ============================================================================
+
+# Libraries at the slow corner, where setup is judged until the clock tree
+proc read_views {} {
+    global tech
+    read_lef $tech(tech_lef)
+    foreach lef [concat $tech(cell_lefs) $tech(macro_lefs)] {
+        read_lef $lef
+    }
+    foreach lib $tech(libs,slow) {
+        read_liberty $lib
+    }
+}
+
+proc read_constraints {} {
+    global tech
+    read_sdc $::env(FLOW_SDC)
+    source $tech(rc_script)
+    set_routing_layers -signal $tech(signal_layers) -clock $tech(clock_layers)
+    set_dont_use [concat $tech(dont_use) [get_lib_cells $tech(fast_vt_cells)]]
+}
+
+# ============================================================================
+# Saving
+# ============================================================================
+
+proc save_stage {name} {
+    global flow_out block
+    set base [file join $flow_out $block(top)]
+    write_def $base.def
+    write_verilog $base.v
+    write_db $base.odb
+    puts "flow: saved $name to $base.odb"
+}
+
+# ============================================================================
+# Queries
+# ============================================================================
+
+proc dbu {microns} {
+    expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc microns {dbu} {
+    expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc instances_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} { dict set found [$inst getName] $inst }
+    }
+    lmap name [lsort -dictionary [dict keys $found]] { dict get $found $name }
+}
+
+# M7 tracks in the band [lo, hi] (dbu) and those that no supply shape blocks
+proc band_tracks {lo hi} {
+    set block [ord::get_db_block]
+    set layer [[$block getTech] findLayer $::block(top_signal_layer)]
+    set reach [expr {[$layer getSpacing] + [$layer getWidth] / 2}]
+    set blocked {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+                    set layers [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]
+                } else {
+                    set layers [list [[$box getTechLayer] getName]]
+                }
+                if {[$layer getName] ni $layers} continue
+                if {[$box xMax] + $reach <= $lo || [$box xMin] - $reach >= $hi} continue
+                lappend blocked [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
+            }
+        }
+    }
+    set grid [$block findTrackGrid $layer]
+    set total 0
+    set inside 0
+    set free 0
+    foreach x [$grid getGridX] {
+        incr total
+        if {$x < $lo || $x > $hi} continue
+        incr inside
+        set clear 1
+        foreach span $blocked {
+            if {$x > [lindex $span 0] && $x < [lindex $span 1]} { set clear 0; break }
+        }
+        incr free $clear
+    }
+    return [list $total $inside $free]
+}

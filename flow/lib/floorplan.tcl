@@ -1,0 +1,144 @@
+# ============================================================================
+# floorplan.tcl
+# Outline, macros, pins, taps, power grid and scan swap
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_views
+read_verilog $::env(FLOW_IN)
+link_design $block(top)
+
+set db_block [ord::get_db_block]
+set db       [ord::get_db]
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+# Cell area as placed after the scan swap, with every flop at the scan cell's size
+set scan_master [$db findMaster $block(scan_flop)]
+set scan_area [expr {[microns [$scan_master getWidth]] * [microns [$scan_master getHeight]]}]
+set cell_area 0.0
+set macro_area 0.0
+set flops 0
+foreach inst [$db_block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[string match DFFHQN* [$master getName]]} {
+        set cell_area [expr {$cell_area + $scan_area}]
+        incr flops
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+set margin $block(core_margin)
+if {[llength $block(die_size)] == 2} {
+    lassign $block(die_size) die_width die_height
+} else {
+    # Die of the given aspect whose core, a margin inside it, holds cells and
+    # macros at the starting utilization
+    set core_need [expr {($cell_area + $macro_area) / $block(utilization)}]
+    set a $block(aspect)
+    set die_width [expr {((1 + $a) * 2 * $margin
+        + sqrt(pow((1 + $a) * 2 * $margin, 2) - 4 * $a * (4 * $margin * $margin - $core_need))) / (2 * $a)}]
+    set die_height [expr {$a * $die_width}]
+}
+set core_width  [expr {round(($die_width - 2 * $margin) / $tech(site_width)) * $tech(site_width)}]
+set core_height [expr {round(($die_height - 2 * $margin) / $tech(row_height)) * $tech(row_height)}]
+set die_width   [expr {$core_width + 2 * $margin}]
+set die_height  [expr {$core_height + 2 * $margin}]
+
+initialize_floorplan -site $tech(site) \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $tech(tracks_script)
+read_constraints
+
+set channel [open [file join $report_dir outline.txt] w]
+puts $channel [format "%-24s %12.3f" "cell area (um2)" $cell_area]
+puts $channel [format "%-24s %12.3f" "macro area (um2)" $macro_area]
+puts $channel [format "%-24s %12d" "flops (as scan cells)" $flops]
+puts $channel [format "%-24s %12.3f" "die width (um)" $die_width]
+puts $channel [format "%-24s %12.3f" "die height (um)" $die_height]
+puts $channel [format "%-24s %12.3f" "core width (um)" $core_width]
+puts $channel [format "%-24s %12.3f" "core height (um)" $core_height]
+puts $channel [format "%-24s %12.4f" "aspect" [expr {$die_height / $die_width}]]
+puts $channel [format "%-24s %12.4f" "utilization" [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+close $channel
+
+# ============================================================================
+# Macros and pin regions
+# ============================================================================
+
+source [file join $::env(FLOW_BLOCK_DIR) floorplan.tcl]
+
+# ============================================================================
+# Rows, taps and pins
+# ============================================================================
+
+tapcell -distance $block(tap_distance) \
+    -tapcell_master $tech(tap_cell) \
+    -endcap_master $tech(tap_cell) \
+    -halo_width_x $block(macro_halo) \
+    -halo_width_y $block(macro_halo)
+
+place_pins -hor_layers $block(pin_layers_h) -ver_layers $block(pin_layers_v) \
+    -corner_avoidance $block(pin_corner_gap)
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+source [file join [file dirname [info script]] pdn.tcl]
+
+# ============================================================================
+# M7 band for the top level
+# ============================================================================
+
+# The band is centred on the staging columns and widened, one track at a
+# time, until the tracks that no supply stack blocks reach the share.
+set column_lo [dbu 1e6]
+set column_hi 0
+foreach inst [instances_of $block(staging_macro)] {
+    set box [$inst getBBox]
+    set column_lo [expr {min($column_lo, [$box xMin])}]
+    set column_hi [expr {max($column_hi, [$box xMax])}]
+}
+set centre [expr {($column_lo + $column_hi) / 2}]
+set m7 [[$db getTech] findLayer $block(top_signal_layer)]
+set pitch [$m7 getPitchX]
+set total [lindex [band_tracks 0 0] 0]
+set needed [expr {int(ceil($total * $block(band_share)))}]
+set half [expr {$needed * $pitch / 2}]
+while {1} {
+    lassign [band_tracks [expr {$centre - $half}] [expr {$centre + $half}]] total inside free
+    if {$free >= $needed} break
+    set half [expr {$half + $pitch / 2 * ($needed - $free)}]
+}
+set band_lo [expr {$centre - $half}]
+set band_hi [expr {$centre + $half}]
+set die [$db_block getDieArea]
+odb::dbObstruction_create $db_block $m7 $band_lo [$die yMin] $band_hi [$die yMax]
+
+set channel [open [file join $report_dir band.txt] w]
+puts $channel [format "%-24s %12.3f" "band low x (um)" [microns $band_lo]]
+puts $channel [format "%-24s %12.3f" "band high x (um)" [microns $band_hi]]
+puts $channel [format "%-24s %12d" "M7 tracks in die" $total]
+puts $channel [format "%-24s %12d" "M7 tracks in band" $inside]
+puts $channel [format "%-24s %12d" "free tracks in band" $free]
+puts $channel [format "%-24s %12d" "free tracks needed" $needed]
+close $channel
+
+# ============================================================================
+# Scan swap
+# ============================================================================
+
+source scripts/scan_swap.tcl
+global_connect
+
+report_design_area
+save_stage floorplan
