@@ -266,10 +266,12 @@ module boxfish_mte_tb;
     endfunction
 
     task automatic finish_run();
-        if (total_errors() == 0)
+        if (total_errors() == 0) begin
             $display("BENCH PASS");
-        else
+        end else begin
             $display("BENCH FAIL (%0d errors, test %s)", total_errors(), test_name);
+            $error("test %s failed", test_name);
+        end
         $finish;
     endtask
 
