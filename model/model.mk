@@ -52,7 +52,7 @@ model-check-%: model-tool
 	fi
 	@grep -q 'No error found' $(MODEL_BUILD)/$*.log || \
 	  { echo "model: $* gave no verdict" >&2; exit 1; }
-	@echo "model: $* passed, $$(grep 'rules fired' $(MODEL_BUILD)/$*.log | sed 's/^[[:space:]]*//')"
+	@echo "model: $* passed, $$(grep -v thread $(MODEL_BUILD)/$*.log | grep 'rules fired in' | sed 's/^[[:space:]]*//')"
 
 # ============================================================================
 # Broken variants, each expected to fail with its own message
