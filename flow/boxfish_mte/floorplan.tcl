@@ -67,7 +67,13 @@ set store_w [microns [[$store getMaster] getWidth]]
 set store_h [microns [[$store getMaster] getHeight]]
 set east_lo [expr {$centre_x + $macro_w + $block(macro_halo)}]
 set east_hi [expr {$core_hi_x - $block(macro_halo) - $store_w}]
-set store_x [snap [expr {$east_lo + $block(descriptor_offset) * ($east_hi - $east_lo)}] $tech(site_width)]
+set store_x [expr {$east_lo + $block(descriptor_offset) * ($east_hi - $east_lo)}]
+
+# The store is narrower than the strap pitch, so it is moved to the nearest
+# place where one M9 strap of each net crosses it whole.
+set strap_step [expr {round(($store_x + $block(store_strap_inset) - $core_lo_x - $block(strap_offset)) / $block(strap_pitch))}]
+set store_x [snap [expr {$core_lo_x + $block(strap_offset) + $strap_step * $block(strap_pitch)
+    - $block(store_strap_inset)}] $tech(site_width)]
 set store_y [expr {$core_lo_y + [snap [expr {($core_hi_y - $core_lo_y - $store_h) / 2}] $tech(row_height)]}]
 place_macro -macro_name [$store getName] -location [list $store_x $store_y] -orientation MY -exact
 $store setPlacementStatus FIRM

@@ -48,6 +48,7 @@ set block(tap_distance)      25.0
 set block(bank_columns)      2
 set block(macros_per_column) 4
 set block(descriptor_offset) 0.5
+set block(store_strap_inset) 1.5
 
 # ============================================================================
 # Pins

@@ -37,11 +37,12 @@ proc read_constraints {} {
 # Saving
 # ============================================================================
 
+# The netlist leaves out the taps, which have no logic.
 proc save_stage {name} {
-    global flow_out block
+    global flow_out block tech
     set base [file join $flow_out $block(top)]
     write_def $base.def
-    write_verilog $base.v
+    write_verilog -remove_cells [list $tech(tap_cell)] $base.v
     write_db $base.odb
     puts "flow: saved $name to $base.odb"
 }
