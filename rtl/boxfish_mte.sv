@@ -4,7 +4,7 @@
 // ============================================================================
 
 module boxfish_mte #(
-    parameter int DEPTH = 128
+    parameter int DEPTH = 96
 ) (
     input  logic         clk,
     input  logic         rst_n,

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module mte_ingress #(
-    parameter  int DEPTH      = 128,
+    parameter  int DEPTH      = 96,
     localparam int ENTRY_BITS = $clog2(DEPTH)
 ) (
     input  logic                  clk,

@@ -8,7 +8,7 @@ package mte_tb_pkg;
     // ------------------------------------------------------------------------
     // Sizes and link parameters
     // ------------------------------------------------------------------------
-    localparam int TABLE_DEPTH    = 128;
+    localparam int TABLE_DEPTH    = 96;
     localparam int CLIENTS        = 64;
     localparam int SHARED_ENTRIES = TABLE_DEPTH - CLIENTS;
     localparam int PAGE_BEATS     = 128;
