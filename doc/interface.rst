@@ -138,6 +138,13 @@ configuration with weight 0  completion with status WEIGHT_REFUSED; the
                              weight is unchanged
 ============================ ===========================================
 
+The header checks are made in the order below, and the first that applies
+gives the status: op = 3 (BAD_OPCODE), a read or configuration longer than
+one beat (LENGTH_ERROR), weight 0 (WEIGHT_REFUSED), the client share of 5.2
+(RETRY), and the held write-back rule of 7.2 (RETRY). A retried write-back
+reports RETRY even when its length is also wrong. The beats of a poisoned
+write-back carry zero data on ``scN_wd_data``.
+
 A write-back with a length error is a full request in every other respect.
 It takes a table entry and a staging slot, is ordered with other requests to
 its page as in section 7, and its command is sent with ``scN_cmd_write`` set.
@@ -201,9 +208,15 @@ configuration       1        OK or WEIGHT_REFUSED
 any, not admitted   1        RETRY, LENGTH_ERROR or BAD_OPCODE
 =================== ======== ==============================================
 
-A one-beat completion has ``egr_tlast`` set and ``egr_tdata`` = 0. A
-write-back with both a length error and an acknowledgement error reports
-LENGTH_ERROR.
+A one-beat completion has ``egr_tlast`` set, ``egr_tdata`` = 0 and bit 27
+= 0. A write-back with both a length error and an acknowledgement error
+reports LENGTH_ERROR. A write-back that completes with CTRL_ERROR has been
+sent to the controller in full, and later reads return what the controller
+holds.
+
+A read's completion header leaves before the read has finished, and a
+write-back's after its acknowledgement. The entry is freed by whichever of
+the two events comes second, within four cycles of it.
 
 4.4 Egress handshake
 --------------------
@@ -234,8 +247,10 @@ staging slot              write-back only, from admission until its
                           last beat has been written to the controller
 ========================= ============================================
 
-The conflict table has DEPTH entries (128). The descriptor store has 128
-words, and the staging buffer four page slots.
+The conflict table has DEPTH = 96 entries. The descriptor store has 128
+words, and the staging buffer four page slots. A write-back header waits
+until an entry, a descriptor word and a slot are all free, even when the
+match then answers it with RETRY.
 
 When a resource is short and the request can wait for it, ``ing_tready``
 stays low until the resource is free. A configuration packet and a request
@@ -245,8 +260,11 @@ no table entry, no descriptor and no slot.
 5.2 Client share of the table
 -----------------------------
 
-Each client holds a reserve of one table entry. The other DEPTH - 64
-entries are shared. A client with no request outstanding is always admitted
+Each client holds a reserve of one table entry. The other DEPTH - 64 = 32
+entries are shared. A client has a request outstanding while it holds a
+table entry, from admission until the entry is freed. The shared entries in
+use are the sum over the clients of the entries each holds beyond its
+first. A client with no request outstanding is always admitted
 (subject only to descriptor words and staging slots). A client with one or
 more requests outstanding is admitted only while fewer than DEPTH - 64
 shared entries are in use. Otherwise its request is answered with RETRY and
@@ -276,8 +294,8 @@ data with status OK. The engine does not check the rule.
 
 Completions that need no table entry (configuration, RETRY, LENGTH_ERROR of
 a read or configuration, BAD_OPCODE) wait in a queue of four entries in
-ingress order. When that queue is full, ``ing_tready`` falls at the next
-header until a place is free.
+ingress order. While that queue is full, every header waits, whatever its
+kind.
 
 6 Configuration and scheduling
 ==============================
@@ -313,6 +331,7 @@ Each subchannel issues commands in the order below.
    is held, or whose queue is empty, is skipped and keeps no deficit.
 
 Reads of one client on one subchannel are issued in order of admission.
+After reset the round starts at client 0.
 Write-backs are not charged to any deficit.
 
 6.4 Fairness
@@ -343,7 +362,10 @@ may still be held for its completion.
 The table compares each new header with every unfinished entry in the cycle
 of admission, and the new entry is visible to the next header. A request
 that finishes in the same cycle in which a later request to its page is
-matched is seen as finished.
+matched is seen as finished. Only the finish is seen in the same cycle. The
+client counts of 5.2, the held write-back of 7.2 and the free entries are
+taken as they stood at the start of the cycle, so a freed entry can be
+given out again from the next cycle.
 
 7.2 Held requests
 -----------------
@@ -421,7 +443,7 @@ Cycle                      At the ports
                            ``scN_rsp_credit`` are low
 ========================== ================================================
 
-Every transfer at edge 1 or later, up to the end of reset, is void on both
+Every transfer at edge 0 or later, up to the end of reset, is void on both
 sides of every port. All requests in flight are lost, with no completion.
 
 The engine's reset is the channel's reset. The two subchannel controllers,
