@@ -90,16 +90,16 @@ tied low and ``scan_in`` is unused. The chains are stitched after synthesis.
 The header is the value of ``ing_tuser`` on the first beat of a packet. The
 fields are listed below. ``ing_tuser`` on later beats is ignored.
 
-========= ===== ==========================================================
-Bits      Field Meaning
-========= ===== ==========================================================
-[1:0]     op    0 read, 1 write-back, 2 configuration, 3 not defined
+========= ====== =========================================================
+Bits      Field  Meaning
+========= ====== =========================================================
+[1:0]     op     0 read, 1 write-back, 2 configuration, 3 not defined
 [7:2]     client client number, 0 to 63
-[23:8]    tag   the client's tag, returned in the completion
-[51:24]   page  page number
+[23:8]    tag    the client's tag, returned in the completion
+[51:24]   page   page number
 [59:52]   weight new weight of the client, configuration only
-[63:60]   --    ignored
-========= ===== ==========================================================
+[63:60]   --     ignored
+========= ====== =========================================================
 
 3.2 Packet kinds
 ----------------
