@@ -166,6 +166,24 @@ $(BUILD)/place/$(DESIGN).png: $(PLACED)
 -include tools/eqcheck.mk
 -include scripts/early.mk
 
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# Lock, design, bench and mutants, then the flow through placement with its
+# checks, the equivalence proof of its last netlist and the early sign-off.
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_JOBS      ?= 8
+
+.PHONY: ci signoff-ci
+signoff-ci:
+	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci
+
+ci: signoff-ci
+	$(MAKE) ci-flow
+	$(MAKE) eqcheck
+	$(MAKE) early
+
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)
