@@ -79,6 +79,7 @@ $(NETLIST): $(BUILD)/synth/inputs.sha
 synth-units: $(BUILD)/synth/units/reports/synth_units.txt
 
 $(BUILD)/synth/units/reports/synth_units.txt: $(BUILD)/synth/inputs.sha
+	mkdir -p $(BUILD)/synth/units
 	FLOW_COUNT_UNITS=1 $(call synth_run,$(TECH),$(SETUP),$(FUNC_SDC),$(BUILD)/synth/units,$(RTL_FILES)) \
 		2>&1 | tee $(BUILD)/synth/units/synth.log
 
