@@ -639,6 +639,14 @@ module boxfish_mte_tb;
     task automatic round_trial(int sc, int clients[$], int reads, int focus, output int runs, output int focus_runs);
         int from_edge;
         int limit;
+
+        // A read past the table share would be retried into the window.
+        if (clients.size() * reads > clients.size() + SHARED_ENTRIES) begin
+            fail($sformatf("round trial of %0d reads for %0d clients does not fit the table share", clients.size() * reads,
+                           clients.size()));
+            finish_run();
+        end
+
         limit        = client_limit;
         client_limit = 0;
         if (sc == 0) u_sc0.cmd_credit_hold = 1; else u_sc1.cmd_credit_hold = 1;
@@ -656,6 +664,11 @@ module boxfish_mte_tb;
         runs = u_model.check_rounds(sc, from_edge, focus, focus_runs);
         client_limit = limit;
     endtask
+
+    // Reads a client can queue when every one of count clients is backlogged
+    function automatic int share_of(int count);
+        return 1 + SHARED_ENTRIES / count;
+    endfunction
 
     task automatic set_weights(int clients[$], int weights[$]);
         foreach (clients[index])
@@ -861,15 +874,18 @@ module boxfish_mte_tb;
         int first;
         int held_read;
         int from_edge;
+        int backlog;
+        int start_reads;
+        int start_edge;
         ideal_links();
         client_limit = 0;
 
         // weights 1 to 4 and 200
         set_weights('{1, 2, 3, 4, 8}, '{1, 2, 3, 4, 200});
-        round_trial(0, '{1, 2, 3, 4, 8}, 12, 8, runs, focus_runs);
+        round_trial(0, '{1, 2, 3, 4, 8}, share_of(5), 8, runs, focus_runs);
         if (runs < 8)
             fail($sformatf("weighted round checked only %0d turns", runs));
-        round_trial(1, '{1, 2, 3, 4}, 10, 4, runs, focus_runs);
+        round_trial(1, '{1, 2, 3, 4}, share_of(4), 4, runs, focus_runs);
         if (runs < 8)
             fail($sformatf("weighted round on subchannel 1 checked only %0d turns", runs));
 
@@ -888,11 +904,26 @@ module boxfish_mte_tb;
         read(5, page);
         for (int count = 0; count < 6; count++)
             read(5, fresh_page(0));
+
+        // client 5 takes six shared entries, the other six clients the rest
+        backlog     = 1 + (SHARED_ENTRIES - 6) / 6;
+        start_reads = u_sc0.read_commands;
         for (int client = 10; client <= 15; client++)
-            for (int count = 0; count < 10; count++)
+            for (int count = 0; count < backlog; count++)
                 read(client, fresh_page(0));
         wait_sent();
-        wait_cycles(1200);
+
+        // Release the held read after one full round of the others (eight
+        // reads at these weights), so that they are still backlogged when
+        // the turn of client 5 comes.
+        start_edge = cycle;
+        while (u_sc0.read_commands - start_reads < 8) begin
+            @(posedge clk);
+            if (cycle - start_edge > 4000) begin
+                fail("clients 10 to 15 were not served while client 5 waited");
+                finish_run();
+            end
+        end
         hold_page(page, 0);
         wait_quiet();
         held_read = find_request(5, page, OP_READ, first);
@@ -1195,7 +1226,7 @@ module boxfish_mte_tb;
     endtask
 
     // ------------------------------------------------------------------------
-    // full: table, descriptor store and staging slots full, entry reuse
+    // full: table and staging slots full, entry reuse
     // ------------------------------------------------------------------------
     task automatic test_full();
         int stalled;
@@ -1207,15 +1238,18 @@ module boxfish_mte_tb;
         // Reads on subchannel 0 wait for command credits and write-backs on
         // subchannel 1 are acknowledged while egress is stopped, so every
         // entry is held and the write-back entries have finished but not
-        // sent their completions (review R3 and R4).
+        // sent their completions (review R3 and R4). Every client takes its
+        // reserve, the write-backs eight shared entries and extra reads the
+        // rest, so the table is full to exactly TABLE_DEPTH entries.
         egress_hold = 1;
         u_sc0.cmd_credit_hold = 1;
-        for (int client = 8; client < CLIENTS; client++)
-            for (int count = 0; count < 2; count++)
-                read(client, fresh_page(0));
         for (int client = 0; client < 8; client++)
             for (int count = 0; count < 2; count++)
                 write(client, fresh_page(1));
+        for (int client = 8; client < CLIENTS; client++)
+            read(client, fresh_page(0));
+        for (int extra = 0; extra < SHARED_ENTRIES - 8; extra++)
+            read(8 + extra % (CLIENTS - 8), fresh_page(0));
         wait_sent();
         wait_cycles(300);
         read(0, fresh_page(0));
