@@ -145,14 +145,14 @@ module boxfish_mte #(
     logic [3:0]            slot_free;
     logic                  slot_alloc_valid;
     logic [1:0]            slot_alloc;
+    logic                  slot_alloc_held;
     logic                  fill_valid;
     logic [1:0]            fill_slot;
     logic [6:0]            fill_beat;
     logic [255:0]          fill_data;
     logic                  fill_complete;
     logic                  fill_poison;
-    logic                  sent_valid;
-    logic [1:0]            sent_slot;
+    logic                  held_sent;
     logic                  issue0_valid;
     logic [1:0]            issue0_slot;
     logic                  issue1_valid;
@@ -243,10 +243,10 @@ module boxfish_mte #(
         .enqueue_held         (enqueue_held),
         .enqueue_wait         (enqueue_wait),
         .slot_free            (slot_free),
-        .sent_valid           (sent_valid),
-        .sent_slot            (sent_slot),
+        .held_sent            (held_sent),
         .slot_alloc_valid     (slot_alloc_valid),
         .slot_alloc           (slot_alloc),
+        .slot_alloc_held      (slot_alloc_held),
         .fill_valid           (fill_valid),
         .fill_slot            (fill_slot),
         .fill_beat            (fill_beat),
@@ -394,6 +394,7 @@ module boxfish_mte #(
         .scan_en           (scan_en),
         .alloc_valid       (slot_alloc_valid),
         .alloc_slot        (slot_alloc),
+        .alloc_held        (slot_alloc_held),
         .slot_free         (slot_free),
         .fill_valid        (fill_valid),
         .fill_slot         (fill_slot),
@@ -414,8 +415,7 @@ module boxfish_mte #(
         .drain_data        (drain_data),
         .drain_last        (drain_last),
         .drain_poison      (drain_poison),
-        .sent_valid        (sent_valid),
-        .sent_slot         (sent_slot)
+        .held_sent         (held_sent)
     );
 
     // ------------------------------------------------------------------------

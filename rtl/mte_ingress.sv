@@ -49,10 +49,10 @@ module mte_ingress #(
 
     // staging buffer
     input  logic [3:0]            slot_free,
-    input  logic                  sent_valid,
-    input  logic [1:0]            sent_slot,
+    input  logic                  held_sent,
     output logic                  slot_alloc_valid,
     output logic [1:0]            slot_alloc,
+    output logic                  slot_alloc_held,
     output logic                  fill_valid,
     output logic [1:0]            fill_slot,
     output logic [6:0]            fill_beat,
@@ -245,7 +245,6 @@ module mte_ingress #(
     logic [SHARED_BITS-1:0] shared_count;
     logic [2:0]             local_count;
     logic                   held_busy;
-    logic [1:0]             held_slot;
     logic [1:0]             last_slot;
 
     always_comb begin
@@ -344,6 +343,7 @@ module mte_ingress #(
 
     assign slot_alloc_valid = admit & is_write;
     assign slot_alloc       = chosen_slot;
+    assign slot_alloc_held  = match_any;
 
     always_ff @(posedge clk) begin
         if (reset)
@@ -358,13 +358,8 @@ module mte_ingress #(
             held_busy <= 1'b0;
         else if (slot_alloc_valid & match_any)
             held_busy <= 1'b1;
-        else if (sent_valid & (sent_slot == held_slot))
+        else if (held_sent)
             held_busy <= 1'b0;
-    end
-
-    always_ff @(posedge clk) begin
-        if (slot_alloc_valid & match_any)
-            held_slot <= chosen_slot;
     end
 
     // ------------------------------------------------------------------------
@@ -578,5 +573,6 @@ module mte_ingress #(
     assert property (@(posedge clk) disable iff (reset !== 1'b0) port_beat |-> (skid_count != 3'd4) | skid_pop);
     assert property (@(posedge clk) disable iff (reset !== 1'b0) local_pop |-> local_valid);
     assert property (@(posedge clk) disable iff (reset !== 1'b0) local_push |-> ~local_full);
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) held_sent |-> held_busy);
 
 endmodule

@@ -11,6 +11,7 @@ module mte_staging (
     // slot allocation
     input  logic         alloc_valid,
     input  logic [1:0]   alloc_slot,
+    input  logic         alloc_held,
     output logic [3:0]   slot_free,
 
     // fill from ingress
@@ -40,9 +41,8 @@ module mte_staging (
     output logic         drain_last,
     output logic         drain_poison,
 
-    // last beat of a slot at the port
-    output logic         sent_valid,
-    output logic [1:0]   sent_slot
+    // last beat of the held page at the port
+    output logic         held_sent
 );
 
     // ------------------------------------------------------------------------
@@ -52,6 +52,7 @@ module mte_staging (
     logic [3:0] slot_busy;
     logic [3:0] slot_complete;
     logic [3:0] slot_poison;
+    logic [3:0] slot_held;
     logic       drain_done;
     logic [1:0] drain_slot;
 
@@ -81,9 +82,12 @@ module mte_staging (
     end
 
     always_ff @(posedge clk) begin
-        for (int s = 0; s < 4; s++)
+        for (int s = 0; s < 4; s++) begin
             if (fill_complete & (fill_slot == 2'(s)))
                 slot_poison[s] <= fill_poison;
+            if (alloc_valid & (alloc_slot == 2'(s)))
+                slot_held[s] <= alloc_held;
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -209,8 +213,8 @@ module mte_staging (
     // ------------------------------------------------------------------------
 
     logic         read_valid;
-    logic [1:0]   read_slot;
-    logic [1:0]   capture_slot;
+    logic         read_held;
+    logic         capture_held;
     logic         read_bank;
     logic         read_subchannel;
     logic         read_last;
@@ -230,8 +234,8 @@ module mte_staging (
             read_valid    <= drain_issue;
             capture_valid <= read_valid;
         end
-        read_slot          <= drain_slot;
-        capture_slot       <= read_slot;
+        read_held          <= slot_held[drain_slot];
+        capture_held       <= read_held;
         read_bank          <= drain_slot[1];
         read_subchannel    <= drain_subchannel;
         read_last          <= drain_beat == 7'd127;
@@ -269,14 +273,14 @@ module mte_staging (
     assign drain_last   = capture_last;
     assign drain_poison = capture_poison;
 
-    // Reported as the last beat enters the port register, one cycle before it
-    // is visible on scN_wd_*.
+    // The held flag travels with the page, not the slot number. A slot can be
+    // taken again while its old last beat is still in this pipeline, and a
+    // report by slot would then release the new page.
     always_ff @(posedge clk) begin
         if (reset)
-            sent_valid <= 1'b0;
+            held_sent <= 1'b0;
         else
-            sent_valid <= capture_valid & capture_last;
-        sent_slot <= capture_slot;
+            held_sent <= capture_valid & capture_last & capture_held;
     end
 
     // ------------------------------------------------------------------------
