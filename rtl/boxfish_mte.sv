@@ -109,8 +109,6 @@ module boxfish_mte #(
     logic                  release_subchannel;
 
     // descriptors
-    logic                  descriptor_available;
-    logic [6:0]            next_descriptor;
     logic                  enqueue_valid;
     logic                  enqueue_write;
     logic [5:0]            enqueue_client;
@@ -233,7 +231,6 @@ module boxfish_mte #(
         .length_error_entry   (length_error_entry),
         .free_valid           (free_valid),
         .free_client          (free_client),
-        .descriptor_available (descriptor_available),
         .enqueue_valid        (enqueue_valid),
         .enqueue_write        (enqueue_write),
         .enqueue_client       (enqueue_client),
@@ -322,8 +319,6 @@ module boxfish_mte #(
         .enqueue_slot         (enqueue_slot),
         .enqueue_held         (enqueue_held),
         .enqueue_wait         (enqueue_wait),
-        .descriptor_available (descriptor_available),
-        .next_descriptor      (next_descriptor),
         .finish0_valid        (finish0_valid),
         .finish0_tag          (finish0_tag),
         .finish1_valid        (finish1_valid),
@@ -355,7 +350,7 @@ module boxfish_mte #(
         .weights           (weights),
         .command_credits   (command0_credits),
         .insert_valid      (enqueue_valid & enqueue_write & ~enqueue_page[0]),
-        .insert_descriptor (next_descriptor),
+        .insert_descriptor (7'(enqueue_entry)),
         .insert_held       (enqueue_held),
         .release_valid     (release_valid & ~release_subchannel),
         .pop_valid         (pop0_valid),
@@ -373,7 +368,7 @@ module boxfish_mte #(
         .weights           (weights),
         .command_credits   (command1_credits),
         .insert_valid      (enqueue_valid & enqueue_write & enqueue_page[0]),
-        .insert_descriptor (next_descriptor),
+        .insert_descriptor (7'(enqueue_entry)),
         .insert_held       (enqueue_held),
         .release_valid     (release_valid & release_subchannel),
         .pop_valid         (pop1_valid),

@@ -37,7 +37,6 @@ module mte_ingress #(
     input  logic [5:0]            free_client,
 
     // descriptor queues
-    input  logic                  descriptor_available,
     output logic                  enqueue_valid,
     output logic                  enqueue_write,
     output logic [5:0]            enqueue_client,
@@ -268,6 +267,7 @@ module mte_ingress #(
     logic       hold_retry;
     logic       needs_resources;
     logic       resources_ok;
+    logic       slot_ok;
     logic       local_full;
     logic       resolve_ok;
     logic       header_done;
@@ -291,7 +291,7 @@ module mte_ingress #(
     // A write-back waits for every resource it could need, because the match
     // may still turn it into a RETRY in the cycle it is resolved.
     assign needs_resources = (is_write | (is_read & m_last)) & ~share_retry;
-    assign resources_ok    = entry_available & descriptor_available & (~is_write | slot_ok);
+    assign resources_ok    = entry_available & (~is_write | slot_ok);
     assign resolve_ok      = ~local_full & (~needs_resources | resources_ok);
 
     assign m_done      = m_valid & (~m_header | resolve_ok);
@@ -328,7 +328,6 @@ module mte_ingress #(
     logic       last_busy;
     logic       other_free;
     logic       same_free;
-    logic       slot_ok;
     logic       chosen_bank;
     logic [1:0] chosen_slot;
 
