@@ -96,6 +96,7 @@ module boxfish_mte #(
     logic                  match_any;
     logic                  match_write_valid;
     logic [ENTRY_BITS-1:0] match_write_entry;
+    logic                  alloc_claim;
     logic                  alloc_valid;
     logic                  alloc_write;
     logic                  alloc_held;
@@ -222,6 +223,7 @@ module boxfish_mte #(
         .match_any            (match_any),
         .match_write_valid    (match_write_valid),
         .match_write_entry    (match_write_entry),
+        .alloc_claim          (alloc_claim),
         .alloc_valid          (alloc_valid),
         .alloc_write          (alloc_write),
         .alloc_held           (alloc_held),
@@ -272,6 +274,7 @@ module boxfish_mte #(
         .match_any            (match_any),
         .match_write_valid    (match_write_valid),
         .match_write_entry    (match_write_entry),
+        .alloc_claim          (alloc_claim),
         .alloc_valid          (alloc_valid),
         .alloc_write          (alloc_write),
         .alloc_held           (alloc_held),
