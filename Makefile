@@ -30,6 +30,7 @@ TECH         := $(BUILD)/tech/tech.tcl
 NETLIST      := $(BUILD)/synth/$(DESIGN).v
 FLOORPLAN    := $(BUILD)/floorplan/$(DESIGN).odb
 PLACED       := $(BUILD)/place/$(DESIGN).odb
+CLOCKED      := $(BUILD)/cts/$(DESIGN).odb
 
 # ============================================================================
 # Content stamps
@@ -108,6 +109,19 @@ $(BUILD)/place/inputs.sha: $(FLOORPLAN) FORCE
 
 $(PLACED): $(BUILD)/place/inputs.sha
 	$(call layout_env,$(FLOORPLAN)) $(call layout_run,flow/lib/place.tcl,$(@D)/place.log)
+
+# The stages behind the tree time both modes at the slow and fast corners.
+SCENE_INPUTS := $(TECH) $(FUNC_SDC) $(SCAN_SDC) $(SETUP) flow/lib/common.tcl scripts/scenes.tcl
+
+.PHONY: cts
+cts: $(CLOCKED)
+
+$(BUILD)/cts/inputs.sha: $(PLACED) FORCE
+	$(call stamp,$(PLACED) $(SCENE_INPUTS) flow/lib/cts.tcl $(BLOCK_DIR)/clock.tcl scripts/scan_reorder.tcl \
+		scripts/macro_tracks.tcl flow/lib/pdn.tcl,$(LAYOUT_VERSION) $(THREADS))
+
+$(CLOCKED): $(BUILD)/cts/inputs.sha
+	$(call layout_env,$(PLACED)) $(call layout_run,flow/lib/cts.tcl,$(@D)/cts.log)
 
 # ============================================================================
 # Checks

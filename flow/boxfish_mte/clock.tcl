@@ -1,0 +1,89 @@
+# ============================================================================
+# clock.tcl
+# Boxfish-MTE clock tree from clk
+# ============================================================================
+
+set clock_port        clk
+set tree_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set tree_root_buffer  BUFx16f_ASAP7_75t_L
+set tree_max_skew     25
+set clock_wire_layer  M5
+set register_cells    SDFH*
+set macro_levels_up   2
+
+# Margins of the repair behind the tree, in ps
+set cts_setup_margin  15
+set cts_hold_margin    5
+
+set db_block [ord::get_db_block]
+set root_net [[$db_block findBTerm $clock_port] getNet]
+
+# ============================================================================
+# Macro clock pins off the root
+# ============================================================================
+
+# The tree builder would give the nine macros a tree of their own, clocked
+# well before the registers. Their pins are taken off the root here and hung
+# on the register tree once it stands.
+set macro_pins {}
+set root_flops {}
+foreach iterm [$root_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_pins $iterm
+    } elseif {[string match $register_cells [[$inst getMaster] getName]]} {
+        lappend root_flops $inst
+    }
+}
+if {[llength $macro_pins] != 10} {
+    error "clock: found [llength $macro_pins] macro clock pins on $clock_port, expected 10"
+}
+foreach iterm $macro_pins {
+    $iterm disconnect
+}
+
+# ============================================================================
+# Tree
+# ============================================================================
+
+# Clock wires are estimated on M5, which the tree is routed on, and not with
+# the platform's single clock figure, which is over twice its resistance.
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers \
+    -max_skew $tree_max_skew -apply_ndr none
+
+# ============================================================================
+# Macros on the register tree
+# ============================================================================
+
+# Each macro pin joins the tree two levels above the leaf of the ungated
+# register nearest to it. The macros are then clocked some 50 ps before the
+# registers, which covers their 50 ps input hold without delay cells. Their
+# read data has 218 ps from the clock and goes straight into registers, so it
+# gains that time, and the registered inputs give it up.
+foreach iterm $macro_pins {
+    set pin [$iterm getBBox]
+    set pin_x [$pin xCenter]
+    set pin_y [$pin yCenter]
+    set best_net ""
+    set best_distance Inf
+    foreach flop $root_flops {
+        set net [[$flop findITerm CLK] getNet]
+        set box [$flop getBBox]
+        set distance [expr {abs([$box xCenter] - $pin_x) + abs([$box yCenter] - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best_net $net
+        }
+    }
+    for {set level 0} {$level < $macro_levels_up} {incr level} {
+        set driver [$best_net getFirstOutput]
+        if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} break
+        set best_net [[[$driver getInst] findITerm A] getNet]
+    }
+    $iterm connect $best_net
+    puts [format "clock: %s/%s on %s, %d levels above the leaf" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [$best_net getName] $level]
+}

@@ -1,0 +1,128 @@
+# ============================================================================
+# scan_reorder.tcl
+# Scan chains reordered by clock tree leaf
+# ============================================================================
+
+# Each chain keeps its flops and its ends. Within it, the flops of one leaf
+# net of the clock tree are made to follow each other, in the order in which
+# the chain first reaches that leaf, so that most shift paths share their
+# whole clock path and need no hold buffer.
+
+set reorder_block [ord::get_db_block]
+
+proc scan_driver {net} {
+    # The flop or port behind a scan input, through any buffers on the way
+    while {1} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [list port $bterm] }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm; break }
+        }
+        if {$driver eq ""} { error "scan reorder: net [$net getName] has no driver" }
+        set inst [$driver getInst]
+        if {[$inst findITerm SI] ne "NULL"} { return [list flop $inst] }
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            error "scan reorder: [$inst getName] on a scan path is no buffer"
+        }
+        set net [$input getNet]
+    }
+}
+
+# ============================================================================
+# Chains as stitched
+# ============================================================================
+
+set successor {}
+set heads {}
+foreach inst [$reorder_block getInsts] {
+    set scan_input [$inst findITerm SI]
+    if {$scan_input eq "NULL"} continue
+    lassign [scan_driver [$scan_input getNet]] kind from
+    if {$kind eq "port"} {
+        dict set heads [$from getName] $inst
+    } else {
+        dict set successor [$from getName] $inst
+    }
+}
+if {[dict size $heads] != $block(scan_chains)} {
+    error "scan reorder: found [dict size $heads] chain heads, expected $block(scan_chains)"
+}
+
+# ============================================================================
+# Reordering
+# ============================================================================
+
+set moved 0
+set breaks_before 0
+set breaks_after 0
+dict for {port head} $heads {
+    set order {}
+    for {set inst $head} {$inst ne ""} {} {
+        lappend order $inst
+        set name [$inst getName]
+        set inst [expr {[dict exists $successor $name] ? [dict get $successor $name] : ""}]
+    }
+
+    set leaves {}
+    foreach inst $order {
+        dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set new_order [concat {*}[dict values $leaves]]
+    if {[llength $new_order] != [llength $order]} { error "scan reorder: chain at $port lost flops" }
+
+    set last_leaf ""
+    foreach inst $order {
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        if {$leaf ne $last_leaf} { incr breaks_before }
+        set last_leaf $leaf
+    }
+    incr breaks_after [dict size $leaves]
+
+    # The end of the chain, the port or the first buffer in front of it,
+    # is moved to the new last flop.
+    set out_port [$reorder_block findBTerm [string map [list $block(scan_in) $block(scan_out)] $port]]
+    set tail_load $out_port
+    set tail_net [$out_port getNet]
+    while {[lindex [scan_driver $tail_net] 0] eq "flop"} {
+        set driver [$tail_net getFirstOutput]
+        if {[[$driver getInst] findITerm SI] ne "NULL"} break
+        set tail_load [[$driver getInst] findITerm A]
+        set tail_net [$tail_load getNet]
+    }
+    if {$tail_net ne [[[lindex $order end] findITerm QN] getNet]} {
+        error "scan reorder: chain at $port does not end on its scan_out port"
+    }
+    $tail_load disconnect
+
+    set previous [[$reorder_block findBTerm $port] getNet]
+    foreach inst $new_order {
+        set scan_input [$inst findITerm SI]
+        if {[$scan_input getNet] ne $previous} {
+            $scan_input disconnect
+            $scan_input connect $previous
+            incr moved
+        }
+        set previous [[$inst findITerm QN] getNet]
+    }
+    $tail_load connect $previous
+}
+
+# Buffers left with no load behind a moved scan input
+set removed 0
+foreach inst [$reorder_block getInsts] {
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [[$inst getMaster] isBlock]} continue
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]] && [$inst findITerm A] ne "NULL"} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+    }
+}
+
+puts "scan reorder: $removed buffers without load removed"
+puts "scan reorder: $moved scan inputs moved, leaf changes along the chains $breaks_before before and $breaks_after after"
