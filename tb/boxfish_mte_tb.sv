@@ -633,6 +633,52 @@ module boxfish_mte_tb;
         return -1;
     endfunction
 
+    function automatic int data_beats(int sc);
+        return (sc == 0) ? u_sc0.data_beats : u_sc1.data_beats;
+    endfunction
+
+    task automatic wait_data(int sc, int beats);
+        int start;
+        start = cycle;
+        while (data_beats(sc) < beats) begin
+            @(posedge clk);
+            if (cycle - start > 2000) begin
+                fail($sformatf("write data on subchannel %0d stopped at beat %0d of %0d", sc, data_beats(sc), beats));
+                finish_run();
+            end
+        end
+    endtask
+
+    // Waits for a request to complete, at most limit cycles after its header.
+    task automatic await_completion(int client, int page, int op, int first, int limit, output int id);
+        int start;
+        start = cycle;
+        forever begin
+            @(posedge clk);
+            id = find_request(client, page, op, first);
+            if (id >= 0 && u_model.req[id].status >= 0)
+                return;
+            if (id < 0 && cycle - start > limit) begin
+                fail($sformatf("request of client %0d to page %0d not sent %0d cycles after it was queued", client, page, limit));
+                return;
+            end
+            if (id >= 0 && cycle - u_model.req[id].header_edge > limit) begin
+                fail($sformatf("%s not completed %0d cycles after its header", u_model.describe(id), limit));
+                return;
+            end
+        end
+    endtask
+
+    function automatic void expect_version(int id, int version, string what);
+        if (id < 0 || u_model.req[id].command < 0)
+            fail($sformatf("%s: the read was lost", what));
+        else if (u_model.req[id].status != ST_OK)
+            fail($sformatf("%s: %s completed %s", what, u_model.describe(id), status_name(u_model.req[id].status)));
+        else if (u_model.cmd[u_model.req[id].command].snapshot != version)
+            fail($sformatf("%s: %s returned version %0d of the page, expected %0d", what, u_model.describe(id),
+                           u_model.cmd[u_model.req[id].command].snapshot, version));
+    endfunction
+
     // Checks the weighted round on one subchannel. The subchannel's command
     // credits are held while the reads queue up, so the reads all wait in the
     // engine when the round starts; six credits go to a burner client first.
@@ -787,12 +833,18 @@ module boxfish_mte_tb;
     endtask
 
     // ------------------------------------------------------------------------
-    // conflict: readers and write-backs of one page, same-cycle finish race
+    // conflict: readers and write-backs of one page, finish races, data order
     // ------------------------------------------------------------------------
+    localparam int RACE_SPAN = 16;
+
     task automatic test_conflict();
         int page;
+        int other_page;
         int first;
         int worst;
+        int earlier;
+        int later;
+        int start_beats;
         ideal_links();
         rough_links(60, 0, 0, 0);
         client_limit = 0;
@@ -821,37 +873,76 @@ module boxfish_mte_tb;
         end
         wait_quiet();
 
-        // a read or write-back whose header meets the finish of an earlier
-        // request of its page, at offsets around the finishing edge
+        // read sent right behind a write-back to its page, acknowledgement held
         ideal_links();
+        page  = fresh_page(1);
+        first = u_model.req.size();
+        start_beats = data_beats(1);
+        hold_page(page, 32'h7FFF_FFFF);
+        write(0, page);
+        read(1, page, cycle + 2);
+        wait_data(1, start_beats + PAGE_BEATS);
+        hold_page(page, cycle + 200);
+        wait_quiet();
+        earlier = find_request(0, page, OP_WRITE, first);
+        later   = find_request(1, page, OP_READ, first);
+        if (earlier < 0 || later < 0 || command_edge(earlier) < 0 || command_edge(later) < 0) begin
+            fail("read behind a write-back: a request was lost");
+        end else begin
+            if (u_model.req[later].header_beat != u_model.req[earlier].header_beat + PAGE_BEATS)
+                fail("read behind a write-back: the two packets were not sent back to back");
+            if (finish_edge(earlier) - u_model.cmd[u_model.req[earlier].command].data_last_edge < 150)
+                fail("read behind a write-back: the acknowledgement was not held");
+            if (command_edge(later) <= finish_edge(earlier))
+                fail($sformatf("read of page %0d issued at edge %0d, before the cycle after the write acknowledgement at edge %0d",
+                               page, command_edge(later), finish_edge(earlier)));
+            expect_version(later, u_model.req[earlier].version, "read behind a write-back");
+        end
+
+        // a read or write-back whose header meets the finish of an earlier
+        // request to its page, around the acknowledgement or the last beat
         worst = 0;
-        for (int offset = -6; offset <= 8; offset++) begin
-            for (int kind = 0; kind < 2; kind++) begin
+        for (int kind = 0; kind < 2; kind++) begin
+            bit reached[int];
+            for (int offset = -RACE_SPAN; offset <= RACE_SPAN; offset++) begin
                 int release_at;
-                int earlier;
-                int later;
+                int finish_at;
                 int waited;
+
+                // a read completion leaves before its last response beat
+                while (u_sc0.active || u_sc1.active || egr_tvalid)
+                    @(posedge clk);
+
                 page  = fresh_page(offset & 1);
                 first = u_model.req.size();
                 hold_page(page, 32'h7FFF_FFFF);
-                if (kind == 0)
+                start_beats = data_beats(offset & 1);
+                if (kind == 0) begin
                     write(2, page);
-                else
+                    wait_data(offset & 1, start_beats + PAGE_BEATS);
+                end else begin
                     read(2, page);
-                wait_cycles(300);
+                    wait_cycles(40);
+                end
                 release_at = cycle + 20;
+                finish_at  = (kind == 0) ? release_at : release_at + PAGE_BEATS - 1;
                 hold_page(page, release_at);
                 if (kind == 0)
-                    read(3, page, release_at + offset - 1);
+                    read(3, page, finish_at + offset - 1);
                 else
-                    write(3, page, PAGE_BEATS, release_at + offset - 1);
+                    write(3, page, PAGE_BEATS, finish_at + offset - 1);
+                await_completion(3, page, (kind == 0) ? OP_READ : OP_WRITE, first, 1000, later);
                 wait_quiet();
-                earlier = find_request(2, page, kind == 0 ? OP_WRITE : OP_READ, first);
-                later   = find_request(3, page, kind == 0 ? OP_READ : OP_WRITE, first);
+
+                earlier = find_request(2, page, (kind == 0) ? OP_WRITE : OP_READ, first);
                 if (earlier < 0 || later < 0 || command_edge(later) < 0 || finish_edge(earlier) < 0) begin
                     fail($sformatf("race trial at offset %0d lost a request", offset));
                     continue;
                 end
+                reached[u_model.req[later].header_edge - finish_edge(earlier)] = 1;
+                if (u_model.req[later].status != ST_OK)
+                    fail($sformatf("%s at offset %0d completed %s", u_model.describe(later), offset,
+                                   status_name(u_model.req[later].status)));
                 waited = command_edge(later)
                          - ((finish_edge(earlier) > u_model.req[later].header_edge) ? finish_edge(earlier) : u_model.req[later].header_edge);
                 if (waited > worst)
@@ -859,9 +950,62 @@ module boxfish_mte_tb;
                 if (waited > 2 * LATENCY_LIMIT)
                     fail($sformatf("request %0d with header at edge %0d, earlier request finished at edge %0d, command only at edge %0d",
                                    later, u_model.req[later].header_edge, finish_edge(earlier), command_edge(later)));
+
+                // the page holds the data of the write-back
+                if (kind == 0) begin
+                    expect_version(later, u_model.req[earlier].version, "read around a write acknowledgement");
+                end else begin
+                    read(4, page);
+                    wait_quiet();
+                    expect_version(find_request(4, page, OP_READ, first), u_model.req[later].version,
+                                   "read after a write-back around a read finish");
+                end
             end
+            for (int offset = -RACE_SPAN; offset <= RACE_SPAN; offset++)
+                if (!reached.exists(offset))
+                    fail($sformatf("race sweep of kind %0d put no header %0d cycles from the finish", kind, offset));
         end
         $display("conflict: longest wait after the earlier request finished %0d cycles", worst);
+
+        // Write data follows command order. W1 is admitted first but held
+        // behind a read, and W0 to another page of the subchannel is issued
+        // before it, with no write-data credit left until both are sent.
+        u_sc1.wd_credit_hold = 1;
+        start_beats = data_beats(1);
+        write(10, fresh_page(1));
+        write(11, fresh_page(1));
+        wait_data(1, start_beats + WD_CREDITS);
+        page       = fresh_page(1);
+        other_page = fresh_page(1);
+        first      = u_model.req.size();
+        hold_page(page, 32'h7FFF_FFFF);
+        read(12, page);
+        wait_cycles(30);
+        write(13, page);
+        wait_sent();
+        write(14, other_page);
+        wait_sent();
+        wait_cycles(40);
+        hold_page(page, 0);
+        wait_cycles(PAGE_BEATS + 60);
+        u_sc1.wd_credit_hold = 0;
+        wait_quiet();
+        earlier = find_request(13, page, OP_WRITE, first);
+        later   = find_request(14, other_page, OP_WRITE, first);
+        if (earlier < 0 || later < 0 || command_edge(earlier) < 0 || command_edge(later) < 0) begin
+            fail("write data order: a write-back was lost");
+        end else if (!(command_edge(later) < command_edge(earlier)
+                       && u_model.cmd[u_model.req[later].command].data_last_edge > command_edge(earlier))) begin
+            fail($sformatf("write data order: held write-back issued at edge %0d, the other at edge %0d with data until edge %0d",
+                           command_edge(earlier), command_edge(later), u_model.cmd[u_model.req[later].command].data_last_edge));
+        end
+        read(15, page);
+        read(16, other_page);
+        wait_quiet();
+        if (earlier >= 0 && later >= 0) begin
+            expect_version(find_request(15, page, OP_READ, first), u_model.req[earlier].version, "write data order");
+            expect_version(find_request(16, other_page, OP_READ, first), u_model.req[later].version, "write data order");
+        end
     endtask
 
     // ------------------------------------------------------------------------
