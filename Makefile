@@ -31,6 +31,7 @@ NETLIST      := $(BUILD)/synth/$(DESIGN).v
 FLOORPLAN    := $(BUILD)/floorplan/$(DESIGN).odb
 PLACED       := $(BUILD)/place/$(DESIGN).odb
 CLOCKED      := $(BUILD)/cts/$(DESIGN).odb
+ROUTED       := $(BUILD)/route/$(DESIGN).odb
 
 # ============================================================================
 # Content stamps
@@ -123,6 +124,15 @@ $(BUILD)/cts/inputs.sha: $(PLACED) FORCE
 $(CLOCKED): $(BUILD)/cts/inputs.sha
 	$(call layout_env,$(PLACED)) $(call layout_run,flow/lib/cts.tcl,$(@D)/cts.log)
 
+.PHONY: route
+route: $(ROUTED)
+
+$(BUILD)/route/inputs.sha: $(CLOCKED) FORCE
+	$(call stamp,$(CLOCKED) $(SCENE_INPUTS) flow/lib/route.tcl,$(LAYOUT_VERSION) $(THREADS))
+
+$(ROUTED): $(BUILD)/route/inputs.sha
+	$(call layout_env,$(CLOCKED)) $(call layout_run,flow/lib/route.tcl,$(@D)/route.log)
+
 # ============================================================================
 # Checks
 # ============================================================================
@@ -166,11 +176,12 @@ ci-flow: check-constraints check-floorplan check-floorplan-bad check-constraints
 # Picture
 # ============================================================================
 
-.PHONY: picture
+.PHONY: picture picture-route
 picture: $(BUILD)/place/$(DESIGN).png
+picture-route: $(BUILD)/route/$(DESIGN).png
 
-$(BUILD)/place/$(DESIGN).png: $(PLACED)
-	QT_QPA_PLATFORM=offscreen FLOW_TECH=$(TECH) FLOW_DEF=$(BUILD)/place/$(DESIGN).def FLOW_PNG=$@ \
+$(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).odb
+	QT_QPA_PLATFORM=offscreen FLOW_TECH=$(TECH) FLOW_DEF=$(BUILD)/$*/$(DESIGN).def FLOW_PNG=$@ \
 		openroad -no_init -no_splash -exit scripts/picture.tcl
 
 # ============================================================================

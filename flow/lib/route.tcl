@@ -1,0 +1,113 @@
+# ============================================================================
+# route.tcl
+# Global route, repair, detailed route and fill
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+source scripts/scenes.tcl
+
+read_corner_views
+read_db $::env(FLOW_IN)
+set ::clock_tree_built 1
+read_modes
+set_dont_use $tech(dont_use)
+
+# ============================================================================
+# Settings
+# ============================================================================
+
+# Share of each layer's tracks held back from the global router, so that
+# detailed routing has room for pin access and vias
+set layer_adjustment  0.20
+set route_setup_margin  5
+
+# Hold was repaired with margin behind the tree. Here only true misses are
+# mended, because a margin of zero or more also pads every narrow end
+# against coupling, which sign-off does not time.
+set route_hold_margin  -0.1
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+set_global_routing_layer_adjustment $tech(signal_layers) $layer_adjustment
+global_route -congestion_iterations 100 \
+    -congestion_report_file [file join $report_dir congestion.rpt]
+
+# ============================================================================
+# Repair on global routes
+# ============================================================================
+
+estimate_parasitics -global_routing
+set channel [open [file join $report_dir slack_global_route.txt] w]
+scene_slacks $channel
+close $channel
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $report_dir congestion_repair.rpt]
+check_placement -verbose
+global_connect
+
+# ============================================================================
+# Antennas
+# ============================================================================
+
+# The kit's technology LEF states no antenna rules and its library has no
+# diode, so the check is run and must find nothing.
+set antenna_faults [check_antennas -report_file [file join $report_dir antenna.txt]]
+if {$antenna_faults > 0} {
+    error "route: $antenna_faults antenna violations, and the kit has no diode to repair them"
+}
+
+# ============================================================================
+# Fill
+# ============================================================================
+
+# Decap and filler cells go in ahead of detailed routing, so that the router
+# keeps clear of the decaps' M1. The decaps take most of the gaps, which keeps
+# the instance count near a tenth of what the narrow fillers alone give. SLVT
+# cells need fill of their own implant beside them.
+set fill_masters [concat $tech(fill_cells) [string map {_L _SL} $tech(fill_cells)]]
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+set bottom_layer [lindex [split $tech(signal_layers) -] 0]
+set top_layer    [lindex [split $tech(signal_layers) -] 1]
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc [file join $report_dir drc.rpt] -verbose 1
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+estimate_parasitics -global_routing
+
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 \
+    > [file join $report_dir setup_paths.txt]
+report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 \
+    > [file join $report_dir hold_paths.txt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > [file join $report_dir electrical.txt]
+report_clock_skew -digits 1          > [file join $report_dir skew.txt]
+report_clock_latency -digits 1       > [file join $report_dir latency.txt]
+report_cell_usage -verbose           > [file join $report_dir cells.txt]
+
+set channel [open [file join $report_dir summary.txt] w]
+scene_slacks $channel
+puts $channel [format "%-28s %12.1f" "setup TNS (ps)" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $channel [format "%-28s %12.1f" "hold TNS (ps)" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+puts $channel [format "%-28s %12.4f" "SLVT share" [slvt_share]]
+puts $channel [format "%-28s %12d" "antenna violations" $antenna_faults]
+close $channel
+report_design_area
+
+save_stage route
