@@ -1,6 +1,6 @@
 # ============================================================================
 # Makefile
-# Boxfish-MTE flow from RTL to placement
+# Boxfish-MTE flow from RTL to GDS
 # ============================================================================
 
 SHELL        := /bin/bash
@@ -32,6 +32,8 @@ FLOORPLAN    := $(BUILD)/floorplan/$(DESIGN).odb
 PLACED       := $(BUILD)/place/$(DESIGN).odb
 CLOCKED      := $(BUILD)/cts/$(DESIGN).odb
 ROUTED       := $(BUILD)/route/$(DESIGN).odb
+FINAL        := $(BUILD)/final/$(DESIGN).odb
+REPAIRED     := $(BUILD)/eco/$(DESIGN).odb
 
 # ============================================================================
 # Content stamps
@@ -133,6 +135,33 @@ $(BUILD)/route/inputs.sha: $(CLOCKED) FORCE
 $(ROUTED): $(BUILD)/route/inputs.sha
 	$(call layout_env,$(CLOCKED)) $(call layout_run,flow/lib/route.tcl,$(@D)/route.log)
 
+.PHONY: final eco
+final: $(BUILD)/final/$(DESIGN).gds
+eco: $(BUILD)/eco/$(DESIGN).gds
+
+$(BUILD)/final/inputs.sha: $(ROUTED) FORCE
+	$(call stamp,$(ROUTED) $(SCENE_INPUTS) flow/lib/final.tcl,$(LAYOUT_VERSION) $(THREADS))
+
+$(FINAL): $(BUILD)/final/inputs.sha
+	$(call layout_env,$(ROUTED)) $(call layout_run,flow/lib/final.tcl,$(@D)/final.log)
+
+# The repair round starts from the final layout and its extracted wires.
+$(BUILD)/eco/inputs.sha: $(FINAL) FORCE
+	$(call stamp,$(FINAL) $(BUILD)/final/$(DESIGN).spef $(SCENE_INPUTS) $(BLOCK_DIR)/eco.tcl,$(LAYOUT_VERSION) $(THREADS))
+
+$(REPAIRED): $(BUILD)/eco/inputs.sha
+	$(call layout_env,$(FINAL)) FLOW_SPEF=$(BUILD)/final/$(DESIGN).spef \
+		$(call layout_run,$(BLOCK_DIR)/eco.tcl,$(@D)/eco.log)
+
+# ============================================================================
+# GDS
+# ============================================================================
+
+# The routed DEF with the kit's cell layouts, streamed by KLayout
+$(BUILD)/%/$(DESIGN).gds: $(BUILD)/%/$(DESIGN).odb scripts/gds_merge.py
+	python3 scripts/gds_merge.py --tech $(TECH) --def $(BUILD)/$*/$(DESIGN).def --top $(DESIGN) --out $@ \
+		2>&1 | grep -v 'DEF UNITS does not match' | tee $(BUILD)/$*/gds_merge.log
+
 # ============================================================================
 # Checks
 # ============================================================================
@@ -183,6 +212,22 @@ picture-route: $(BUILD)/route/$(DESIGN).png
 $(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).odb
 	QT_QPA_PLATFORM=offscreen FLOW_TECH=$(TECH) FLOW_DEF=$(BUILD)/$*/$(DESIGN).def FLOW_PNG=$@ \
 		openroad -no_init -no_splash -exit scripts/picture.tcl
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# The whole run takes about 20 minutes and most of the machine's memory, so
+# only one runs at a time. Between layouts the slack and electrical checks
+# alone serve.
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+
+.PHONY: signoff signoff-slack
+signoff: $(BUILD)/eco/$(DESIGN).gds
+	signoff run signoff/$(DESIGN).toml -j 4 --out $(SIGNOFF_OUT)
+
+signoff-slack: $(BUILD)/eco/$(DESIGN).gds
+	signoff run signoff/$(DESIGN).toml --only slack,electrical -j 4 --out build/signoff/slack
 
 # ============================================================================
 # Other engineers' parts

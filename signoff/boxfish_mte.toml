@@ -8,8 +8,8 @@ design = "design.json"
 
 [files]
 synth = "build/boxfish_mte/synth/boxfish_mte.v"
-def   = "build/boxfish_mte/final/boxfish_mte.def"
-gds   = "build/boxfish_mte/final/boxfish_mte.gds"
+def   = "build/boxfish_mte/eco/boxfish_mte.def"
+gds   = "build/boxfish_mte/eco/boxfish_mte.gds"
 
 # staging buffer, single port
 [[macro]]
