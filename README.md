@@ -22,7 +22,7 @@ The picture is the routed layout of run R03: the staging macros stand as two col
 | SLVT share | at most 32% of instances | 2.9% | back-end ECO round before R03 |
 | Scan | 8 balanced chains | 8 chains of 3,298 to 3,299 flops | R02b |
 | Outline | 1.6 to 1, 48% at start | 157.8 x 252.5 um (1.60), 51.7% routed | R03, 3770d30 |
-| Free M7 tracks in the band | a third of the die's | 823 of 2,469 needed 822 (abstract LEF) | back-end views run before R03 |
+| Free M7 tracks in the band | a third of the die's | 823 free where 822 are needed (abstract LEF) | back-end views run before R03 |
 | Static IR drop per rail | at most 2.5% | not measured (open) | R03 |
 | Instances | about 50,000 | 66,601 at synthesis (open) | R03, 3770d30 |
 | Coverage | 90% lines and branches | 100% and 100% | R03, 3770d30 |
