@@ -214,36 +214,6 @@ $(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).odb
 		openroad -no_init -no_splash -exit scripts/picture.tcl
 
 # ============================================================================
-# Hand-off views
-# ============================================================================
-
-# The timing models come from the functional constraints without the driving
-# cells, which would otherwise be counted into every arc from the clock port.
-VIEWS        := $(BUILD)/views
-VIEW_FILES   := $(addprefix $(VIEWS)/$(DESIGN),.lef _slow.lib _fast.lib .sdc .v .spef .gds)
-
-.PHONY: views
-views: $(VIEW_FILES)
-
-$(VIEWS)/view.sdc: $(FUNC_SDC)
-	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
-
-view_env = $(call layout_env,$(REPAIRED)) FLOW_VIEW=$(1) FLOW_VIEW_SDC=$(VIEWS)/view.sdc \
-	FLOW_SPEF=$(BUILD)/eco/$(DESIGN).spef
-
-$(VIEWS)/$(DESIGN).lef: $(REPAIRED) flow/lib/views.tcl
-	$(call view_env,lef) $(call layout_run,flow/lib/views.tcl,$(VIEWS)/lef.log)
-
-$(VIEWS)/$(DESIGN)_%.lib: $(REPAIRED) $(VIEWS)/view.sdc flow/lib/views.tcl
-	$(call view_env,$*) $(call layout_run,flow/lib/views.tcl,$(VIEWS)/$*.log)
-
-$(VIEWS)/$(DESIGN).sdc: $(VIEWS)/$(DESIGN)_slow.lib ;
-
-$(VIEWS)/$(DESIGN).%: $(BUILD)/eco/$(DESIGN).%
-	cp $< $@
-
-# ============================================================================
 # Sign-off
 # ============================================================================
 

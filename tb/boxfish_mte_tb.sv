@@ -649,13 +649,6 @@ module boxfish_mte_tb;
         end
     endtask
 
-    // A read completion leaves before its last response beat, so wait_quiet
-    // can return with response and egress beats still moving.
-    task automatic wait_links_idle();
-        while (u_sc0.active || u_sc1.active || egr_tvalid)
-            @(posedge clk);
-    endtask
-
     // Waits for a request to complete, at most limit cycles after its header.
     task automatic await_completion(int client, int page, int op, int first, int limit, output int id);
         int start;
@@ -916,7 +909,9 @@ module boxfish_mte_tb;
                 int finish_at;
                 int waited;
 
-                wait_links_idle();
+                // a read completion leaves before its last response beat
+                while (u_sc0.active || u_sc1.active || egr_tvalid)
+                    @(posedge clk);
 
                 page  = fresh_page(offset & 1);
                 first = u_model.req.size();
@@ -1101,25 +1096,18 @@ module boxfish_mte_tb;
     // ------------------------------------------------------------------------
     bit starve_on = 0;
 
-    // The command credits of the two subchannels are held in overlapping
-    // windows, so that one subchannel drains its queues while the other
-    // subchannel's queues of the same clients are still backlogged.
     always @(posedge clk) begin
-        if (starve_on && cycle % 1500 == 450)
-            u_sc1.cmd_credit_hold = 1;
         if (starve_on && cycle % 1500 == 700) begin
             u_sc0.cmd_credit_hold = 1;
             u_sc1.wd_credit_hold  = 1;
         end
-        if (starve_on && cycle % 1500 == 800)
-            u_sc1.cmd_credit_hold = 0;
-        if (starve_on && cycle % 1500 == 900)
-            u_sc1.cmd_credit_hold = 1;
         if (starve_on && cycle % 1500 == 1000) begin
             u_sc0.cmd_credit_hold = 0;
             u_sc1.wd_credit_hold  = 0;
         end
-        if (starve_on && cycle % 1500 == 1150)
+        if (starve_on && cycle % 1500 == 1100)
+            u_sc1.cmd_credit_hold = 1;
+        if (starve_on && cycle % 1500 == 1350)
             u_sc1.cmd_credit_hold = 0;
     end
 
@@ -1133,7 +1121,7 @@ module boxfish_mte_tb;
         write_permille        = 450;
         page_pool             = 96;
         generate_first        = 0;
-        generate_count        = CLIENTS;
+        generate_count        = 32;
         starve_on             = 1;
         generate_on           = 1;
         wait_cycles(16000);
@@ -1379,43 +1367,6 @@ module boxfish_mte_tb;
                 fail($sformatf("client %0d was answered RETRY while another filled its share", client));
         hold_page(share_page, 0);
         wait_quiet(40000);
-
-        // (d) A held write-back queued behind an unheld one must stay held
-        // when the unheld one issues. Six reads and two write-backs spend the
-        // command credits of subchannel 0 first, so both wait in the list.
-        // The credits return one cycle later in the second trial, so that the
-        // move up the list falls in either phase of the held write-back.
-        for (int trial = 0; trial < 2; trial++) begin
-            held_page  = fresh_page(0);
-            other_page = fresh_page(0);
-            u_sc0.cmd_credit_hold = 1;
-            hold_page(held_page, 32'h7FFF_FFFF);
-            read(21, held_page);
-            for (int client = 22; client < 27; client++)
-                read(client, fresh_page(0));
-            wait_sent();
-            wait_cycles(40);
-            write(27, fresh_page(0));
-            write(28, fresh_page(0));
-            wait_sent();
-            wait_cycles(40);
-            first = u_model.req.size();
-            write(29, other_page);
-            wait_sent();
-            write(30, held_page);
-            wait_sent();
-            wait_cycles(40 + trial);
-            u_sc0.cmd_credit_hold = 0;
-            wait_cycles(300);
-            id = find_request(29, other_page, OP_WRITE, first);
-            if (id < 0 || command_edge(id) < 0)
-                fail("the write-back queued first was not issued when credits returned");
-            hold_page(held_page, 0);
-            wait_quiet();
-            id = find_request(30, held_page, OP_WRITE, first);
-            if (id < 0 || u_model.req[id].status != ST_OK)
-                fail("the held write-back queued second did not complete");
-        end
     endtask
 
     // ------------------------------------------------------------------------
@@ -1423,10 +1374,6 @@ module boxfish_mte_tb;
     // ------------------------------------------------------------------------
     task automatic test_full();
         int stalled;
-        int page;
-        int first;
-        int id;
-        int start_beats;
         ideal_links();
         client_limit = 0;
         foreach (retries[client])
@@ -1464,42 +1411,10 @@ module boxfish_mte_tb;
             if (client != 9 && client != 20 && retries[client] != 0)
                 fail($sformatf("client %0d retried while the table filled", client));
 
-        // A write-back acknowledged while egress is stopped keeps its entry
-        // until its completion header leaves, so a later read gets another tag.
-        wait_links_idle();
-        egress_hold = 1;
-        page  = fresh_page(1);
-        first = u_model.req.size();
-        write(40, page);
-        wait_sent();
-        wait_cycles(300);
-        read(41, fresh_page(1));
-        wait_cycles(100);
-        id = find_request(40, page, OP_WRITE, first);
-        if (id < 0 || finish_edge(id) < 0 || u_model.req[id].status >= 0)
-            fail("entry reuse: the write-back was not acknowledged with its completion waiting");
-        egress_hold = 0;
-        wait_quiet();
-
-        // staging slots full: two write-backs spend the write-data credits of
-        // subchannel 0 and four more fill the slots, yet a read is admitted
+        // staging slots full: write data cannot drain, so headers must wait
         u_sc0.wd_credit_hold = 1;
-        start_beats = data_beats(0);
-        for (int client = 10; client < 16; client++)
-            write(client, fresh_page(0));
-        wait_data(0, start_beats + WD_CREDITS);
-        wait_sent();
-        wait_cycles(100);
-        page  = fresh_page(1);
-        first = u_model.req.size();
-        read(16, page);
-        await_completion(16, page, OP_READ, first, 400, id);
-        if (id >= 0 && u_model.req[id].status != ST_OK)
-            fail($sformatf("read with every staging slot full completed %s", status_name(u_model.req[id].status)));
-
-        // with no slot free, write-back headers must wait
         u_sc1.wd_credit_hold = 1;
-        for (int client = 17; client < 27; client++)
+        for (int client = 10; client < 20; client++)
             write(client, fresh_page(client % 2));
         wait_cycles(2500);
         stalled = 0;

@@ -13,19 +13,6 @@ set_dont_use [concat $tech(dont_use) [get_lib_cells $tech(fast_vt_cells)]]
 
 source scripts/macro_tracks.tcl
 
-# A net that shares its name with an instance (the scan_en tree names both
-# alike) is renamed, because the sign-off's netlist reader refuses a cell and
-# a wire of one name.
-set renamed 0
-foreach net [[ord::get_db_block] getNets] {
-    set name [$net getName]
-    if {[[ord::get_db_block] findInst $name] ne "NULL"} {
-        $net rename ${name}_net
-        incr renamed
-    }
-}
-puts "cts: $renamed nets renamed apart from their instances"
-
 # ============================================================================
 # Clock tree
 # ============================================================================
