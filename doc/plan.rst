@@ -99,7 +99,7 @@ of one table entry (section 5.2). At most one write-back is held at a time
 (section 7.2). A request beyond either limit is answered with RETRY and has
 no effect, and clients resend retried write-backs under the rule of
 section 5.3. The table's message protocol and its pipeline are model-checked
-in Murphi before the table's RTL is written.
+in Murphi (Boxfish-MTE protocol models).
 
 3 Clocks, resets and modes
 ==========================
