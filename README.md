@@ -24,7 +24,7 @@ The picture is the routed layout of run R03: the staging macros stand as two col
 | Outline | 1.6 to 1, 48% at start | 157.8 x 252.5 um (1.60), 51.7% routed | R03, 3770d30 |
 | Free M7 tracks in the band | a third of the die's | 823 free where 822 are needed (abstract LEF) | back-end views run before R03 |
 | Static IR drop per rail | at most 2.5% | not measured (open) | R03 |
-| Instances | about 50,000 | 66,601 at synthesis (open) | R03, 3770d30 |
+| Instances | about 50,000 | 75,524 at synthesis (open); 66,601 in R03 | main; R03, 3770d30 |
 | Coverage | 90% lines and branches | 100% and 100% | R03, 3770d30 |
 | Mutants | 26 of 30, 14 of 20 control | 21 of 30 (open), 16 of 20 | R03, 3770d30 |
 | DRC and routing | no marker beyond a stock block's | 1,407 grid markers, 6 router markers (open) | R03, 3770d30 |
@@ -53,4 +53,5 @@ The specification is in `doc/`: the interface specification (`doc/interface.rst`
 * The final netlist names a `scan_en` buffer and its net alike, which stops the netlist checks, power and IR in sign-off.
 * Supply-grid DRC markers, M4 spacing between stacked staging macros, port skew and two unbuffered scan outputs.
 * IR drop and power, the wire RC correlation and the stage margins are not measured yet.
-* The instance count is 66,601 against about 50,000, with the table depth at the low end of its range (96). The RTL accepts depths of 96 to 128 only, because descriptor words are addressed by table entry.
+* The instance count is 75,524 at synthesis on the current RTL against about 50,000, with the table depth at the low end of its range (96). A smaller descriptor-queue design (66,601 cells, used in R03) was taken back because the equivalence checker gave no answer on it within its budget; it returns once that proof closes.
+* R03's layout was made from that smaller RTL, so its figures are not yet repeated on the RTL of main. The bench passes on both, and the placed netlist of main meets setup at placement with 143 ps to spare.
