@@ -97,7 +97,7 @@ dict for {port head} $heads {
     }
     $tail_load disconnect
 
-    set previous [[$reorder_block findBTerm $port] getNet]
+    set previous [[$head findITerm SI] getNet]
     foreach inst $new_order {
         set scan_input [$inst findITerm SI]
         if {[$scan_input getNet] ne $previous} {

@@ -26,6 +26,16 @@ proc output_net {inst pin} {
     return $net
 }
 
+proc port_buffer {name beside} {
+    global block
+    set master [[ord::get_db] findMaster $block(scan_port_buffer)]
+    set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
+    lassign [centre $beside] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
 proc centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -85,12 +95,22 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         }
     }
 
-    set previous [port_net "$block(scan_in)\[$chain\]"]
+    # Each chain meets its ports through buffers, beside the first and last flop.
+    set in_buffer [port_buffer "$block(scan_in)_buffer_$chain" [lindex $order 0]]
+    [$in_buffer findITerm A] connect [port_net "$block(scan_in)\[$chain\]"]
+    set previous [odb::dbNet_create $stitch_block "$block(scan_in)_$chain"]
+    [$in_buffer findITerm Y] connect $previous
+
     foreach inst $order {
         [$inst findITerm SI] connect $previous
         set previous [output_net $inst QN]
     }
-    $out_term connect $previous
+
+    set out_buffer [port_buffer "$block(scan_out)_buffer_$chain" [lindex $order end]]
+    [$out_buffer findITerm A] connect $previous
+    set out_net [odb::dbNet_create $stitch_block "$block(scan_out)_$chain"]
+    [$out_buffer findITerm Y] connect $out_net
+    $out_term connect $out_net
     lappend lengths [llength $order]
 }
 puts "scan stitch: $chains chains of [join $lengths {, }] flops"
@@ -120,8 +140,9 @@ while {[llength $loads] > $block(scan_fanout)} {
         set row_loads [lsort -integer -index 1 [lrange $placed [expr {$row * $per_row}] [expr {($row + 1) * $per_row - 1}]]]
         for {set first 0} {$first < [llength $row_loads]} {incr first $block(scan_fanout)} {
             set group [lrange $row_loads $first [expr {$first + $block(scan_fanout) - 1}]]
+            # A cell and a net of one name break netlist readers downstream.
             set name "$block(scan_enable)_tree_${level}_$group_index"
-            set buffer [odb::dbInst_create $stitch_block $buffer_master $name]
+            set buffer [odb::dbInst_create $stitch_block $buffer_master ${name}_buffer]
             set net [odb::dbNet_create $stitch_block $name]
             [$buffer findITerm Y] connect $net
             set sum_x 0
