@@ -20,6 +20,8 @@ proc snap {value step} {
 
 # Two columns of four on the vertical centre line, back to back. Bank 0 faces
 # west to the fill path and bank 1 is mirrored to face east to the drain.
+# Macros in a column stand a small gap apart, because abutted ones leave the
+# router no room beside the M4 pins at their edges.
 set staging [instances_of $block(staging_macro)]
 set banks {}
 foreach inst $staging {
@@ -36,7 +38,8 @@ set master      [[lindex $staging 0] getMaster]
 set macro_w     [microns [$master getWidth]]
 set macro_h     [microns [$master getHeight]]
 set centre_x    [snap [expr {($core_lo_x + $core_hi_x) / 2}] $tech(site_width)]
-set column_h    [expr {$block(macros_per_column) * $macro_h}]
+set macro_step  [expr {$macro_h + $block(macro_gap)}]
+set column_h    [expr {$block(macros_per_column) * $macro_step - $block(macro_gap)}]
 set column_y    [expr {$core_lo_y + [snap [expr {($core_hi_y - $core_lo_y - $column_h) / 2}] $tech(row_height)]}]
 
 foreach {bank x orientation} [list 0 [expr {$centre_x - $macro_w}] R0 1 $centre_x MY] {
@@ -49,7 +52,7 @@ foreach {bank x orientation} [list 0 [expr {$centre_x - $macro_w}] R0 1 $centre_
     foreach inst $column {
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
         $inst setPlacementStatus FIRM
-        set y [expr {$y - $macro_h}]
+        set y [expr {$y - $macro_step}]
     }
 }
 

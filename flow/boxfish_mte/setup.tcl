@@ -47,6 +47,7 @@ set block(tap_distance)      25.0
 # Staging columns and the descriptor store
 set block(bank_columns)      2
 set block(macros_per_column) 4
+set block(macro_gap)         0.54
 set block(descriptor_offset) 0.5
 set block(store_strap_inset) 1.5
 
@@ -71,13 +72,13 @@ set block(strap_pitch)       10.0
 set block(strap_offset)      2.5
 set block(rail_via_columns)  2
 set block(strap_cut_pitch)   0.114
+set block(macro_via_columns) 4
 
-# M8 straps sit on rails of their own net, so pitch and gap are odd and even
-# multiples of the row height.
+# M8 straps sit midway between rails, 43 nm clear of the rail stacks' pads.
 set block(m8_width)          0.144
 set block(m8_gap)            [expr {21 * 0.270 - 0.144}]
 set block(m8_pitch)          [expr {42 * 0.270}]
-set block(m8_offset)         [expr {2 * 0.270 - 0.072}]
+set block(m8_offset)         [expr {2.5 * 0.270 - 0.072}]
 
 # M7 tracks left to the top level over the macro columns
 set block(band_share)        [expr {1.0 / 3.0}]
@@ -93,6 +94,7 @@ set block(scan_in)           scan_in
 set block(scan_out)          scan_out
 set block(scan_fanout)       24
 set block(scan_buffer)       BUFx4_ASAP7_75t_L
+set block(scan_port_buffer)  BUFx2_ASAP7_75t_L
 
 # ============================================================================
 # Placement

@@ -29,8 +29,9 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns $block(rail_via_columns)
 
 # The M8 straps are a grid of their own, because as the lowest straps of the
 # core grid they would leave every rail between them unconnected (PDN-0179).
-# Each lies over a rail of its own net, so the rail stacks of the other net
-# clear it.
+# Each lies midway between two rails, so that its via array to M9 stays
+# clear of the rail stacks. Over a rail, the two arrays overlapped and broke
+# V8 spacing and the M8 minimum step.
 define_pdn_grid -name upper -voltage_domains CORE
 add_pdn_stripe -grid upper -layer M8 -width $block(m8_width) -spacing $block(m8_gap) \
     -pitch $block(m8_pitch) -offset $block(m8_offset)
@@ -40,10 +41,12 @@ add_pdn_connect -grid upper -layers {M8 M9} -cut_pitch $block(strap_cut_pitch)
 # Macros
 # ============================================================================
 
-# The macros' M4 supply pins join the M9 straps that cross them.
+# The macros' M4 supply pins join the M9 straps that cross them. The stacks
+# are kept narrow, because an M7 pad wider than 0.64 um breaks M7.W.2.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $block(macros) \
     -halo [list $block(macro_halo) $block(macro_halo)]
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $block(strap_cut_pitch)
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $block(strap_cut_pitch) \
+    -max_columns $block(macro_via_columns)
 
 pdngen
 
