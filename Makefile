@@ -235,7 +235,9 @@ signoff-slack: $(BUILD)/eco/$(DESIGN).gds
 
 -include model/model.mk
 -include tools/eqcheck.mk
+-include tools/sim.mk
 -include scripts/early.mk
+-include scripts/sim_checks.mk
 
 # ============================================================================
 # Continuous integration
