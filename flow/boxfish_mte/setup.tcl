@@ -75,10 +75,11 @@ set block(strap_cut_pitch)   0.114
 set block(macro_via_columns) 4
 
 # M8 straps sit midway between rails, 43 nm clear of the rail stacks' pads.
+# The offset is to the centre of the first strap.
 set block(m8_width)          0.144
 set block(m8_gap)            [expr {21 * 0.270 - 0.144}]
 set block(m8_pitch)          [expr {42 * 0.270}]
-set block(m8_offset)         [expr {2.5 * 0.270 - 0.072}]
+set block(m8_offset)         [expr {2.5 * 0.270}]
 
 # M7 tracks left to the top level over the macro columns
 set block(band_share)        [expr {1.0 / 3.0}]
