@@ -147,10 +147,11 @@ $(FINAL): $(BUILD)/final/inputs.sha
 
 # The repair round starts from the final layout and its extracted wires.
 $(BUILD)/eco/inputs.sha: $(FINAL) FORCE
-	$(call stamp,$(FINAL) $(BUILD)/final/$(DESIGN).spef $(SCENE_INPUTS) $(BLOCK_DIR)/eco.tcl,$(LAYOUT_VERSION) $(THREADS))
+	$(call stamp,$(FINAL) $(BUILD)/final/$(DESIGN).spef $(BUILD)/route/reports/drc.rpt $(SCENE_INPUTS) \
+		$(BLOCK_DIR)/eco.tcl,$(LAYOUT_VERSION) $(THREADS))
 
 $(REPAIRED): $(BUILD)/eco/inputs.sha
-	$(call layout_env,$(FINAL)) FLOW_SPEF=$(BUILD)/final/$(DESIGN).spef \
+	$(call layout_env,$(FINAL)) FLOW_SPEF=$(BUILD)/final/$(DESIGN).spef FLOW_ROUTE_DRC=$(BUILD)/route/reports/drc.rpt \
 		$(call layout_run,$(BLOCK_DIR)/eco.tcl,$(@D)/eco.log)
 
 # ============================================================================

@@ -15,8 +15,11 @@ set_dont_use $tech(dont_use)
 # The round is timed on the extracted wires of the layout that it starts from.
 read_spef $::env(FLOW_SPEF)
 
+# Sign-off's extraction read input hold up to 6 ps worse than the flow's on
+# the routed block, so hold is repaired here with that much in hand.
 set eco_setup_margin  0
-set eco_hold_margin  -0.1
+set eco_hold_margin   8
+set eco_cell_padding  2
 
 set channel [open [file join $report_dir slack_before.txt] w]
 scene_slacks $channel
@@ -30,6 +33,44 @@ set cells_before [llength [[ord::get_db_block] getInsts]]
 
 remove_fillers
 global_route -start_incremental
+
+# Cells that the router left with markers get room on both sides, and their
+# nets are routed again, since a marker at a pin stays while its neighbours do.
+set marked_nets {}
+set marked_cells {}
+set report [open $::env(FLOW_ROUTE_DRC)]
+foreach line [split [read $report] \n] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        if {$name ni {VDD VSS} && $name ni $marked_nets} { lappend marked_nets $name }
+    }
+    foreach {match name} [regexp -all -inline {inst:(\S+)} $line] {
+        if {$name ni $marked_cells} { lappend marked_cells $name }
+    }
+}
+close $report
+
+set db_block [ord::get_db_block]
+foreach name $marked_cells {
+    set inst [$db_block findInst $name]
+    if {$inst eq "NULL"} { error "eco: no cell $name from the router's markers" }
+    if {[[$inst getMaster] isBlock]} continue
+    set_placement_padding -instances [get_cells [$inst getName]] -left $eco_cell_padding -right $eco_cell_padding
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $marked_nets} {
+            lappend marked_nets [$net getName]
+        }
+    }
+}
+foreach name $marked_nets {
+    set net [$db_block findNet $name]
+    if {$net eq "NULL"} { error "eco: no net $name from the router's markers" }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco: [llength $marked_cells] cells padded and [llength $marked_nets] nets routed again for router markers"
+
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
