@@ -239,6 +239,7 @@ signoff-slack: $(BUILD)/eco/$(DESIGN).gds
 -include tools/sim.mk
 -include scripts/early.mk
 -include scripts/sim_checks.mk
+-include scripts/reports.mk
 
 # ============================================================================
 # Continuous integration

@@ -1,0 +1,42 @@
+# ============================================================================
+# layout_bad.tcl
+# Layout past the SLVT limit, with a cut clock and turned macro
+# ============================================================================
+
+set db [ord::get_db]
+set db_block [ord::get_db_block]
+
+# Every second LVT logic cell to SLVT
+set logic 0
+foreach inst [$db_block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_L $name] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
+    incr logic
+    if {$logic % 2} continue
+    set twin [$db findMaster [regsub {_L$} $name _SL]]
+    if {$twin ne "NULL"} { $inst swapMaster $twin }
+}
+
+# One register clocked from an undriven net, and a clock gate with no load
+foreach inst [$db_block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        set iterm [$inst findITerm CLK]
+        $iterm disconnect
+        $iterm connect [odb::dbNet_create $db_block layout_bad_clock]
+        break
+    }
+}
+odb::dbInst_create $db_block [$db findMaster ICGx1_ASAP7_75t_L] layout_bad_gate
+
+# The first macro of bank 1 turned to face west, and the M7 band opened
+foreach inst [$db_block getInsts] {
+    if {[regexp {g_bank\\?\[1\\?\]\.g_macro\\?\[0\\?\]} [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+        $inst setOrient R0
+    }
+}
+foreach obstruction [$db_block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq $block(top_signal_layer)} {
+        odb::dbObstruction_destroy $obstruction
+    }
+}
