@@ -10,6 +10,7 @@ set tree_max_skew     25
 set clock_wire_layer  M5
 set register_cells    SDFH*
 set macro_levels_up   2
+set macro_clock_buffer BUFx4_ASAP7_75t_L
 
 # Margins of the repair behind the tree, in ps
 set cts_setup_margin  15
@@ -59,10 +60,14 @@ clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers \
 # ============================================================================
 
 # Each macro pin joins the tree two levels above the leaf of the ungated
-# register nearest to it. The macros are then clocked some 50 ps before the
-# registers, which covers their 50 ps input hold without delay cells. Their
-# read data has 218 ps from the clock and goes straight into registers, so it
-# gains that time, and the registered inputs give it up.
+# register nearest to it, through a buffer of its own. The macros are then
+# clocked some 30 to 50 ps before the registers, which covers most of their
+# 50 ps input hold. Their read data has 218 ps from the clock and goes
+# straight into registers, so it gains that time. A macro's clock pin loads
+# a net like 50 registers, so without the buffer the registers below that net
+# came 90 ps late, and the port registers among them broke port skew.
+set macro_buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+set macro_index 0
 foreach iterm $macro_pins {
     set pin [$iterm getBBox]
     set pin_x [$pin xCenter]
@@ -83,7 +88,15 @@ foreach iterm $macro_pins {
         if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} break
         set best_net [[[$driver getInst] findITerm A] getNet]
     }
-    $iterm connect $best_net
-    puts [format "clock: %s/%s on %s, %d levels above the leaf" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] [$best_net getName] $level]
+    set buffer [odb::dbInst_create $db_block $macro_buffer_master clkbuf_macro_$macro_index]
+    set macro_net [odb::dbNet_create $db_block clknet_macro_$macro_index]
+    $macro_net setSigType CLOCK
+    [$buffer findITerm A] connect $best_net
+    [$buffer findITerm Y] connect $macro_net
+    $iterm connect $macro_net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    incr macro_index
+    puts [format "clock: %s/%s by %s on %s, %d levels above the leaf" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [$buffer getName] [$best_net getName] $level]
 }
