@@ -1,0 +1,324 @@
+..
+   ============================================================================
+   flow_results.rst
+   Wire RC correlation and stage margins of the layout
+   ============================================================================
+
+===========================
+Boxfish-MTE flow results
+===========================
+
+1 Design
+========
+
+Boxfish-MTE (``boxfish_mte``) is one flat ASAP7 block clocked at 800 MHz
+(1,250 ps) with nine SRAM macros. Its layout stages time setup before
+routing on estimated wires. Placement and the clock tree stage estimate each
+net from its placement, and the routing stage estimates it from its global
+route. The final stage extracts the routed metal with the kit's rules into
+one SPEF, which the ECO stage repairs against and extracts again. Every
+estimate takes its per-layer resistance and capacitance from the platform's
+RC script, which the flow sources unchanged.
+
+Two results of the layout are recorded here. The wire RC correlation tells
+how closely the estimate foretells extraction on the routed block. The stage
+margins tell how far the setup slack that each stage saw lies from the
+extracted slack at the block's worst endpoints.
+
+The figures come from the stage databases of one flow build, identified in
+section 5 by their SHA-256 sums. The final database holds 224,495
+instances with fill and 90,967 extracted nets.
+
+2 Targets and results
+=====================
+
+The targets and the measured results are listed below. The wire targets
+apply to the global-route estimate. A stage margin is met when the stage's
+largest optimism over the 200 endpoints lies within the setup margin that
+its repair keeps, against the final extraction and against sign-off.
+
+================================ ============== ============ ========= =======
+Result                           Target         Measured     Against   Verdict
+================================ ============== ============ ========= =======
+Total wire capacitance           within 5%      +2.38%       final     met
+Wire delays within 10%           90% of loads   27.4%        final     missed
+Clock tree stage optimism        at most 15 ps  32.9 ps      final     missed
+Clock tree stage optimism        at most 15 ps  18.5 ps      sign-off  missed
+Routing stage optimism           at most 5 ps   -6.8 ps      final     met
+Routing stage optimism           at most 5 ps   -23.7 ps     sign-off  met
+ECO stage optimism               at most 0 ps   -6.1 ps      sign-off  met
+================================ ============== ============ ========= =======
+
+``make wire-rc`` and ``make stage-margins`` therefore both fail on this
+build. A negative optimism means that the stage saw less slack than the
+reference at every one of the endpoints.
+
+3 Wire RC correlation
+=====================
+
+3.1 Method
+----------
+
+``make wire-rc`` opens the final database in a layout session set up as the
+routing and final stages set theirs up, with both modes, both corners and
+the platform's RC script. It counts the nets that carry global-route guides
+and writes the global-route and the placement estimate as SPEF files. The
+global-route estimate is judged, and it falls back to the placement estimate
+(and fails) only where the database has no guides. Here all 90,963 routed
+nets had guides.
+
+A script then reads both estimates, the stage's extracted SPEF and the
+routed DEF, and compares them net by net. The figures are defined as
+follows.
+
+* The wire capacitance of a net is the sum of its ground and coupling
+  capacitance. Pin capacitance is left out.
+* The wire delay of a load is the Elmore delay from the driver pin over the
+  net's RC network, with coupling counted as capacitance to ground. Each load
+  adds its input capacitance from the slow-corner Liberty, and each output
+  port the load that the constraints give it. The same code computes both
+  sides.
+* A load is within the bound when its estimated delay differs from the
+  extracted one by at most 10% of the extracted one. Every load counts,
+  however short its wire.
+
+Four input ports that drive nothing are extracted for their pin shape alone
+and are not compared. A loaded net without an estimate, a net without
+exactly one driver or a load that no resistor reaches would fail the check,
+and none was found.
+
+3.2 Results
+-----------
+
+The totals and the delay share of both estimates are given below (``make
+wire-rc`` on the final database). The median is that of estimated over
+extracted delay, taken load by load.
+
+=============== =========== =========== ======== ========= ======= ========
+Estimate        C est (fF)  C ext (fF)  C error  Loads     In 10%  Median
+=============== =========== =========== ======== ========= ======= ========
+Global route    149,684.8   146,203.8   +2.38%   279,290   27.4%   1.159
+Placement       141,734.4   146,172.2   -3.04%   279,132   13.0%   0.758
+=============== =========== =========== ======== ========= ======= ========
+
+The total capacitance meets its target with room to spare, but the delay
+target is missed by far. The miss does not depend on short wires. Of the
+loads whose extracted delay exceeds 1 ps, 23.5% are within 10%, and of those
+over 5 ps, 22.6%. The extracted delay of the median load is 0.69 ps, and
+that of the 99th percentile load is 18.1 ps. Between the 5th and 95th
+percentiles the ratio of estimated to extracted delay runs from 0.77 to
+2.10.
+
+The error is largest on clock nets and on nets of high fanout, as the table
+below shows for the global-route estimate.
+
+========================= ========= ======== ======== ===================
+Nets                      Loads     In 10%   Median   C error
+========================= ========= ======== ======== ===================
+Signal                    250,141   27.7%    --       +0.69%
+Clock                     29,149    24.3%    --       +15.51%
+Fanout 1                  46,563    36.5%    1.129    --
+Fanout 2 to 4             82,697    30.5%    1.124    --
+Fanout 5 to 16            72,281    29.6%    1.098    --
+Fanout 17 and over        77,749    16.5%    1.376    --
+========================= ========= ======== ======== ===================
+
+Even single-load nets are mostly outside the bound, so the spread lies in
+the individual routes (their detours, neighbours and vias) more than in the
+layer values. The median net is within 0.34% of its extracted capacitance,
+but only a quarter of the nets are within 5%. The worst delays are on the
+``scan_en`` buffer tree, whose nets are estimated at about 38 ps against 3
+to 9 ps extracted (``scan_en_tree_0_1036``, ``scan_en_tree_0_621``). The
+largest capacitance errors are on the clock tree's upper nets, such as
+``clknet_0_clk`` (38.0 fF estimated, 29.1 fF extracted). The report lists
+the twelve worst of each.
+
+3.3 Layers
+----------
+
+The routed length of each layer and the vias of each cut were read from the
+DEF. Least squares over all compared nets then fitted the capacitance per
+micron of each layer to the extracted wire capacitance, and the resistance
+per micron and per via to the extracted net resistance. Layers with under 1%
+of the 840,572 um of routed wire keep their set values. The fitted and set
+values are compared below.
+
+====== ========== ====== ======== ======== ====== ========= ========= ======
+Layer  Length um  Share  C set    C fit    Ratio  R set     R fit     Ratio
+====== ========== ====== ======== ======== ====== ========= ========= ======
+M2     91,437     10.9%  0.1845   0.2227   1.207  46.23     29.68     0.642
+M3     193,418    23.0%  0.1540   0.1719   1.116  36.33     31.27     0.861
+M4     178,875    21.3%  0.1894   0.1845   0.974  20.31     18.03     0.888
+M5     150,660    17.9%  0.1716   0.1636   0.954  19.30     18.99     0.984
+M6     156,243    18.6%  0.1761   0.1664   0.945  11.86     11.88     1.001
+M7     69,940     8.3%   0.1470   0.1428   0.971  12.53     12.51     0.998
+====== ========== ====== ======== ======== ====== ========= ========= ======
+
+Capacitance is in fF/um and resistance in ohm/um. The fitted resistances
+equal the single-wire resistances of the kit's extraction rules to within
+0.1%, so the fit recovers the extractor's own values. The platform's values
+overstate the resistance of M2 by 56% and of M3 by 16%, which accounts for
+much of the median 16% by which the global-route estimate is slow. The via
+resistances fit within 1.4% of their set values and need no change.
+
+The estimate's wires are 3.8% longer than the routes, weighed by the set
+capacitance. The suggested values (``suggested_rc.tcl`` beside the report)
+are therefore the fitted resistances and the fitted capacitances scaled by
+0.9633, which keeps the total. They were tried in the estimate by ``make
+wire-rc-trial``, with the results below.
+
+============================== ============== ================
+Figure                         Set values     Suggested values
+============================== ============== ================
+Total wire capacitance         +2.38%         +0.77%
+Clock nets' capacitance        +15.51%        +13.29%
+Loads within 10%               27.4%          33.9%
+Median delay ratio             1.159          1.065
+============================== ============== ================
+
+The suggested values bring the median delay close to extraction, but the
+delay target stays out of reach. Its bound of 10% on every load is narrower
+than the net-to-net spread of the routes, so no set of layer values can meet
+it. The flow's RC settings are unchanged, and the values are offered for a
+decision on the estimate. The largest errors left are the clock nets'
+capacitance and the delay of the ``scan_en`` tree, which no layer value
+reaches.
+
+4 Stage margins
+===============
+
+4.1 Method
+----------
+
+``make stage-margins`` times each stage's database again in a session set up
+as the stage's own. The placement database is timed at the slow corner alone
+with ideal clocks and the placement estimate. The clock tree database is
+timed in both modes at both corners with propagated clocks and the placement
+estimate, and the routing database likewise with the global-route estimate.
+The final and ECO databases are timed with their extracted SPEF. Each
+session's worst setup slack of func mode at the slow corner must equal the
+figure in the stage's own summary report to within 0.1 ps, or the check
+fails. All five matched.
+
+The endpoints are the 200 with the least setup slack in func mode at the
+slow corner after final extraction (254.6 to 279.1 ps). For each endpoint and
+stage, the difference is the stage's slack less the extracted slack.
+Optimism is the largest difference and pessimism the smallest. The margins
+that the stages' repairs keep are read from the flow's scripts. They are
+15 ps for the clock tree stage, 5 ps for the routing stage and 0 ps for the
+ECO stage. Placement repairs no setup and is not judged. The ECO stage comes
+after the final extraction, so it is judged against sign-off alone.
+
+Sign-off's slack is read from its timing facts of func mode at SS, named by
+``MARGIN_SIGNOFF``. The whole sign-off run of this build had not been made,
+so the facts come from sign-off's slack check in a run limited to slack,
+electrical, clocks and routing, on the ECO DEF of the same build (facts file
+SHA-256 ``0797ba0e58a5``). All 200 endpoints were found in it.
+
+4.2 Results
+-----------
+
+The differences of each stage from the final extraction are listed below, in
+ps.
+
+=================== ======= ====== ========== ========== ======== =========
+Stage               Mean    SD     Optimism   Pessimism  Margin   Verdict
+=================== ======= ====== ========== ========== ======== =========
+Placement           -128.6  36.7   +236.3     -186.3     none     --
+Clock tree          +12.8   7.1    +32.9      -28.4      15       short
+Routing             -25.8   6.3    -6.8       -39.9      5        covered
+ECO                 0.0     0.0    0.0        0.0        0        --
+=================== ======= ====== ========== ========== ======== =========
+
+Timing the final database with each estimate in place of its extraction
+gives exactly the clock tree and routing rows, endpoint by endpoint. The
+differences at these endpoints therefore come from the estimates alone, and
+no repair after the clock tree stage changed their paths.
+
+The placement row is governed by ideal clocks. Its most optimistic endpoint
+is the clock gate enable ``u_egress.u_skid_gate.u_icg/ENA``, which has
+236 ps more slack with ideal clocks than after the tree.
+
+The placement estimate is optimistic on average at the clock tree stage. Of
+the 200 endpoints, 76 lie beyond the stage's 15 ps margin, 68 of them in the
+descriptor queues and 8 in ``u_dwrr0``. The worst is
+``u_desc_queues.g_queue[126].head_q[1]`` at 32.9 ps. The clock tree stage
+needs a setup margin of at least 33 ps to cover its estimate. The routing
+stage is pessimistic at every endpoint, by 6.8 to 39.9 ps, which agrees with
+the high M2 and M3 resistance of section 3.3. Its 5 ps margin is covered,
+and its estimate costs about 26 ps on average that extraction gives back. The ECO stage saw the same slack as the final extraction at
+every endpoint, and its round added no cells.
+
+The differences from sign-off's slack are listed below, in ps. Sign-off's
+worst setup slack in func mode at SS is 270.1 ps, against 254.6 ps after
+the flow's final extraction.
+
+=================== ======= ====== ========== ========== ======== =========
+Stage               Mean    SD     Optimism   Pessimism  Margin   Verdict
+=================== ======= ====== ========== ========== ======== =========
+Final               -13.8   3.6    -6.1       -36.5      none     --
+Placement           -142.4  36.4   +230.1     -208.4     none     --
+Clock tree          -1.0    6.9    +18.5      -60.0      15       short
+Routing             -39.6   7.0    -23.7      -52.5      5        covered
+ECO                 -13.8   3.6    -6.1       -36.5      0        covered
+=================== ======= ====== ========== ========== ======== =========
+
+The flow's own extraction is pessimistic against sign-off at every endpoint,
+by 13.8 ps on average, so the ECO stage's 0 ps margin is covered with 6.1 ps
+to spare. Against sign-off the clock tree stage is nearly even on average
+but still 18.5 ps optimistic at its worst endpoint, beyond its 15 ps margin.
+
+5 Runs
+======
+
+The figures were made by the runs below, with ``THREADS=4``, on the
+databases of one flow build. The measuring scripts were those of the working
+tree on commit ``568e3bf``. Times are wall-clock, and each run peaked at
+2.2 to 2.6 GB.
+
+======================== ======================== ============ ======= =====
+Target                   Database                 SHA-256      Time    Exit
+======================== ======================== ============ ======= =====
+``wire-rc``              final                    fe397ce8b8e4 61 s    fail
+``wire-rc``              ECO (``WIRE_RC_STAGE``)  c59775a00a44 52 s    fail
+``wire-rc-trial``        final                    fe397ce8b8e4 59 s    fail
+``wire-rc-bad``          final                    fe397ce8b8e4 55 s    pass
+``stage-margins``        all five stages          see below    118 s   fail
+``stage-margins-bad``    routing, final           see below    38 s    pass
+======================== ======================== ============ ======= =====
+
+The stage databases had the sums below. The final and ECO SPEF files are the
+same file by content (``2d0dc3418fb9``), and ``make wire-rc`` on the ECO
+database gave the same figures as on the final one.
+
+============ ============ ============ ============ ============
+Placement    Clock tree   Routing      Final        ECO
+============ ============ ============ ============ ============
+70895e903b55 fbab915f51dc 0211eacebb1b fe397ce8b8e4 c59775a00a44
+============ ============ ============ ============ ============
+
+The bad cases fail as they must. ``wire-rc-bad`` halves each layer's
+capacitance in the estimate (``tests/cases/wire_rc_half_cap.tcl``), and the
+check fails with the total at -48.81%. ``stage-margins-bad`` times the
+routing stage with a tenth of each layer's resistance and capacitance
+(``tests/cases/stage_margins_light_wires.tcl``), and the check fails with
+that stage 177.9 ps optimistic and its worst slack off its own report.
+
+6 Not measured
+==============
+
+The following were not measured.
+
+* A whole sign-off run of this build. ``make stage-margins`` reads the
+  whole run's facts by default and fails while they are missing. A run
+  without sign-off must say so (``MARGIN_SIGNOFF=``).
+* The cause of the 13.8 ps by which the flow's extraction is pessimistic
+  against sign-off.
+* Hold margins, the fast corner and the scan shift mode.
+* The timer's own wire delay. Elmore delay stands in for it on both sides.
+* The stage margins with the suggested layer values. ``wire-rc-trial``
+  measures the wires alone.
+* Per-layer values for the placement estimate. Halving every layer's
+  capacitance moved its total by under 2 points (from -3.04% to -4.80% in
+  ``wire-rc-bad``), so it rests mainly on the platform's single signal and
+  clock values.
