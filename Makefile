@@ -223,9 +223,34 @@ $(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).odb
 # alone serve.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 
-.PHONY: signoff signoff-slack
+.PHONY: signoff signoff-slack own-checks
 signoff: $(BUILD)/eco/$(DESIGN).gds
-	signoff run signoff/$(DESIGN).toml -j 4 --out $(SIGNOFF_OUT)
+	status=0; signoff run signoff/$(DESIGN).toml -j 4 --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
+
+# The project's own checks of what sign-off does not measure, each beside its
+# bad case. A miss that stands in signoff/pending under the check's key is
+# shown as open and does not fail the run.
+OWN_CHECKS      := reset-check scan-flush layout-report views wire-rc stage-margins
+OWN_BAD_CHECKS  := reset-check-bad scan-flush-bad layout-report-bad views-check-bad wire-rc-bad stage-margins-bad
+OWN_KEYS        := wire-rc=wire_rc_correlation stage-margins=stage_margins
+OWN_LOGS        := $(BUILD)/own_checks
+
+own-checks:
+	@mkdir -p $(OWN_LOGS); failed=0; \
+	for check in $(OWN_CHECKS) $(OWN_BAD_CHECKS); do \
+		if $(MAKE) --no-print-directory $$check > $(OWN_LOGS)/$$check.log 2>&1; then \
+			echo "PASS  $$check"; continue; \
+		fi; \
+		key=$$(echo " $(OWN_KEYS) " | sed -n "s/.* $$check=\([^ ]*\) .*/\1/p"); \
+		key=$${key:-$$(echo $$check | tr - _)}; \
+		reason=$$(awk -v key=$$key '$$1 == key { $$1 = ""; print; exit }' signoff/pending); \
+		if [ -n "$$reason" ]; then \
+			echo "OPEN  $$check (pending $$key:$$reason)"; \
+		else \
+			echo "FAIL  $$check, see $(OWN_LOGS)/$$check.log"; failed=1; \
+		fi; \
+	done; exit $$failed
 
 signoff-slack: $(BUILD)/eco/$(DESIGN).gds
 	signoff run signoff/$(DESIGN).toml --only slack,electrical -j 4 --out build/signoff/slack
@@ -240,13 +265,15 @@ signoff-slack: $(BUILD)/eco/$(DESIGN).gds
 -include scripts/early.mk
 -include scripts/sim_checks.mk
 -include scripts/reports.mk
+-include scripts/flow_results.mk
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
 
-# Lock, design, bench and mutants, then the flow through placement with its
-# checks, the equivalence proof of its last netlist and the early sign-off.
+# Lock, design, bench and mutants, the reset check from an unknown start, then
+# the flow through placement with its checks, the equivalence proof of its
+# last netlist and the early sign-off.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
 SIGNOFF_JOBS      ?= 8
 
@@ -255,6 +282,7 @@ signoff-ci:
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci
 
 ci: signoff-ci
+	$(MAKE) reset-check reset-check-bad
 	$(MAKE) ci-flow
 	$(MAKE) eqcheck
 	$(MAKE) early
