@@ -12,8 +12,9 @@ set register_cells    SDFH*
 set macro_levels_up   2
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 
-# Margins of the repair behind the tree, in ps
-set cts_setup_margin  15
+# Margins of the repair behind the tree, in ps. The tree stage read the worst
+# 200 endpoints up to 33 ps better than the extracted layout (stage margins).
+set cts_setup_margin  35
 set cts_hold_margin    5
 
 set db_block [ord::get_db_block]
