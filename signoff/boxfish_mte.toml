@@ -71,6 +71,12 @@ output_pct = [0, 40]
 driver     = "BUFx4_ASAP7_75t_L"
 load_ff    = 6.0
 
+# header bits that the interface specification (section 3.1, request header) ignores
+[[allow]]
+what   = "unread_input"
+names  = ["ing_tuser[60]", "ing_tuser[61]", "ing_tuser[62]", "ing_tuser[63]"]
+reason = "bits 63 to 60 of the request header are reserved and ignored by the engine"
+
 # scan chains are stitched after placement
 [[inserted]]
 hold   = { scan_en = 0 }
