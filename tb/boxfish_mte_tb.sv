@@ -542,6 +542,7 @@ module boxfish_mte_tb;
         u_sc0.random_order     = 0;   u_sc1.random_order     = 0;
         u_sc0.acks_first       = 0;   u_sc1.acks_first       = 0;
         u_sc0.stall            = 0;   u_sc1.stall            = 0;
+        u_sc0.hold_reads       = 0;   u_sc1.hold_reads       = 0;
         u_sc0.refresh_period   = 0;   u_sc1.refresh_period   = 0;
         u_sc0.turnaround       = 0;   u_sc1.turnaround       = 0;
         u_sc0.hold_until.delete();    u_sc1.hold_until.delete();
@@ -637,6 +638,53 @@ module boxfish_mte_tb;
         return (sc == 0) ? u_sc0.data_beats : u_sc1.data_beats;
     endfunction
 
+    function automatic int read_commands(int sc);
+        return (sc == 0) ? u_sc0.read_commands : u_sc1.read_commands;
+    endfunction
+
+    task automatic hold_credits(int sc, bit hold);
+        if (sc == 0)
+            u_sc0.cmd_credit_hold = hold;
+        else
+            u_sc1.cmd_credit_hold = hold;
+    endtask
+
+    task automatic hold_read_responses(bit hold);
+        u_sc0.hold_reads = hold;
+        u_sc1.hold_reads = hold;
+    endtask
+
+    // Waits until the headers of every queued packet have been taken.
+    task automatic wait_headers(int limit, string what);
+        int start;
+        start = cycle;
+        while ((queued() > 0 || sending) && cycle - start <= limit)
+            @(posedge clk);
+        if (queued() > 0 || sending)
+            fail($sformatf("%s: ingress still busy after %0d cycles (%0d queued)", what, limit, queued()));
+    endtask
+
+    // Waits until the read commands of a subchannel reach count.
+    task automatic wait_read_commands(int sc, int count, int limit, string what);
+        int start;
+        start = cycle;
+        while (read_commands(sc) < count && cycle - start <= limit)
+            @(posedge clk);
+        wait_cycles(20);
+        if (read_commands(sc) != count)
+            fail($sformatf("%s: %0d read commands on subchannel %0d, expected %0d", what, read_commands(sc), sc, count));
+    endtask
+
+    // Drops every queued packet and resets the engine, so that requests
+    // held at the controllers are lost with no completion.
+    task automatic discard_by_reset();
+        foreach (client_queue[client])
+            client_queue[client].delete();
+        reset_engine(2);
+        ideal_links();
+        wait_cycles(RESET_END + 4);
+    endtask
+
     task automatic wait_data(int sc, int beats);
         int start;
         start = cycle;
@@ -724,6 +772,56 @@ module boxfish_mte_tb;
             if (u_model.weight[clients[index]] != weights[index])
                 fail($sformatf("weight of client %0d is %0d after configuration, expected %0d", clients[index],
                                u_model.weight[clients[index]], weights[index]));
+    endtask
+
+    // Once all traffic has completed, every entry and every client's reserve
+    // is free again. Reads with held responses fill the table to exactly
+    // TABLE_DEPTH entries, one more is answered RETRY, and a reset drops them.
+    task automatic check_capacity();
+        int limit;
+        int start_reads;
+        int start_retries;
+        int first;
+        int page;
+        int id;
+        int start;
+
+        // a read keeps its entry until its last response beat
+        start = cycle;
+        while ((in_egress || egr_tvalid !== 1'b0 || u_sc0.active || u_sc1.active) && cycle - start <= 2000)
+            @(posedge clk);
+        wait_cycles(8);
+
+        limit        = client_limit;
+        client_limit = 0;
+        ideal_links();
+        hold_read_responses(1);
+        start_reads   = u_sc0.read_commands + u_sc1.read_commands;
+        start_retries = status_count[ST_RETRY];
+        for (int client = 0; client < CLIENTS; client++)
+            read(client, fresh_page(client % 2));
+        for (int client = 0; client < SHARED_ENTRIES; client++)
+            read(client, fresh_page((client + 1) % 2));
+        wait_headers(1000, "table capacity");
+        start = cycle;
+        while (u_sc0.read_commands + u_sc1.read_commands - start_reads < TABLE_DEPTH && cycle - start <= 1000)
+            @(posedge clk);
+        wait_cycles(20);
+        if (u_sc0.read_commands + u_sc1.read_commands - start_reads != TABLE_DEPTH)
+            fail($sformatf("table capacity: %0d of %0d reads admitted after all traffic completed",
+                           u_sc0.read_commands + u_sc1.read_commands - start_reads, TABLE_DEPTH));
+        if (status_count[ST_RETRY] != start_retries)
+            fail("table capacity: a read within the table share was answered RETRY");
+
+        first = u_model.req.size();
+        page  = fresh_page(1);
+        read(CLIENTS - 1, page);
+        await_completion(CLIENTS - 1, page, OP_READ, first, 400, id);
+        if (id < 0 || u_model.req[id].status != ST_RETRY)
+            fail("table capacity: a read beyond a full table was not answered RETRY");
+
+        discard_by_reset();
+        client_limit = limit;
     endtask
 
     // Random traffic from a set of clients until stop is set.
@@ -1254,40 +1352,49 @@ module boxfish_mte_tb;
         ideal_links();
         client_limit = 0;
 
-        // (a) one write-back held, a second would-be-held one retried
-        held_page  = fresh_page(1);
-        other_page = fresh_page(1);
-        hold_page(held_page, 32'h7FFF_FFFF);
-        hold_page(other_page, 32'h7FFF_FFFF);
-        read(1, held_page);
-        read(3, other_page);
-        wait_cycles(60);
-        write(2, held_page);
-        wait_sent();
-        wait_cycles(20);
-        write(4, other_page);
-        read(4, other_page);
-        write(6, held_page);
-        wait_cycles(300);
+        // (a) one write-back held, a second would-be-held one retried, on
+        // each subchannel in turn
+        for (int sc = 0; sc < 2; sc++) begin
+            foreach (retries[client])
+                retries[client] = 0;
+            held_page  = fresh_page(sc);
+            other_page = fresh_page(sc);
+            hold_page(held_page, 32'h7FFF_FFFF);
+            hold_page(other_page, 32'h7FFF_FFFF);
+            read(1, held_page);
+            read(3, other_page);
+            wait_cycles(60);
+            write(2, held_page);
+            wait_sent();
+            wait_cycles(20);
+            write(4, other_page);
+            read(4, other_page);
+            write(6, held_page);
+            wait_cycles(300);
 
-        // review R9: an idle page is admitted at once
-        first     = u_model.req.size();
-        idle_page = fresh_page(0);
-        write(5, idle_page);
-        wait_cycles(400);
-        id = find_request(5, idle_page, OP_WRITE, first);
-        if (id < 0 || u_model.req[id].status != ST_OK)
-            fail("write-back to an idle page not completed while another was held");
-        else if (command_edge(id) - u_model.req[id].header_edge > LATENCY_LIMIT)
-            fail($sformatf("write-back to an idle page took %0d cycles to its command", command_edge(id) - u_model.req[id].header_edge));
-        if (retries[4] == 0 || retries[6] == 0)
-            fail($sformatf("second held write-backs were not retried (clients 4 and 6: %0d, %0d)", retries[4], retries[6]));
-        if (retries[2] != 0 || retries[5] != 0)
-            fail("a write-back was retried with no other held");
-        hold_page(held_page, 0);
-        wait_cycles(600);
-        hold_page(other_page, 0);
-        wait_quiet();
+            // review R9: idle pages of both subchannels are admitted at once,
+            // and the one behind the held write-back is issued before it
+            first = u_model.req.size();
+            for (int idle_sc = 0; idle_sc < 2; idle_sc++) begin
+                idle_page = fresh_page(sc ^ idle_sc);
+                write(5 + 5 * idle_sc, idle_page);
+                await_completion(5 + 5 * idle_sc, idle_page, OP_WRITE, first, 600, id);
+                if (id < 0 || u_model.req[id].status != ST_OK)
+                    fail($sformatf("write-back to an idle page of subchannel %0d not completed while one of subchannel %0d was held",
+                                   sc ^ idle_sc, sc));
+                else if (command_edge(id) - u_model.req[id].header_edge > LATENCY_LIMIT)
+                    fail($sformatf("write-back to an idle page took %0d cycles to its command",
+                                   command_edge(id) - u_model.req[id].header_edge));
+            end
+            if (retries[4] == 0 || retries[6] == 0)
+                fail($sformatf("second held write-backs were not retried (clients 4 and 6: %0d, %0d)", retries[4], retries[6]));
+            if (retries[2] != 0 || retries[5] != 0 || retries[10] != 0)
+                fail("a write-back was retried with no other held");
+            hold_page(held_page, 0);
+            wait_cycles(600);
+            hold_page(other_page, 0);
+            wait_quiet();
+        end
 
         // (c) write-backs at full rate, first with none held, then with one held
         start_beats = ingress_beats;
@@ -1367,6 +1474,58 @@ module boxfish_mte_tb;
                 fail($sformatf("client %0d was answered RETRY while another filled its share", client));
         hold_page(share_page, 0);
         wait_quiet(40000);
+
+        // (d) a held write-back queued behind one that waits for a command
+        // credit stays held when the list moves up. The credits come back an
+        // even and an odd number of cycles after its header, on each
+        // subchannel.
+        for (int trial = 0; trial < 4; trial++)
+            held_behind_waiting(trial / 2, trial % 2);
+    endtask
+
+    task automatic held_behind_waiting(int sc, int parity);
+        int held_page;
+        int start_reads;
+        int start_writes;
+        int first;
+        int id;
+        int read_id;
+
+        held_page = fresh_page(sc);
+        hold_page(held_page, 32'h7FFF_FFFF);
+        hold_credits(sc, 1);
+        first       = u_model.req.size();
+        start_reads = read_commands(sc);
+        read(1, held_page);
+        for (int index = 0; index < CMD_CREDITS - READ_MIN_FREE; index++)
+            read(2 + index, fresh_page(sc));
+        wait_read_commands(sc, start_reads + CMD_CREDITS - READ_MIN_FREE + 1, 300, "held write-back behind a waiting one");
+
+        // the last two credits go to write-backs, and the next one waits
+        start_writes = (sc == 0) ? u_sc0.write_commands : u_sc1.write_commands;
+        write(10, fresh_page(sc));
+        write(11, fresh_page(sc));
+        write(12, fresh_page(sc));
+        write(13, held_page);
+        wait_headers(1000, "held write-back behind a waiting one");
+        wait_cycles(40);
+        if (((sc == 0) ? u_sc0.write_commands : u_sc1.write_commands) - start_writes != READ_MIN_FREE - 1)
+            fail($sformatf("%0d write-backs issued on the two command credits left",
+                           ((sc == 0) ? u_sc0.write_commands : u_sc1.write_commands) - start_writes));
+
+        id = find_request(13, held_page, OP_WRITE, first);
+        while (id >= 0 && (cycle - u_model.req[id].header_edge) % 2 != parity)
+            @(posedge clk);
+        hold_credits(sc, 0);
+        wait_cycles(200);
+        hold_page(held_page, 0);
+        wait_quiet();
+        id      = find_request(13, held_page, OP_WRITE, first);
+        read_id = find_request(1, held_page, OP_READ, first);
+        if (id < 0 || read_id < 0 || u_model.req[id].status != ST_OK)
+            fail("held write-back behind a waiting one: a request was lost or not completed OK");
+        else if (command_edge(id) <= finish_edge(read_id))
+            fail("held write-back behind a waiting one: issued before the read of its page finished");
     endtask
 
     // ------------------------------------------------------------------------
@@ -1374,6 +1533,13 @@ module boxfish_mte_tb;
     // ------------------------------------------------------------------------
     task automatic test_full();
         int stalled;
+        int start_beats;
+        int start_edge;
+        int data0;
+        int data1;
+        int first;
+        int page;
+        int id;
         ideal_links();
         client_limit = 0;
         foreach (retries[client])
@@ -1411,12 +1577,39 @@ module boxfish_mte_tb;
             if (client != 9 && client != 20 && retries[client] != 0)
                 fail($sformatf("client %0d retried while the table filled", client));
 
-        // staging slots full: write data cannot drain, so headers must wait
+        // staging slots full: two pages drain on each subchannel's write-data
+        // credits, and the next four fill every slot
         u_sc0.wd_credit_hold = 1;
         u_sc1.wd_credit_hold = 1;
-        for (int client = 10; client < 20; client++)
+        start_beats = ingress_beats;
+        data0 = data_beats(0);
+        data1 = data_beats(1);
+        for (int client = 10; client < 18; client++)
             write(client, fresh_page(client % 2));
-        wait_cycles(2500);
+        wait_data(0, data0 + WD_CREDITS);
+        wait_data(1, data1 + WD_CREDITS);
+        start_edge = cycle;
+        while (ingress_beats < start_beats + 8 * PAGE_BEATS && cycle - start_edge < 2000)
+            @(posedge clk);
+        wait_cycles(40);
+
+        // a read needs no slot and passes the full buffer
+        first = u_model.req.size();
+        for (int sc = 0; sc < 2; sc++) begin
+            page = fresh_page(sc);
+            read(20 + sc, page);
+            await_completion(20 + sc, page, OP_READ, first, 600, id);
+            if (id < 0 || u_model.req[id].status != ST_OK)
+                fail($sformatf("read of subchannel %0d not completed while every staging slot was full", sc));
+            else if (command_edge(id) - u_model.req[id].header_edge > LATENCY_LIMIT)
+                fail($sformatf("read took %0d cycles to its command while every staging slot was full",
+                               command_edge(id) - u_model.req[id].header_edge));
+        end
+
+        // a further write-back waits for a slot, and ingress stops behind it
+        write(18, fresh_page(0));
+        write(19, fresh_page(1));
+        wait_cycles(300);
         stalled = 0;
         repeat (200) begin
             @(posedge clk);
@@ -1466,6 +1659,147 @@ module boxfish_mte_tb;
                            u_model.reset_end));
         read(41, page);
         wait_quiet();
+    endtask
+
+    // Reads are reset from 0 to LATENCY_LIMIT + 2 cycles after their header,
+    // so that some resets cut the command pipeline, then a write-back and a
+    // read are reset while their data moves on the link.
+    task automatic reset_sweep(int sc);
+        int page;
+        int first_request;
+        int first_command;
+        int start;
+        int since;
+        bit issued;
+        bit lost;
+        bit found;
+
+        issued = 0;
+        lost   = 0;
+        for (int offset = 0; offset <= LATENCY_LIMIT + 2; offset++) begin
+            page          = fresh_page(sc);
+            first_request = u_model.req.size();
+            first_command = u_model.cmd.size();
+            read(offset, page);
+            since = cycle;
+            @(negedge clk);
+            while (u_model.req.size() == first_request && cycle - since < 100)
+                @(negedge clk);
+            if (u_model.req.size() == first_request)
+                fail($sformatf("reset sweep: the read of page %0d was not taken", page));
+            repeat (offset) @(negedge clk);
+            rst_n = 1'b0;
+            repeat (2) @(negedge clk);
+            rst_n = 1'b1;
+            wait_cycles(RESET_END + 4);
+            found = 0;
+            for (int id = first_command; id < u_model.cmd.size(); id++)
+                if (u_model.cmd[id].page == page)
+                    found = 1;
+            if (found)
+                issued = 1;
+            else
+                lost = 1;
+        end
+        if (!issued || !lost)
+            fail($sformatf("reset sweep on subchannel %0d never met the command pipeline (issued %0b, lost %0b)", sc, issued, lost));
+
+        start = data_beats(sc);
+        write(20, fresh_page(sc));
+        wait_data(sc, start + 40);
+        reset_engine(2);
+        wait_cycles(RESET_END + 4);
+
+        start = (sc == 0) ? u_sc0.response_beats : u_sc1.response_beats;
+        read(21, fresh_page(sc));
+        since = cycle;
+        while (((sc == 0) ? u_sc0.response_beats : u_sc1.response_beats) < start + 40 && cycle - since < 500)
+            @(posedge clk);
+        if (((sc == 0) ? u_sc0.response_beats : u_sc1.response_beats) < start + 40)
+            fail($sformatf("reset sweep: no read response on subchannel %0d", sc));
+        reset_engine(2);
+        wait_cycles(RESET_END + 4);
+    endtask
+
+    // Two reads of every client in one half wait in their queues on one
+    // subchannel, with six reads outstanding so that fewer than three command
+    // credits are free. Once the credits come back, the reads must issue in
+    // rounds of two at weight 2. Responses are held, and a reset drops the
+    // reads.
+    task automatic queue_pairs(int sc, int first_client);
+        int start_reads;
+        int burners;
+        int from_edge;
+        int runs;
+        int focus_runs;
+
+        discard_by_reset();
+        client_limit = 0;
+        for (int client = first_client; client < first_client + CLIENTS / 2; client++)
+            configure(client, 2);
+        wait_quiet();
+
+        hold_read_responses(1);
+        hold_credits(sc, 1);
+        start_reads = read_commands(sc);
+        burners     = CMD_CREDITS - READ_MIN_FREE + 1;
+        for (int index = 0; index < burners; index++)
+            read((first_client + CLIENTS / 2 + index) % CLIENTS, fresh_page(sc));
+        wait_read_commands(sc, start_reads + burners, 200, "queue pairs");
+
+        for (int client = first_client; client < first_client + CLIENTS / 2; client++) begin
+            read(client, fresh_page(sc));
+            read(client, fresh_page(sc));
+        end
+        wait_headers(1000, "queue pairs");
+        wait_cycles(40);
+        from_edge = cycle;
+        hold_credits(sc, 0);
+        wait_read_commands(sc, start_reads + burners + CLIENTS, 1500, "queue pairs");
+        runs = u_model.check_rounds(sc, from_edge, first_client, focus_runs);
+        if (runs < CLIENTS / 2 - 2)
+            fail($sformatf("queue pairs on subchannel %0d: only %0d turns checked", sc, runs));
+    endtask
+
+    // A chain of 1 + SHARED_ENTRIES reads of one client follows single reads
+    // of other clients, all to a page whose write-back is not yet
+    // acknowledged. Every read but the chain's first waits behind another
+    // read of its client, and the links of three such fills run through the
+    // descriptor store. Once the acknowledgement arrives, every read must
+    // issue.
+    task automatic queue_chain(int singles);
+        int page;
+        int start_beats;
+        int start_reads;
+        int start_retries;
+        int chain_client;
+
+        discard_by_reset();
+        client_limit = 0;
+        chain_client = CLIENTS - 2;
+        hold_read_responses(1);
+        page = fresh_page(0);
+        hold_page(page, 32'h7FFF_FFFF);
+        start_beats = data_beats(0);
+        write(CLIENTS - 1, page);
+        wait_data(0, start_beats + PAGE_BEATS);
+
+        start_reads   = read_commands(0);
+        start_retries = status_count[ST_RETRY];
+        for (int client = 0; client < singles; client++)
+            read(client, page);
+        wait_headers(1000, "read chain");
+        for (int count = 0; count <= SHARED_ENTRIES; count++)
+            read(chain_client, page);
+        wait_headers(1000, "read chain");
+        wait_cycles(20);
+        if (read_commands(0) != start_reads)
+            fail("read chain: a read issued before the write-back to its page finished");
+        if (status_count[ST_RETRY] != start_retries)
+            fail("read chain: a read within the table share was answered RETRY");
+
+        hold_page(page, 0);
+        wait_read_commands(0, start_reads + singles + 1 + SHARED_ENTRIES, 1500, "read chain");
     endtask
 
     task automatic test_reset();
@@ -1558,6 +1892,23 @@ module boxfish_mte_tb;
         if (runs < 4)
             fail($sformatf("weights after reset checked in only %0d turns", runs));
 
+        // resets across the command, write-data and response pipelines
+        reset_sweep(0);
+        reset_sweep(1);
+
+        // every client's queue on both subchannels, two reads deep
+        queue_pairs(0, 0);
+        queue_pairs(0, CLIENTS / 2);
+        queue_pairs(1, 0);
+        queue_pairs(1, CLIENTS / 2);
+
+        // read chains behind 0, 31 and 62 other reads
+        queue_chain(0);
+        queue_chain(SHARED_ENTRIES - 1);
+        queue_chain(CLIENTS - 2);
+        discard_by_reset();
+        client_limit = 3;
+
         // a reset of one cycle in mid-traffic
         generate_on = 1;
         wait_cycles(1200);
@@ -1631,6 +1982,7 @@ module boxfish_mte_tb;
 
         wait_quiet();
         u_model.final_check();
+        check_capacity();
         $display("%s: %0d completions, %0d RETRY, %0d cycles", test_name, completions, status_count[ST_RETRY], cycle);
         finish_run();
     end

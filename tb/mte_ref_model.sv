@@ -724,6 +724,28 @@ module mte_ref_model (
         check_epoch(0);
     endfunction
 
+    // A read command whose completion has not been sent yet is matched to
+    // the only read of its page in the epoch, so rounds can be checked while
+    // responses are held. Returns -1 where the page has several reads.
+    function automatic int request_of(int id);
+        int found;
+        if (cmd[id].request >= 0)
+            return cmd[id].request;
+        if (cmd[id].write || !page_requests.exists(cmd[id].page))
+            return -1;
+        found = -1;
+        for (int index = 0; index < page_requests[cmd[id].page].size(); index++) begin
+            int candidate;
+            candidate = page_requests[cmd[id].page][index];
+            if (candidate < epoch_req || req[candidate].op != OP_READ)
+                continue;
+            if (found >= 0)
+                return -1;
+            found = candidate;
+        end
+        return found;
+    endfunction
+
     // ------------------------------------------------------------------------
     // Round-robin order of the reads issued on one subchannel from from_edge
     // on, every read of the window having been queued before it. The first
@@ -741,11 +763,11 @@ module mte_ref_model (
         foreach (remaining[client])
             remaining[client] = 0;
         for (int id = epoch_cmd; id < cmd.size(); id++)
-            if (cmd[id].sc == sc && !cmd[id].write && cmd[id].edge_number >= from_edge && cmd[id].request >= 0) begin
-                if (req[cmd[id].request].header_edge >= from_edge)
-                    fail($sformatf("round check: %s arrived inside the window", describe(cmd[id].request)));
-                issue_order.push_back(req[cmd[id].request].client);
-                remaining[req[cmd[id].request].client]++;
+            if (cmd[id].sc == sc && !cmd[id].write && cmd[id].edge_number >= from_edge && request_of(id) >= 0) begin
+                if (req[request_of(id)].header_edge >= from_edge)
+                    fail($sformatf("round check: %s arrived inside the window", describe(request_of(id))));
+                issue_order.push_back(req[request_of(id)].client);
+                remaining[req[request_of(id)].client]++;
             end
 
         index    = 0;

@@ -45,6 +45,7 @@ module mte_tb_controller #(
     bit random_order         = 0;
     bit acks_first           = 0;
     bit stall                = 0;
+    bit hold_reads           = 0;
     int refresh_period       = 0;
     int refresh_length       = 236;
     int turnaround           = 0;
@@ -316,6 +317,8 @@ module mte_tb_controller #(
         command_t entry;
         entry = command[id];
         if (entry.write && !entry.data_done)
+            return 0;
+        if (!entry.write && hold_reads)
             return 0;
         if (entry.ready_edge > next_edge)
             return 0;
