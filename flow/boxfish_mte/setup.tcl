@@ -83,6 +83,7 @@ set block(m8_offset)         [expr {2.5 * 0.270}]
 
 # M7 tracks left to the top level over the macro columns
 set block(band_share)        [expr {1.0 / 3.0}]
+set block(band_spare_tracks) 24
 
 # ============================================================================
 # Scan

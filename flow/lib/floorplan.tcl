@@ -100,7 +100,9 @@ source [file join [file dirname [info script]] pdn.tcl]
 # ============================================================================
 
 # The band is centred on the staging columns and widened, one track at a
-# time, until the tracks that no supply stack blocks reach the share.
+# time, until the tracks that no supply stack blocks reach the share and a
+# few spare. The abstract LEF merges the block's own M7 wires beside the band
+# with the supply pads at its edge, which took 10 tracks from the top level.
 set column_lo [dbu 1e6]
 set column_hi 0
 foreach inst [instances_of $block(staging_macro)] {
@@ -112,7 +114,7 @@ set centre [expr {($column_lo + $column_hi) / 2}]
 set m7 [[$db getTech] findLayer $block(top_signal_layer)]
 set pitch [$m7 getPitchX]
 set total [lindex [band_tracks 0 0] 0]
-set needed [expr {int(ceil($total * $block(band_share)))}]
+set needed [expr {int(ceil($total * $block(band_share))) + $block(band_spare_tracks)}]
 set half [expr {$needed * $pitch / 2}]
 while {1} {
     lassign [band_tracks [expr {$centre - $half}] [expr {$centre + $half}]] total inside free
