@@ -33,12 +33,12 @@ set block(top_signal_layer)  M7
 # Floorplan
 # ============================================================================
 
-# The outline follows the first synthesis until RTL freeze, when die_size is
-# set to the figure in the run record of that synthesis.
+# The outline followed synthesis until RTL freeze. It is now fixed at the
+# die that 48% and 1.6 to 1 gave on the frozen RTL (run R05).
 set block(utilization)       0.48
 set block(utilization_limit) 0.56
 set block(aspect)            1.6
-set block(die_size)          {}
+set block(die_size)          {161.298 258.120}
 set block(core_margin)       1.08
 
 set block(macro_halo)        2.0
