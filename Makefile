@@ -221,11 +221,12 @@ $(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).odb
 # The whole run takes about 20 minutes and most of the machine's memory, so
 # only one runs at a time. Between layouts the slack and electrical checks
 # alone serve.
-SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+SIGNOFF_OUT   ?= build/signoff/$(DESIGN)
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-slack own-checks
 signoff: $(BUILD)/eco/$(DESIGN).gds
-	status=0; signoff run signoff/$(DESIGN).toml -j 4 --out $(SIGNOFF_OUT) || status=1; \
+	status=0; signoff run signoff/$(DESIGN).toml -j 4 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 # The project's own checks of what sign-off does not measure, each beside its
