@@ -210,6 +210,11 @@ ci-flow: check-constraints check-floorplan check-floorplan-bad check-constraints
 picture: $(BUILD)/place/$(DESIGN).png
 picture-route: $(BUILD)/route/$(DESIGN).png
 
+# The README's picture is the final layout, scaled down.
+.PHONY: doc-picture
+doc-picture: $(BUILD)/eco/$(DESIGN).png
+	convert $< -resize 400x -colors 64 -strip doc/img/$(DESIGN)_routed.png
+
 $(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).odb
 	QT_QPA_PLATFORM=offscreen FLOW_TECH=$(TECH) FLOW_DEF=$(BUILD)/$*/$(DESIGN).def FLOW_PNG=$@ \
 		openroad -no_init -no_splash -exit scripts/picture.tcl
