@@ -180,9 +180,12 @@ check-floorplan-bad: $(PLACED)
 	if $(check_env) FLOW_OUT=$(BUILD)/place/bad FLOW_CHECK_CASE=tests/cases/floorplan_bad.tcl \
 		$(call layout_run,scripts/check_floorplan.tcl,$(BUILD)/place/check_floorplan_bad.log); then \
 		echo "check-floorplan-bad: the check passed a broken floorplan" >&2; exit 1; \
-	else \
-		echo "check-floorplan-bad: the check failed the broken floorplan, as it must"; \
 	fi
+	for miss in 'is R0, not MY' 'chain 0 does not reach'; do \
+		grep -q "^FAIL .*$$miss" $(BUILD)/place/bad/reports/check_floorplan.txt || \
+			{ echo "check-floorplan-bad: the check did not fail on '$$miss'" >&2; exit 1; }; \
+	done
+	@echo "check-floorplan-bad: the check failed the broken floorplan, as it must"
 
 check-constraints: $(PLACED)
 	$(check_env) FLOW_CHECK_SDC=$(FUNC_SDC) \
