@@ -268,6 +268,29 @@ by 13.8 ps on average, so the ECO stage's 0 ps margin is covered with 6.1 ps
 to spare. Against sign-off the clock tree stage is nearly even on average
 but still 18.5 ps optimistic at its worst endpoint, beyond its 15 ps margin.
 
+4.3 Clock tree margin of 35 ps (R06)
+------------------------------------
+
+The clock tree stage's setup margin was raised from 15 to 35 ps on these
+figures. The whole sign-off run R06 (``make signoff`` from a clean checkout
+of commit ``4246001``) then measured the stages again. Its worst 200
+endpoints had 210.4 to 244.5 ps of extracted slack, and sign-off's worst was
+226.2 ps. The differences are listed below, in ps.
+
+=================== ========= ========== ========== ======== =========
+Stage               Against   Optimism   Pessimism  Margin   Verdict
+=================== ========= ========== ========== ======== =========
+Clock tree          final     +33.0      -45.2      35       covered
+Routing             final     -2.2       -47.3      5        covered
+Clock tree          sign-off  +15.0      -57.3      35       covered
+Routing             sign-off  -16.8      -62.7      5        covered
+ECO                 sign-off  -4.3       -25.2      0        covered
+=================== ========= ========== ========== ======== =========
+
+``make stage-margins`` passes on R06, with 2 ps to spare at the clock tree
+stage against the final extraction. ``make wire-rc`` on R06 gave 27.55% of
+wire delays within 10%, and still fails.
+
 5 Runs
 ======
 

@@ -15,14 +15,20 @@ Each run that decided something is listed below, with the stage it reached.
 Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps of
 setup uncertainty, and hold at the worst of the slow and fast corners.
 Figures that rest on the SRAM macros' typical-only views are estimates.
+The records of R01, R02 and R04 (with R05) stand in this folder under those
+run names, and R03 and R06 are described below with excerpts of their
+sign-off reports beside this table.
 
 ===== ======== ============== ======== ===== ======== ======== ===== ========= ============
 Run   Commit   Stage          WNS (ps) TNS   Hold(ps) Overflow DRC   Cells     Record
 ===== ======== ============== ======== ===== ======== ======== ===== ========= ============
-R01   6b19d31  synthesis      +4 est.  --    --       --       --    82,380    r01_sizing
-R02a  ba8cb95  placement      0 (+92)  0     --       --       --    95,875    r02
-R02b  RTL edit placement      0 (+131) 0     --       --       --    89,315    r02
-R03   3770d30  sign-off       +242     0     +1.5     0        1,407 79,171    signoff_first_pass.txt
+R01   6b19d31  synthesis      +4 est.  --    --       --       --    82,380    R01 record
+R02a  ba8cb95  placement      0 (+92)  0     --       --       --    95,875    R02 record
+R02b  RTL edit placement      0 (+131) 0     --       --       --    89,315    R02 record
+R03   3770d30  sign-off       +242     0     +1.5     0        1,407 79,171    section 2
+R04   fa8bee7  timing, clocks +270     0     -3.1     0        --    --        R04 record
+R05   568e3bf  sign-off       +270     0     +9.5     0        0     91,558    R04 record
+R06   4246001  sign-off, PASS +226     0     +7.8     0        0     91,609    section 3
 ===== ======== ============== ======== ===== ======== ======== ===== ========= ============
 
 R02b ran on RTL edits that were committed later (8c36c5a and 939ee22 lead
@@ -56,3 +62,34 @@ goals were met (1000, 999 and 9). The failures and their causes are below.
 
 Each stands in signoff/pending. Static IR drop and power were not measured,
 because the netlist could not be read.
+
+3 R06 release run
+=================
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean checkout of commit
+4246001, with the locked limits beside it, and ended SIGNOFF PASS: 28 checks
+passed, and frozen, antenna, rebuilt, levels, faults and record had nothing
+to judge. The record check wrote the main figures to runs/signoff.csv. The
+project's own checks that follow passed, except the wire RC correlation,
+which stands in signoff/pending. The table below gives the main figures.
+
+============================ ====================== ==============
+Figure                       Limit or target        R06
+============================ ====================== ==============
+Setup slack, func at SS      0                      +226.2 ps
+Hold slack, worst corner     0                      +7.8 ps (FF)
+Setup slack, scan shift      0                      +5.39 ns
+Port skew                    62.5 ps                16.6 ps
+Clock skew                   --                     30.2 ps
+Clock latency                --                     287 ps
+Static IR drop, worst rail   2.5%                   1.08%
+Power, workload              --                     60.5 mW
+DRC and router markers       0                      0 and 0
+Mutants                      85%, control 70%       96.7%, 100%
+Line and branch coverage     90%                    100%, 100%
+Placed cells                 --                     91,609
+============================ ====================== ==============
+
+Compared with R05, the clock tree stage kept 35 ps of setup margin in place
+of 15 ps and the M7 band was widened by 24 tracks. Setup at SS came out
+44 ps lower, still 226 ps above the limit.
