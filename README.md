@@ -2,33 +2,43 @@
 
 Boxfish-MTE (`boxfish_mte`) is the remote-memory target engine of a far-memory NIC. It takes 4 KB page reads and write-backs from up to 64 remote clients on a 256-bit AXI4-Stream port, orders requests that meet on one page, schedules them onto the two subchannel controllers of one DDR5-6400 channel by weighted deficit round-robin, and returns completions on a second 256-bit stream. It is one flat ASAP7 block at 800 MHz with nine SRAM macros (eight 256x64 staging macros and one 128x64 descriptor store).
 
-<img src="doc/img/boxfish_mte_routed.png" width="200" alt="Routed layout, run R03">
+<img src="doc/img/boxfish_mte_routed.png" width="200" alt="Final layout, run R06">
 
-The picture is the routed layout of run R03: the staging macros stand as two columns on the centre line under the M7 band kept free for the top level, the NIC ports are on the west edge and the subchannel ports on the east edge.
+The picture is the final layout of run R06, drawn by `make doc-picture`. The staging macros stand as two columns on the centre line under the M7 band kept free for the top level, the descriptor store lies east of them, the NIC ports are on the west edge and the subchannel ports on the east edge.
 
-**Status: not signed off.** The first whole sign-off run (R03) ended SIGNOFF FAIL. Every miss stands in `signoff/pending` with its figure, and `runs/README.rst` gives the causes. RTL freeze is not declared yet.
+**Status: signed off.** The whole sign-off run R06, `make signoff` from a clean checkout of commit 4246001, ended SIGNOFF PASS with 28 checks passed. Two of the project's own targets are still missed and stand in `signoff/pending`: the wire RC correlation and the instance count (see below).
+
+**RTL freeze** is declared at commit b8a9236. The RTL is that of commit 3561118, and the outline is fixed at 161.298 x 258.120 um. After freeze an RTL change needs a reason from a report, a review finding or a failing test.
+
+The block has one level, so flat timing across a hierarchy does not apply.
 
 ## Targets and results
 
+The table gives each target with the run and commit that measured it. Timing is sign-off's, at SS with 5% OCV for setup and at the worst corner for hold.
+
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.25 ns, 30 ps uncertainty | +242 ps slack | R03, 3770d30 |
-| Hold at SS and FF | 8 ps uncertainty | +1.5 ps slack (FF) | R03, 3770d30 |
-| Scan shift clock | 10 ns | +5.34 ns setup, +1.5 ps hold | R03, 3770d30 |
-| Ingress rate | at least 990 permille | 1000 | R03 bench, 3770d30 |
-| Egress rate | at least 990 permille | 999 | R03 bench, 3770d30 |
-| Header to command | at most 12 cycles | 9 | R03 bench, 3770d30 |
-| Port skew at port registers | 5% of the period | 76 ps, 14 registers over (open) | R03, 3770d30 |
-| SLVT share | at most 32% of instances | 2.9% | back-end ECO round before R03 |
-| Scan | 8 balanced chains | 8 chains of 3,298 to 3,299 flops | R02b |
-| Outline | 1.6 to 1, 48% at start | 157.8 x 252.5 um (1.60), 51.7% routed | R03, 3770d30 |
-| Free M7 tracks in the band | a third of the die's | 823 free where 822 are needed (abstract LEF) | back-end views run before R03 |
-| Static IR drop per rail | at most 2.5% | not measured (open) | R03 |
-| Instances | about 50,000 | 75,524 at synthesis (open); 66,601 in R03 | main; R03, 3770d30 |
-| Coverage | 90% lines and branches | 100% and 100% | R03, 3770d30 |
-| Mutants | 26 of 30, 14 of 20 control | 21 of 30 (open), 16 of 20 | R03, 3770d30 |
-| DRC and routing | no marker beyond a stock block's | 1,407 grid markers, 6 router markers (open) | R03, 3770d30 |
-| Wire RC correlation, stage margins | measured and recorded | not measured yet (open) | none |
+| Core clock, setup at SS | 1.25 ns, 30 ps uncertainty | +226 ps slack | R06, 4246001 |
+| Hold at every corner | 8 ps uncertainty | +7.8 ps slack (FF) | R06, 4246001 |
+| Scan shift clock | 10 ns | +5.39 ns setup | R06, 4246001 |
+| Ingress rate | at least 990 permille | 1000 | R06 bench, 4246001 |
+| Egress rate | at least 990 permille | 999 | R06 bench, 4246001 |
+| Header to command | at most 12 cycles | 9 | R06 bench, 4246001 |
+| Port skew at port registers | 5% of the period (62.5 ps) | 16.6 ps | R06, 4246001 |
+| Static IR drop per rail | at most 2.5% | 1.08% | R06, 4246001 |
+| Power in the workload run | reported | 60.5 mW, 40.0 mW of it in the macros | R06, 4246001 |
+| DRC and router markers | none beyond a stock block's | 0 and 0 | R06, 4246001 |
+| Coverage | 90% of lines and branches | 100% and 100% | R06, 4246001 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | R06, 4246001 |
+| SLVT share | at most 32% of instances | 0.9% (fill left out) | `make layout-report`, R06 |
+| Clock-gate coverage | reported | 23,850 of 26,385 registers, 534 gates | `make layout-report`, R06 |
+| Scan | 8 balanced chains | 8 chains of 3,298 to 3,299 flops, each flushed | `make scan-flush`, R06 |
+| Reset from an unknown start | control outputs known, counters at reset values | 148 of 148 checks | `make reset-check`, R06 |
+| Outline | 1.6 to 1, 48% at start | 161.3 x 258.1 um, 52.4% placed | R06, 4246001 |
+| Free M7 tracks in the band | a third of the die's (840) | 864 in the layout, 870 in the abstract LEF | `make layout-report`, `make views`, R06 |
+| Stage margins | each stage's optimism within its margin | tree +33.0 ps (35), routing -2.2 ps (5) | `make stage-margins`, R06 |
+| Wire RC correlation | capacitance within 5%, 90% of wire delays within 10% | +2.4%, 27.6% (open) | `make wire-rc`, R06 |
+| Instances | about 50,000 | 75,515 at synthesis, 91,609 placed (open) | R06, 4246001 |
 
 ## Building
 
@@ -36,22 +46,22 @@ The block builds from its own checkout with the installed tools. The tools used 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench and mutants checks, the flow through placement with its floorplan, scan and constraint checks, the equivalence proof of the placed netlist and the early sign-off |
+| `make ci` | the test command: sign-off's lock, design, bench and mutants checks, the reset check, the flow through placement with its floorplan, scan and constraint checks, the equivalence proof of the placed netlist and the early sign-off |
 | `make place` | synthesis, floorplan, scan insertion and placement |
-| `make signoff` | the whole flow to GDS with its ECO stage, then the whole sign-off run |
+| `make eco` | the whole flow to GDS: clock tree, routing, final extraction and the ECO round on the routed database |
+| `make signoff` | the whole flow, then the whole sign-off run and the project's own checks (`make own-checks`) |
+| `make views` | the hand-off views: GDS, abstract LEF, Liberty at SS, TT and FF (one session each), netlist, SPEF and SDCs |
 | `make model` | the Murphi models of the ordering protocol (not in CI; needs the Debian package rumur) |
 
-Build results go to `build/`, which is never committed.
+Each stage saves its database and is redone only when the content of its inputs changes. Build results go to `build/`, which is never committed. In R06 the flow to GDS took about 5 minutes on this machine, the sign-off run about 41 minutes and the own checks about 10.
 
 ## Documents
 
-The specification is in `doc/`: the interface specification (`doc/interface.rst`), the design plan with its floorplan and clocking (`doc/plan.rst`), the review table (`doc/design_review.rst`), integration notes (`doc/integration.rst`) and the protocol models (`doc/protocol_model.rst`). Run records are in `runs/`.
+The specification is in `doc/`: the interface specification, the design plan with its floorplan and clocking, the review table, the integration notes, the protocol models and the flow results (wire RC correlation and stage margins). Run records, the table of runs and the recorded sign-off figures (`runs/signoff.csv`) are in `runs/`.
 
 ## Open items
 
-* Mutants: 21 of 30 caught; the survivors need sharper bench tests.
-* The final netlist names a `scan_en` buffer and its net alike, which stops the netlist checks, power and IR in sign-off.
-* Supply-grid DRC markers, M4 spacing between stacked staging macros, port skew and two unbuffered scan outputs.
-* IR drop and power, the wire RC correlation and the stage margins are not measured yet.
-* The instance count is 75,524 at synthesis on the current RTL against about 50,000, with the table depth at the low end of its range (96). A smaller descriptor-queue design (66,601 cells, used in R03) was taken back because the equivalence checker gave no answer on it within its budget; it returns once that proof closes.
-* R03's layout was made from that smaller RTL, so its figures are not yet repeated on the RTL of main. The bench passes on both, and the placed netlist of main meets setup at placement with 143 ps to spare.
+* Wire RC correlation: the estimate before routing gives the total wire capacitance within 2.4%, but only 27.6% of loads have their wire delay within 10% of extraction, against 90%. Fitting each layer's resistance to the extraction raised this to 34% (R05 layout), so the spread lies in single routes rather than in the layer values. One attempt has been made.
+* Instances: 75,515 cells at synthesis against about 50,000. The conflict depth is at the low end (96) of its range, and the descriptor queues and subchannel ports are above their estimates. A smaller descriptor-queue design (66,601 cells) passes the bench but was taken back because the equivalence checker gave no answer on it within its budget.
+* The reset check passes with reset held for 10 edges. Held for a single edge from an unknown start, the counters and outputs are right, but an RTL assertion in the subchannel port (`command_credits <= 8`) fires once, because its disable condition sees the unit reset fall in the same step that samples the still unknown counter. The assertion is not in the netlist.
+* Stage margins hold with 2 ps to spare at the clock tree stage against the final extraction.
