@@ -8,7 +8,7 @@ The picture is the final layout of run R06, drawn by `make doc-picture`. The sta
 
 **Status: signed off.** The whole sign-off run R06, `make signoff` from a clean checkout of commit 4246001, ended SIGNOFF PASS with 28 checks passed. Two of the project's own targets are still missed and stand in `signoff/pending`: the wire RC correlation and the instance count (see below).
 
-**RTL freeze** is declared at commit b8a9236. The RTL is that of commit 3561118, and the outline is fixed at 161.298 x 258.120 um. After freeze an RTL change needs a reason from a report, a review finding or a failing test.
+**RTL freeze** is declared at commit b8a9236. The RTL is that of commit 3561118, and the outline is fixed at 161.298 x 258.120 um. The runs R04 to R06 called for no RTL change, since every fault that they found lay in the flow, the sign-off configuration or the bench. After freeze an RTL change needs a reason from a report, a review finding or a failing test.
 
 The block has one level, so flat timing across a hierarchy does not apply.
 
