@@ -184,6 +184,31 @@ decision on the estimate. The largest errors left are the clock nets'
 capacitance and the delay of the ``scan_en`` tree, which no layer value
 reaches.
 
+3.4 Attempts on the delay target
+--------------------------------
+
+Two changes to the values used before routing were tried on the routed
+block. Neither reached the delay target, and the flow keeps the platform's
+values. The figures are those of the global-route estimate against the final
+extraction.
+
+======================================= =========== ========== ==========
+Values used before routing              C error     In 10%     Layout
+======================================= =========== ========== ==========
+Platform values (the flow)              +2.38%      27.4%      R05
+Layer resistances fitted to extraction  +0.77%      33.9%      R05
+Extraction rules read by the estimator  -5.26%      35.2%      R06 flow
+======================================= =========== ========== ==========
+
+The fitted resistances (``make wire-rc-trial``) agree with the extraction
+rules to within 0.1%. The last row comes from a trial build of commit
+``5628679`` in which the technology set-up read the kit's extraction rules
+after the platform's values, so that every estimate of the flow follows
+them. It lost the capacitance target and gained 8 points of delay share.
+Both results show that the spread lies in the single routes, whose detours,
+neighbours and vias the global routes do not foresee, and not in the values
+of the layers. The delay target stays open.
+
 4 Stage margins
 ===============
 
