@@ -15,8 +15,8 @@ Each run that decided something is listed below, with the stage it reached.
 Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps of
 setup uncertainty, and hold at the worst of the slow and fast corners.
 Figures that rest on the SRAM macros' typical-only views are estimates.
-The records of R01, R02 and R04 (with R05) stand in this folder under those
-run names, and R03 and R06 are described below with excerpts of their
+The records of R01, R02, R04 (with R05) and R07 stand in this folder under
+those run names, and R03 and R06 are described below with excerpts of their
 sign-off reports beside this table.
 
 ===== ======== ============== ======== ===== ======== ======== ===== ========= ============
@@ -29,6 +29,7 @@ R03   3770d30  sign-off       +242     0     +1.5     0        1,407 79,171    s
 R04   fa8bee7  timing, clocks +270     0     -3.1     0        --    --        R04 record
 R05   568e3bf  sign-off       +270     0     +9.5     0        0     91,558    R04 record
 R06   4246001  sign-off, PASS +226     0     +7.8     0        0     91,609    section 3
+R07   08312d5  sign-off, PASS +217     0     +9.0     0        0     80,121    R07 record
 ===== ======== ============== ======== ===== ======== ======== ===== ========= ============
 
 R02b ran on RTL edits that were committed later (8c36c5a and 939ee22 lead

@@ -62,6 +62,7 @@ The specification is in `doc/`: the interface specification, the design plan wit
 ## Open items
 
 * Wire RC correlation: the estimate before routing gives the total wire capacitance within 2.4%, but only 27.6% of loads have their wire delay within 10% of extraction, against 90%. Layer resistances fitted to the extraction raised this to 33.9%, and the kit's extraction rules read by the estimator to 35.2% with the capacitance 5.3% low, so the spread lies in single routes rather than in the layer values. The flow keeps the platform's values. Two attempts have been made (Boxfish-MTE flow results, section 3.4).
-* Instances: 75,515 cells at synthesis against about 50,000. The conflict depth is at the low end (96) of its range, and the descriptor queues and subchannel ports are above their estimates. A smaller descriptor-queue design (66,601 cells) passes the bench but was taken back because the equivalence checker gave no answer on it within its budget.
+* Instances: 75,515 cells at synthesis against about 50,000. The conflict depth is at the low end (96) of its range, and the descriptor queues and subchannel ports are above their estimates. A smaller descriptor-queue design (66,634 cells, branch `rtl-cut`) now proves equal, since four array reads past its depth were given a value, and signed off in run R07, but its layout missed the stage margins of the clock tree and routing stages (39.7 ps against 35, 16.0 ps against 5), so main keeps the frozen RTL until those margins are raised.
 * The reset check passes with reset held for 10 edges. Held for a single edge from an unknown start, the counters and outputs are right, but an RTL assertion in the subchannel port (`command_credits <= 8`) fires once, because its disable condition sees the unit reset fall in the same step that samples the still unknown counter. The assertion is not in the netlist.
 * Stage margins hold with 2 ps to spare at the clock tree stage against the final extraction.
+* The equivalence check's bad case (`make eqcheck-bad`, one gate swapped) ends with no answer (exit 2) within 1,200 s rather than with a difference, also with the reset named in the job. `make eqcheck` fails on that netlist, but the checker gives no counterexample.
