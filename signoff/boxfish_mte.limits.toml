@@ -87,3 +87,8 @@ min = 990
 [[goal]]
 figure = "bench_cmd_latency_cycles"
 max = 12
+
+# outline fixed at RTL freeze: 161.298 x 258.120 um, from 48% utilization at 1.6 to 1
+[[goal]]
+figure = "die_area_um2"
+max = 41635
