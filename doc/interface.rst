@@ -459,7 +459,20 @@ ends at the first cycle in which ``ing_tready`` is high, which is no later
 than cycle *r* + 8. The first beat may be sent in that cycle. From edge *r*
 on, the controllers may send responses only for commands sent after reset.
 
-9.3 State after reset
+9.3 Shortest reset
+------------------
+
+The block accepts a reset of one edge: ``rst_n`` sampled low at edge 0 and
+high from edge 1 on. Cycle *k* starts at edge *k*. The reset tree registers
+``rst_n`` once at the root and carries it to the units over a branch stage
+and a leaf stage, so every unit samples its reset high at edge 3 and holds
+its reset values from cycle 3. The copies that hold the port outputs low are
+stretched over the same three stages, so the outputs are low in cycles 1 to
+3 and may rise from cycle 4, after every unit has been reset. A longer reset
+lengthens both by the same number of cycles. No shorter reset exists,
+because ``rst_n`` is synchronous and must be sampled low at least once.
+
+9.4 State after reset
 ---------------------
 
 After reset, every table entry, descriptor word and staging slot is free,

@@ -299,8 +299,8 @@ module mte_conflict_table #(
     // Invariants
     // ------------------------------------------------------------------------
 
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(write_hit));
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) alloc_valid |-> entry_available);
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) alloc_held |-> (alloc_valid & alloc_write & match_any & ~held_active));
+    assert property (@(posedge clk) disable iff ($sampled(reset) !== 1'b0) $onehot0(write_hit));
+    assert property (@(posedge clk) disable iff ($sampled(reset) !== 1'b0) alloc_valid |-> entry_available);
+    assert property (@(posedge clk) disable iff ($sampled(reset) !== 1'b0) alloc_held |-> (alloc_valid & alloc_write & match_any & ~held_active));
 
 endmodule

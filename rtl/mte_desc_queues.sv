@@ -396,8 +396,8 @@ module mte_desc_queues #(
     // Invariants
     // ------------------------------------------------------------------------
 
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) enqueue_valid |-> descriptor_available);
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) pop_read |-> queue_nonempty[pop_queue]);
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) pop_any |-> ~descriptor_free[pop_descriptor]);
+    assert property (@(posedge clk) disable iff ($sampled(reset) !== 1'b0) enqueue_valid |-> descriptor_available);
+    assert property (@(posedge clk) disable iff ($sampled(reset) !== 1'b0) pop_read |-> queue_nonempty[pop_queue]);
+    assert property (@(posedge clk) disable iff ($sampled(reset) !== 1'b0) pop_any |-> ~descriptor_free[pop_descriptor]);
 
 endmodule

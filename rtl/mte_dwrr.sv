@@ -211,7 +211,7 @@ module mte_dwrr (
     // Invariants
     // ------------------------------------------------------------------------
 
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) insert_valid |-> ~&kept_valid);
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(list_held & list_valid));
+    assert property (@(posedge clk) disable iff ($sampled(reset) !== 1'b0) insert_valid |-> ~&kept_valid);
+    assert property (@(posedge clk) disable iff ($sampled(reset) !== 1'b0) $onehot0(list_held & list_valid));
 
 endmodule

@@ -264,6 +264,6 @@ module mte_egress (
     // Invariants
     // ------------------------------------------------------------------------
 
-    assert property (@(posedge clk) disable iff ((reset !== 1'b0) || (port_reset !== 1'b0)) (egr_tvalid & ~egr_tready) |=> egr_tvalid & $stable(egr_tdata) & $stable(egr_tuser) & $stable(egr_tlast));
+    assert property (@(posedge clk) disable iff (($sampled(reset) !== 1'b0) || ($sampled(port_reset) !== 1'b0)) (egr_tvalid & ~egr_tready) |=> egr_tvalid & $stable(egr_tdata) & $stable(egr_tuser) & $stable(egr_tlast));
 
 endmodule

@@ -570,9 +570,9 @@ module mte_ingress #(
     // Invariants
     // ------------------------------------------------------------------------
 
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) port_beat |-> (skid_count != 3'd4) | skid_pop);
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) local_pop |-> local_valid);
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) local_push |-> ~local_full);
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) held_sent |-> held_busy);
+    assert property (@(posedge clk) disable iff ($sampled(reset) !== 1'b0) port_beat |-> (skid_count != 3'd4) | skid_pop);
+    assert property (@(posedge clk) disable iff ($sampled(reset) !== 1'b0) local_pop |-> local_valid);
+    assert property (@(posedge clk) disable iff ($sampled(reset) !== 1'b0) local_push |-> ~local_full);
+    assert property (@(posedge clk) disable iff ($sampled(reset) !== 1'b0) held_sent |-> held_busy);
 
 endmodule

@@ -262,10 +262,10 @@ module mte_sc_port (
     // Invariants
     // ------------------------------------------------------------------------
 
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) response_push |-> (fifo_count != 5'd16) | head_pop);
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) head_pop |-> head_valid);
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) command_spend |-> (command_credits != 4'd0));
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) data_spend |-> data_credit_available);
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) command_credits <= 4'd8);
+    assert property (@(posedge clk) disable iff ($sampled(reset) !== 1'b0) response_push |-> (fifo_count != 5'd16) | head_pop);
+    assert property (@(posedge clk) disable iff ($sampled(reset) !== 1'b0) head_pop |-> head_valid);
+    assert property (@(posedge clk) disable iff ($sampled(reset) !== 1'b0) command_spend |-> (command_credits != 4'd0));
+    assert property (@(posedge clk) disable iff ($sampled(reset) !== 1'b0) data_spend |-> data_credit_available);
+    assert property (@(posedge clk) disable iff ($sampled(reset) !== 1'b0) command_credits <= 4'd8);
 
 endmodule

@@ -287,9 +287,9 @@ module mte_staging (
     // Invariants
     // ------------------------------------------------------------------------
 
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) ~(issue0_valid & issue1_valid));
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) order_push |-> (order_count != 3'd4));
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) alloc_valid |-> slot_free[alloc_slot]);
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) fill_valid |-> slot_busy[fill_slot]);
+    assert property (@(posedge clk) disable iff ($sampled(reset) !== 1'b0) ~(issue0_valid & issue1_valid));
+    assert property (@(posedge clk) disable iff ($sampled(reset) !== 1'b0) order_push |-> (order_count != 3'd4));
+    assert property (@(posedge clk) disable iff ($sampled(reset) !== 1'b0) alloc_valid |-> slot_free[alloc_slot]);
+    assert property (@(posedge clk) disable iff ($sampled(reset) !== 1'b0) fill_valid |-> slot_busy[fill_slot]);
 
 endmodule

@@ -38,7 +38,8 @@ endef
 RESET_CHECK_DIR   := $(SIM_CHECKS_OUT)/reset_check
 RESET_CHECK_RTL   := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
 RESET_CHECK_LIST  := scripts/reset_check/reset_check.f
-RESET_CHECK_EDGES ?= 10
+# The shortest reset that the interface specification accepts, one edge
+RESET_CHECK_EDGES := 1
 
 reset-check:
 	mkdir -p $(RESET_CHECK_DIR)

@@ -9,8 +9,8 @@ module reset_check_tb;
     // Values after reset
     // ========================================================================
 
-    // Boxfish-MTE interface specification, sections 5.1, 6.1, 8.1, 8.2, 9.2
-    // and 9.3
+    // Boxfish-MTE interface specification, sections 5.1, 6.1, 8.1, 8.2, 9.2, 9.3
+    // and 9.4
     localparam int CLIENTS            = 64;
     localparam int TABLE_ENTRIES      = 96;
     localparam int DESCRIPTOR_WORDS   = 128;
@@ -33,7 +33,7 @@ module reset_check_tb;
     logic clk          = 1'b0;
     logic rst_n        = 1'b0;
     int   cycle        = -1;
-    int   reset_edges  = 10;
+    int   reset_edges  = 1;
     int   release_edge = 10;
     int   reset_end    = -1;
 
@@ -242,8 +242,8 @@ module reset_check_tb;
         expect_value("u_ingress.shared_count", u_dut.u_ingress.shared_count, 0, "5.2");
         expect_value("u_ingress.local_count", u_dut.u_ingress.local_count, 0, "9.1");
 
-        expect_value("u_dwrr0.deficit", u_dut.u_dwrr0.deficit, 0, "9.3");
-        expect_value("u_dwrr1.deficit", u_dut.u_dwrr1.deficit, 0, "9.3");
+        expect_value("u_dwrr0.deficit", u_dut.u_dwrr0.deficit, 0, "9.4");
+        expect_value("u_dwrr1.deficit", u_dut.u_dwrr1.deficit, 0, "9.4");
         expect_value("u_dwrr0.in_turn", u_dut.u_dwrr0.in_turn, 0, "6.3");
         expect_value("u_dwrr1.in_turn", u_dut.u_dwrr1.in_turn, 0, "6.3");
         expect_value("u_dwrr0.current", u_dut.u_dwrr0.current, ROUND_CURRENT, "6.3");
@@ -253,14 +253,14 @@ module reset_check_tb;
         expect_value("u_sc1_port.command_credits", u_dut.u_sc1_port.command_credits, COMMAND_CREDITS, "8.1");
         expect_value("u_sc0_port.data_credits", u_dut.u_sc0_port.data_credits, DATA_CREDITS, "8.2");
         expect_value("u_sc1_port.data_credits", u_dut.u_sc1_port.data_credits, DATA_CREDITS, "8.2");
-        expect_value("u_sc0_port.fifo_count", u_dut.u_sc0_port.fifo_count, 0, "9.3");
-        expect_value("u_sc1_port.fifo_count", u_dut.u_sc1_port.fifo_count, 0, "9.3");
+        expect_value("u_sc0_port.fifo_count", u_dut.u_sc0_port.fifo_count, 0, "9.4");
+        expect_value("u_sc1_port.fifo_count", u_dut.u_sc1_port.fifo_count, 0, "9.4");
 
         expect_free("table entries (u_conflict_table.entry_valid)", u_dut.u_conflict_table.entry_valid, TABLE_ENTRIES,
-                    "9.3");
+                    "9.4");
         expect_free("descriptor words (u_desc_queues.descriptor_free)", ~u_dut.u_desc_queues.descriptor_free,
-                    DESCRIPTOR_WORDS, "9.3");
-        expect_free("staging slots (u_staging.slot_busy)", u_dut.u_staging.slot_busy, STAGING_SLOTS, "9.3");
+                    DESCRIPTOR_WORDS, "9.4");
+        expect_free("staging slots (u_staging.slot_busy)", u_dut.u_staging.slot_busy, STAGING_SLOTS, "9.4");
 
         if (failures == 0) begin
             $display("reset-check: PASS, %0d checks, reset of %0d edges ended in cycle %0d", checks, reset_edges,
