@@ -44,16 +44,17 @@ netlist=$(EQCHECK_NETLIST); echo "eqcheck: $$netlist against the RTL"; \
 python3 scripts/remove_ports.py $$netlist $(EQCHECK_DIR)/$(1)/in/$(2) --top $(EQCHECK_TOP) $(EQCHECK_REMOVED:%=--port %)
 endef
 
-.PHONY: eqcheck eqcheck-bad
+.PHONY: equiv equiv-bad
 
 # Only exit 0 is a proof. A real difference can also end as 2, no answer.
-eqcheck: $(EQCHECK_RTL)
+equiv: $(EQCHECK_RTL)
 	$(call eqcheck_prepare,main,net.v)
 	cd $(EQCHECK_DIR)/main && eqcheck --config job.yaml
 
-# The same job on the netlist with one gate changed must find a difference.
-eqcheck-bad: $(EQCHECK_RTL)
+# The same job, on the netlist with one gate in front of egr_tvalid changed,
+# must find the difference and end as 1.
+equiv-bad: $(EQCHECK_RTL)
 	$(call eqcheck_prepare,bad,clean.v)
 	python3 tests/cases/swap_gate.py $(EQCHECK_DIR)/bad/in/clean.v $(EQCHECK_DIR)/bad/in/net.v
 	cd $(EQCHECK_DIR)/bad && { eqcheck --config job.yaml; status=$$?; \
-	    test $$status -eq 1 || { echo "eqcheck-bad: exit $$status, where a changed gate must give 1" >&2; exit 1; }; }
+	    test $$status -eq 1 || { echo "equiv-bad: exit $$status, where a changed gate must give 1" >&2; exit 1; }; }
