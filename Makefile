@@ -293,7 +293,7 @@ signoff-ci:
 ci: signoff-ci
 	$(MAKE) reset-check reset-check-bad
 	$(MAKE) ci-flow
-	$(MAKE) eqcheck
+	$(MAKE) equiv equiv-bad
 	$(MAKE) early
 
 .PHONY: clean
