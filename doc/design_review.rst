@@ -27,7 +27,7 @@ they check. A finding is closed when its covering test or run passes.
 ==========
 
 Findings R1 to R14 came from the review. H1 is a hazard that stood in the
-plan from the start, and S1 to S3 are later cases that also held against the
+plan from the start, and S1 to S4 are later cases that also held against the
 plan as reviewed. Their fixes are in the Boxfish-MTE interface
 specification, at the sections named. The findings are listed below.
 
@@ -130,3 +130,8 @@ specification, at the sections named. The findings are listed below.
      - high
      - One write-back may be held, and a second gets RETRY (section 7.2).
      - ``+test=retry``, ``+test=workload``
+   * - S4
+     - At DEPTH = 96 no more than 96 requests hold a descriptor word, and the free list takes the lowest free word, so descriptor words 96 to 127 and their free-list bits and link state (544 flops and 32 clock gates) are never used and cost area only (Boxfish-MTE design plan, section 5.6.2).
+     - medium
+     - None in this release. The words are left for the next release.
+     - sign-off's mutants check in run R06, whose one survivor changes descriptor word 97

@@ -253,7 +253,12 @@ refresh. One page alone would stop the drain for about 108 cycles.
 5.6 Cell and area estimate
 --------------------------
 
-The estimate at DEPTH = 128 is given below.
+5.6.1 First estimate
+~~~~~~~~~~~~~~~~~~~~
+
+The first estimate was made at DEPTH = 128, before the RTL was written. It
+is kept because sections 3.5, 5.1 and 5.7 were derived from it. It is given
+below.
 
 ================================================ ======== ===========
 Unit                                             Flops    Instances
@@ -269,6 +274,131 @@ Total                                            25,900   53,600
 Scan flops (``SDFHx1``) take 0.36 um2 each, so the flops take about
 9,400 um2 and the standard cells about 11,600 um2 in all. The macros take
 8 x 16.72 x 42.0 + 8.36 x 33.6 = 5,900 um2.
+
+5.6.2 Planned size from the frozen RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The planned size is now the count of the frozen RTL at DEPTH = 96. Each unit
+instantiated in ``boxfish_mte`` was synthesized as its own top, with the
+flow's synthesis script, constraints and library settings, and with the
+parameter values that the top passes it. The counts below come from
+``make unit-sizes`` at commit c263722. Cells leave out the macros, and the
+schedulers and subchannel ports count both copies.
+
+================== ====== ====== =========== ====== ======
+Module             Copies Flops  Clock gates Cells  Macros
+================== ====== ====== =========== ====== ======
+mte_ingress             1  3,228         138  8,680      0
+mte_conflict_table      1  5,578          96 16,304      0
+mte_desc_queues         1  5,242         259 26,031      1
+mte_dwrr                2    134           0  2,548      0
+mte_staging             1    571           2  1,045      8
+mte_sc_port             2 10,600          36 17,978      0
+mte_egress              1  1,007           3  2,374      0
+mte_reset_tree          1     25           0     51      0
+Sum of the units          26,385         534 75,011      9
+Flat synthesis            26,385         534 75,515      9
+Sum less flat                 +0          +0   -504     +0
+================== ====== ====== =========== ====== ======
+
+The flat synthesis of the block (``make synth`` at the same commit) has the
+same flops and clock gates, and 504 cells (0.67%) more than the sum of the
+units. Two effects account for this, and they act in opposite directions.
+The flow's constraints set delays on the block's ports only, so a unit
+synthesized alone has untimed ports and builds the logic behind them for
+area. In the block, the tightest paths cross units. The conflict match
+starts at the ingress registers, and the schedulers' deficit logic starts at
+the queue flags of the descriptor queues. With the units kept as modules in
+one run (``make synth-units`` at the same commit, 76,318 cells with the
+macros), the conflict table takes 817 cells more than alone, the two
+schedulers 376 more and the other units 44 more together. The 61 cells at
+the top level of that run belong to no unit. The flat run has 794 cells
+fewer than that run, because it merges logic across the unit boundaries.
+
+The count is set against the first estimate below, in the estimate's own
+groups.
+
+=============================== ========= ========= ========= =========
+Group                           Estimate  Estimate  RTL       RTL
+                                flops     instances flops     cells
+=============================== ========= ========= ========= =========
+Conflict table                  8,400     19,000    5,578     16,304
+Subchannel ports (two)          9,700     15,600    10,600    17,978
+Descriptor queues               3,000     7,000     5,242     26,031
+Schedulers                      1,600     5,000     134       2,548
+Ingress, staging and egress     3,200     7,000     4,806     12,099
+Reset tree                      none      none      25        51
+Total                           25,900    53,600    26,385    75,011
+=============================== ========= ========= ========= =========
+
+Synthesis keeps every register under its own name and polarity, including
+registers that are constant or equal to another from reset, so that the
+register checks of sign-off and the equivalence proof can pair each one with
+the RTL. The 25 zero bits of the descriptor write register are kept in this
+way. The reasons by unit are given below.
+
+The conflict table holds 96 entries of 58 flops, which are the 51 bits of
+page, request tag, client and write flag, six state bits and one held-wait
+bit. It has fewer flops an entry than estimated, but about 170 cells an
+entry against the estimate's 150. Each entry compares 28 page bits, is set
+and cleared by four decoded events (two finishes, header taken and length
+error) and is read by the completion lookups of both subchannels, 24 bits
+each.
+
+The descriptor queues are 3.7 times their estimate. There are 128 read
+queues, one for each client on each subchannel, and each holds a head, a
+tail and the entry that its head waits for (7 bits each) and two flags,
+2,944 flops in all. Each of the 128 descriptor words holds a next pointer, a
+wait entry and two flags, 2,048 flops in all, and the free list holds one
+bit a word. Every queue and every word compares its wait entry with both
+finish broadcasts, has its own decoders and its own clock gate (256 gates),
+and is an input of a 128-to-1 multiplexer for the pop, link and refresh
+reads.
+
+At DEPTH = 96 no more than 96 requests hold a descriptor word, and the free
+list takes the lowest free word, so descriptor words 96 to 127 are never
+used. Their free-list bits, next pointers, wait entries and flags
+(32 x 17 = 544 flops), their 32 clock gates and their logic remain in the
+design, as do words 96 to 127 of the descriptor store. The one mutant that
+survived sign-off's mutants check in run R06 inverts the link condition of
+word 97, a change that no port can show because the word is never used.
+These words are left for the next release. The smaller descriptor queues
+of run R07 address each word by the table entry of its request and have no
+such words.
+
+The subchannel ports are above their estimate because the read skid FIFOs
+are built of flops and each entry holds 294 bits (256 data bits, 30 bits of
+header and flags and the 8-bit entry). The two FIFOs of 16 entries take
+9,408 flops against the 8,500 of section 5.4. With the command, write-data
+and response port registers, each port holds 5,300 flops. Most of its
+logic is the 16-to-1 read multiplexer over the 294 bits.
+
+The schedulers are below their estimate. The deficit is one 8-bit counter
+for each scheduler, loaded at each turn (section 2.3), and the 64 weights
+are held in the ingress parser, which writes them. A scheduler holds its
+write-back list of four descriptors and its turn state, 67 flops. Its logic
+is the 64-to-1 weight multiplexer and two searches for the next ready queue.
+
+The ingress parser holds the port register, a skid buffer of four entries
+of 317 bits (1,268 flops), the header and fill data stages and, for each of
+the 64 clients, an admission count and a weight behind two clock gates of
+their own (896 flops and 128 gates). Staging holds the two 256-bit capture
+registers of the macros' read data and its slot and order state. The egress
+merge holds three stages of about 330 bits, which are the merge register,
+the output register and its skid register. These three units are 1.7 times
+their estimate together, and the weights account for 512 of their flops.
+
+The reset tree of 25 flops and 51 cells was not in the estimate.
+
+5.6.3 Area
+~~~~~~~~~~
+
+With every flop swapped for ``SDFHx1``, the standard cells of the flat
+synthesis take 13,646 um2 and the macros 5,899 um2. These figures come from
+the floorplan stage's outline report (``make floorplan``) on a netlist
+identical to that of ``make synth`` at commit c263722. Taps, the clock
+tree and repair cells are added at layout, and the layout report
+(``make layout-report``) counts them by kind.
 
 5.7 Outline
 -----------
