@@ -1,6 +1,6 @@
 # ============================================================================
 # report_layout.tcl
-# Vt mix, clock gating, clock arrival and floorplan of a layout
+# Vt mix, clock gating, arrival, floorplan and cell kinds
 # ============================================================================
 
 source flow/lib/common.tcl
@@ -404,6 +404,90 @@ if {![llength $band]} {
     figure "band (um)" [format "%.3f to %.3f" [microns [lindex $band 0]] [microns [lindex $band 1]]]
     figure "free M7 tracks in band" "$free of $total, $inside in the band (needed $needed)"
     verdict "M7 band" [expr {$free >= $needed}] "$free free tracks, needed $needed"
+}
+
+# ============================================================================
+# Placed cells by kind
+# ============================================================================
+
+# A cell takes the first kind whose master and name patterns both match, so
+# the order matters. A tie cell that repair adds is named after its load and
+# must be caught before the synthesized logic.
+set synthesized_name {^(_\d+_|u_.*)$}
+set cell_kinds [list \
+    macros                     "^([join $block(macros) |])\$"  {}                              other \
+    "fill and decap"           "^([join $fill_masters |])\$"   {}                              other \
+    taps                       "^([join $tap_masters |])\$"    {}                              other \
+    "tie cells"                {^TIE(HI|LO)}                   {^_\d+_$}                       synthesis \
+    "clock gates"              {^ICG}                          $synthesized_name               synthesis \
+    "flops"                    {^SDFH}                         $synthesized_name               synthesis \
+    "tie cells"                {^TIE(HI|LO)}                   {}                              layout \
+    "macro clock buffers"      {}                              {^clkbuf_macro_\d+$}            layout \
+    "clock tree buffers"       {}                              {^clkbuf_}                      layout \
+    "scan_en tree"             {}                              {^scan_en_tree_\d+_\d+_buffer$} layout \
+    "scan port buffers"        {}                              {^scan_(in|out)_buffer_\d+$}    layout \
+    "electrical repair"        {}                              {^load_slew\d+$}                layout \
+    "setup repair"             {}                              {^rebuffer\d+$}                 layout \
+    "hold repair"              {}                              {^hold\d+$}                     layout \
+    "logic"                    {}                              $synthesized_name               synthesis \
+]
+
+set kind_counts {}
+set subtotals {}
+foreach {kind master_pattern name_pattern origin} $cell_kinds {
+    dict set kind_counts "$origin,$kind" 0
+}
+set unclassified {}
+set placed [$db_block getInsts]
+foreach inst $placed {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    set found ""
+    foreach {kind master_pattern name_pattern origin} $cell_kinds {
+        if {$master_pattern ne "" && ![regexp $master_pattern $master]} continue
+        if {$name_pattern ne "" && ![regexp $name_pattern $name]} continue
+        set found "$origin,$kind"
+        break
+    }
+    if {$found eq ""} {
+        lappend unclassified "$name ($master)"
+    } else {
+        dict incr kind_counts $found
+    }
+}
+
+line
+line "5 Placed cells by kind"
+line
+line [format "  %-36s %10s" "kind" "cells"]
+set counted 0
+foreach {origin title} {synthesis "from synthesis" layout "added in layout" other "taps, fill and macros"} {
+    line "  $title"
+    set subtotal 0
+    dict for {key count} $kind_counts {
+        lassign [split $key ,] kind_origin kind
+        if {$kind_origin ne $origin} continue
+        line [format "    %-34s %10d" $kind $count]
+        incr subtotal $count
+    }
+    line [format "  %-36s %10d" "subtotal" $subtotal]
+    line
+    dict set subtotals $origin $subtotal
+    incr counted $subtotal
+}
+line [format "  %-36s %10d" "unclassified" [llength $unclassified]]
+incr counted [llength $unclassified]
+line [format "  %-36s %10d" "sum of the kinds" $counted]
+line [format "  %-36s %10d" "placed instances" [llength $placed]]
+line [format "  %-36s %10d" "without taps, fill and macros" \
+    [expr {[dict get $subtotals synthesis] + [dict get $subtotals layout]}]]
+if {[llength $unclassified]} {
+    figure "first unclassified" [lindex $unclassified 0]
+    verdict "cell kinds" 0 "[llength $unclassified] placed cells of no kind, first [lindex $unclassified 0]"
+} elseif {$counted != [llength $placed]} {
+    verdict "cell kinds" 0 "kinds sum to $counted of [llength $placed] placed cells"
+} else {
+    verdict "cell kinds" 1 "every one of [llength $placed] placed cells in one kind"
 }
 
 # ============================================================================
