@@ -56,19 +56,31 @@ VIEWS_OUT     ?= $(BUILD)/views
 VIEW_CORNERS  ?= slow typical fast
 VIEWS_BAD     ?= tests/cases/views_bad.tcl
 VIEWS_BAD_SDC ?= tests/cases/views_fast_driver.sdc
+VIEWS_BAD_LEF ?= tests/cases/views_bad_lef.tcl
+VIEWS_BAD_LIB ?= tests/cases/views_bad_lib.tcl
 
 views_env  = FLOW_TECH=$(TECH) FLOW_SETUP=$(SETUP) FLOW_SDC=$(FUNC_SDC) FLOW_SCAN_SDC=$(SCAN_SDC) \
 	FLOW_IN=$(VIEWS_DB) FLOW_SPEF=$(VIEWS_SPEF) FLOW_OUT=$(VIEWS_OUT)
 view_sdc   = $(VIEWS_OUT)/reports/$(DESIGN)_func_no_driver.sdc
 view_times = $(VIEWS_OUT)/reports/times.txt
+view_lef   = $(VIEWS_OUT)/$(DESIGN).lef
 view_lib   = $(VIEWS_OUT)/$(DESIGN)_$(1).lib
 view_libs  = $(foreach corner,$(VIEW_CORNERS),$(corner) $(call view_lib,$(corner)))
 view_sdcs  = $(foreach mode,func scan_shift,$(mode) $(VIEWS_OUT)/$(DESIGN)_$(mode).sdc)
+views_bad_out = $(VIEWS_OUT)/reports/bad
 
-# $(call views_check,OUT,LIBS,SDCS) reads the views back against the layout.
-views_check = FLOW_TECH=$(TECH) FLOW_SETUP=$(SETUP) FLOW_CHECK_DB=$(VIEWS_DB) FLOW_VIEWS=$(VIEWS_OUT) \
-	FLOW_VIEW_LIBS="$(2)" FLOW_VIEW_SDCS="$(3)" FLOW_OUT=$(1) \
-	$(call layout_run,scripts/report_views.tcl,$(1)/reports/views_check.log)
+# $(call views_check,OUT,LEF,LIBS,SDCS,CASES) times the block alone at each
+# corner of LIBS, then reads the views back against the layout. A corner
+# session that stops leaves no figures, and the check fails on that.
+views_check_env = FLOW_TECH=$(TECH) FLOW_SETUP=$(SETUP) FLOW_SDC=$(FUNC_SDC) FLOW_CHECK_DB=$(VIEWS_DB) \
+	FLOW_SPEF=$(VIEWS_SPEF) FLOW_VIEW_LIBS="$(3)" FLOW_OUT=$(1)
+views_check = { rm -f $(1)/reports/block_timing_*.txt; \
+	for corner in $(filter $(VIEW_CORNERS),$(3)); do \
+		$(views_check_env) FLOW_CHECK_CORNER=$$corner \
+			$(call layout_run,scripts/report_views.tcl,$(1)/reports/block_timing_$$corner.log); \
+	done; \
+	$(views_check_env) FLOW_VIEW_LEF=$(2) FLOW_VIEW_SDCS="$(4)" FLOW_CHECK_CASE="$(5)" \
+		$(call layout_run,scripts/report_views.tcl,$(1)/reports/views_check.log); }
 
 .PHONY: views views-inputs views-check views-check-bad
 
@@ -78,7 +90,8 @@ views-inputs: $(VIEWS_GDS)
 	done
 
 # Each view is written in a session of its own, and each step's wall time is
-# kept beside the logs.
+# kept beside the logs. The timing models are written without the driving
+# cell and the on-chip variation derate, but keep the macros' derate.
 views: views-inputs
 	mkdir -p $(VIEWS_OUT)/reports
 	rm -f $(view_times) $(VIEWS_OUT)/*.lib
@@ -87,7 +100,7 @@ views: views-inputs
 		cp $$file $(VIEWS_OUT)/ && cmp $$file $(VIEWS_OUT)/$$(basename $$file) || exit 1; \
 	done; \
 	echo "copy $$(( $$(date +%s) - start )) s" >> $(view_times)
-	sed '/^[[:space:]]*set_driving_cell/d' $(FUNC_SDC) > $(view_sdc)
+	sed -e '/^[[:space:]]*set_driving_cell/d' -e '/^[[:space:]]*set_timing_derate[^[]*$$/d' $(FUNC_SDC) > $(view_sdc)
 	for view in lef sdc $(VIEW_CORNERS); do \
 		start=$$(date +%s); \
 		$(views_env) FLOW_VIEW=$$view FLOW_VIEW_SDC=$(view_sdc) \
@@ -95,25 +108,32 @@ views: views-inputs
 		echo "$$view $$(( $$(date +%s) - start )) s" >> $(view_times); \
 	done
 	start=$$(date +%s); \
-	$(call views_check,$(VIEWS_OUT),$(view_libs),$(view_sdcs)) || exit 1; \
+	$(call views_check,$(VIEWS_OUT),$(view_lef),$(view_libs),$(view_sdcs)) || exit 1; \
 	echo "check $$(( $$(date +%s) - start )) s" >> $(view_times)
 	cat $(view_times)
 
 views-check: views-inputs
 	mkdir -p $(VIEWS_OUT)/reports
-	$(call views_check,$(VIEWS_OUT),$(view_libs),$(view_sdcs))
+	$(call views_check,$(VIEWS_OUT),$(view_lef),$(view_libs),$(view_sdcs))
 
-# The check must fail on a port that the abstract lacks, on an abstract whose
-# band is closed, on a fast view that carries the slow clock-to-output and on
-# constraints that name a library the reader has not loaded.
+# The check must fail on an abstract that lacks a port, has its band closed,
+# a pin on the wrong edge, a pin on the wrong layer and a supply pin off M9.
+# It must fail on a typical view whose clk is not marked as clock, with a
+# port capacitance and a hold arc missing, without its estimate mark and with
+# a setup arc 30 ps off. It must also fail on a fast view that carries the
+# slow timing, and on constraints that name a library the reader has not
+# loaded.
 views-check-bad: views-inputs
-	mkdir -p $(VIEWS_OUT)/reports/bad/reports
-	if FLOW_CHECK_CASE=$(VIEWS_BAD) $(call views_check,$(VIEWS_OUT)/reports/bad,slow $(call view_lib,slow) \
-		fast $(call view_lib,slow),func $(VIEWS_BAD_SDC)); then \
+	mkdir -p $(views_bad_out)/reports
+	tclsh $(VIEWS_BAD_LEF) $(view_lef) $(views_bad_out)/$(DESIGN).lef
+	tclsh $(VIEWS_BAD_LIB) $(call view_lib,typical) $(views_bad_out)/$(DESIGN)_typical.lib
+	if $(call views_check,$(views_bad_out),$(views_bad_out)/$(DESIGN).lef,slow $(call view_lib,slow) \
+		typical $(views_bad_out)/$(DESIGN)_typical.lib fast $(call view_lib,slow),func $(VIEWS_BAD_SDC),$(VIEWS_BAD)); then \
 		echo "views-check-bad: the check passed broken views" >&2; exit 1; \
 	fi
-	for item in 'LEF pins' 'LEF M7 band' 'fast below slow' 'func SDC'; do \
-		grep -q "^FAIL  $$item" $(VIEWS_OUT)/reports/bad/reports/views_check.txt || \
+	for item in 'LEF pins' 'LEF pin sides' 'LEF supply pins' 'LEF M7 band' 'typical clock pin' 'typical pin caps' \
+		'typical arcs' 'typical estimate mark' 'typical port timing' 'fast port timing' 'fast below slow' 'func SDC'; do \
+		grep -q "^FAIL  $$item " $(views_bad_out)/reports/views_check.txt || \
 			{ echo "views-check-bad: the check did not fail on $$item" >&2; exit 1; }; \
 	done
 	@echo "views-check-bad: the check failed the broken views, as it must"

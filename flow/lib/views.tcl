@@ -80,7 +80,10 @@ if {$view eq "sdc"} {
 # ============================================================================
 
 # The SDC here has no set_driving_cell, because the model would count the
-# driver of the clock port into every arc.
+# driver of the clock port into every arc. It has no on-chip variation
+# derate either, because the writer applies a derate to the setup and hold
+# checks but not to clock-to-output. The model is written nominal, for the
+# top level to derate as a whole.
 read_lef $tech(tech_lef)
 foreach lef [concat $tech(cell_lefs) $tech(macro_lefs)] {
     read_lef $lef
@@ -93,5 +96,17 @@ read_spef $::env(FLOW_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_VIEW_SDC)
 
-write_timing_model -library_name $block(top)_$view -cell_name $block(top) ${base}_$view.lib
+set lib_file ${base}_$view.lib
+write_timing_model -library_name $block(top)_$view -cell_name $block(top) $lib_file
+
+# Estimate mark
+set channel [open $lib_file r]
+set text [read $channel]
+close $channel
+set split [expr {[string first \n $text] + 1}]
+set channel [open $lib_file w]
+puts -nonewline $channel [string range $text 0 [expr {$split - 1}]]
+puts $channel "/* Estimate: the SRAM macros have a typical view only, so this $view view is an estimate. */"
+puts -nonewline $channel [string range $text $split end]
+close $channel
 puts "views: $view timing model written"
