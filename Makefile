@@ -59,7 +59,7 @@ FORCE:
 tech: $(TECH)
 
 $(BUILD)/tech/inputs.sha: FORCE
-	$(call stamp,flow/lib/tech.tcl $(SETUP),$(FLOW_HOME))
+	$(call stamp,flow/lib/tech.tcl $(SETUP) $(wildcard $(BLOCK_DIR)/wire_rc_table.tcl),$(FLOW_HOME))
 
 $(TECH): $(BUILD)/tech/inputs.sha
 	tclsh flow/lib/tech.tcl $(SETUP) $(@D)
@@ -241,7 +241,7 @@ signoff: $(BUILD)/eco/$(DESIGN).gds
 # bad case. A miss that stands in signoff/pending under the check's key is
 # shown as open and does not fail the run.
 OWN_CHECKS      := reset-check scan-flush layout-report views wire-rc stage-margins
-OWN_BAD_CHECKS  := reset-check-bad scan-flush-bad layout-report-bad views-check-bad wire-rc-bad stage-margins-bad
+OWN_BAD_CHECKS  := reset-check-bad scan-flush-bad layout-report-bad cell-kinds-bad views-check-bad wire-rc-bad stage-margins-bad
 OWN_KEYS        := wire-rc=wire_rc_correlation stage-margins=stage_margins
 OWN_LOGS        := $(BUILD)/own_checks
 
@@ -275,6 +275,8 @@ signoff-slack: $(BUILD)/eco/$(DESIGN).gds
 -include scripts/sim_checks.mk
 -include scripts/reports.mk
 -include scripts/flow_results.mk
+-include scripts/cell_kinds.mk
+-include tools/unit_sizes.mk
 
 # ============================================================================
 # Continuous integration

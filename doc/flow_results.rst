@@ -209,6 +209,104 @@ Both results show that the spread lies in the single routes, whose detours,
 neighbours and vias the global routes do not foresee, and not in the values
 of the layers. The delay target stays open.
 
+3.5 Third attempt: layer values on the routed wires
+---------------------------------------------------
+
+The first two attempts judged the layer values through the global-route
+estimate against the detailed routes. That figure measures route prediction
+(detours, lengths on the routing grid, neighbours and via counts) as much as
+the layer values, and the fitted resistances already equalled the
+extractor's single-wire values. The third attempt therefore removes route
+prediction from the comparison. ``make wire-rc`` now applies the layer and
+via values that the flow uses before routing to the block's own routed
+segments and vias, read from the routed DEF, and compares the result net by
+net with sign-off's OpenRCX extraction of the same layout.
+
+Each net is built as a resistor network from its DEF paths. Collinear
+pieces of one layer are merged, every via and pin contact becomes a node,
+each piece gets the layer's resistance per micron and half its capacitance
+at each end, and each via the cut's resistance. Every pin is tied to a node
+inside its own shape, which held for every pin of the block. Both sides then
+use the same Elmore code and the same slow-corner pin loads, with coupling
+counted as capacitance to ground. The figures are given per load and per
+net, where a net counts as within the bound when its slowest load is. The
+judged figure is the one per load, which is the stricter.
+
+In this attempt a fault in the SPEF reader was found and fixed. A coupling
+capacitance was added to the node named first, which in OpenRCX's files is
+often the other net's node, so it was left out of the net's Elmore delays
+(its totals were right). The flow's own extraction names the net's node
+first, so the global-route figures of sections 3.2 to 3.4, which compare
+against it, are unchanged (27.59% with the fixed reader on R06).
+
+The table below gives the results on R06's layout (``make wire-rc`` on the
+ECO database of R06 against R06's sign-off parasitics at SS).
+
+====================== ============ ========== ========= ========= =======
+Values                 Against      C error    Loads     Nets      Median
+                                               in 10%    in 10%
+====================== ============ ========== ========= ========= =======
+Platform values        OpenRCX      +7.67%     61.08%    59.78%    1.071
+Platform values        flow's own   -1.57%     63.03%    56.98%    1.073
+Fitted to OpenRCX      OpenRCX      +1.08%     88.75%    86.97%    0.991
+Fitted to OpenRCX      flow's own   -7.59%     90.52%    91.52%    0.993
+====================== ============ ========== ========= ========= =======
+
+The platform's values miss both targets against OpenRCX. Their M2 and M3
+resistances are 56% and 16% high, and their capacitances 7.7% high in all.
+Values fitted by least squares to OpenRCX's net resistances and wire
+capacitances over the routed lengths meet the capacitance target and bring
+88.75% of loads within 10%, still short of 90%.
+
+The limit is the capacitance of single nets. With the fitted values the
+resistance of each net lies within 0.8% of OpenRCX's for 90% of nets (5th to
+95th percentile 0.999 to 1.008), while its wire capacitance ranges from 0.76
+to 1.37 times OpenRCX's over the same percentiles. That spread comes from
+each net's neighbours, which set its coupling, and no value of a layer can
+follow it. A fit to the delays themselves, weighted by their inverse, gave
+88.8% on a sample of 20,000 nets, so the least-squares values are within a
+few tenths of a point of the best that layer values reach on this block.
+
+3.6 Values used by the flow
+---------------------------
+
+The platform's values missed and the fitted ones came closer on both
+targets, so the flow now reads the fitted values after the platform's. They
+stand in ``flow/boxfish_mte/wire_rc_table.tcl``, which ``make wire-rc``
+writes and whose banner names the run and the databases that it came from
+(the ECO database of R06 and R06's sign-off parasitics). The technology
+set-up joins the two files and records the table's sum, so every stage is
+redone when the table changes. The clock estimate behind the tree takes the
+fitted M5 values as well. The placement estimate keeps the platform's single
+signal value.
+
+On the layout that the fitted values produce, the comparison gives the
+results below (``make wire-rc`` on the ECO database of the flow build of the
+closing run's commit).
+
+====================== ============ ========== ========= ========= =======
+Values                 Against      C error    Loads     Nets      Median
+                                               in 10%    in 10%
+====================== ============ ========== ========= ========= =======
+Flow values (fitted)   OpenRCX      -0.42%     86.56%    84.79%    0.988
+Platform values        OpenRCX      +6.01%     56.82%    61.04%    1.078
+Fitted again           OpenRCX      +0.89%     86.52%    84.73%    0.993
+====================== ============ ========== ========= ========= =======
+
+The capacitance target is met with the fitted values and the delay target
+is missed, at 86.56% of loads. Fitting again on this layout gains nothing,
+which confirms that the limit lies in the single nets and not in the fit.
+The global-route estimate against the flow's own extraction, kept beside it
+as the measure of route prediction, now gives -4.25% capacitance and 35.68%
+of loads within 10%. The stage margins of section 4.4 cover route
+prediction.
+
+Three different attempts have now missed the delay target: fitted
+resistances in the estimate (33.9%), the extraction rules in the estimator
+(35.2%), and layer values judged on the routed wires (88.75% at best, 86.56%
+on the closing layout). The target stays open, with its best figure of
+88.75% of loads.
+
 4 Stage margins
 ===============
 

@@ -17,19 +17,22 @@ results_env = FLOW_TECH=$(RESULTS_TECH) FLOW_SETUP=$(SETUP) FLOW_BLOCK_DIR=$(BLO
 # Wire RC correlation
 # ============================================================================
 
-WIRE_RC_STAGE ?= final
-WIRE_RC_BASE   = $(RESULTS_FROM)/$(WIRE_RC_STAGE)/$(DESIGN)
-WIRE_RC_OUT   ?= $(RESULTS_DIR)/wire_rc/$(WIRE_RC_STAGE)
+# The judged comparison is against sign-off's OpenRCX extraction of the
+# database that sign-off read, the ECO stage's.
+WIRE_RC_STAGE   ?= eco
+WIRE_RC_BASE     = $(RESULTS_FROM)/$(WIRE_RC_STAGE)/$(DESIGN)
+WIRE_RC_OUT     ?= $(RESULTS_DIR)/wire_rc/$(WIRE_RC_STAGE)
+WIRE_RC_OPENRCX ?= $(SIGNOFF_OUT)/parasitics/SS.spef
 
 # $(call wire_rc_session,FOLDER,SETTINGS) writes both estimates and the pin loads.
 wire_rc_session = mkdir -p $(1) && $(results_env) FLOW_IN=$(WIRE_RC_BASE).odb FLOW_OUT=$(1) $(2) \
 	$(call layout_run,scripts/wire_rc.tcl,$(1)/wire_rc.log)
 
-# $(call wire_rc_compare,FOLDER,RUN) sets them against the extraction.
+# $(call wire_rc_compare,FOLDER,RUN,OPTIONS) sets them against the extractions.
 wire_rc_compare = python3 scripts/wire_rc.py --tech $(RESULTS_TECH) --session $(1)/wire_rc_session.txt \
-	--pins $(1)/pin_loads.txt --route-estimate $(1)/estimate_route.spef \
+	--pins $(1)/pin_loads.txt --pin-shapes $(1)/pin_shapes.txt --route-estimate $(1)/estimate_route.spef \
 	--place-estimate $(1)/estimate_place.spef --extracted $(WIRE_RC_BASE).spef --def $(WIRE_RC_BASE).def \
-	--out $(1) --run '$(2)'
+	--openrcx $(WIRE_RC_OPENRCX) --out $(1) --run '$(2)' $(3)
 
 .PHONY: wire-rc wire-rc-bad wire-rc-trial
 
@@ -37,11 +40,15 @@ wire-rc: $(WIRE_RC_BASE).odb $(WIRE_RC_BASE).spef $(WIRE_RC_BASE).def
 	$(call wire_rc_session,$(WIRE_RC_OUT))
 	$(call wire_rc_compare,$(WIRE_RC_OUT),make wire-rc on $(WIRE_RC_BASE).odb at $(RESULTS_RUN))
 
-# The check must fail on estimates made with half of each layer's capacitance.
+# The check must fail on layer values with half of each layer's capacitance,
+# judged on the routes and used in the estimates.
 wire-rc-bad: $(WIRE_RC_BASE).odb $(WIRE_RC_BASE).spef $(WIRE_RC_BASE).def
 	$(call wire_rc_session,$(WIRE_RC_OUT)/bad,FLOW_RC_CASE=tests/cases/wire_rc_half_cap.tcl)
-	if $(call wire_rc_compare,$(WIRE_RC_OUT)/bad,make wire-rc-bad) > $(WIRE_RC_OUT)/bad/compare.log; then \
-		echo "wire-rc-bad: the check passed estimates with half the capacitance" >&2; exit 1; \
+	awk '/^set_layer_rc -layer/ { $$7 = $$7 / 2 } { print }' $$(sed -n 's/^set tech(rc_script) *//p' $(RESULTS_TECH)) \
+		> $(WIRE_RC_OUT)/bad/half_cap_values.tcl
+	if $(call wire_rc_compare,$(WIRE_RC_OUT)/bad,make wire-rc-bad,--values $(WIRE_RC_OUT)/bad/half_cap_values.tcl) \
+		> $(WIRE_RC_OUT)/bad/compare.log; then \
+		echo "wire-rc-bad: the check passed layer values with half the capacitance" >&2; exit 1; \
 	elif grep -q '^FAIL total wire capacitance' $(WIRE_RC_OUT)/bad/wire_rc.txt; then \
 		echo "wire-rc-bad: the check failed the halved capacitance, as it must"; \
 	else \

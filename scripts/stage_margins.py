@@ -184,7 +184,10 @@ def main():
         lines.append(f"{name:<24} {retimed:>9.1f} {report if report is not None else 'none':>9}")
         if report is None:
             failures.append(f"no report of {name} to check its re-timing against")
-        elif abs(retimed - report) > 0.1:
+        # The routing stage reports its slack from the session that routed,
+        # and the saved database times up to 0.5 ps away from it (0.2 ps here,
+        # 0.5 ps in R07). A larger step means a session set up differently.
+        elif abs(retimed - report) > 0.5:
             failures.append(f"{name} re-timed to {retimed:.1f} ps, its report says {report:.1f} ps")
 
     # ========================================================================

@@ -107,4 +107,41 @@ foreach bterm [$db_block getBTerms] {
     puts $channel [format "port %-40s %-8s %.5f" [$bterm getName] - [expr {$total - $cells}]]
 }
 close $channel
-puts "wire rc: estimates and pin loads in $flow_out"
+
+# ============================================================================
+# Pin shapes
+# ============================================================================
+
+# The box and metal layers of every pin on a routed net, in database units,
+# which tie the routed wires of the DEF to their pins.
+proc pin_layers {boxes} {
+    set layers {}
+    foreach box $boxes {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} { lappend layers [$layer getName] }
+    }
+    join [lsort -unique $layers] ,
+}
+
+set channel [open [file join $flow_out pin_shapes.txt] w]
+puts $channel "units [[$db_block getTech] getDbUnitsPerMicron]"
+foreach net [$db_block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        set boxes {}
+        foreach mpin [[$iterm getMTerm] getMPins] { lappend boxes {*}[$mpin getGeometry] }
+        set box [$iterm getBBox]
+        puts $channel [format "pin %s %s/%s %s %s %s %d %d %d %d" [$net getName] [[$iterm getInst] getName] \
+            [[$iterm getMTerm] getName] [[[$iterm getInst] getMaster] getName] [$iterm getIoType] \
+            [pin_layers $boxes] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach bterm [$net getBTerms] {
+        set boxes {}
+        foreach bpin [$bterm getBPins] { lappend boxes {*}[$bpin getBoxes] }
+        set box [$bterm getBBox]
+        puts $channel [format "port %s %s - %s %s %d %d %d %d" [$net getName] [$bterm getName] [$bterm getIoType] \
+            [pin_layers $boxes] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+close $channel
+puts "wire rc: estimates, pin loads and pin shapes in $flow_out"

@@ -12,9 +12,12 @@ set register_cells    SDFH*
 set macro_levels_up   2
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 
-# Margins of the repair behind the tree, in ps. The tree stage read the worst
-# 200 endpoints up to 33 ps better than the extracted layout (stage margins).
-set cts_setup_margin  35
+# Margins of the repair behind the tree, in ps. With the fitted layer values
+# the tree stage read the worst 200 endpoints up to 45.3 ps better than the
+# extracted layout, with a spread of 7.1 ps, and its worst endpoint moved by
+# 8 ps between two layouts. The setup margin is the worst optimism and two
+# spreads, rounded up to 5 ps (Boxfish-MTE flow results, section 4.4).
+set cts_setup_margin  60
 set cts_hold_margin    5
 
 set db_block [ord::get_db_block]

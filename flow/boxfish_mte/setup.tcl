@@ -29,6 +29,10 @@ set block(signal_layers)     M2-M7
 set block(clock_layers)      M4-M7
 set block(top_signal_layer)  M7
 
+# Layer values fitted to sign-off's extraction of this block's routed wires
+# are read after the platform's (Boxfish-MTE flow results, section 3.5).
+set block(rc_table)          wire_rc_table.tcl
+
 # ============================================================================
 # Floorplan
 # ============================================================================

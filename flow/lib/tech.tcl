@@ -198,6 +198,28 @@ if {[llength $routing_layers] < 9} { error "read [llength $routing_layers] routi
 # Generated settings
 # ============================================================================
 
+# ============================================================================
+# Wire RC
+# ============================================================================
+
+# A block may fit its own layer values to sign-off's extraction. They are
+# read after the platform's, and their sum goes into the set-up, so that every
+# stage is redone when they change.
+set rc_platform [file join $platform_dir setRC.tcl]
+set rc_script   [file join $out_dir rc.tcl]
+set rc_text     [read_text $rc_platform]
+set rc_table    ""
+set rc_table_sum ""
+if {[info exists block(rc_table)]} {
+    package require sha256
+    set rc_table [file normalize [file join [file dirname $setup_file] $block(rc_table)]]
+    set rc_table_sum [sha2::sha256 -hex -file $rc_table]
+    append rc_text "\n" [read_text $rc_table]
+}
+set channel [open $rc_script w]
+puts -nonewline $channel $rc_text
+close $channel
+
 proc emit {channel name value} {
     puts $channel [format "set %-26s %s" "tech($name)" [list $value]]
 }
@@ -225,7 +247,10 @@ emit $channel routing_layers  $routing_layers
 emit $channel signal_layers   $block(signal_layers)
 emit $channel clock_layers    $block(clock_layers)
 emit $channel tracks_script   [file join $platform_dir openRoad make_tracks.tcl]
-emit $channel rc_script       [file join $platform_dir setRC.tcl]
+emit $channel rc_script       $rc_script
+emit $channel rc_platform     $rc_platform
+emit $channel rc_table        $rc_table
+emit $channel rc_table_sum    $rc_table_sum
 emit $channel rcx_rules       [file join $platform_dir rcx_patterns.rules]
 close $channel
 
