@@ -428,6 +428,7 @@ set cell_kinds [list \
     "scan port buffers"        {}                              {^scan_(in|out)_buffer_\d+$}    layout \
     "electrical repair"        {}                              {^load_slew\d+$}                layout \
     "setup repair"             {}                              {^rebuffer\d+$}                 layout \
+    "setup remapping"          {}                              {^remap\d+$}                    layout \
     "hold repair"              {}                              {^hold\d+$}                     layout \
     "logic"                    {}                              $synthesized_name               synthesis \
 ]
