@@ -15,9 +15,11 @@ Each run that decided something is listed below, with the stage it reached.
 Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps of
 setup uncertainty, and hold at the worst of the slow and fast corners.
 Figures that rest on the SRAM macros' typical-only views are estimates.
-The records of R01, R02, R04 (with R05) and R07 stand in this folder under
-those run names, and R03 and R06 are described below with excerpts of their
-sign-off reports beside this table.
+The records of R01, R02, R04 (with R05), R07 and R08 stand in this folder
+under those run names, and R03 and R06 are described below with excerpts of
+their sign-off reports beside this table. R08 is the closing run, with the
+fitted wire values and the new stage margins, and its excerpt is
+signoff_r08.txt.
 
 ===== ======== ============== ======== ===== ======== ======== ===== ========= ============
 Run   Commit   Stage          WNS (ps) TNS   Hold(ps) Overflow DRC   Cells     Record
@@ -30,9 +32,11 @@ R04   fa8bee7  timing, clocks +270     0     -3.1     0        --    --        R
 R05   568e3bf  sign-off       +270     0     +9.5     0        0     91,558    R04 record
 R06   4246001  sign-off, PASS +226     0     +7.8     0        0     91,609    section 3
 R07   08312d5  sign-off, PASS +217     0     +9.0     0        0     80,121    R07 record
+R08   671c3aa  sign-off, PASS +248     0     +10.2    0        0     92,761    R08 record
 ===== ======== ============== ======== ===== ======== ======== ===== ========= ============
 
-R02b ran on RTL edits that were committed later (8c36c5a and 939ee22 lead
+R07 ran on a side branch that is not part of main's history. R02b ran on
+RTL edits that were committed later (8c36c5a and 939ee22 lead
 to the same unit sizes). The R03 cell count is placed cells without fill,
 decap and taps, from the sign-off report. Its DRC count is the KLayout
 deck's markers beyond those of stock blocks, all in the supply grid, and it
