@@ -1,121 +1,446 @@
 ..
    ============================================================================
    integration.rst
-   Notes for placing the engine at chip level
+   What chip integration needs to place the engine
    ============================================================================
 
-===================================
+===============================
 Boxfish-MTE integration notes
-===================================
+===============================
 
 1 Block
 =======
 
 Boxfish-MTE (``boxfish_mte``) is a hard block of the far-memory NIC, placed
-four times, once for each DDR5-6400 channel. It is a rectangle 1.6 times as
-tall as it is wide, planned at about 151 um by 242 um. The outline is fixed
-at RTL freeze, and the LEF gives the final size. The ports and their
-protocols are given in the Boxfish-MTE interface specification.
+once for each DDR5-6400 channel. It is one flat ASAP7 block of
+161.298 um by 258.120 um, clocked at 800 MHz, with nine SRAM macros inside.
+The protocols of its ports are given in the Boxfish-MTE interface
+specification.
 
-2 Abutment
-==========
+The figures in this document were measured in run R08, which is
+``make signoff`` from a clean checkout of commit 671c3aa. Each measured
+figure names the check or make target of that run that produced it.
 
-The NIC ports face west and the subchannel ports face east. The pin groups
-and their neighbours are listed below, with planned pin counts.
+1.1 Instantiation
+-----------------
 
-============== ================ ============== ====== ======================
-Ports          Edge             Neighbour      Pins   Outside budget (ns)
-============== ================ ============== ====== ======================
-``ing_*``      west             transport      323    0.50
-``egr_*``      west             transport      323    0.50
-``sc0_*``      east, north half controller 0   568    0.65
-``sc1_*``      east, south half controller 1   568    0.65
-``clk``        west, centre     clock tree     1      none
-``rst_n``      west, centre     channel reset  1      none
-``scan_*``     west, both ends  test access    17     4.00 (shift)
-============== ================ ============== ====== ======================
+The block is instantiated as module ``boxfish_mte``. Its single parameter is
+given below.
 
-The transport block abuts the west edge. The two subchannel controllers sit
-across the memory spine on the east. Every port except ``egr_tready`` is
-registered beside its pin, and ``egr_tready`` acts in the cycle in which it is
-sampled. The minimum input and output delay is 0 ps, so a neighbour may
-launch at the mean clock arrival. Hold at the block's inputs is met inside
-the block.
+=========== ======= ==========================
+Parameter   Value   Meaning
+=========== ======= ==========================
+``DEPTH``   96      conflict-table entries
+=========== ======= ==========================
 
-3 Clock
+The views are built with ``DEPTH`` = 96, and the top level must not
+override it.
+
+1.2 Ports
+---------
+
+The ports are listed below by interface, with N = 0 or 1 for the two
+subchannels. The block has 1,801 signal pins and the two supply nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 34 8 14
+
+   * - Interface
+     - Inputs
+     - Outputs
+     - Pins
+     - Partner
+   * - Clock, reset
+     - ``clk``, ``rst_n``
+     - --
+     - 2
+     - clock tree, channel reset
+   * - Ingress stream
+     - ``ing_tvalid``, ``ing_tdata[255:0]``, ``ing_tuser[63:0]``,
+       ``ing_tlast``
+     - ``ing_tready``
+     - 323
+     - transport block
+   * - Egress stream
+     - ``egr_tready``
+     - ``egr_tvalid``, ``egr_tdata[255:0]``, ``egr_tuser[63:0]``,
+       ``egr_tlast``
+     - 323
+     - transport block
+   * - Subchannel N
+     - ``scN_cmd_credit``, ``scN_wd_credit``, ``scN_rsp_valid``,
+       ``scN_rsp_data[255:0]``, ``scN_rsp_tag[7:0]``, ``scN_rsp_last``,
+       ``scN_rsp_write``, ``scN_rsp_error``
+     - ``scN_cmd_valid``, ``scN_cmd_write``, ``scN_cmd_page[27:0]``,
+       ``scN_cmd_tag[7:0]``, ``scN_wd_valid``, ``scN_wd_data[255:0]``,
+       ``scN_wd_last``, ``scN_wd_poison``, ``scN_rsp_credit``
+     - 568 each
+     - subchannel controller N
+   * - Scan
+     - ``scan_en``, ``scan_in[7:0]``
+     - ``scan_out[7:0]``
+     - 17
+     - test controller
+   * - Supply
+     - ``VDD``, ``VSS``
+     - --
+     - 32 straps
+     - top-level grid
+
+Each output is driven by a register, and each input other than
+``egr_tready`` is captured by a register beside its pin (Boxfish-MTE interface
+specification, section 2.1).
+
+2 Clock
 =======
 
-The block has one clock domain at 800 MHz (1.25 ns), with its clock pin at
-the centre of the west edge. The controllers and the transport block run on
-the same clock, so no port crosses a domain. The outside budgets count from
-the mean clock arrival at the block's registers. The top level must therefore
-balance the neighbours' port registers to that mean arrival, which the
-block's Liberty views give as the clock latency.
+The block has one clock port (``clk``) and one clock domain. The functional
+clock ``core_clk`` has a period of 1.25 ns, and the scan shift clock
+``scan_clk`` of 10 ns enters on the same port. The subchannel controllers
+and the transport block run on the same clock, and no port crosses a domain.
 
-4 Reset
+The insertion delay from ``clk`` to the registers is given below, as
+measured by sign-off's clocks check in R08.
+
+====== =============== ========================= ===========================
+Corner Conditions      Mean register arrival     Port-register skew
+====== =============== ========================= ===========================
+SS     0.63 V, 100 C   326.4 ps                  19.0 ps
+TT     0.70 V, 25 C    241.1 ps                  14.7 ps
+FF     0.77 V, 0 C     192.5 ps                  13.5 ps
+====== =============== ========================= ===========================
+
+At SS the register arrivals lie between 310.9 and 345.3 ps
+(``make layout-report``, R08). The port-register skew limit is 62.5 ps,
+which is 5% of the period.
+
+The port budgets of section 5 count from the mean register arrival. The top
+level must therefore clock the neighbours' port registers at the arrival at
+the block's ``clk`` pin plus this mean. The Liberty views carry the
+insertion delay as minimum and maximum clock-tree-path arcs on ``clk``.
+
+3 Reset
 =======
 
-``rst_n`` is active low and synchronous to ``clk``, and it is captured by a
-register at the pin. The engine's reset is the channel's reset. The two
-subchannel controllers and the transport block's ingress sender and egress
-receiver for this engine must be reset by the same signal, so that both ends
-of each link drop their partial packets and restart from the initial credit
-counts. The cycles around reset are given in the interface specification,
-section 9. A reset of the engine alone, with its partners running, is not
-supported.
+``rst_n`` is active low and synchronous to ``clk``. Registers beside the pin
+capture it, and the reset tree (``mte_reset_tree``) carries it to every unit
+over three register stages.
 
-5 Routing over the block
-========================
+The shortest reset is a single edge at which ``rst_n`` is sampled low. When
+``rst_n`` is low at edge 0 alone, every unit takes its reset at edge 3. The
+copies of the reset that hold the port outputs low are stretched over the
+same three stages. The outputs are therefore held low in cycles 1 to 3 and
+released in cycle 4, after all units have been reset. A longer reset
+lengthens both by the same number of cycles.
 
-A third of the block's M7 tracks are kept free for the top level, which
-routes the other engines' subchannel buses through them. They lie in one
-vertical band over the two macro columns at the centre of the block. The
-block's supply stacks reach its macros through the band at fixed positions
-under the M9 straps, and their M7 pads are obstructions in the LEF. The top
-level may route M7 anywhere in the band outside those pads, and on no other
-layer over the block.
+The ports behave as below during reset (Boxfish-MTE interface specification,
+section 9). Edge 0 is the first edge at which ``rst_n`` is sampled low, and
+edge *r* the first at which it is sampled high again.
 
-6 Power and IR drop
-===================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
 
-The block's supply pins (``VDD`` and ``VSS``) are its M9 straps, and the
-block uses M8 and M9 for its grid. The top level connects its grid to the
-M9 pins and runs no wire over the block on M8 or M9.
+   * - Ports
+     - During reset
+   * - ``ing_tready``
+     - Low from cycle 1. Its first high cycle ends reset, no later than
+       cycle *r* + 8.
+   * - ``egr_tvalid``, ``scN_cmd_valid``, ``scN_wd_valid``,
+       ``scN_rsp_credit``
+     - Low from cycle 1 until reset ends.
+   * - Other outputs
+     - Not specified while their valid is low.
+   * - All inputs
+     - Any transfer at edge 0 or later, up to the end of reset, is void
+       on both sides.
+   * - ``scN_rsp_*``
+     - From edge *r* on, the controllers may answer only commands sent
+       after reset.
+   * - Credits
+     - The engine restarts with 8 command credits and 256 write-data
+       credits on each subchannel, and each controller with 16 response
+       credits.
 
-The static drop inside the block is held within 2.5% of the supply on each
-rail (17.5 mV at 0.7 V), fed at its M9 pins and with 2.0 mW for each
-staging macro and 1.2 mW for the descriptor store. The top level's drop to
-the M9 pins adds to the block's, so the chip's budget for each rail must hold
-the sum of the two. The block's measured drop and power are not yet
-available and will be given in its run record.
+The engine's reset is the channel's reset. The two subchannel controllers
+and the transport block's ingress sender and egress receiver for this
+engine must be reset by the same signal. A reset of the engine alone, with
+its partners running, is not supported.
 
-7 Scan
+The reset check (``make reset-check``) starts the RTL from an unknown state
+and holds ``rst_n`` low for exactly one edge, the shortest reset. In R09 it
+passed 148 of 148 checks with no assertion fired, and reset ended in cycle
+4. The bench never drives a shorter reset, since none exists.
+
+4 Scan
 ======
 
-Full scan uses eight chains from ``scan_in[i]`` to ``scan_out[i]``, about
-3,240 flops each (planned). Shift runs at 100 MHz with ``scan_en`` high, and
-the scan ports have 4.0 ns of the 10 ns period outside the block.
-``scan_en`` must be low in functional operation, and capture runs at the
-functional clock. The chains are stitched by location, so their order is
-given by the netlist of each release.
+The scan structure is given below. Chain lengths were traced on the routed
+netlist by ``make scan-flush`` in R08, which also shifted each chain over
+its full length in the simulator. Shift timing is from sign-off's slack
+check in R08.
 
-8 Hand-off views
-================
+===================== =====================================================
+Item                  Value
+===================== =====================================================
+Chains                8, from ``scan_in[i]`` to ``scan_out[i]``
+Scan flops            26,385 ``SDFHx1_ASAP7_75t_L``
+Chain length          3,298 flops (chains 0 to 6), 3,299 (chain 7)
+SRAM macros           not on the chains
+Shift clock           ``scan_clk`` on ``clk``, 10 ns (100 MHz)
+``scan_en``           high in shift, low in operation and capture
+Capture               functional clock (1.25 ns) with ``scan_en`` low
+One load              3,299 shifts, 33.0 us
+Shift setup slack     +5.34 ns at SS
+Shift hold slack      +10.2 ps at FF
+===================== =====================================================
 
-``make views`` builds the views below from the final routed layout.
+``scan_en`` drives a buffer tree and the test enables of the clock gates,
+and it is timed as a signal in the ``scan_shift`` mode. The chains are
+stitched by location, so their order is given by the netlist of each
+release.
 
-=============== ================================================
-View            Contents
-=============== ================================================
-GDS             layout of the block, merged with the cells
-LEF             outline, pins, obstructions and the M7 band
-Liberty         one timing model for each corner (SS, TT, FF)
-Netlist         routed Verilog netlist with scan chains
-SPEF            extracted parasitics of the routed block
-SDC             constraints of the ``func`` and ``scan_shift`` modes
-=============== ================================================
+5 Port budgets
+==============
 
-The ASAP7 platform supplies the SRAM macros as abstracts without layout, so
-their areas in the GDS are empty. The macros have typical-corner views only,
-so they are timed with a 10% derate at all corners, and paths through them
-are estimates. No port arc of the Liberty models passes through a macro.
+The budgets outside the block are listed below by interface, from the
+constraints of the ``func`` mode. The inside budget is the period less the
+outside one.
+
+================ ========================= ========= ========= ==========
+Interface        Ports                     Outside   Inside    Load
+================ ========================= ========= ========= ==========
+Ingress stream   ``ing_*``                 500 ps    750 ps    3.0 fF
+Egress stream    ``egr_*``                 500 ps    750 ps    3.0 fF
+Subchannel 0     ``sc0_*``                 650 ps    600 ps    6.0 fF
+Subchannel 1     ``sc1_*``                 650 ps    600 ps    6.0 fF
+Reset            ``rst_n``                 500 ps    750 ps    --
+Scan, capture    ``scan_in``, ``scan_out`` 500 ps    750 ps    3.0 fF
+================ ========================= ========= ========= ==========
+
+The budgets count from the mean register arrival of section 2. The minimum
+delay is 0 ps on all ports. A neighbour may therefore launch at the mean
+arrival, and hold at the block's inputs is met inside the block. In the
+``scan_shift`` mode every port has 4,000 ps of the 10,000 ps period outside.
+The constraints drive each input, ``clk`` included, with a
+``BUFx4_ASAP7_75t_L``. Setup uncertainty is 30 ps and hold uncertainty 8 ps
+in both modes, with 5% on-chip variation, and ``scan_en`` is held low in
+the ``func`` mode.
+
+``egr_tready`` is the one input with logic before its register. It enables
+the clock gates of the egress output stage in the cycle in which it is
+sampled, within the same 500 ps budget.
+
+Sign-off's slack check in R08 found no failing path in either mode at the
+three corners. The worst output had 343.7 ps of setup slack at SS
+(``sc0_wd_data[253]``) and 35.6 ps of hold slack at FF (``egr_tuser[45]``).
+
+6 Pins
+======
+
+The signal pins lie on M4 and M6 on the west and east edges, as listed
+below from south to north. The spans are measured from the south edge in
+R08's abstract LEF (``make views``). The order of the pins inside a group is
+set by the pin placer and is given by the LEF of each release.
+
+============================= ====== ==================== ====== ======
+Ports                         Edge   Span (um)            M4     M6
+============================= ====== ==================== ====== ======
+``scan_en``, ``scan_in[7:0]`` west   3.1 to 15.0          5      4
+``egr_*``                     west   15.1 to 125.0        184    139
+``rst_n``                     west   125.5                --     1
+``clk``                       west   130.3                1      --
+``ing_*``                     west   133.1 to 243.1       195    128
+``scan_out[7:0]``             west   243.2 to 243.7       6      2
+``sc1_*``                     east   49.8 to 129.0        320    248
+``sc0_*``                     east   129.1 to 249.6       332    236
+============================= ====== ==================== ====== ======
+
+The transport block abuts the west edge. The two subchannel controllers lie
+east of the block, across the memory spine.
+
+7 M7 band
+=========
+
+A vertical band of M7 over the two staging-macro columns is kept free for
+the top level, which routes the other engines' subchannel buses through it.
+Its position and free tracks are given below (``make layout-report`` and
+``make views``, R08).
+
+============================== ============================================
+Item                           Value
+============================== ============================================
+Position                       x = 50.820 to 110.532 um, full height
+Width                          59.712 um
+M7 tracks in the block         2,520 (64 nm pitch)
+M7 tracks in the band          933
+Free tracks needed             840, a third of the block's
+Free tracks, routed layout     864
+Free tracks, abstract LEF      870
+============================== ============================================
+
+The tracks that are not free are taken by the M7 pads of the supply stacks
+that reach the macros under the M9 straps. These pads are obstructions in
+the LEF. The top level may route M7 inside the band, clear of those
+obstructions, and may route no other layer over the block.
+
+8 Power
+=======
+
+8.1 Supply pins
+---------------
+
+The block's supply pins are its M9 straps, as listed below from R08's
+abstract LEF. The grid inside the block uses M8 and M9, with rails on M1
+and M2. The top level connects its grid to these pins and runs no wire over
+the block on M8 or M9.
+
+====== ======= ======= ======= ======== ================== ==================
+Net    Layer   Straps  Width   Pitch    x of left edges    y span
+====== ======= ======= ======= ======== ================== ==================
+VDD    M9      16      1.0 um  10.0 um  8.08 to 158.08 um  1.07 to 257.05 um
+VSS    M9      16      1.0 um  10.0 um  3.08 to 153.08 um  1.04 to 257.08 um
+====== ======= ======= ======= ======== ================== ==================
+
+8.2 Power in the workload run
+-----------------------------
+
+The power of the block is given below, from sign-off's power check in R08.
+It was computed at TT in the ``func`` mode at 1.25 ns, from the activity of
+the bench's workload test over 39.4 us. The activity comes from a run
+without cell delays, so glitch power is left out.
+
+============================== ============
+Part                           Power
+============================== ============
+SRAM macros                    40.0 mW
+Registers                      9.3 mW
+Clock network                  5.8 mW
+Other logic                    5.5 mW
+Total                          60.7 mW
+Of it, leakage                 1.3 mW
+============================== ============
+
+8.3 Static IR drop
+------------------
+
+The drop inside the block was measured by sign-off's IR check in R08. The
+check is static, with the workload power and ideal supplies at the 16 M9
+straps of each net. The block's limit is 2.5% of the 0.7 V supply on each
+rail, which is 17.5 mV.
+
+The drops of the block and of the top level add. Of a 2.5% budget for each
+rail, the block takes the share below, and the top level must hold its
+drop to the block's M9 pins within the rest.
+
+====== ========= ======== ====================== ========================
+Rail   Drop      Share    Left for the top level  Worst point (um)
+====== ========= ======== ====================== ========================
+VDD    6.18 mV   0.88%    11.32 mV, 1.62%         99.7, 170.4
+VSS    6.29 mV   0.90%    11.21 mV, 1.60%         126.3, 128.9
+====== ========= ======== ====================== ========================
+
+The block thus takes 35% of the budget on VDD and 36% on VSS. The macro
+power and the drop are estimates, because the macros have typical-corner
+views only.
+
+9 Views
+=======
+
+``make views`` writes the views below from the ECO stage's layout and its
+extracted parasitics. Each Liberty view was written in a separate session,
+with the cell libraries of its corner alone and the macros' single view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 16 40
+
+   * - View
+     - File
+     - Corner
+     - Rests on
+   * - GDS
+     - ``boxfish_mte.gds``
+     - --
+     - routed DEF merged with the kit's cell layouts
+   * - Abstract
+     - ``boxfish_mte.lef``
+     - --
+     - routed database with the block's M7 band blockage removed
+   * - Liberty
+     - ``boxfish_mte_slow.lib``
+     - SS, 0.63 V, 100 C
+     - ``func`` constraints, routed netlist and SPEF
+   * - Liberty
+     - ``boxfish_mte_typical.lib``
+     - TT, 0.70 V, 25 C
+     - as for SS
+   * - Liberty
+     - ``boxfish_mte_fast.lib``
+     - FF, 0.77 V, 0 C
+     - as for SS
+   * - Netlist
+     - ``boxfish_mte.v``
+     - --
+     - routed netlist with the scan chains stitched, taps and fill left
+       out
+   * - Parasitics
+     - ``boxfish_mte.spef``
+     - all
+     - the kit's single set of extraction rules
+   * - Constraints
+     - ``boxfish_mte_func.sdc``, ``boxfish_mte_scan_shift.sdc``
+     - --
+     - both modes as timed, with the library name taken out of each
+       ``set_driving_cell``
+
+The kit has no layout for the SRAM macros, and their areas in the GDS are
+empty. The macros also have a typical-corner view only, which serves all
+three corners with a 10% derate. Any figure that rests on a path through a
+macro is therefore an estimate.
+
+The worst clock-to-output time of each Liberty view, measured from ``clk``
+with the insertion delay included, is given below (views check of
+``make views``, R08).
+
+====== ============ ============
+View   Late         Early
+====== ============ ============
+SS     611.4 ps     597.2 ps
+TT     442.9 ps     432.4 ps
+FF     347.9 ps     339.7 ps
+====== ============ ============
+
+In R08 the views check passed 26 of 26 items. Each view was read back with
+all ports, and all 1,854 arcs of the FF view were faster than in the SS
+view.
+
+The views check times the block on its extracted parasitics at each corner,
+in a session with that corner's libraries alone, with a propagated clock,
+zero port delays and the table's first slew and load. For 20 sampled ports
+(the first, middle and last of each interface and direction) the setup,
+hold and clock-to-output figures of each Liberty view agree with that timing
+within 2 ps. The views carry no on-chip variation derate, because the
+writer applied it to the checks but not to clock-to-output. The top level
+applies its own derate to the block's arcs. Each Liberty file is marked as
+an estimate in its second line, because the macros have a typical view
+only.
+
+10 Open items
+=============
+
+The items below are open on the released block.
+
+* Wire RC correlation. The layer values used before routing are fitted to
+  sign-off's OpenRCX extraction and put the total wire capacitance 0.43%
+  below it, within its 5% target. 86.51% of loads have their wire delay
+  within 10% of OpenRCX, against a target of 90% (``make wire-rc``, R08),
+  because each net's coupling to its neighbours varies more than any
+  per-layer value can follow (Boxfish-MTE flow results, section 3.6). The
+  views rest on extraction and not on the estimate.
+* Unused descriptor words. The descriptor store has 128 words, but at most
+  DEPTH = 96 requests hold a word at a time, and the free list gives out the
+  lowest free word. Words 96 to 127, with their free-list bits and link
+  state, are therefore never used. Their logic stays in the netlist and on
+  the scan chains.

@@ -1,0 +1,216 @@
+..
+   ============================================================================
+   flow_library.rst
+   Flow library for the blocks after Boxfish-MTE
+   ============================================================================
+
+===========================
+Boxfish-MTE flow library
+===========================
+
+1 Library
+=========
+
+The flow that built Boxfish-MTE becomes the production flow for the blocks
+that follow. The library is made of the stage scripts in ``flow/lib``, the
+checks, reports and scan steps in ``scripts``, the ``Makefile`` and the tool
+commands in ``tools/``. It takes a block from RTL to GDS, hand-off views and
+sign-off. The tools that run each step and their versions are listed in
+``tools/README.rst``.
+
+The library has been run on Boxfish-MTE alone. It has not yet built a second
+block.
+
+2 Block files
+=============
+
+A block supplies the files below. ``DESIGN`` names the block's folder under
+``flow/`` and its build folder. The ``Makefile`` reads ``design.json`` from
+the top folder, so each block is built from a checkout of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Contents
+   * - ``flow/<block>/setup.tcl``
+     - settings in the ``block`` array: top, platform, macros, Vt of logic
+       and of repair, layers, outline, pins, supply grid, M7 band, scan and
+       placement
+   * - ``flow/<block>/floorplan.tcl``
+     - macro placement and pin regions, sourced by ``flow/lib/floorplan.tcl``
+       once the outline exists
+   * - ``flow/<block>/clock.tcl``
+     - clock tree, sourced by ``flow/lib/cts.tcl``, which then repairs with
+       ``cts_setup_margin`` and ``cts_hold_margin`` from this file
+   * - ``flow/<block>/eco.tcl``
+     - the whole ECO stage on the routed block, with its own margins
+   * - ``constraints/<block>_func.sdc``
+     - functional and capture mode
+   * - ``constraints/<block>_scan_shift.sdc``
+     - scan shift mode
+   * - ``design.json``
+     - RTL files, top, clocks, reset, bench, macros, platform, and the
+       ``func`` constraints as the first entry of ``flow.sdc``
+   * - ``signoff/<block>.toml``
+     - sign-off configuration with the macros' models and both modes
+   * - ``signoff/<block>.limits.toml``
+     - locked limits and goals of the block
+
+3 Technology set-up
+===================
+
+``make tech`` runs ``flow/lib/tech.tcl``, which reads the installed kit under
+``$FLOW_HOME/platforms/<platform>`` and writes the technology set-up
+(``build/<block>/tech/tech.tcl``). The set-up is written again whenever the
+script, the block's settings, its fitted wire table or ``FLOW_HOME``
+change. The items it derives
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Derived from
+   * - Liberty by corner
+     - the SS, TT and FF libraries of the logic and repair Vt, one file for
+       each of the five cell groups, and the macros' single view at all
+       three corners
+   * - Synthesis libraries
+     - the logic Vt at SS, with the macros' views last, because they are in
+       ns and the first library sets the units
+   * - LEFs
+     - the technology LEF, one cell LEF for each Vt and one LEF for each
+       macro
+   * - Barred flops
+     - flops with asynchronous controls, or with no scan flop of the same
+       edge and outputs to replace them
+   * - Cells barred from synthesis
+     - in addition, the scan flops (inserted by the scan swap), latches,
+       ``HB*`` delay cells and ``CKINVDC*`` clock inverters
+   * - Vt patterns
+     - the cell name suffixes of the logic and repair Vt
+   * - Site and rows
+     - the core site of the cell LEF
+   * - Tap and fill cells
+     - the smallest well-tap cell, and the ``FILLER*`` and ``DECAP*``
+       cells
+   * - Routing layers
+     - name, direction, pitch and width of each routing layer of the
+       technology LEF
+   * - Tracks, RC and extraction
+     - the platform's track script and extraction rules, named and not
+       copied, and the RC script written into the build as the platform's
+       values followed by the block's fitted table (``block(rc_table)``),
+       whose sum the set-up records
+
+The script stops with an error when a macro file is missing, when a cell
+group has no library or more than one, or when it finds no usable scan flop,
+core site or tap cell. The set-up only removes cells or tightens limits.
+
+4 Settings measured on Boxfish-MTE
+==================================
+
+The settings below were set from the correlation and margin record of
+Boxfish-MTE (Boxfish-MTE flow results) and hold for that block only. A new
+block must measure the setup margins again with ``make stage-margins`` and
+the wire values with ``make wire-rc``, on its own layout after a whole
+sign-off run. The hold margins have no measuring target yet. A new block
+starts without ``block(rc_table)``, on the platform's values, and adds its
+own table once ``make wire-rc`` has run on its first signed-off layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 10 42
+
+   * - Setting
+     - File
+     - Value
+     - Record
+   * - ``cts_setup_margin``
+     - ``flow/boxfish_mte/clock.tcl``
+     - 60 ps
+     - clock tree stage up to 45.3 ps optimistic with a spread of 7.1 ps,
+       on the fitted wire values (flow results, section 4.4)
+   * - ``route_setup_margin``
+     - ``flow/lib/route.tcl``
+     - 30 ps
+     - routing stage up to 14.9 ps optimistic with a spread of up to
+       6.7 ps, on the fitted wire values (section 4.4)
+   * - ``eco_setup_margin``
+     - ``flow/boxfish_mte/eco.tcl``
+     - 0 ps
+     - ECO stage pessimistic against sign-off by at least 4.3 ps in R06
+       (section 4.3)
+   * - ``cts_hold_margin``
+     - ``flow/boxfish_mte/clock.tcl``
+     - 5 ps
+     - hold margins not measured (section 6)
+   * - ``route_hold_margin``
+     - ``flow/lib/route.tcl``
+     - -0.1 ps
+     - not measured (section 6), repairs true misses only
+   * - ``eco_hold_margin``
+     - ``flow/boxfish_mte/eco.tcl``
+     - 8 ps
+     - not measured (section 6), set after a hold miss at FF (Boxfish-MTE
+       runs R04 and R05, section 6)
+   * - ``clock_wire_layer``
+     - ``flow/boxfish_mte/clock.tcl``
+     - M5
+     - tree routed on M5, estimated with the fitted M5 values
+   * - Per-layer wire RC
+     - ``flow/boxfish_mte/wire_rc_table.tcl``
+     - fitted
+     - written by ``make wire-rc`` from sign-off's OpenRCX extraction of
+       this block's routed wires, read after the platform's values
+       (sections 3.5 and 3.6)
+
+``make stage-margins`` reads the three setup margins from these files, so
+each must stay on a line of its own in the form ``set NAME VALUE``. The
+routing stage's margins stand in the library's ``flow/lib/route.tcl``, and
+a new value there applies to every block.
+
+5 First placement of a new block
+================================
+
+A new block reaches its first placement in the steps below. Each stage saves
+its database, and make redoes a stage only when the content of its inputs
+changes.
+
+1. Write the block files of section 2. Leave ``block(die_size)`` empty, so
+   that the floorplan derives the outline from ``block(utilization)`` and
+   ``block(aspect)`` until the RTL is frozen.
+2. ``make DESIGN=<block> tech`` writes the technology set-up.
+3. ``make DESIGN=<block> synth`` writes the netlist.
+   ``make DESIGN=<block> synth-units`` counts cells by unit from
+   ``block(units)``.
+4. ``make DESIGN=<block> floorplan`` sets the outline, macros, taps, pins,
+   supply grid and M7 band, and swaps the flops for the scan flop.
+5. ``make DESIGN=<block> place`` places the cells, stitches the scan chains
+   and legalizes.
+6. ``make DESIGN=<block> check-constraints check-constraints-bad`` checks
+   both modes against the placed block.
+7. ``make early`` with ``EARLY_CONFIG`` and ``EARLY_DEF`` set to the block's
+   files runs sign-off's early checks on the placed DEF.
+
+``make place`` alone runs steps 2 to 5 in order.
+
+6 Parts tied to Boxfish-MTE
+===========================
+
+The parts below still hold Boxfish-MTE or ASAP7 names and must be changed
+or given other values before they serve another block.
+
+* ``flow/lib/tech.tcl`` reads the ASAP7 file names, and
+  ``flow/lib/floorplan.tcl`` and ``scripts/scan_swap.tcl`` take ``DFFHQN*``
+  as the flop to swap.
+* ``flow/lib/floorplan.tcl`` centres the M7 band on the macros named by
+  ``block(staging_macro)``.
+* ``scripts/check_floorplan.tcl`` and ``scripts/report_layout.tcl`` check
+  the staging and descriptor macros and the ``sc0_`` pin side of this block.
+* ``scripts/early.mk``, ``scripts/sim_checks.mk`` and the equivalence make
+  include in ``tools/`` default to the paths of ``boxfish_mte``.
+* The reset check's testbench is written for this block's ports.
