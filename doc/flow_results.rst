@@ -31,7 +31,8 @@ Sections 3.1 to 3.4 and 4.1 to 4.3 record the builds of R05 and R06 on the
 platform's values, and their figures come from the stage databases named in
 section 5. Sections 3.5, 3.6 and 4.4 record the third attempt and the
 closing run R08 (``make signoff`` from a clean checkout of commit 671c3aa),
-whose own checks made the figures of section 2.
+whose own checks made the figures of section 2. The release run R09 (commit
+f5cd651) gave the same layout and the same figures.
 
 2 Targets and results
 =====================
@@ -267,10 +268,11 @@ Values fitted by least squares to OpenRCX's net resistances and wire
 capacitances over the routed lengths meet the capacitance target and bring
 88.75% of loads within 10%, still short of 90%.
 
-The limit is the capacitance of single nets. With the fitted values the
-resistance of each net lies within 0.8% of OpenRCX's for 90% of nets (5th to
-95th percentile 0.999 to 1.008), while its wire capacitance ranges from 0.76
-to 1.37 times OpenRCX's over the same percentiles. That spread comes from
+The limit is the capacitance of single nets. On a sample of 20,000 of R06's
+nets, with the fitted values, the resistance of each net lies within 0.8%
+of OpenRCX's for 90% of nets (5th to 95th percentile 0.999 to 1.008), while
+its wire capacitance ranges from 0.76 to 1.37 times OpenRCX's over the same
+percentiles. That spread comes from
 each net's neighbours, which set its coupling, and no value of a layer can
 follow it. A fit to the delays themselves, weighted by their inverse, gave
 88.8% on a sample of 20,000 nets, so the least-squares values are within a

@@ -17,8 +17,9 @@ once for each DDR5-6400 channel. It is one flat ASAP7 block of
 The protocols of its ports are given in the Boxfish-MTE interface
 specification.
 
-The figures in this document were measured in run R08, which is
-``make signoff`` from a clean checkout of commit 671c3aa. Each measured
+The figures in this document were measured in the closing run R08, which is
+``make signoff`` from a clean checkout of commit 671c3aa, and the release
+run R09 of release 1.0 (commit f5cd651) repeated them exactly. Each measured
 figure names the check or make target of that run that produced it.
 
 1.1 Instantiation

@@ -19,7 +19,8 @@ The records of R01, R02, R04 (with R05), R07 and R08 stand in this folder
 under those run names, and R03 and R06 are described below with excerpts of
 their sign-off reports beside this table. R08 is the closing run, with the
 fitted wire values and the new stage margins, and its excerpt is
-signoff_r08.txt.
+signoff_r08.txt. R09 is the release run of release 1.0, described in
+section 4, with its excerpt signoff_r09.txt.
 
 ===== ======== ============== ======== ===== ======== ======== ===== ========= ============
 Run   Commit   Stage          WNS (ps) TNS   Hold(ps) Overflow DRC   Cells     Record
@@ -33,6 +34,7 @@ R05   568e3bf  sign-off       +270     0     +9.5     0        0     91,558    R
 R06   4246001  sign-off, PASS +226     0     +7.8     0        0     91,609    section 3
 R07   08312d5  sign-off, PASS +217     0     +9.0     0        0     80,121    R07 record
 R08   671c3aa  sign-off, PASS +248     0     +10.2    0        0     92,761    R08 record
+R09   f5cd651  release, PASS  +248     0     +10.2    0        0     92,761    section 4
 ===== ======== ============== ======== ===== ======== ======== ===== ========= ============
 
 R07 ran on a side branch that is not part of main's history. R02b ran on
@@ -98,3 +100,39 @@ Placed cells                 --                     91,609
 Compared with R05, the clock tree stage kept 35 ps of setup margin in place
 of 15 ps and the M7 band was widened by 24 tracks. Setup at SS came out
 44 ps lower, still 226 ps above the limit.
+
+4 R09 release run
+=================
+
+Release 1.0 is commit f5cd651 (tag ``v1.0``). ``make signoff
+SIGNOFF_FLAGS=--record`` ran from a clean checkout of it, with the locked
+limits beside it, and was followed by ``make views``. Sign-off ended
+SIGNOFF PASS with 28 checks passed, and frozen, antenna, rebuilt, levels,
+faults and record had nothing to judge. The run took 56.4 minutes in all,
+and ``make views`` 44 s.
+
+The commits between 671c3aa (R08) and f5cd651 changed the layout report's
+cell kinds and documents only, and R09's ECO DEF is the same as R08's byte
+for byte. Every figure of sign-off's report equals R08's, except the time of
+the RTL simulation, and the record check wrote the same runs/signoff.csv.
+The table of R08's record therefore holds for R09 (run record of R08,
+section 4).
+
+Every own check passed, with its bad case, except ``wire-rc``, which stands
+open under ``wire_rc_correlation`` in signoff/pending at 86.51% of loads
+within 10% of OpenRCX (capacitance -0.43%). ``layout-report`` and
+``cell-kinds-bad``, which had failed in R08 on the cells that setup repair
+remaps, passed. ``stage-margins`` passed with the tree stage 41.3 ps and the
+routing stage 14.7 ps optimistic against their margins of 60 and 30 ps.
+
+The views check of ``make views`` passed 26 of 26 items. The abstract LEF
+has the die's outline, every pin on its edge on M4 or M6, the supplies on
+M9 and 870 free M7 tracks in the band (840 needed). The Liberty views at SS,
+TT and FF carry every port with its capacitance, setup and hold at 868
+inputs and clock-to-output at 927 outputs, and the 40 sampled figures of
+each corner lie within 2 ps of the block timed on its extracted parasitics.
+
+Not run in R09: the model check of the ordering protocol (``make model``),
+a hold margin measurement of the stages, and any reading of the views by
+another tool than the router that wrote them.
+
