@@ -104,7 +104,7 @@ of 15 ps and the M7 band was widened by 24 tracks. Setup at SS came out
 4 R09 release run
 =================
 
-Release 1.0 is commit f5cd651 (tag ``v1.0``). ``make signoff
+Release 1.0 is commit f5cd651 (Boxfish-MTE releases, section 1). ``make signoff
 SIGNOFF_FLAGS=--record`` ran from a clean checkout of it, with the locked
 limits beside it, and was followed by ``make views``. Sign-off ended
 SIGNOFF PASS with 28 checks passed, and frozen, antenna, rebuilt, levels,

@@ -8,7 +8,7 @@ The picture is the final layout of the release run R09, drawn by `make doc-pictu
 
 ## Status
 
-**Release 1.0 is commit f5cd651** (tag `v1.0`). It is **signed off**: the release run R09, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of f5cd651 with the locked limits beside it, followed by `make views`, ended SIGNOFF PASS with 28 checks passed, and the views check passed 26 of 26 items. The closing run R08 (commit 671c3aa) gave the same layout and the same figures. Later commits hold records and documents only.
+**Release 1.0 is commit f5cd651**, as the releases table (`runs/releases.rst`) lists it, and `git checkout f5cd651` with the commands below rebuilds it. It is **signed off**: the release run R09, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of f5cd651 with the locked limits beside it, followed by `make views`, ended SIGNOFF PASS with 28 checks passed, and the views check passed 26 of 26 items. The closing run R08 (commit 671c3aa) gave the same layout and the same figures. Later commits hold records and documents only.
 
 **One of the two flow results holds.** The stage margins hold at every stage, against the final extraction and against sign-off. The wire RC correlation meets its capacitance target (-0.43% against OpenRCX) but not its delay target: 86.51% of loads have their wire delay within 10% of OpenRCX, against 90%. The requirements count the block as done only when both flow results hold, so the delay target stays open (see below).
 
