@@ -4,6 +4,8 @@
 # ============================================================================
 
 source flow/lib/common.tcl
+set contract_procedures_only 1
+source scripts/lef_contract.tcl
 
 set started [clock seconds]
 set lib_files $::env(FLOW_VIEW_LIBS)
@@ -455,35 +457,12 @@ if {$master eq "NULL"} {
     }
 
     # Free M7 tracks in the band, with the LEF's own obstructions alone
-    set band {}
-    foreach obstruction [$db_block getObstructions] {
-        set box [$obstruction getBBox]
-        if {[[$box getTechLayer] getName] eq $block(top_signal_layer)
-            && [$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax]} {
-            set band [list [$box xMin] [$box xMax]]
-        }
-    }
+    set band [abstract_band $master]
     if {![llength $band]} {
         verdict "LEF M7 band" 0 "the layout has no $block(top_signal_layer) blockage to place the band"
     } else {
-        set layer [[$db_block getTech] findLayer $block(top_signal_layer)]
-        set reach [expr {[$layer getSpacing] + [$layer getWidth] / 2}]
-        set blocked {}
-        foreach box [$master getObstructions] {
-            if {[$box getTechLayer] ne $layer} continue
-            lappend blocked [list [expr {[$box xMin] + [$die xMin] - $reach}] [expr {[$box xMax] + [$die xMin] + $reach}]]
-        }
-        set total 0
-        set free 0
-        foreach x [[$db_block findTrackGrid $layer] getGridX] {
-            incr total
-            if {$x < [lindex $band 0] || $x > [lindex $band 1]} continue
-            set clear 1
-            foreach span $blocked {
-                if {$x > [lindex $span 0] && $x < [lindex $span 1]} { set clear 0; break }
-            }
-            incr free $clear
-        }
+        set free   [dict get $band free]
+        set total  [dict get $band total]
         set needed [expr {int(ceil($total * $block(band_share)))}]
         figure "free M7 tracks in band" "$free of $total (needed $needed)"
         verdict "LEF M7 band" [expr {$free >= $needed}] "$free free tracks, needed $needed"
@@ -709,6 +688,161 @@ dict for {mode path} $::env(FLOW_VIEW_SDCS) {
         verdict "$mode SDC" 0 "read stopped: $message"
     } else {
         verdict "$mode SDC" 1 "read with the slow libraries"
+    }
+}
+
+# ============================================================================
+# Abstract against the held contract
+# ============================================================================
+
+# Items of contract lines by kind. Pins and supply nets are keyed by name,
+# each with its shapes sorted.
+proc contract_items {lines} {
+    set items  [dict create units {} outline {} band {} pin {} supply {}]
+    set counts {units 2 outline 3 band 5 pin 7 supply 7}
+    set number 0
+    foreach text $lines {
+        incr number
+        set text [string trim $text]
+        if {$text eq "" || [string index $text 0] eq "#"} continue
+        set fields [regexp -all -inline {\S+} $text]
+        set kind [lindex $fields 0]
+        switch -- $kind {
+            units - outline { set first 1 }
+            band            { set first 2 }
+            pin - supply    { set first 3 }
+            default         { set first 0 }
+        }
+        set whole [expr {$first > 0 && [llength $fields] == [dict get $counts $kind]}]
+        foreach value [lrange $fields $first end] {
+            if {![string is entier -strict $value]} { set whole 0 }
+        }
+        if {!$whole} {
+            error "line $number not read: '$text'"
+        }
+        if {$kind in {pin supply}} {
+            set name [lindex $fields 1]
+            set shapes [expr {[dict exists $items $kind $name] ? [dict get $items $kind $name] : {}}]
+            dict set items $kind $name [lsort [concat $shapes [list [lrange $fields 2 end]]]]
+        } elseif {[llength [dict get $items $kind]]} {
+            error "line $number is a second $kind line"
+        } else {
+            dict set items $kind [lrange $fields 1 end]
+        }
+    }
+    return $items
+}
+
+# Differences of two keyed shape sets, in dictionary order of the names
+proc shape_differences {held found} {
+    set differences {}
+    foreach name [lsort -dictionary -unique [concat [dict keys $held] [dict keys $found]]] {
+        if {![dict exists $found $name]} {
+            lappend differences "$name: held, not in the LEF"
+        } elseif {![dict exists $held $name]} {
+            lappend differences "$name: in the LEF, not held"
+        } elseif {[dict get $held $name] ne [dict get $found $name]} {
+            set held_shapes  [dict get $held $name]
+            set found_shapes [dict get $found $name]
+            set old [missing_from $held_shapes $found_shapes]
+            set new [missing_from $found_shapes $held_shapes]
+            set text "$name: held [expr {[llength $old] ? [lindex $old 0] : "-"}], now [expr {[llength $new] ? [lindex $new 0] : "-"}]"
+            if {[llength $held_shapes] != [llength $found_shapes]} {
+                append text ", [llength $held_shapes] shapes held, [llength $found_shapes] now"
+            }
+            lappend differences $text
+        }
+    }
+    return $differences
+}
+
+proc shape_count {keyed} {
+    set count 0
+    dict for {name shapes} $keyed { incr count [llength $shapes] }
+    return $count
+}
+
+line
+line "5 Abstract against the held contract (database units)"
+
+# The held contract must be read whole. A missing or damaged file fails
+# every contract item.
+set held {}
+set held_fault ""
+if {![info exists ::env(FLOW_VIEW_CONTRACT)] || $::env(FLOW_VIEW_CONTRACT) eq ""} {
+    set held_fault "missing: no contract given"
+} else {
+    set contract_file $::env(FLOW_VIEW_CONTRACT)
+    figure "contract" $contract_file
+    if {![file exists $contract_file]} {
+        set held_fault "missing: $contract_file"
+    } elseif {[catch {
+        set channel [open $contract_file r]
+        set text [read $channel]
+        close $channel
+        set held [contract_items [split $text \n]]
+    } message]} {
+        set held_fault "unread: $contract_file, $message"
+    } else {
+        foreach kind {units outline band pin supply} {
+            if {![llength [dict get $held $kind]]} {
+                set held_fault "unread: $contract_file has no $kind line"
+                break
+            }
+        }
+    }
+}
+
+set found {}
+if {$master ne "NULL"} {
+    set found_lines [contract_lines $master]
+    set found [contract_items $found_lines]
+    write_contract [file join $report_dir abstract_contract.txt] $found_lines $lef_file
+    figure "contract of this LEF" [file join $report_dir abstract_contract.txt]
+}
+
+if {$held_fault ne ""} {
+    foreach item {outline pins {M7 band} supply} {
+        verdict "contract $item" 0 $held_fault
+    }
+} elseif {$master eq "NULL"} {
+    foreach item {outline pins {M7 band} supply} {
+        verdict "contract $item" 0 "no macro $block(top) in $lef_file"
+    }
+} else {
+    set held_outline  "[join [dict get $held outline] { x }] at [dict get $held units] per um"
+    set found_outline "[join [dict get $found outline] { x }] at [dict get $found units] per um"
+    figure "outline held" $held_outline
+    if {$held_outline eq $found_outline} {
+        verdict "contract outline" 1 "$found_outline, as held"
+    } else {
+        verdict "contract outline" 0 "held $held_outline, the LEF has $found_outline"
+    }
+
+    set held_band [dict get $held band]
+    set found_band [dict get $found band]
+    figure "M7 band held" "[lindex $held_band 0] x [lindex $held_band 1] to [lindex $held_band 2], [lindex $held_band 3] free tracks"
+    if {![llength $found_band]} {
+        verdict "contract M7 band" 0 "the layout has no $block(top_signal_layer) blockage to place the band"
+    } elseif {$held_band eq $found_band} {
+        verdict "contract M7 band" 1 "[lindex $found_band 3] free tracks in x [lindex $found_band 1] to [lindex $found_band 2], as held"
+    } else {
+        verdict "contract M7 band" 0 "held '$held_band', the LEF gives '$found_band' (layer, x span, free tracks)"
+    }
+
+    foreach {kind item} {pin pins supply supply} {
+        set differences [shape_differences [dict get $held $kind] [dict get $found $kind]]
+        set names [dict size [dict get $held $kind]]
+        set shapes [shape_count [dict get $held $kind]]
+        figure "$item held" "$names with $shapes shapes"
+        foreach text [lrange $differences 0 3] {
+            figure "$kind differs" $text
+        }
+        if {[llength $differences]} {
+            verdict "contract $item" 0 "[llength $differences] names differ from the $names held, first [lindex $differences 0]"
+        } else {
+            verdict "contract $item" 1 "$names with $shapes shapes, each as held"
+        }
     }
 }
 

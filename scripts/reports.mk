@@ -59,6 +59,12 @@ VIEWS_BAD_SDC ?= tests/cases/views_fast_driver.sdc
 VIEWS_BAD_LEF ?= tests/cases/views_bad_lef.tcl
 VIEWS_BAD_LIB ?= tests/cases/views_bad_lib.tcl
 
+# The abstract that release 1.0 handed to chip integration, which later
+# releases must keep
+VIEWS_CONTRACT     ?= $(BLOCK_DIR)/abstract_contract_1_0.txt
+VIEWS_BAD_CONTRACT ?= tests/cases/views_contract_unread.txt
+VIEWS_BAD_OUTLINE  ?= tests/cases/views_contract_outline.sed
+
 views_env  = FLOW_TECH=$(TECH) FLOW_SETUP=$(SETUP) FLOW_SDC=$(FUNC_SDC) FLOW_SCAN_SDC=$(SCAN_SDC) \
 	FLOW_IN=$(VIEWS_DB) FLOW_SPEF=$(VIEWS_SPEF) FLOW_OUT=$(VIEWS_OUT)
 view_sdc   = $(VIEWS_OUT)/reports/$(DESIGN)_func_no_driver.sdc
@@ -70,19 +76,21 @@ view_sdcs  = $(foreach mode,func scan_shift,$(mode) $(VIEWS_OUT)/$(DESIGN)_$(mod
 views_bad_out = $(VIEWS_OUT)/reports/bad
 
 # $(call views_check,OUT,LEF,LIBS,SDCS,CASES) times the block alone at each
-# corner of LIBS, then reads the views back against the layout. A corner
-# session that stops leaves no figures, and the check fails on that.
+# corner of LIBS, then reads the views back against the layout and the held
+# contract. A corner session that stops leaves no figures, and the check
+# fails on that.
 views_check_env = FLOW_TECH=$(TECH) FLOW_SETUP=$(SETUP) FLOW_SDC=$(FUNC_SDC) FLOW_CHECK_DB=$(VIEWS_DB) \
 	FLOW_SPEF=$(VIEWS_SPEF) FLOW_VIEW_LIBS="$(3)" FLOW_OUT=$(1)
+views_read_back = $(views_check_env) FLOW_VIEW_LEF=$(2) FLOW_VIEW_SDCS="$(4)" FLOW_CHECK_CASE="$(5)" \
+	FLOW_VIEW_CONTRACT=$(6) $(call layout_run,scripts/report_views.tcl,$(1)/reports/views_check.log)
 views_check = { rm -f $(1)/reports/block_timing_*.txt; \
 	for corner in $(filter $(VIEW_CORNERS),$(3)); do \
 		$(views_check_env) FLOW_CHECK_CORNER=$$corner \
 			$(call layout_run,scripts/report_views.tcl,$(1)/reports/block_timing_$$corner.log); \
 	done; \
-	$(views_check_env) FLOW_VIEW_LEF=$(2) FLOW_VIEW_SDCS="$(4)" FLOW_CHECK_CASE="$(5)" \
-		$(call layout_run,scripts/report_views.tcl,$(1)/reports/views_check.log); }
+	$(call views_read_back,$(1),$(2),$(3),$(4),$(5),$(VIEWS_CONTRACT)); }
 
-.PHONY: views views-inputs views-check views-check-bad
+.PHONY: views views-inputs views-check views-check-bad views-contract
 
 views-inputs: $(VIEWS_GDS)
 	@for file in $(TECH) $(VIEWS_DB) $(VIEWS_SPEF) $(VIEWS_GDS) $(VIEWS_NETLIST); do \
@@ -116,13 +124,30 @@ views-check: views-inputs
 	mkdir -p $(VIEWS_OUT)/reports
 	$(call views_check,$(VIEWS_OUT),$(view_lef),$(view_libs),$(view_sdcs))
 
+# The contract of an abstract against its layout. Release 1.0's was written
+# with CONTRACT_OUT=$(VIEWS_CONTRACT) and CONTRACT_SOURCE="release run R09,
+# commit f5cd651" from that run's views.
+CONTRACT_OUT    ?= $(VIEWS_OUT)/reports/abstract_contract.txt
+CONTRACT_SOURCE ?= $(view_lef)
+
+views-contract:
+	@for file in $(TECH) $(VIEWS_DB) $(view_lef); do \
+		test -f $$file || { echo "views-contract: $$file is missing" >&2; exit 1; }; \
+	done
+	mkdir -p $(VIEWS_OUT)/reports $(dir $(CONTRACT_OUT))
+	FLOW_TECH=$(TECH) FLOW_SETUP=$(SETUP) FLOW_CHECK_DB=$(VIEWS_DB) FLOW_VIEW_LEF=$(view_lef) FLOW_OUT=$(VIEWS_OUT) \
+		FLOW_CONTRACT_OUT=$(CONTRACT_OUT) FLOW_CONTRACT_SOURCE="$(CONTRACT_SOURCE)" \
+		$(call layout_run,scripts/lef_contract.tcl,$(VIEWS_OUT)/reports/lef_contract.log)
+
 # The check must fail on an abstract that lacks a port, has its band closed,
 # a pin on the wrong edge, a pin on the wrong layer and a supply pin off M9.
 # It must fail on a typical view whose clk is not marked as clock, with a
 # port capacitance and a hold arc missing, without its estimate mark and with
 # a setup arc 30 ps off. It must also fail on a fast view that carries the
 # slow timing, and on constraints that name a library the reader has not
-# loaded.
+# loaded. The held contract must see the pin and the strap that moved, and
+# an outline other than the held one. Every contract item must fail on a
+# contract that is missing or unread.
 views-check-bad: views-inputs
 	mkdir -p $(views_bad_out)/reports
 	tclsh $(VIEWS_BAD_LEF) $(view_lef) $(views_bad_out)/$(DESIGN).lef
@@ -132,8 +157,36 @@ views-check-bad: views-inputs
 		echo "views-check-bad: the check passed broken views" >&2; exit 1; \
 	fi
 	for item in 'LEF pins' 'LEF pin sides' 'LEF supply pins' 'LEF M7 band' 'typical clock pin' 'typical pin caps' \
-		'typical arcs' 'typical estimate mark' 'typical port timing' 'fast port timing' 'fast below slow' 'func SDC'; do \
+		'typical arcs' 'typical estimate mark' 'typical port timing' 'fast port timing' 'fast below slow' 'func SDC' \
+		'contract pins' 'contract M7 band' 'contract supply'; do \
 		grep -q "^FAIL  $$item " $(views_bad_out)/reports/views_check.txt || \
 			{ echo "views-check-bad: the check did not fail on $$item" >&2; exit 1; }; \
 	done
+	for moved in 'pin differs  *egr_tvalid: held M4 0 109152 ' 'supply differs  *VDD: held M9 8080 1071 '; do \
+		grep -q "^  $$moved" $(views_bad_out)/reports/views_check.txt || \
+			{ echo "views-check-bad: the contract did not see '$$moved'" >&2; exit 1; }; \
+	done
+	for fault in missing unread; do \
+		out=$(views_bad_out)/contract_$$fault; \
+		contract=$$([ $$fault = unread ] && echo $(VIEWS_BAD_CONTRACT) || echo $$out/absent.txt); \
+		rm -rf $$out && mkdir -p $$out/reports; \
+		if $(call views_read_back,$$out,$(view_lef),$(view_libs),$(view_sdcs),,$$contract); then \
+			echo "views-check-bad: the check passed with the contract $$fault" >&2; exit 1; \
+		fi; \
+		for item in outline pins 'M7 band' supply; do \
+			grep -q "^FAIL  contract $$item  *$$fault: " $$out/reports/views_check.txt || \
+				{ echo "views-check-bad: contract $$item did not fail with the contract $$fault" >&2; exit 1; }; \
+		done; \
+	done
+	out=$(views_bad_out)/contract_outline; \
+	rm -rf $$out && mkdir -p $$out/reports; \
+	sed -f $(VIEWS_BAD_OUTLINE) $(VIEWS_CONTRACT) > $$out/contract.txt; \
+	if cmp -s $(VIEWS_CONTRACT) $$out/contract.txt; then \
+		echo "views-check-bad: $(VIEWS_BAD_OUTLINE) found no outline to change" >&2; exit 1; \
+	fi; \
+	if $(call views_read_back,$$out,$(view_lef),$(view_libs),$(view_sdcs),,$$out/contract.txt); then \
+		echo "views-check-bad: the check passed with another outline held" >&2; exit 1; \
+	fi; \
+	grep -q "^FAIL  contract outline  *held " $$out/reports/views_check.txt || \
+		{ echo "views-check-bad: contract outline did not fail on another outline held" >&2; exit 1; }
 	@echo "views-check-bad: the check failed the broken views, as it must"
