@@ -277,6 +277,8 @@ signoff-slack: $(BUILD)/eco/$(DESIGN).gds
 -include scripts/flow_results.mk
 -include scripts/cell_kinds.mk
 -include tools/unit_sizes.mk
+-include scripts/lockstep.mk
+-include scripts/repair_classes.mk
 
 # ============================================================================
 # Continuous integration

@@ -96,6 +96,7 @@ module boxfish_mte #(
     logic                  match_any;
     logic                  match_write_valid;
     logic [ENTRY_BITS-1:0] match_write_entry;
+    logic                  alloc_claim;
     logic                  alloc_valid;
     logic                  alloc_write;
     logic                  alloc_held;
@@ -109,8 +110,6 @@ module boxfish_mte #(
     logic                  release_subchannel;
 
     // descriptors
-    logic                  descriptor_available;
-    logic [6:0]            next_descriptor;
     logic                  enqueue_valid;
     logic                  enqueue_write;
     logic [5:0]            enqueue_client;
@@ -224,6 +223,7 @@ module boxfish_mte #(
         .match_any            (match_any),
         .match_write_valid    (match_write_valid),
         .match_write_entry    (match_write_entry),
+        .alloc_claim          (alloc_claim),
         .alloc_valid          (alloc_valid),
         .alloc_write          (alloc_write),
         .alloc_held           (alloc_held),
@@ -233,7 +233,6 @@ module boxfish_mte #(
         .length_error_entry   (length_error_entry),
         .free_valid           (free_valid),
         .free_client          (free_client),
-        .descriptor_available (descriptor_available),
         .enqueue_valid        (enqueue_valid),
         .enqueue_write        (enqueue_write),
         .enqueue_client       (enqueue_client),
@@ -275,6 +274,7 @@ module boxfish_mte #(
         .match_any            (match_any),
         .match_write_valid    (match_write_valid),
         .match_write_entry    (match_write_entry),
+        .alloc_claim          (alloc_claim),
         .alloc_valid          (alloc_valid),
         .alloc_write          (alloc_write),
         .alloc_held           (alloc_held),
@@ -322,8 +322,6 @@ module boxfish_mte #(
         .enqueue_slot         (enqueue_slot),
         .enqueue_held         (enqueue_held),
         .enqueue_wait         (enqueue_wait),
-        .descriptor_available (descriptor_available),
-        .next_descriptor      (next_descriptor),
         .finish0_valid        (finish0_valid),
         .finish0_tag          (finish0_tag),
         .finish1_valid        (finish1_valid),
@@ -355,7 +353,7 @@ module boxfish_mte #(
         .weights           (weights),
         .command_credits   (command0_credits),
         .insert_valid      (enqueue_valid & enqueue_write & ~enqueue_page[0]),
-        .insert_descriptor (next_descriptor),
+        .insert_descriptor (7'(enqueue_entry)),
         .insert_held       (enqueue_held),
         .release_valid     (release_valid & ~release_subchannel),
         .pop_valid         (pop0_valid),
@@ -373,7 +371,7 @@ module boxfish_mte #(
         .weights           (weights),
         .command_credits   (command1_credits),
         .insert_valid      (enqueue_valid & enqueue_write & enqueue_page[0]),
-        .insert_descriptor (next_descriptor),
+        .insert_descriptor (7'(enqueue_entry)),
         .insert_held       (enqueue_held),
         .release_valid     (release_valid & release_subchannel),
         .pop_valid         (pop1_valid),

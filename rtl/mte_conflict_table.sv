@@ -18,6 +18,7 @@ module mte_conflict_table #(
     output logic                  match_any,
     output logic                  match_write_valid,
     output logic [ENTRY_BITS-1:0] match_write_entry,
+    input  logic                  alloc_claim,
     input  logic                  alloc_valid,
     input  logic                  alloc_write,
     input  logic                  alloc_held,
@@ -137,6 +138,9 @@ module mte_conflict_table #(
 
     assign alloc_here = alloc_grant & {DEPTH{alloc_valid}};
 
+    // The fields of the lowest free entry are written on every claim, also
+    // for a write-back that the held rule then retries. That entry stays free
+    // and its fields unread, and the match is kept out of the gate enables.
     for (genvar i = 0; i < DEPTH; i++) begin : g_entry
         logic        fields_clk;
         logic        write_q;
@@ -146,7 +150,7 @@ module mte_conflict_table #(
 
         mte_clock_gate u_fields_gate (
             .clk         (clk),
-            .enable      (alloc_here[i]),
+            .enable      (alloc_grant[i] & alloc_claim),
             .test_enable (scan_en),
             .gated_clk   (fields_clk)
         );
@@ -300,7 +304,7 @@ module mte_conflict_table #(
     // ------------------------------------------------------------------------
 
     assert property (@(posedge clk) disable iff ($sampled(reset) !== 1'b0) $onehot0(write_hit));
-    assert property (@(posedge clk) disable iff ($sampled(reset) !== 1'b0) alloc_valid |-> entry_available);
+    assert property (@(posedge clk) disable iff ($sampled(reset) !== 1'b0) alloc_valid |-> entry_available & alloc_claim);
     assert property (@(posedge clk) disable iff ($sampled(reset) !== 1'b0) alloc_held |-> (alloc_valid & alloc_write & match_any & ~held_active));
 
 endmodule

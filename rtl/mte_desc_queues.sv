@@ -1,6 +1,6 @@
 // ============================================================================
 // mte_desc_queues.sv
-// Descriptor store, free list and per-client read queues
+// Descriptor store and per-client read queues
 // ============================================================================
 
 module mte_desc_queues #(
@@ -20,8 +20,6 @@ module mte_desc_queues #(
     input  logic [1:0]            enqueue_slot,
     input  logic                  enqueue_held,
     input  logic [ENTRY_BITS-1:0] enqueue_wait,
-    output logic                  descriptor_available,
-    output logic [6:0]            next_descriptor,
 
     // finish broadcasts
     input  logic                  finish0_valid,
@@ -52,37 +50,19 @@ module mte_desc_queues #(
     output logic                  read1_valid
 );
 
-    function automatic logic finished_now(input logic        valid0,
-                                          input logic [7:0]  tag0,
-                                          input logic        valid1,
-                                          input logic [7:0]  tag1,
+    // A descriptor word is addressed by the entry of its request. The entry
+    // is held longer than the word, so a word is always free at admission.
+    if (DEPTH > 128) begin : g_depth_check
+        $error("mte_desc_queues: DEPTH %0d exceeds the 128 descriptor words", DEPTH);
+    end
+
+    function automatic logic finished_now(input logic                  valid0,
+                                          input logic [7:0]            tag0,
+                                          input logic                  valid1,
+                                          input logic [7:0]            tag1,
                                           input logic [ENTRY_BITS-1:0] wait_entry);
         return (valid0 && (tag0 == 8'(wait_entry))) || (valid1 && (tag1 == 8'(wait_entry)));
     endfunction
-
-    // ------------------------------------------------------------------------
-    // Free list
-    // ------------------------------------------------------------------------
-
-    logic [127:0] descriptor_free;
-    logic [127:0] descriptor_grant;
-    logic [127:0] descriptor_released;
-
-    mte_lowest_set #(
-        .WIDTH (128)
-    ) u_descriptor_pick (
-        .request (descriptor_free),
-        .grant   (descriptor_grant),
-        .index   (next_descriptor),
-        .found   (descriptor_available)
-    );
-
-    always_ff @(posedge clk) begin
-        if (reset)
-            descriptor_free <= '1;
-        else
-            descriptor_free <= (descriptor_free & ~(descriptor_grant & {128{enqueue_valid}})) | descriptor_released;
-    end
 
     // ------------------------------------------------------------------------
     // Descriptor write
@@ -102,7 +82,7 @@ module mte_desc_queues #(
 
     // descriptor word: slot, write flag, entry, page
     always_ff @(posedge write_clk) begin
-        write_address <= next_descriptor;
+        write_address <= 7'(enqueue_entry);
         write_data    <= {25'd0, enqueue_slot, enqueue_write, 8'(enqueue_entry), enqueue_page};
     end
 
@@ -120,12 +100,12 @@ module mte_desc_queues #(
     logic                  link_clk;
     logic                  link_valid;
     logic [6:0]            link_queue;
-    logic [6:0]            link_descriptor;
+    logic [ENTRY_BITS-1:0] link_descriptor;
     logic                  link_held;
     logic [ENTRY_BITS-1:0] link_wait;
     logic                  link_held_now;
     logic                  link_nonempty;
-    logic [6:0]            link_tail;
+    logic [ENTRY_BITS-1:0] link_tail;
 
     mte_clock_gate u_link_gate (
         .clk         (clk),
@@ -136,7 +116,7 @@ module mte_desc_queues #(
 
     always_ff @(posedge link_clk) begin
         link_queue      <= {enqueue_page[0], enqueue_client};
-        link_descriptor <= next_descriptor;
+        link_descriptor <= enqueue_entry;
         link_held       <= enqueue_held;
         link_wait       <= enqueue_wait;
     end
@@ -156,12 +136,12 @@ module mte_desc_queues #(
 
     logic [127:0]          queue_nonempty;
     logic [127:0]          queue_held;
-    logic [6:0]            queue_head [128];
-    logic [6:0]            queue_tail [128];
-    logic [6:0]            next_pointer [128];
-    logic [127:0]          has_next;
-    logic [127:0]          descriptor_held;
-    logic [ENTRY_BITS-1:0] descriptor_wait [128];
+    logic [ENTRY_BITS-1:0] queue_head [128];
+    logic [ENTRY_BITS-1:0] queue_tail [128];
+    logic [ENTRY_BITS-1:0] next_pointer [DEPTH];
+    logic [DEPTH-1:0]      has_next;
+    logic [DEPTH-1:0]      descriptor_held;
+    logic [ENTRY_BITS-1:0] descriptor_wait [DEPTH];
 
     assign link_nonempty = queue_nonempty[link_queue];
     assign link_tail     = queue_tail[link_queue];
@@ -176,7 +156,7 @@ module mte_desc_queues #(
     logic                  refresh_clk;
     logic                  refresh_valid;
     logic [6:0]            refresh_queue;
-    logic [6:0]            refresh_descriptor;
+    logic [ENTRY_BITS-1:0] refresh_descriptor;
     logic                  refresh_held;
     logic [ENTRY_BITS-1:0] refresh_wait;
     logic [6:0]            pop0_queue;
@@ -189,9 +169,11 @@ module mte_desc_queues #(
     logic                  pop_write;
     logic                  pop_read;
     logic [6:0]            pop_queue;
-    logic [6:0]            pop_head;
+    logic [ENTRY_BITS-1:0] pop0_head;
+    logic [ENTRY_BITS-1:0] pop1_head;
+    logic [ENTRY_BITS-1:0] pop_head;
     logic [6:0]            pop_descriptor;
-    logic [6:0]            pop_next;
+    logic [ENTRY_BITS-1:0] pop_next;
     logic                  pop_has_next;
 
     assign pop0_queue = {1'b0, pop0_client};
@@ -215,15 +197,12 @@ module mte_desc_queues #(
     assign pop_write      = pop_subchannel ? pop1_write : pop0_write;
     assign pop_read       = pop_any & ~pop_write;
     assign pop_queue      = pop_subchannel ? pop1_queue : pop0_queue;
-    assign pop_head       = queue_head[pop_queue];
-    assign pop_descriptor = pop_write ? (pop_subchannel ? pop1_descriptor : pop0_descriptor) : pop_head;
-    assign pop_next       = next_pointer[pop_head];
-    assign pop_has_next   = has_next[pop_head];
-
-    always_comb begin
-        descriptor_released = '0;
-        descriptor_released[pop_descriptor] = pop_any;
-    end
+    assign pop0_head      = queue_head[pop0_queue];
+    assign pop1_head      = queue_head[pop1_queue];
+    assign pop_head       = pop_subchannel ? pop1_head : pop0_head;
+    assign pop_descriptor = pop_write ? (pop_subchannel ? pop1_descriptor : pop0_descriptor) : 7'(pop_head);
+    assign pop_next       = (pop_head < ENTRY_BITS'(DEPTH)) ? next_pointer[pop_head] : '0;
+    assign pop_has_next   = (pop_head < ENTRY_BITS'(DEPTH)) ? has_next[pop_head] : 1'b0;
 
     // ------------------------------------------------------------------------
     // Head refresh after a pop
@@ -248,45 +227,72 @@ module mte_desc_queues #(
             refresh_valid <= pop_read & pop_has_next;
     end
 
-    assign refresh_wait = descriptor_wait[refresh_descriptor];
-    assign refresh_held = descriptor_held[refresh_descriptor] & ~finished_now(finish0_valid, finish0_tag, finish1_valid, finish1_tag, refresh_wait);
+    assign refresh_wait = (refresh_descriptor < ENTRY_BITS'(DEPTH)) ? descriptor_wait[refresh_descriptor] : '0;
+    assign refresh_held = ((refresh_descriptor < ENTRY_BITS'(DEPTH)) ? descriptor_held[refresh_descriptor] : 1'b0) & ~finished_now(finish0_valid, finish0_tag, finish1_valid, finish1_tag, refresh_wait);
 
     // ------------------------------------------------------------------------
     // Queues
     // ------------------------------------------------------------------------
 
+    // Each field has its own clock gate, so that no flop needs a hold
+    // multiplexer. The head moves on in the refresh cycle, which keeps the
+    // next-pointer lookup off the head registers. Nothing reads the old head
+    // in that cycle, because a pop of a queue waits while it is refreshed.
+    // A head waits only for a write-back on its own subchannel, so it compares
+    // that subchannel's finish alone.
     for (genvar q = 0; q < 128; q++) begin : g_queue
         logic                  link_here;
+        logic                  link_first;
         logic                  pop_here;
         logic                  refresh_here;
-        logic                  queue_clk;
-        logic [6:0]            head_q;
-        logic [6:0]            tail_q;
+        logic                  finish_valid;
+        logic [7:0]            finish_tag;
+        logic                  wait_done;
+        logic                  head_clk;
+        logic                  tail_clk;
+        logic                  wait_clk;
+        logic [ENTRY_BITS-1:0] head_q;
+        logic [ENTRY_BITS-1:0] tail_q;
         logic [ENTRY_BITS-1:0] wait_q;
 
         assign link_here    = link_valid & (link_queue == 7'(q));
+        assign link_first   = link_here & ~queue_nonempty[q];
         assign pop_here     = pop_read & (pop_queue == 7'(q));
         assign refresh_here = refresh_valid & (refresh_queue == 7'(q));
 
-        mte_clock_gate u_queue_gate (
+        assign finish_valid = (q < 64) ? finish0_valid : finish1_valid;
+        assign finish_tag   = (q < 64) ? finish0_tag : finish1_tag;
+        assign wait_done    = finish_valid & (finish_tag == 8'(wait_q));
+
+        mte_clock_gate u_head_gate (
             .clk         (clk),
-            .enable      (link_here | pop_here | refresh_here),
+            .enable      (link_first | refresh_here),
             .test_enable (scan_en),
-            .gated_clk   (queue_clk)
+            .gated_clk   (head_clk)
         );
 
-        always_ff @(posedge queue_clk) begin
-            if (link_here)
-                tail_q <= link_descriptor;
-            if (link_here & ~queue_nonempty[q])
-                head_q <= link_descriptor;
-            else if (pop_here)
-                head_q <= pop_next;
-            if (link_here & ~queue_nonempty[q])
-                wait_q <= link_wait;
-            else if (refresh_here)
-                wait_q <= refresh_wait;
-        end
+        mte_clock_gate u_tail_gate (
+            .clk         (clk),
+            .enable      (link_here),
+            .test_enable (scan_en),
+            .gated_clk   (tail_clk)
+        );
+
+        mte_clock_gate u_wait_gate (
+            .clk         (clk),
+            .enable      (link_first | refresh_here),
+            .test_enable (scan_en),
+            .gated_clk   (wait_clk)
+        );
+
+        always_ff @(posedge head_clk)
+            head_q <= refresh_here ? refresh_descriptor : link_descriptor;
+
+        always_ff @(posedge tail_clk)
+            tail_q <= link_descriptor;
+
+        always_ff @(posedge wait_clk)
+            wait_q <= refresh_here ? refresh_wait : link_wait;
 
         // The head reads as held between a pop and its refresh, because the
         // old head must not be seen twice.
@@ -298,13 +304,13 @@ module mte_desc_queues #(
             else if (pop_here & ~pop_has_next)
                 queue_nonempty[q] <= 1'b0;
 
-            if (link_here & ~queue_nonempty[q])
+            if (link_first)
                 queue_held[q] <= link_held_now;
             else if (pop_here)
                 queue_held[q] <= 1'b1;
             else if (refresh_here)
                 queue_held[q] <= refresh_held;
-            else if (finished_now(finish0_valid, finish0_tag, finish1_valid, finish1_tag, wait_q))
+            else if (wait_done)
                 queue_held[q] <= 1'b0;
         end
 
@@ -316,29 +322,36 @@ module mte_desc_queues #(
     // Descriptors
     // ------------------------------------------------------------------------
 
-    for (genvar d = 0; d < 128; d++) begin : g_descriptor
+    for (genvar d = 0; d < DEPTH; d++) begin : g_descriptor
         logic                  new_here;
         logic                  behind_here;
-        logic                  descriptor_clk;
-        logic [6:0]            next_q;
+        logic                  next_clk;
+        logic                  wait_clk;
+        logic [ENTRY_BITS-1:0] next_q;
         logic [ENTRY_BITS-1:0] wait_q;
 
-        assign new_here    = link_valid & (link_descriptor == 7'(d));
-        assign behind_here = link_valid & link_nonempty & (link_tail == 7'(d));
+        assign new_here    = link_valid & (link_descriptor == ENTRY_BITS'(d));
+        assign behind_here = link_valid & link_nonempty & (link_tail == ENTRY_BITS'(d));
 
-        mte_clock_gate u_descriptor_gate (
+        mte_clock_gate u_next_gate (
             .clk         (clk),
-            .enable      (new_here | behind_here),
+            .enable      (behind_here),
             .test_enable (scan_en),
-            .gated_clk   (descriptor_clk)
+            .gated_clk   (next_clk)
         );
 
-        always_ff @(posedge descriptor_clk) begin
-            if (behind_here)
-                next_q <= link_descriptor;
-            if (new_here)
-                wait_q <= link_wait;
-        end
+        mte_clock_gate u_wait_gate (
+            .clk         (clk),
+            .enable      (new_here),
+            .test_enable (scan_en),
+            .gated_clk   (wait_clk)
+        );
+
+        always_ff @(posedge next_clk)
+            next_q <= link_descriptor;
+
+        always_ff @(posedge wait_clk)
+            wait_q <= link_wait;
 
         always_ff @(posedge clk) begin
             if (new_here)
@@ -396,8 +409,7 @@ module mte_desc_queues #(
     // Invariants
     // ------------------------------------------------------------------------
 
-    assert property (@(posedge clk) disable iff ($sampled(reset) !== 1'b0) enqueue_valid |-> descriptor_available);
     assert property (@(posedge clk) disable iff ($sampled(reset) !== 1'b0) pop_read |-> queue_nonempty[pop_queue]);
-    assert property (@(posedge clk) disable iff ($sampled(reset) !== 1'b0) pop_any |-> ~descriptor_free[pop_descriptor]);
+    assert property (@(posedge clk) disable iff ($sampled(reset) !== 1'b0) link_valid & link_nonempty |-> ~has_next[link_tail]);
 
 endmodule

@@ -26,6 +26,7 @@ module mte_ingress #(
     input  logic                  match_any,
     input  logic                  match_write_valid,
     input  logic [ENTRY_BITS-1:0] match_write_entry,
+    output logic                  alloc_claim,
     output logic                  alloc_valid,
     output logic                  alloc_write,
     output logic                  alloc_held,
@@ -37,7 +38,6 @@ module mte_ingress #(
     input  logic [5:0]            free_client,
 
     // descriptor queues
-    input  logic                  descriptor_available,
     output logic                  enqueue_valid,
     output logic                  enqueue_write,
     output logic [5:0]            enqueue_client,
@@ -243,16 +243,29 @@ module mte_ingress #(
     logic [63:0]            client_busy;
     logic [63:0]            client_several;
     logic [SHARED_BITS-1:0] shared_count;
+    logic [SHARED_BITS-1:0] shared_now;
     logic [2:0]             local_count;
     logic                   held_busy;
     logic [1:0]             last_slot;
+    logic                   late_admit;
+    logic [5:0]             late_client;
+    logic                   late_shared;
+    logic [63:0]            late_up;
+    logic                   late_shared_up;
 
+    // The counters take an admission one cycle late, to keep the match out of
+    // their update. The busy and several flags add the pending admission
+    // back, so every decision sees the same counts as without the delay.
     always_comb begin
         for (int c = 0; c < 64; c++) begin
-            client_busy[c]    = client_count[c] != '0;
-            client_several[c] = client_count[c] > COUNT_BITS'(1);
+            late_up[c]        = late_admit & (late_client == 6'(c));
+            client_busy[c]    = (client_count[c] != '0) | late_up[c];
+            client_several[c] = (client_count[c] > COUNT_BITS'(1)) | (late_up[c] & (client_count[c] != '0));
         end
     end
+
+    assign late_shared_up = late_admit & late_shared;
+    assign shared_now     = shared_count + SHARED_BITS'(late_shared_up);
 
     // ------------------------------------------------------------------------
     // Admission decision
@@ -268,6 +281,7 @@ module mte_ingress #(
     logic       hold_retry;
     logic       needs_resources;
     logic       resources_ok;
+    logic       slot_ok;
     logic       local_full;
     logic       resolve_ok;
     logic       header_done;
@@ -283,7 +297,7 @@ module mte_ingress #(
     assign is_config    = m_op == OP_CONFIG;
     assign is_bad       = m_op == OP_BAD;
     assign length_wrong = (is_read | is_config) & ~m_last;
-    assign shared_full  = shared_count == SHARED_BITS'(SHARED_LIMIT);
+    assign shared_full  = shared_now == SHARED_BITS'(SHARED_LIMIT);
     assign share_retry  = (is_write | (is_read & m_last)) & client_busy[m_client] & shared_full;
     assign hold_retry   = is_write & match_any & held_busy;
     assign local_full   = local_count == 3'd4;
@@ -291,7 +305,7 @@ module mte_ingress #(
     // A write-back waits for every resource it could need, because the match
     // may still turn it into a RETRY in the cycle it is resolved.
     assign needs_resources = (is_write | (is_read & m_last)) & ~share_retry;
-    assign resources_ok    = entry_available & descriptor_available & (~is_write | slot_ok);
+    assign resources_ok    = entry_available & (~is_write | slot_ok);
     assign resolve_ok      = ~local_full & (~needs_resources | resources_ok);
 
     assign m_done      = m_valid & (~m_header | resolve_ok);
@@ -328,7 +342,6 @@ module mte_ingress #(
     logic       last_busy;
     logic       other_free;
     logic       same_free;
-    logic       slot_ok;
     logic       chosen_bank;
     logic [1:0] chosen_slot;
 
@@ -366,6 +379,7 @@ module mte_ingress #(
     // Table and descriptor requests
     // ------------------------------------------------------------------------
 
+    assign alloc_claim  = header_done & (read_admit | (is_write & ~share_retry));
     assign alloc_valid  = admit;
     assign alloc_write  = is_write;
     assign alloc_held   = admit & is_write & match_any;
@@ -385,19 +399,29 @@ module mte_ingress #(
     // Client share of the table
     // ------------------------------------------------------------------------
 
-    logic same_client;
-    logic shared_up;
+    // Shared entries in use are the sum over clients of max(0, count - 1). An
+    // admission and a free of a client that holds one entry, in the same
+    // cycle, leave that sum unchanged, so the admission is not counted.
+    logic last_freed;
     logic shared_down;
 
-    assign same_client = admit & free_valid & (m_client == free_client);
-    assign shared_up   = admit & client_busy[m_client] & ~same_client;
-    assign shared_down = free_valid & client_several[free_client] & ~same_client;
+    assign last_freed  = free_valid & (free_client == m_client) & ~client_several[free_client];
+    assign shared_down = free_valid & client_several[free_client];
+
+    always_ff @(posedge clk) begin
+        if (reset)
+            late_admit <= 1'b0;
+        else
+            late_admit <= admit;
+        late_client <= m_client;
+        late_shared <= client_busy[m_client] & ~last_freed;
+    end
 
     always_ff @(posedge clk) begin
         if (reset)
             shared_count <= '0;
         else
-            shared_count <= shared_count + SHARED_BITS'(shared_up) - SHARED_BITS'(shared_down);
+            shared_count <= shared_count + SHARED_BITS'(late_shared_up) - SHARED_BITS'(shared_down);
     end
 
     for (genvar c = 0; c < 64; c++) begin : g_client
@@ -408,7 +432,7 @@ module mte_ingress #(
         logic [COUNT_BITS-1:0] count_q;
         logic [7:0]            weight_q;
 
-        assign count_up   = admit & (m_client == 6'(c));
+        assign count_up   = late_up[c];
         assign count_down = free_valid & (free_client == 6'(c));
 
         mte_clock_gate u_count_gate (
@@ -574,5 +598,6 @@ module mte_ingress #(
     assert property (@(posedge clk) disable iff ($sampled(reset) !== 1'b0) local_pop |-> local_valid);
     assert property (@(posedge clk) disable iff ($sampled(reset) !== 1'b0) local_push |-> ~local_full);
     assert property (@(posedge clk) disable iff ($sampled(reset) !== 1'b0) held_sent |-> held_busy);
+    assert property (@(posedge clk) disable iff ($sampled(reset) !== 1'b0) shared_now <= SHARED_BITS'(SHARED_LIMIT));
 
 endmodule

@@ -13,7 +13,7 @@ module reset_check_tb;
     // and 9.4
     localparam int CLIENTS            = 64;
     localparam int TABLE_ENTRIES      = 96;
-    localparam int DESCRIPTOR_WORDS   = 128;
+    localparam int READ_QUEUES        = 128;
     localparam int STAGING_SLOTS      = 4;
     localparam int WEIGHT_AFTER_RESET = 1;
     localparam int COMMAND_CREDITS    = 8;
@@ -241,6 +241,7 @@ module reset_check_tb;
         end
         expect_value("u_ingress.shared_count", u_dut.u_ingress.shared_count, 0, "5.2");
         expect_value("u_ingress.local_count", u_dut.u_ingress.local_count, 0, "9.1");
+        expect_value("u_ingress.late_admit", u_dut.u_ingress.late_admit, 0, "5.2");
 
         expect_value("u_dwrr0.deficit", u_dut.u_dwrr0.deficit, 0, "9.4");
         expect_value("u_dwrr1.deficit", u_dut.u_dwrr1.deficit, 0, "9.4");
@@ -258,8 +259,8 @@ module reset_check_tb;
 
         expect_free("table entries (u_conflict_table.entry_valid)", u_dut.u_conflict_table.entry_valid, TABLE_ENTRIES,
                     "9.4");
-        expect_free("descriptor words (u_desc_queues.descriptor_free)", ~u_dut.u_desc_queues.descriptor_free,
-                    DESCRIPTOR_WORDS, "9.4");
+        expect_free("read queues (u_desc_queues.queue_nonempty)", u_dut.u_desc_queues.queue_nonempty,
+                    READ_QUEUES, "9.4");
         expect_free("staging slots (u_staging.slot_busy)", u_dut.u_staging.slot_busy, STAGING_SLOTS, "9.4");
 
         if (failures == 0) begin

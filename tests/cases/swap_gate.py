@@ -25,6 +25,8 @@ for size in ("x2", "x4", "x6"):
 for size in ("xp33", "xp67", "x1", "x1p5", "x2"):
     SWAPS[f"NAND2{size}"] = f"NOR2{size}"
     SWAPS[f"NOR2{size}"] = f"NAND2{size}"
+# The kit has no NOR2 of this size, so the next larger one stands in
+SWAPS["NAND2xp5"] = "NOR2xp67"
 
 OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK"}
 CELL = re.compile(r"^\s*([A-Za-z]\w*)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)

@@ -12,7 +12,7 @@ The picture is the final layout of the release run R09, drawn by `make doc-pictu
 
 **One of the two flow results holds.** The stage margins hold at every stage, against the final extraction and against sign-off. The wire RC correlation meets its capacitance target (-0.43% against OpenRCX) but not its delay target: 86.51% of loads have their wire delay within 10% of OpenRCX, against 90%. The requirements count the block as done only when both flow results hold, so the delay target stays open (see below).
 
-**RTL freeze** is declared at commit b8a9236, on the RTL of commit 3561118, with the outline fixed at 161.298 x 258.120 um. Since then the RTL has changed only in the disable condition of its assertions (commit 384eeae), which synthesis does not read.
+**Release 1.1 is in progress on main.** Its RTL addresses each descriptor word by the conflict-table entry of its request, so the free list of descriptor words is gone and the link state covers the 96 table entries only. The function at the ports is unchanged: the locked bench passes, and `make lockstep` runs release 1.0's RTL (taken from f5cd651 at build time) beside it over all twelve bench runs with no difference at any output port. Until the release run of 1.1 passes, release 1.0 (f5cd651) remains the released block, and the figures below are 1.0's.
 
 The block has one level, so flat timing across a hierarchy does not apply.
 
