@@ -284,7 +284,8 @@ signoff-slack: $(BUILD)/eco/$(DESIGN).gds
 # Continuous integration
 # ============================================================================
 
-# Lock, design, bench and mutants, the reset check from an unknown start, then
+# Lock, design, bench and mutants, the reset check from an unknown start, the
+# lockstep against release 1.0 with its bad cases, then
 # the flow through placement with its checks, the equivalence proof of its
 # last netlist and the early sign-off.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
@@ -296,6 +297,7 @@ signoff-ci:
 
 ci: signoff-ci
 	$(MAKE) reset-check reset-check-bad
+	$(MAKE) lockstep lockstep-bad lockstep-order-bad lockstep-ports-bad
 	$(MAKE) ci-flow
 	$(MAKE) equiv equiv-bad
 	$(MAKE) early
