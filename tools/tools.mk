@@ -20,9 +20,10 @@ synth_run = FLOW_TECH=$(1) FLOW_SETUP=$(2) FLOW_SDC=$(3) FLOW_OUT=$(4) FLOW_THRE
 # ============================================================================
 
 LAYOUT_TOOL    := laypnr
-LAYOUT_VERSION := $(shell $(LAYOUT_TOOL) -version 2>/dev/null)
+LAYOUT_HOOKS   := tools/layout_hooks.tcl
+LAYOUT_VERSION := $(shell $(LAYOUT_TOOL) -version 2>/dev/null) hooks $(firstword $(shell sha256sum $(LAYOUT_HOOKS)))
 
 # $(call layout_run,SCRIPT,LOG) with the stage's settings in the environment
-layout_run = $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit $(1) 2>&1 | tee $(2)
+layout_run = FLOW_TOOL_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit $(1) 2>&1 | tee $(2)
 
 TOOL_VERSIONS  := $(SYNTH_VERSION) $(LAYOUT_VERSION)
