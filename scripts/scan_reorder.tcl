@@ -4,9 +4,15 @@
 # ============================================================================
 
 # Each chain keeps its flops and its ends. Within it, the flops of one leaf
-# net of the clock tree are made to follow each other, in the order in which
-# the chain first reaches that leaf, so that most shift paths share their
-# whole clock path and need no hold buffer.
+# net of the clock tree are made to follow each other, so that most shift
+# paths share their whole clock path and need no hold buffer. The leaves are
+# then taken from the latest clock to the earliest, so that a shift path from
+# one leaf to the next is clocked no later at its end than at its start.
+# Leaves within half a ps of each other count as one band, in which the
+# nearest leaf comes next. Wider bands keep the scan wires shorter but save
+# few hold buffers, because the derate on the unshared clock path takes the
+# rest of a shift path's hold slack.
+set reorder_band 0.5
 
 set reorder_block [ord::get_db_block]
 
@@ -29,6 +35,31 @@ proc scan_driver {net} {
         }
         set net [$input getNet]
     }
+}
+
+# Centre of a group of flops
+proc scan_centre {insts} {
+    set x 0.0
+    set y 0.0
+    foreach inst $insts {
+        lassign [$inst getLocation] ix iy
+        set x [expr {$x + $ix}]
+        set y [expr {$y + $iy}]
+    }
+    list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
+}
+
+# ============================================================================
+# Clock arrival at the fast corner
+# ============================================================================
+
+# The tree is timed as built, on placement wires, where hold is judged.
+set ::clock_tree_built 1
+read_modes
+set leaf_arrival_of {}
+foreach pin [get_pins */CLK] {
+    set name [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]
+    dict set leaf_arrival_of $name [get_property $pin arrival_min_rise]
 }
 
 # ============================================================================
@@ -70,7 +101,38 @@ dict for {port head} $heads {
     foreach inst $order {
         dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
     }
-    set new_order [concat {*}[dict values $leaves]]
+    set bands {}
+    dict for {leaf insts} $leaves {
+        set total 0.0
+        foreach inst $insts {
+            set name [string map {\\ {}} [$inst getName]]
+            if {![dict exists $leaf_arrival_of $name]} { error "scan reorder: no clock arrival at $name" }
+            set total [expr {$total + [dict get $leaf_arrival_of $name]}]
+        }
+        dict lappend bands [expr {int(floor($total / [llength $insts] / $reorder_band))}] $leaf
+    }
+
+    set new_order {}
+    set here [scan_centre [list $head]]
+    foreach band [lsort -integer -decreasing [dict keys $bands]] {
+        set waiting [dict get $bands $band]
+        while {[llength $waiting]} {
+            set best -1
+            set best_distance 0
+            foreach leaf $waiting {
+                lassign [scan_centre [dict get $leaves $leaf]] x y
+                set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+                if {$best < 0 || $distance < $best_distance} {
+                    set best [lsearch -exact $waiting $leaf]
+                    set best_distance $distance
+                }
+            }
+            set leaf [lindex $waiting $best]
+            set waiting [lreplace $waiting $best $best]
+            lappend new_order {*}[dict get $leaves $leaf]
+            set here [scan_centre [list [lindex [dict get $leaves $leaf] end]]]
+        }
+    }
     if {[llength $new_order] != [llength $order]} { error "scan reorder: chain at $port lost flops" }
 
     set last_leaf ""

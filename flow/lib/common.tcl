@@ -5,6 +5,11 @@
 
 source $::env(FLOW_TECH)
 source $::env(FLOW_SETUP)
+
+# The router's own settings, kept with the tools
+if {[info exists ::env(FLOW_TOOL_HOOKS)]} {
+    source $::env(FLOW_TOOL_HOOKS)
+}
 set flow_out $::env(FLOW_OUT)
 set report_dir [file join $flow_out reports]
 file mkdir $report_dir

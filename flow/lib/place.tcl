@@ -13,11 +13,15 @@ read_constraints
 # Placement and scan chains
 # ============================================================================
 
-global_placement -timing_driven -density $block(place_density)
+# The buffers that timing-driven placement inserts against its ideal-clock
+# estimate are not kept, because the repair behind the clock tree meets
+# setup by sizing alone. Electrical repair below still buffers the nets
+# that synthesis left to layout.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $block(place_density)
 
 source scripts/scan_stitch.tcl
 
-global_placement -timing_driven -incremental -density $block(place_density)
+global_placement -timing_driven -incremental -keep_resize_below_overflow 0 -density $block(place_density)
 
 # ============================================================================
 # Repair and legalization
