@@ -241,7 +241,8 @@ signoff: $(BUILD)/eco/$(DESIGN).gds
 # bad case. A miss that stands in signoff/pending under the check's key is
 # shown as open and does not fail the run.
 OWN_CHECKS      := reset-check scan-flush layout-report views wire-rc stage-margins
-OWN_BAD_CHECKS  := reset-check-bad scan-flush-bad layout-report-bad cell-kinds-bad views-check-bad wire-rc-bad stage-margins-bad
+OWN_BAD_CHECKS  := reset-check-bad scan-flush-bad layout-report-bad cell-kinds-bad views-check-bad wire-rc-bad stage-margins-bad \
+                   stage-margins-hold-bad
 OWN_KEYS        := wire-rc=wire_rc_correlation stage-margins=stage_margins
 OWN_LOGS        := $(BUILD)/own_checks
 

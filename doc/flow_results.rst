@@ -468,6 +468,59 @@ The re-timed worst slack of the routing stage differed from its own report
 by 0.2 ps in these builds and by 0.5 ps in R07. The check allows 0.5 ps,
 where it allowed 0.1 ps before.
 
+4.5 Hold margins
+----------------
+
+``make stage-margins`` also measures how optimistic each stage's hold timing
+is. Hold is timed at the fast corner in func and scan_shift modes, and each
+endpoint keeps the lesser of its two slacks. The clock tree, routing, final
+and ECO databases are timed in the sessions described in section 4.1, on
+the same estimates and extractions. The placement database is not measured,
+because its clocks are ideal and placement repairs no hold. One more session
+times the ECO database on sign-off's fast-corner SPEF, named by
+``MARGIN_HOLD_SPEF``. Each session's worst hold slack must equal the lesser
+of the two fast-corner hold figures in the stage's own summary report to
+within 0.5 ps, or the check fails.
+
+Two sets of 200 endpoints are compared. The first holds the endpoints with
+the least hold slack of the final database on its extraction, and the
+second those of the ECO database on sign-off's SPEF. For each endpoint and
+stage, the difference is the stage's hold slack less the reference slack,
+and the mean, the standard deviation, the optimism (largest difference) and
+the pessimism (smallest) are reported as for setup.
+
+The hold margins that the repairs keep are read from the flow's scripts and
+reported beside the setup margins. They are listed below.
+
+=================== ========== ======================= ========================
+Stage               Hold (ps)  Setting                 Hold figures
+=================== ========== ======================= ========================
+Placement           none       --                      not measured
+Clock tree          5          ``cts_hold_margin``     measured
+Routing             -0.1       ``route_hold_margin``   measured
+ECO                 8          ``eco_hold_margin``     judged against sign-off
+=================== ========== ======================= ========================
+
+One item is judged. The ECO database on the flow's own extraction is
+compared with the same database on sign-off's SPEF, and the ECO stage's hold
+margin must cover its optimism, or the check fails. The judged figure comes
+from this session, not from sign-off's own hold slacks, so that it measures
+the extraction alone. Without sign-off's SPEF the ECO stage's margin is not
+judged, and the check fails. The figures of the clock tree and routing
+stages are listed but not judged, because every later stage repairs hold
+again.
+
+Sign-off's own hold slacks at FF in both modes, named by
+``MARGIN_HOLD_SIGNOFF``, are set beside the session on its SPEF as a further
+row. That row tells whether the session is timed as sign-off times, and it
+is not judged.
+
+``make stage-margins-hold-bad`` times the final and ECO databases, and the
+ECO database on sign-off's SPEF with the hold uncertainty of both modes
+raised from 8 to 28 ps, so that every hold slack of that session is 20 ps
+lower. It passes only when the comparison fails on the ECO stage's hold
+margin and on nothing else.
+
 5 Runs
 ======
 
