@@ -240,9 +240,9 @@ signoff: $(BUILD)/eco/$(DESIGN).gds
 # The project's own checks of what sign-off does not measure, each beside its
 # bad case. A miss that stands in signoff/pending under the check's key is
 # shown as open and does not fail the run.
-OWN_CHECKS      := reset-check scan-flush layout-report views wire-rc stage-margins
+OWN_CHECKS      := reset-check scan-flush layout-report views wire-rc stage-margins repair-classes
 OWN_BAD_CHECKS  := reset-check-bad scan-flush-bad layout-report-bad cell-kinds-bad views-check-bad wire-rc-bad stage-margins-bad \
-                   stage-margins-hold-bad
+                   stage-margins-hold-bad repair-classes-bad
 OWN_KEYS        := wire-rc=wire_rc_correlation stage-margins=stage_margins
 OWN_LOGS        := $(BUILD)/own_checks
 
