@@ -28,7 +28,8 @@ they check. A finding is closed when its covering test or run passes.
 
 Findings R1 to R14 came from the review. H1 is a hazard that stood in the
 plan from the start, and S1 to S4 are later cases that also held against the
-plan as reviewed. Their fixes are in the Boxfish-MTE interface
+plan as reviewed. M1 to M3 are mutants of release 1.1's RTL that the locked
+bench does not catch. Their fixes are in the Boxfish-MTE interface
 specification, at the sections named. The findings are listed below.
 
 .. list-table::
@@ -58,8 +59,8 @@ specification, at the sections named. The findings are listed below.
    * - R4
      - With DEPTH above 144, more requests are admitted than the 128-word descriptor store holds, so a descriptor is overwritten.
      - high
-     - Admission needs a free entry, a free descriptor word and, for a write-back, a free slot. DEPTH stays at or below 144.
-     - ``+test=full``
+     - Admission needs a free entry, a free descriptor word and, for a write-back, a free slot. DEPTH stays at or below 144. In release 1.1 the descriptor word is the one of the request's table entry, so DEPTH is at most 128 and no word can be taken twice.
+     - ``+test=full``, the descriptor order assertion of ``make lockstep``
    * - R5
      - Every request to a page is serialized, so readers of a hot page wait on each other and the rate falls to about 790 permille.
      - medium
@@ -133,5 +134,20 @@ specification, at the sections named. The findings are listed below.
    * - S4
      - At DEPTH = 96 no more than 96 requests hold a descriptor word, and the free list takes the lowest free word, so descriptor words 96 to 127 and their free-list bits and link state (544 flops and 32 clock gates) are never used and cost area only (Boxfish-MTE design plan, section 5.6.2).
      - medium
-     - None in this release. The words are left for the next release.
-     - sign-off's mutants check in run R06, whose one survivor changes descriptor word 97
+     - Fixed in release 1.1. Each request's descriptor word is the one of its table entry, the free list is gone and the link state covers the 96 entries only (Boxfish-MTE design plan, section 5.6.2). Words 96 to 127 of the 128-word store remain unused, because the requirements fix its size.
+     - ``make lockstep`` (release 1.0 beside 1.1 over the twelve bench runs, no difference at any port), sign-off's bench and mutants checks
+   * - M1
+     - The clock gate of a conflict-table entry's fields opens on every grant of the lowest free entry, also when the header is not admitted (mutant 13 of sign-off's mutants check, ``alloc_claim`` stuck at 1 for entry 94).
+     - medium
+     - None needed. The fields of a free entry are never read, and the next admission writes them again, so no port can show the change.
+     - sign-off's mutants check, where it survives as expected
+   * - M2
+     - The head of read queue 10 (client 10 on subchannel 0) is rewritten also by a refresh of queue 74 (client 10 on subchannel 1), because one bit of the queue compare is lost (mutant 27 of sign-off's mutants check, ``refresh_queue[6]`` stuck at 0).
+     - high
+     - None in the RTL, which is correct. The bench needs a test in which client 10 has reads queued on both subchannels and subchannel 1's queue of that client holds two or more reads, so that a pop there is followed by a refresh while subchannel 0's queue is not empty. It comes with the next release, once the bench is unlocked.
+     - not covered: survives sign-off's mutants check in release 1.1
+   * - M3
+     - While the last linked descriptor is word 10 and no other read is linked, the held flag of word 10 is taken again every cycle from the link's wait entry, so a finish of that entry seen earlier is forgotten and the word stays held (mutant 106, ``link_valid`` stuck at 1 in ``new_here`` of word 10).
+     - high
+     - None in the RTL, which is correct. The bench needs a test in which the read in entry 10 waits for an earlier write-back to its page, is linked behind another read of its client, and no further read is linked until it reaches the head of its queue. It comes with the next release, once the bench is unlocked.
+     - not covered: survives sign-off's mutants check in release 1.1

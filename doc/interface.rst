@@ -241,21 +241,26 @@ Resource                  Held
 conflict-table entry      from admission until the request has finished
                           at the controller and its completion header
                           has been sent
-descriptor word           from admission until the scheduler reads the
+descriptor word           the word of the request's table entry, from
+                          admission until the scheduler reads the
                           descriptor (reads and write-backs)
 staging slot              write-back only, from admission until its
                           last beat has been written to the controller
 ========================= ============================================
 
-The conflict table has DEPTH = 96 entries. The descriptor store has 128
-words, and the staging buffer four page slots. A write-back header waits
-until an entry, a descriptor word and a slot are all free, even when the
-match then answers it with RETRY.
+The conflict table has DEPTH = 96 entries, and the staging buffer four page
+slots. The descriptor store has 128 words, and a request's descriptor is
+written to the word of its table entry, so words DEPTH to 127 are never
+used. The store keeps the 128 words that the requirements give it. An entry
+is freed only after the controller has answered its command, and the command
+leaves only after its descriptor has been read, so the word of a newly
+admitted request is always free. A write-back header waits until an entry
+and a slot are both free, even when the match then answers it with RETRY.
 
 When a resource is short and the request can wait for it, ``ing_tready``
 stays low until the resource is free. A configuration packet and a request
 that is answered with RETRY, LENGTH_ERROR or BAD_OPCODE at the header use
-no table entry, no descriptor and no slot.
+no table entry, no descriptor word and no slot.
 
 5.2 Client share of the table
 -----------------------------
@@ -265,7 +270,7 @@ entries are shared. A client has a request outstanding while it holds a
 table entry, from admission until the entry is freed. The shared entries in
 use are the sum over the clients of the entries each holds beyond its
 first. A client with no request outstanding is always admitted
-(subject only to descriptor words and staging slots). A client with one or
+(subject only to staging slots). A client with one or
 more requests outstanding is admitted only while fewer than DEPTH - 64
 shared entries are in use. Otherwise its request is answered with RETRY and
 has no effect. This keeps one client from taking every entry and stalling
@@ -475,8 +480,8 @@ because ``rst_n`` is synchronous and must be sampled low at least once.
 9.4 State after reset
 ---------------------
 
-After reset, every table entry, descriptor word and staging slot is free,
-every weight is 1, every deficit is 0, the command credits are 8, the
+After reset, every table entry and staging slot is free, every read queue
+is empty, every weight is 1, every deficit is 0, the command credits are 8, the
 write-data credits are 256, and the response skid FIFOs are empty.
 
 10 Latency and rate
@@ -516,7 +521,9 @@ one table entry     an entry is reused only after its completion header
 one staging slot    a slot is filled by one write-back and reused only
                     after its last beat has been written to the
                     controller
-one descriptor word reused only after the scheduler has read it
+one descriptor word written for the request in its table entry, and again
+                    only after the scheduler has read it, because the
+                    entry is freed after the answer to the command
 one credit          a credit returned at edge *k* and one spent at edge
                     *k* are both counted; the count never exceeds the
                     initial value

@@ -203,12 +203,13 @@ at 128, with 96 to 160 acceptable. An entry costs about 150 instances, so at
 the estimate of section 5.6 the block would reach 50,000 instances near
 DEPTH = 104. DEPTH is set from the count of the first synthesis.
 
-A request holds a descriptor word until the scheduler reads it. After that
-it holds one of the eight command credits of its subchannel until the
-controller returns the credit. If the controllers return a credit only after
-answering the command, no more than 128 + 2 x 8 = 144 requests can be
-unfinished. A DEPTH above 144 adds entries that cannot be used, so DEPTH
-is kept at or below 144 within the accepted range.
+A request's descriptor is written to the word of its table entry in the
+128-word descriptor store, so DEPTH can be at most 128. The word stays
+unread at most until the scheduler takes the request, and the entry is freed
+only after the controller has answered the command, so a word is never
+written while it holds an unread descriptor. At DEPTH = 96, words 96 to 127
+of the store are never used. The store keeps its 128 words, which the
+requirements fix.
 
 5.2 Client reserve
 ------------------
@@ -275,45 +276,40 @@ Scan flops (``SDFHx1``) take 0.36 um2 each, so the flops take about
 9,400 um2 and the standard cells about 11,600 um2 in all. The macros take
 8 x 16.72 x 42.0 + 8.36 x 33.6 = 5,900 um2.
 
-5.6.2 Planned size from the frozen RTL
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+5.6.2 Planned size of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The planned size is now the count of the frozen RTL at DEPTH = 96. Each unit
+The planned size is the count of release 1.1's RTL at DEPTH = 96. Each unit
 instantiated in ``boxfish_mte`` was synthesized as its own top, with the
 flow's synthesis script, constraints and library settings, and with the
 parameter values that the top passes it. The counts below come from
-``make unit-sizes`` at commit c263722. Cells leave out the macros, and the
+``make unit-sizes`` at commit 3502609. Cells leave out the macros, and the
 schedulers and subchannel ports count both copies.
 
 ================== ====== ====== =========== ====== ======
 Module             Copies Flops  Clock gates Cells  Macros
 ================== ====== ====== =========== ====== ======
-mte_ingress             1  3,228         138  8,680      0
-mte_conflict_table      1  5,578          96 16,304      0
-mte_desc_queues         1  5,242         259 26,031      1
+mte_ingress             1  3,236         138  8,721      0
+mte_conflict_table      1  5,578          96 16,478      0
+mte_desc_queues         1  4,602         579 16,255      1
 mte_dwrr                2    134           0  2,548      0
 mte_staging             1    571           2  1,045      8
 mte_sc_port             2 10,600          36 17,978      0
 mte_egress              1  1,007           3  2,374      0
 mte_reset_tree          1     25           0     51      0
-Sum of the units          26,385         534 75,011      9
-Flat synthesis            26,385         534 75,515      9
-Sum less flat                 +0          +0   -504     +0
+Sum of the units          25,753         854 65,450      9
+Flat synthesis            25,753         854 66,769      9
+Sum less flat                 +0          +0 -1,319     +0
 ================== ====== ====== =========== ====== ======
 
 The flat synthesis of the block (``make synth`` at the same commit) has the
-same flops and clock gates, and 504 cells (0.67%) more than the sum of the
-units. Two effects account for this, and they act in opposite directions.
-The flow's constraints set delays on the block's ports only, so a unit
-synthesized alone has untimed ports and builds the logic behind them for
-area. In the block, the tightest paths cross units. The conflict match
+same flops and clock gates, and 1,319 cells (1.98%) more than the sum of the
+units. The flow's constraints set delays on the block's ports only, so a
+unit synthesized alone has untimed ports and builds the logic behind them
+for area. In the block, the tightest paths cross units: the conflict match
 starts at the ingress registers, and the schedulers' deficit logic starts at
-the queue flags of the descriptor queues. With the units kept as modules in
-one run (``make synth-units`` at the same commit, 76,318 cells with the
-macros), the conflict table takes 817 cells more than alone, the two
-schedulers 376 more and the other units 44 more together. The 61 cells at
-the top level of that run belong to no unit. The flat run has 794 cells
-fewer than that run, because it merges logic across the unit boundaries.
+the queue flags of the descriptor queues. Release 1.0's RTL gave 75,011
+cells as units and 75,515 flat.
 
 The count is set against the first estimate below, in the estimate's own
 groups.
@@ -322,13 +318,13 @@ groups.
 Group                           Estimate  Estimate  RTL       RTL
                                 flops     instances flops     cells
 =============================== ========= ========= ========= =========
-Conflict table                  8,400     19,000    5,578     16,304
+Conflict table                  8,400     19,000    5,578     16,478
 Subchannel ports (two)          9,700     15,600    10,600    17,978
-Descriptor queues               3,000     7,000     5,242     26,031
+Descriptor queues               3,000     7,000     4,602     16,255
 Schedulers                      1,600     5,000     134       2,548
-Ingress, staging and egress     3,200     7,000     4,806     12,099
+Ingress, staging and egress     3,200     7,000     4,814     12,140
 Reset tree                      none      none      25        51
-Total                           25,900    53,600    26,385    75,011
+Total                           25,900    53,600    25,753    65,450
 =============================== ========= ========= ========= =========
 
 Synthesis keeps every register under its own name and polarity, including
@@ -345,26 +341,23 @@ and cleared by four decoded events (two finishes, header taken and length
 error) and is read by the completion lookups of both subchannels, 24 bits
 each.
 
-The descriptor queues are 3.7 times their estimate. There are 128 read
+The descriptor queues are 2.3 times their estimate. There are 128 read
 queues, one for each client on each subchannel, and each holds a head, a
 tail and the entry that its head waits for (7 bits each) and two flags,
-2,944 flops in all. Each of the 128 descriptor words holds a next pointer, a
-wait entry and two flags, 2,048 flops in all, and the free list holds one
-bit a word. Every queue and every word compares its wait entry with both
-finish broadcasts, has its own decoders and its own clock gate (256 gates),
-and is an input of a 128-to-1 multiplexer for the pop, link and refresh
-reads.
+2,944 flops in all. A request's descriptor word is the one of its table
+entry, so the link state covers the 96 entries only: a next pointer, a wait
+entry and two flags each, 1,536 flops in all, with no free list. Each field
+of a queue and of a word has its own clock gate (576 gates), so that no flop
+needs a hold multiplexer. Every queue and every word compares its wait
+entry with the finish broadcasts and has its own decoders, and the pop,
+link and refresh reads are 128-to-1 and 96-to-1 multiplexers. A read past
+entry 95 gives zero, because a queue head always names a held entry, and
+this keeps the equivalence proof free of that invariant.
 
-At DEPTH = 96 no more than 96 requests hold a descriptor word, and the free
-list takes the lowest free word, so descriptor words 96 to 127 are never
-used. Their free-list bits, next pointers, wait entries and flags
-(32 x 17 = 544 flops), their 32 clock gates and their logic remain in the
-design, as do words 96 to 127 of the descriptor store. The one mutant that
-survived sign-off's mutants check in run R06 inverts the link condition of
-word 97, a change that no port can show because the word is never used.
-These words are left for the next release. The smaller descriptor queues
-of run R07 address each word by the table entry of its request and have no
-such words.
+In release 1.0 the free list took the lowest free word, so words 96 to 127
+and their 544 flops of link state were never used (review finding S4).
+Words 96 to 127 of the descriptor store remain unused in release 1.1,
+because the requirements fix the store at 128 words.
 
 The subchannel ports are above their estimate because the read skid FIFOs
 are built of flops and each entry holds 294 bits (256 data bits, 30 bits of

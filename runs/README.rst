@@ -35,9 +35,19 @@ R06   4246001  sign-off, PASS +226     0     +7.8     0        0     91,609    s
 R07   08312d5  sign-off, PASS +217     0     +9.0     0        0     80,121    R07 record
 R08   671c3aa  sign-off, PASS +248     0     +10.2    0        0     92,761    R08 record
 R09   f5cd651  release, PASS  +248     0     +10.2    0        0     92,761    section 4
+R10   f9861c2  layout         +285 fl. 0     +11.1 fl --       --    81,031    R10-R15 record
+R11   edit     layout         +231 fl. 0     +10.8 fl --       --    78,260    R10-R15 record
+R12   edit     layout         +206 fl. 0     +8.1 fl. --       --    75,773    R10-R15 record
+R13   edit     layout         +193 fl. 0     +8.1 fl. --       --    75,888    R10-R15 record
+R14   d9d3e02  layout         +217 fl. 0     +7.6 fl. --       --    75,689    R10-R15 record
+R15   edit     layout         +237 fl. 0     +7.9 fl. --       --    75,562    R10-R15 record
 ===== ======== ============== ======== ===== ======== ======== ===== ========= ============
 
-R07 ran on a side branch that is not part of main's history. R02b ran on
+R10 to R15 are the repair cuts of release 1.1, each one fix ahead of the
+run before it. Their slacks are the flow's own on its final extraction
+("fl."), and R11 to R13 and R15 ran on edits of the commit before them,
+which R14 (d9d3e02) took up or left as its record says. R07 ran on a side
+branch that is not part of main's history. R02b ran on
 RTL edits that were committed later (8c36c5a and 939ee22 lead
 to the same unit sizes). The R03 cell count is placed cells without fill,
 decap and taps, from the sign-off report. Its DRC count is the KLayout
