@@ -50,7 +50,7 @@ The instance row reads against the planned size of the Boxfish-MTE design plan, 
 ## Open items
 
 * Wire RC correlation, delay target. The layer values used before routing are now fitted to sign-off's OpenRCX extraction of this block's routed wires, and they meet the capacitance target. The delay target is missed: 86.51% of loads within 10% on R09's routes, and 88.75% at best on R06's, against 90%. Three attempts have been made: fitted resistances in the estimate (33.9%), the extraction rules in the estimator (35.2%), and layer values judged on the routed wires (88.75%). With the fitted values, on a sample of 20,000 of R06's nets, each net's resistance lies within 0.8% of OpenRCX's for 90% of them, but its capacitance ranges from 0.76 to 1.37 times OpenRCX's over the same share, set by the neighbours of each route, which no per-layer value follows (Boxfish-MTE flow results, sections 3.5 and 3.6). The row stands in `signoff/pending`.
-* Descriptor words 96 to 127, with their free-list and link state, are never used at DEPTH = 96 (design plan, section 5.6.2, and review finding S4). The one mutant that survives changes word 97. They are left for the next release, together with the smaller descriptor queues of run R07.
+* Descriptor words 96 to 127, with their free-list and link state, are never used in release 1.0 at DEPTH = 96 (design plan, section 5.6.2, and review finding S4). Release 1.1, in progress on main, addresses each word by its table entry and drops that state.
 * The Liberty views are estimates, because the SRAM macros have a typical view only (integration notes, section 9).
 * The ECO stage adds 2,209 hold buffers, because the routing stage reads hold at FF about 7 ps better than its final extraction with the fitted wire values. The hold margins of the stages are not measured.
 
