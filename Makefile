@@ -101,7 +101,8 @@ place: $(PLACED)
 
 $(BUILD)/floorplan/inputs.sha: $(NETLIST) FORCE
 	$(call stamp,$(NETLIST) $(TECH) $(FUNC_SDC) $(SETUP) $(BLOCK_DIR)/floorplan.tcl flow/lib/common.tcl \
-		flow/lib/floorplan.tcl flow/lib/pdn.tcl scripts/scan_swap.tcl,$(LAYOUT_VERSION) $(THREADS))
+		flow/lib/floorplan.tcl flow/lib/pdn.tcl scripts/scan_swap.tcl $(wildcard $(BLOCK_DIR)/abstract_contract_*.txt), \
+		$(LAYOUT_VERSION) $(THREADS))
 
 $(FLOORPLAN): $(BUILD)/floorplan/inputs.sha
 	$(call layout_env,$(NETLIST)) $(call layout_run,flow/lib/floorplan.tcl,$(@D)/floorplan.log)

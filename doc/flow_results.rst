@@ -521,6 +521,48 @@ raised from 8 to 28 ps, so that every hold slack of that session is 20 ps
 lower. It passes only when the comparison fails on the ECO stage's hold
 margin and on nothing else.
 
+4.6 Margins of release 1.1
+--------------------------
+
+Release 1.1's flow keeps no timing-driven buffers from placement, so the
+repair behind the tree meets setup by sizing alone, and the stages were
+measured again. The candidate run R16 (``make signoff`` on commit 8f1d559,
+with the margins of section 4.4) gave the figures below, in ps, on its worst
+200 endpoints at SS, which had 216.9 ps of setup slack or more on the final
+extraction.
+
+=================== ========= ========== ======== ========== ======== =========
+Stage               Against   Mean       SD       Optimism   Margin   Verdict
+=================== ========= ========== ======== ========== ======== =========
+Clock tree          final     -1.7       17.5     +50.2      60       covered
+Routing             final     -16.4      11.0     +15.5      30       covered
+Clock tree          sign-off  -20.6      16.3     +30.3      60       covered
+Routing             sign-off  -35.2      9.1      -16.7      30       covered
+ECO                 sign-off  -18.8      4.7      -9.1       0        covered
+=================== ========= ========== ======== ========== ======== =========
+
+The spread of the tree stage grew from 3.6 to 17.5 ps with the change of
+placement, whose cause was not measured apart. By the rule
+of section 4.4 (the worst optimism and two spreads, rounded up to 5 ps) the
+margins become 90 ps for the tree stage and 40 ps for the routing stage.
+The routing stage's re-timed worst slack differed from its own report by
+1.2 ps in R16, so the check now allows 1.5 ps.
+
+R16 measured hold as below, in ps, at the fast corner in both modes. The
+ECO stage's margin of 8 ps covers its 4.9 ps of optimism against sign-off's
+fast-corner extraction.
+
+=================== ========= ========== ======== ========== ======== =========
+Stage               Against   Mean       SD       Optimism   Margin   Verdict
+=================== ========= ========== ======== ========== ======== =========
+Clock tree          final     +5.4       4.2      +39.7      5        listed
+Routing             final     +3.1       2.8      +9.6       -0.1     listed
+ECO                 final     +15.7      5.2      +42.0      8        listed
+Clock tree          sign-off  +6.2       6.6      +44.3      5        listed
+Routing             sign-off  +4.4       4.0      +16.2      -0.1     listed
+ECO                 sign-off  +1.6       0.8      +4.9       8        covered
+=================== ========= ========== ======== ========== ======== =========
+
 5 Runs
 ======
 

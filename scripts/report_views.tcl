@@ -231,34 +231,74 @@ if {[info exists ::env(FLOW_CHECK_CORNER)]} {
     }
     set_input_transition [lindex $clock_slews 0] [get_ports clk]
 
-    # Figures of the sampled ports
+    # The model's input checks are written with every output at its rated
+    # load, and an output wire that also feeds logic inside slows the paths
+    # of the inputs that meet it. Inputs are therefore timed with each output
+    # at its max_capacitance less the pin's own, and outputs afterwards at the
+    # loads set above.
+    set rated_loads {}
+    set channel [open $view_lib r]
+    set lib_pin ""
+    while {[gets $channel text] >= 0} {
+        regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $text -> lib_pin
+        if {[regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $text -> rated]
+            && [dict exists $model pins $lib_pin capacitance]} {
+            dict set rated_loads $lib_pin [expr {max(0.0, $rated - [dict get $model pins $lib_pin capacitance])}]
+        }
+    }
+    close $channel
+    if {![dict size $rated_loads]} {
+        error "views: no output of the $corner model has a max_capacitance"
+    }
+    # Figures of the sampled ports, inputs first
+    set figures {}
+    dict for {name load} $rated_loads {
+        set_load $load [get_ports $name]
+    }
+    dict for {port direction} $samples {
+        if {$direction ne "input" || [dict exists $untimed $port]} continue
+        set condition [dict get $conditions $port]
+        set late [find_timing_paths -from [get_ports $port] -path_delay max]
+        set early [find_timing_paths -from [get_ports $port] -path_delay min]
+        if {![llength $late] || ![llength $early]} {
+            dict set figures $port [list "none $port no path to a register"]
+            continue
+        }
+        dict set figures $port [list \
+            [format "setup %s %.3f %s" $port [expr {$period - [worst_slack $late]}] $condition] \
+            [format "hold %s %.3f %s" $port [expr {-[worst_slack $early]}] $condition]]
+    }
+
+    dict for {name load} $rated_loads {
+        set_load 0 [get_ports $name]
+    }
+    dict for {port direction} $samples {
+        if {$direction eq "output" && [dict exists $conditions $port]} {
+            set_load [lindex [dict get $conditions $port] 1] [get_ports $port]
+        }
+    }
+    dict for {port direction} $samples {
+        if {$direction ne "output" || [dict exists $untimed $port]} continue
+        set condition [dict get $conditions $port]
+        set late [find_timing_paths -to [get_ports $port] -path_delay max]
+        set early [find_timing_paths -to [get_ports $port] -path_delay min]
+        if {![llength $late] || ![llength $early]} {
+            dict set figures $port [list "none $port no path from a register"]
+            continue
+        }
+        set late_arrival [tcl::mathfunc::max {*}[lmap end $late { get_property $end arrival }]]
+        set early_arrival [tcl::mathfunc::min {*}[lmap end $early { get_property $end arrival }]]
+        dict set figures $port [list \
+            [format "late %s %.3f %s" $port $late_arrival $condition] \
+            [format "early %s %.3f %s" $port $early_arrival $condition]]
+    }
+
     set lines [list "view $view_lib" "corner $corner" "period $period" "clock_slew [lindex $clock_slews 0]"]
     dict for {port direction} $samples {
         if {[dict exists $untimed $port]} {
             lappend lines "none $port [dict get $untimed $port]"
-            continue
-        }
-        set condition [dict get $conditions $port]
-        if {$direction eq "input"} {
-            set late [find_timing_paths -from [get_ports $port] -path_delay max]
-            set early [find_timing_paths -from [get_ports $port] -path_delay min]
-            if {![llength $late] || ![llength $early]} {
-                lappend lines "none $port no path to a register"
-                continue
-            }
-            lappend lines [format "setup %s %.3f %s" $port [expr {$period - [worst_slack $late]}] $condition]
-            lappend lines [format "hold %s %.3f %s" $port [expr {-[worst_slack $early]}] $condition]
         } else {
-            set late [find_timing_paths -to [get_ports $port] -path_delay max]
-            set early [find_timing_paths -to [get_ports $port] -path_delay min]
-            if {![llength $late] || ![llength $early]} {
-                lappend lines "none $port no path from a register"
-                continue
-            }
-            set late_arrival [tcl::mathfunc::max {*}[lmap end $late { get_property $end arrival }]]
-            set early_arrival [tcl::mathfunc::min {*}[lmap end $early { get_property $end arrival }]]
-            lappend lines [format "late %s %.3f %s" $port $late_arrival $condition]
-            lappend lines [format "early %s %.3f %s" $port $early_arrival $condition]
+            lappend lines {*}[dict get $figures $port]
         }
     }
     set channel [open [file join $report_dir block_timing_$corner.txt] w]

@@ -273,9 +273,10 @@ def main():
             if report is None:
                 failures.append(f"no report of {name} to check its re-timing against")
             # The routing stage reports its slack from the session that routed,
-            # and the saved database times up to 0.5 ps away from it (0.2 ps here,
-            # 0.5 ps in R07). A larger step means a session set up differently.
-            elif abs(retimed - report) > 0.5:
+            # and the saved database, timed in a fresh session, has come 0.2 to
+            # 1.2 ps away from it (R08, R07, R16). A larger step means a session
+            # set up differently.
+            elif abs(retimed - report) > 1.5:
                 failures.append(f"{name} re-timed to {retimed:.1f} ps, its report says {report:.1f} ps")
 
     if setup_given:

@@ -12,12 +12,12 @@ set register_cells    SDFH*
 set macro_levels_up   2
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 
-# Margins of the repair behind the tree, in ps. With the fitted layer values
-# the tree stage read the worst 200 endpoints up to 45.3 ps better than the
-# extracted layout, with a spread of 7.1 ps, and its worst endpoint moved by
-# 8 ps between two layouts. The setup margin is the worst optimism and two
-# spreads, rounded up to 5 ps (Boxfish-MTE flow results, section 4.4).
-set cts_setup_margin  60
+# Margins of the repair behind the tree, in ps. Since placement keeps no
+# timing-driven buffers, the tree stage read the worst 200 endpoints up to
+# 50.2 ps better than the extracted layout, with a spread of 17.5 ps. The
+# setup margin is the worst optimism and two spreads, rounded up to 5 ps
+# (Boxfish-MTE flow results, section 4.6).
+set cts_setup_margin  90
 set cts_hold_margin    5
 
 set db_block [ord::get_db_block]
@@ -104,3 +104,77 @@ foreach iterm $macro_pins {
     puts [format "clock: %s/%s by %s on %s, %d levels above the leaf" [[$iterm getInst] getName] \
         [[$iterm getMTerm] getName] [$buffer getName] [$best_net getName] $level]
 }
+
+# ============================================================================
+# Tree buffers off the rail ends
+# ============================================================================
+
+# Beside a macro the rails start at its halo, and at the core's west and
+# east edges at the core margin. The first M9 strap of each supply that
+# reaches them can lie up to one strap pitch away. A tree buffer, the
+# largest steady load on a rail, is moved past that strap, so that its
+# current does not flow along the dead end of a rail.
+set strap_layer [[ord::get_db_tech] findLayer M9]
+set strap_spans {}
+foreach supply {VDD VSS} {
+    set spans {}
+    foreach wire [[$db_block findNet $supply] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box getTechLayer] ne $strap_layer || [$box getDY] < [$box getDX]} continue
+            lappend spans [list [$box xMin] [$box xMax]]
+        }
+    }
+    dict set strap_spans $supply [lsort -integer -index 0 $spans]
+}
+
+set halo [expr {round($block(macro_halo) * [$db_block getDbUnitsPerMicron])}]
+set rail_ends {}
+foreach inst [$db_block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set low  [expr {[$box yMin] - $halo}]
+    set high [expr {[$box yMax] + $halo}]
+    set east [expr {[$box xMax] + $halo}]
+    set west [expr {[$box xMin] - $halo}]
+    set east_end $east
+    set west_end $west
+    dict for {supply spans} $strap_spans {
+        set first ""
+        foreach span $spans { if {[lindex $span 0] >= $east} { set first [lindex $span 1]; break } }
+        if {$first ne "" && $first > $east_end} { set east_end $first }
+        set first ""
+        foreach span [lreverse $spans] { if {[lindex $span 1] <= $west} { set first [lindex $span 0]; break } }
+        if {$first ne "" && $first < $west_end} { set west_end $first }
+    }
+    lappend rail_ends [list $east $east_end $low $high east] [list $west_end $west $low $high west]
+}
+
+set core [$db_block getCoreArea]
+set west_end [$core xMin]
+set east_end [$core xMax]
+dict for {supply spans} $strap_spans {
+    foreach span $spans { if {[lindex $span 0] >= [$core xMin]} { set west_end [expr {max($west_end, [lindex $span 1])}]; break } }
+    foreach span [lreverse $spans] { if {[lindex $span 1] <= [$core xMax]} { set east_end [expr {min($east_end, [lindex $span 0])}]; break } }
+}
+lappend rail_ends [list [$core xMin] $west_end [$core yMin] [$core yMax] east] \
+    [list $east_end [$core xMax] [$core yMin] [$core yMax] west]
+
+set moved_buffers 0
+foreach inst [$db_block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    foreach zone $rail_ends {
+        lassign $zone zone_low zone_high y_low y_high side
+        if {[$box xMax] <= $zone_low || [$box xMin] >= $zone_high || [$box yMax] <= $y_low || [$box yMin] >= $y_high} continue
+        lassign [$inst getLocation] x y
+        if {$side eq "east"} {
+            set x $zone_high
+        } else {
+            set x [expr {$zone_low - [$box getDX]}]
+        }
+        $inst setLocation $x $y
+        incr moved_buffers
+        break
+    }
+}
+puts "clock: $moved_buffers tree buffers moved off the rail ends"

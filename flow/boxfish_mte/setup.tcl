@@ -65,6 +65,10 @@ set block(pin_corner_gap)    3.0
 set block(pin_centre_span)   8.0
 set block(pin_scan_span)     12.0
 
+# Chip integration holds release 1.0's pins, so every later release puts
+# each pin on the shape that 1.0's abstract gave it.
+set block(held_pins)         abstract_contract_1_0.txt
+
 # ============================================================================
 # Power grid
 # ============================================================================

@@ -89,6 +89,35 @@ tapcell -distance $block(tap_distance) \
 place_pins -hor_layers $block(pin_layers_h) -ver_layers $block(pin_layers_v) \
     -corner_avoidance $block(pin_corner_gap)
 
+# A block whose pins the top level already holds puts each pin back on its
+# held shape, because the pin placer orders them by the netlist. The shapes
+# are written in database units, since a centre given in microns can fall on
+# half a unit.
+if {[info exists block(held_pins)]} {
+    set held_file [file join [file dirname $::env(FLOW_SETUP)] $block(held_pins)]
+    set db_tech [ord::get_db_tech]
+    set db_block [ord::get_db_block]
+    set held 0
+    set channel [open $held_file]
+    foreach line [split [read $channel] \n] {
+        if {[lindex $line 0] ne "pin"} continue
+        lassign $line kind name layer x_low y_low x_high y_high
+        set bterm [$db_block findBTerm $name]
+        if {$bterm eq "NULL"} { error "floorplan: held pin $name is no port of the block" }
+        foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$db_tech findLayer $layer] $x_low $y_low $x_high $y_high
+        $bpin setPlacementStatus PLACED
+        incr held
+    }
+    close $channel
+    set ports [llength [lsearch -all -inline -not -exact [lmap bterm [$db_block getBTerms] { [$bterm getNet] isSpecial }] 1]]
+    if {$held != $ports} {
+        error "floorplan: $held pins held in $held_file for $ports signal ports"
+    }
+    puts "floorplan: $held pins placed on their held shapes from $held_file"
+}
+
 # ============================================================================
 # Power grid
 # ============================================================================

@@ -20,11 +20,11 @@ set_dont_use $tech(dont_use)
 # detailed routing has room for pin access and vias
 set layer_adjustment  0.20
 
-# The global-route estimate read the worst endpoints up to 14.9 ps better
-# than extraction, with a spread of up to 6.7 ps. The setup margin is the
-# worst optimism and two spreads, rounded up to 5 ps (Boxfish-MTE flow
-# results, section 4.4).
-set route_setup_margin  30
+# The global-route estimate read the worst endpoints up to 15.5 ps better
+# than extraction, with a spread of 11.0 ps. The setup margin is the worst
+# optimism and two spreads, rounded up to 5 ps (Boxfish-MTE flow results,
+# section 4.6).
+set route_setup_margin  40
 
 # Hold was repaired with margin behind the tree. Here only true misses are
 # mended, because a margin of zero or more also pads every narrow end
