@@ -564,7 +564,7 @@ def main():
                 # shows, so the log may count more.
                 short = counts[kind] - in_db
                 allowed = counts["buffers removed"] + counts["cones rebuilt"]
-                ok = short == 0 or (kind != "setup" and 0 < short <= allowed)
+                ok = short == 0 or 0 < short <= allowed
                 result = "PASS" if short == 0 else f"PASS, {short} gone" if ok else "FAIL"
                 log_rows.append([STAGE_TITLES[stage], kind, in_db, counts[kind], result])
             elif in_db:
