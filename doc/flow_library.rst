@@ -115,9 +115,9 @@ core site or tap cell. The set-up only removes cells or tightens limits.
 
 The settings below were set from the correlation and margin record of
 Boxfish-MTE (Boxfish-MTE flow results) and hold for that block only. A new
-block must measure the setup margins again with ``make stage-margins`` and
-the wire values with ``make wire-rc``, on its own layout after a whole
-sign-off run. The hold margins have no measuring target yet. A new block
+block must measure the setup and hold margins again with
+``make stage-margins`` and the wire values with ``make wire-rc``, on its own
+layout after a whole sign-off run. A new block
 starts without ``block(rc_table)``, on the platform's values, and adds its
 own table once ``make wire-rc`` has run on its first signed-off layout.
 
@@ -131,14 +131,14 @@ own table once ``make wire-rc`` has run on its first signed-off layout.
      - Record
    * - ``cts_setup_margin``
      - ``flow/boxfish_mte/clock.tcl``
-     - 60 ps
-     - clock tree stage up to 45.3 ps optimistic with a spread of 7.1 ps,
-       on the fitted wire values (flow results, section 4.4)
+     - 90 ps
+     - clock tree stage up to 50.2 ps optimistic with a spread of 17.5 ps
+       in run R16 (flow results, section 4.6)
    * - ``route_setup_margin``
      - ``flow/lib/route.tcl``
-     - 30 ps
-     - routing stage up to 14.9 ps optimistic with a spread of up to
-       6.7 ps, on the fitted wire values (section 4.4)
+     - 40 ps
+     - routing stage up to 15.5 ps optimistic with a spread of 11.0 ps in
+       run R16 (section 4.6)
    * - ``eco_setup_margin``
      - ``flow/boxfish_mte/eco.tcl``
      - 0 ps
@@ -147,16 +147,17 @@ own table once ``make wire-rc`` has run on its first signed-off layout.
    * - ``cts_hold_margin``
      - ``flow/boxfish_mte/clock.tcl``
      - 5 ps
-     - hold margins not measured (section 6)
+     - measured, not judged: up to 44.3 ps optimistic against sign-off in
+       R16, and repaired again by later stages (section 4.6)
    * - ``route_hold_margin``
      - ``flow/lib/route.tcl``
      - -0.1 ps
-     - not measured (section 6), repairs true misses only
+     - repairs true misses only; measured, not judged (section 4.6)
    * - ``eco_hold_margin``
      - ``flow/boxfish_mte/eco.tcl``
      - 8 ps
-     - not measured (section 6), set after a hold miss at FF (Boxfish-MTE
-       runs R04 and R05, section 6)
+     - judged: covers the ECO stage's 4.9 ps of hold optimism against
+       sign-off's fast-corner extraction in R16 (section 4.6)
    * - ``clock_wire_layer``
      - ``flow/boxfish_mte/clock.tcl``
      - M5
@@ -168,8 +169,19 @@ own table once ``make wire-rc`` has run on its first signed-off layout.
        this block's routed wires, read after the platform's values
        (sections 3.5 and 3.6)
 
-``make stage-margins`` reads the three setup margins from these files, so
-each must stay on a line of its own in the form ``set NAME VALUE``. The
+``make stage-margins`` reads the three setup and three hold margins from
+these files, so each must stay on a line of its own in the form
+``set NAME VALUE``.
+
+Three more measures of this block are library behaviour. Hold repair mends
+only the ends under the margin that a stage gives, which the tool hooks in
+``tools/`` hold the router to. Timing-driven placement keeps none of its
+buffers, and the electrical repair after it buffers the nets that synthesis
+leaves to layout. A block whose pins a top level already holds names its
+held abstract items in ``block(held_pins)`` (Boxfish-MTE holds release
+1.0's), and the floorplan puts each pin on its held shape. The block's
+``clock.tcl`` also moves tree buffers off the rail ends beside its macros
+and at the core edges. The
 routing stage's margins stand in the library's ``flow/lib/route.tcl``, and
 a new value there applies to every block.
 

@@ -242,8 +242,10 @@ three corners. The worst output had 343.7 ps of setup slack at SS
 
 The signal pins lie on M4 and M6 on the west and east edges, as listed
 below from south to north. The spans are measured from the south edge in
-R08's abstract LEF (``make views``). The order of the pins inside a group is
-set by the pin placer and is given by the LEF of each release.
+the abstract LEF (``make views``). Every pin keeps the shape that release
+1.0's abstract gave it: the floorplan puts each pin back on that shape, and
+the views check compares each release's abstract with 1.0's, pin by pin,
+together with the outline, the M7 band and the M9 straps.
 
 ============================= ====== ==================== ====== ======
 Ports                         Edge   Span (um)            M4     M6
@@ -440,8 +442,7 @@ The items below are open on the released block.
   because each net's coupling to its neighbours varies more than any
   per-layer value can follow (Boxfish-MTE flow results, section 3.6). The
   views rest on extraction and not on the estimate.
-* Unused descriptor words. The descriptor store has 128 words, but at most
-  DEPTH = 96 requests hold a word at a time, and the free list gives out the
-  lowest free word. Words 96 to 127, with their free-list bits and link
-  state, are therefore never used. Their logic stays in the netlist and on
-  the scan chains.
+* Unused descriptor words. The descriptor store has the 128 words that the
+  requirements give it, and each request's word is the one of its table
+  entry, so words 96 to 127 are never used. In release 1.1 they have no
+  logic of their own.
