@@ -20,7 +20,8 @@ under those run names, and R03 and R06 are described below with excerpts of
 their sign-off reports beside this table. R08 is the closing run, with the
 fitted wire values and the new stage margins, and its excerpt is
 signoff_r08.txt. R09 is the release run of release 1.0, described in
-section 4, with its excerpt signoff_r09.txt.
+section 4, with its excerpt signoff_r09.txt. R17 is the release run of
+release 1.1, with its record and its excerpt signoff_r17.txt.
 
 ===== ======== ============== ======== ===== ======== ======== ===== ========= ============
 Run   Commit   Stage          WNS (ps) TNS   Hold(ps) Overflow DRC   Cells     Record
@@ -42,6 +43,7 @@ R13   edit     layout         +193 fl. 0     +8.1 fl. --       --    75,888    R
 R14   d9d3e02  layout         +217 fl. 0     +7.6 fl. --       --    75,689    R10-R15 record
 R15   edit     layout         +237 fl. 0     +7.9 fl. --       --    75,562    R10-R15 record
 R16   8f1d559  sign-off, FAIL +240     0     +3.3     0        0     75,689    section 5
+R17   c90fd95  release, PASS  +202     0     +4.8     0        0     76,491    R17 record
 ===== ======== ============== ======== ===== ======== ======== ===== ========= ============
 
 R10 to R15 are the repair cuts of release 1.1, each one fix ahead of the
