@@ -17,10 +17,13 @@ once for each DDR5-6400 channel. It is one flat ASAP7 block of
 The protocols of its ports are given in the Boxfish-MTE interface
 specification.
 
-The figures in this document were measured in the closing run R08, which is
-``make signoff`` from a clean checkout of commit 671c3aa, and the release
-run R09 of release 1.0 (commit f5cd651) repeated them exactly. Each measured
-figure names the check or make target of that run that produced it.
+This document describes release 1.1 (commit c90fd95). Its figures were
+measured in the release run R17, which is ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout of that commit followed by
+``make views``, and each names the check or make target of that run that
+produced it. Release 1.1 keeps release 1.0's function, ports, outline,
+pins, M7 band and supply straps, and section 11 lists what changed for
+integration.
 
 1.1 Instantiation
 -----------------
@@ -102,18 +105,18 @@ clock ``core_clk`` has a period of 1.25 ns, and the scan shift clock
 and the transport block run on the same clock, and no port crosses a domain.
 
 The insertion delay from ``clk`` to the registers is given below, as
-measured by sign-off's clocks check in R08.
+measured by sign-off's clocks check in R17.
 
 ====== =============== ========================= ===========================
 Corner Conditions      Mean register arrival     Port-register skew
 ====== =============== ========================= ===========================
-SS     0.63 V, 100 C   326.4 ps                  19.0 ps
-TT     0.70 V, 25 C    241.1 ps                  14.7 ps
-FF     0.77 V, 0 C     192.5 ps                  13.5 ps
+SS     0.63 V, 100 C   307.6 ps                  19.4 ps
+TT     0.70 V, 25 C    227.5 ps                  18.1 ps
+FF     0.77 V, 0 C     181.9 ps                  18.2 ps
 ====== =============== ========================= ===========================
 
-At SS the register arrivals lie between 310.9 and 345.3 ps
-(``make layout-report``, R08). The port-register skew limit is 62.5 ps,
+At SS the register arrivals lie between 296.5 and 327.8 ps
+(``make layout-report``, R17). The port-register skew limit is 62.5 ps,
 which is 5% of the period.
 
 The port budgets of section 5 count from the mean register arrival. The top
@@ -170,37 +173,37 @@ engine must be reset by the same signal. A reset of the engine alone, with
 its partners running, is not supported.
 
 The reset check (``make reset-check``) starts the RTL from an unknown state
-and holds ``rst_n`` low for exactly one edge, the shortest reset. In R09 it
-passed 148 of 148 checks with no assertion fired, and reset ended in cycle
+and holds ``rst_n`` low for exactly one edge, the shortest reset. In R17 it
+passed 149 of 149 checks with no assertion fired, and reset ended in cycle
 4. The bench never drives a shorter reset, since none exists.
 
 4 Scan
 ======
 
 The scan structure is given below. Chain lengths were traced on the routed
-netlist by ``make scan-flush`` in R08, which also shifted each chain over
+netlist by ``make scan-flush`` in R17, which also shifted each chain over
 its full length in the simulator. Shift timing is from sign-off's slack
-check in R08.
+check in R17.
 
 ===================== =====================================================
 Item                  Value
 ===================== =====================================================
 Chains                8, from ``scan_in[i]`` to ``scan_out[i]``
-Scan flops            26,385 ``SDFHx1_ASAP7_75t_L``
-Chain length          3,298 flops (chains 0 to 6), 3,299 (chain 7)
+Scan flops            25,753 ``SDFHx1_ASAP7_75t_L``
+Chain length          3,219 flops (chains 0 to 6), 3,220 (chain 7)
 SRAM macros           not on the chains
 Shift clock           ``scan_clk`` on ``clk``, 10 ns (100 MHz)
 ``scan_en``           high in shift, low in operation and capture
 Capture               functional clock (1.25 ns) with ``scan_en`` low
-One load              3,299 shifts, 33.0 us
+One load              3,220 shifts, 32.2 us
 Shift setup slack     +5.34 ns at SS
-Shift hold slack      +10.2 ps at FF
+Shift hold slack      +4.8 ps at FF
 ===================== =====================================================
 
 ``scan_en`` drives a buffer tree and the test enables of the clock gates,
 and it is timed as a signal in the ``scan_shift`` mode. The chains are
-stitched by location, so their order is given by the netlist of each
-release.
+stitched by location and then reordered by clock arrival, so their order
+is given by the netlist of each release.
 
 5 Port budgets
 ==============
@@ -233,9 +236,9 @@ the ``func`` mode.
 the clock gates of the egress output stage in the cycle in which it is
 sampled, within the same 500 ps budget.
 
-Sign-off's slack check in R08 found no failing path in either mode at the
-three corners. The worst output had 343.7 ps of setup slack at SS
-(``sc0_wd_data[253]``) and 35.6 ps of hold slack at FF (``egr_tuser[45]``).
+Sign-off's slack check in R17 found no failing path in either mode at the
+three corners. The worst output had 287.8 ps of setup slack at SS
+(``sc0_wd_data[204]``) and 37.9 ps of hold slack at FF (``sc0_wd_data[74]``).
 
 6 Pins
 ======
@@ -269,7 +272,7 @@ east of the block, across the memory spine.
 A vertical band of M7 over the two staging-macro columns is kept free for
 the top level, which routes the other engines' subchannel buses through it.
 Its position and free tracks are given below (``make layout-report`` and
-``make views``, R08).
+``make views``, R17).
 
 ============================== ============================================
 Item                           Value
@@ -294,8 +297,8 @@ obstructions, and may route no other layer over the block.
 8.1 Supply pins
 ---------------
 
-The block's supply pins are its M9 straps, as listed below from R08's
-abstract LEF. The grid inside the block uses M8 and M9, with rails on M1
+The block's supply pins are its M9 straps, as listed below from R17's
+abstract LEF, which the views check found equal to release 1.0's. The grid inside the block uses M8 and M9, with rails on M1
 and M2. The top level connects its grid to these pins and runs no wire over
 the block on M8 or M9.
 
@@ -309,7 +312,7 @@ VSS    M9      16      1.0 um  10.0 um  3.08 to 153.08 um  1.04 to 257.08 um
 8.2 Power in the workload run
 -----------------------------
 
-The power of the block is given below, from sign-off's power check in R08.
+The power of the block is given below, from sign-off's power check in R17.
 It was computed at TT in the ``func`` mode at 1.25 ns, from the activity of
 the bench's workload test over 39.4 us. The activity comes from a run
 without cell delays, so glitch power is left out.
@@ -318,33 +321,34 @@ without cell delays, so glitch power is left out.
 Part                           Power
 ============================== ============
 SRAM macros                    40.0 mW
-Registers                      9.3 mW
+Registers                      9.2 mW
 Clock network                  5.8 mW
-Other logic                    5.5 mW
-Total                          60.7 mW
+Other logic                    5.2 mW
+Total                          60.2 mW
 Of it, leakage                 1.3 mW
 ============================== ============
 
 8.3 Static IR drop
 ------------------
 
-The drop inside the block was measured by sign-off's IR check in R08. The
+The drop inside the block was measured by sign-off's IR check in R17. The
 check is static, with the workload power and ideal supplies at the 16 M9
 straps of each net. The block's limit is 2.5% of the 0.7 V supply on each
 rail, which is 17.5 mV.
 
 The drops of the block and of the top level add. Of a 2.5% budget for each
-rail, the block takes the share below, and the top level must hold its
-drop to the block's M9 pins within the rest.
+rail, the block holds the share that release 1.0 set, and the top level
+must hold its drop to the block's M9 pins within the rest. The shares and
+release 1.1's drops are given below.
 
-====== ========= ======== ====================== ========================
-Rail   Drop      Share    Left for the top level  Worst point (um)
-====== ========= ======== ====================== ========================
-VDD    6.18 mV   0.88%    11.32 mV, 1.62%         99.7, 170.4
-VSS    6.29 mV   0.90%    11.21 mV, 1.60%         126.3, 128.9
-====== ========= ======== ====================== ========================
+====== ======== ============ ====================== ========================
+Rail   Share    Drop in R17  Left for the top level  Worst point (um)
+====== ======== ============ ====================== ========================
+VDD    0.88%    5.76 mV      11.32 mV, 1.62%         126.3, 129.3
+VSS    0.90%    6.29 mV      11.21 mV, 1.60%         126.3, 128.9
+====== ======== ============ ====================== ========================
 
-The block thus takes 35% of the budget on VDD and 36% on VSS. The macro
+Both worst points lie at the descriptor store's supply pins. The macro
 power and the drop are estimates, because the macros have typical-corner
 views only.
 
@@ -405,23 +409,27 @@ macro is therefore an estimate.
 
 The worst clock-to-output time of each Liberty view, measured from ``clk``
 with the insertion delay included, is given below (views check of
-``make views``, R08).
+``make views``, R17).
 
 ====== ============ ============
 View   Late         Early
 ====== ============ ============
-SS     611.4 ps     597.2 ps
-TT     442.9 ps     432.4 ps
-FF     347.9 ps     339.7 ps
+SS     566.6 ps     550.5 ps
+TT     409.9 ps     398.8 ps
+FF     323.0 ps     314.3 ps
 ====== ============ ============
 
-In R08 the views check passed 26 of 26 items. Each view was read back with
+In R17 the views check passed 30 of 30 items, among them the abstract's
+outline, pins, M7 band and supply straps against release 1.0's. Each view was read back with
 all ports, and all 1,854 arcs of the FF view were faster than in the SS
 view.
 
 The views check times the block on its extracted parasitics at each corner,
 in a session with that corner's libraries alone, with a propagated clock,
-zero port delays and the table's first slew and load. For 20 sampled ports
+zero port delays and the table's first slew and load. Inputs are timed with
+every output at its rated load (its ``max_capacitance`` less the pin's own),
+as the model's input checks are written, because the ``egr_tvalid`` and
+``ing_tready`` output wires also feed logic inside the block. For 20 sampled ports
 (the first, middle and last of each interface and direction) the setup,
 hold and clock-to-output figures of each Liberty view agree with that timing
 within 2 ps. The views carry no on-chip variation derate, because the
@@ -436,13 +444,47 @@ only.
 The items below are open on the released block.
 
 * Wire RC correlation. The layer values used before routing are fitted to
-  sign-off's OpenRCX extraction and put the total wire capacitance 0.43%
-  below it, within its 5% target. 86.51% of loads have their wire delay
-  within 10% of OpenRCX, against a target of 90% (``make wire-rc``, R08),
+  sign-off's OpenRCX extraction and put the total wire capacitance 1.94%
+  below it, within its 5% target. 86.22% of loads have their wire delay
+  within 10% of OpenRCX, against a target of 90% (``make wire-rc``, R17),
   because each net's coupling to its neighbours varies more than any
   per-layer value can follow (Boxfish-MTE flow results, section 3.6). The
   views rest on extraction and not on the estimate.
+* Hold slack. The worst hold slack at FF is 4.8 ps, against 10.2 ps in
+  release 1.0, because hold repair now mends only the ends under its
+  margin.
 * Unused descriptor words. The descriptor store has the 128 words that the
   requirements give it, and each request's word is the one of its table
   entry, so words 96 to 127 are never used. In release 1.1 they have no
   logic of their own.
+
+11 Changes from release 1.0
+===========================
+
+Release 1.1 drops into the place that chip integration holds for release
+1.0. Its function, clock, corners, port budgets, outline, pins, M7 band and
+supply straps are unchanged, and the views check compares its abstract with
+1.0's item by item. The figures that changed are listed below, from the
+release runs R09 and R17.
+
+=============================== ============== ==============
+Figure                          1.0 (R09)      1.1 (R17)
+=============================== ============== ==============
+Cells at synthesis              75,515         66,769
+Placed standard cells           92,761         76,491
+Clock tree buffers              2,584          2,021
+Setup repair and remapping      6,759          733
+Hold repair                     7,464          3,301
+Electrical repair               49             2,624
+Placed utilization              52.7%          49.3%
+Power, workload run             60.7 mW        60.2 mW
+Static drop, VDD and VSS        0.88%, 0.90%   0.82%, 0.90%
+Mean clock latency, SS          326 ps         308 ps
+Setup slack, func at SS         +247.7 ps      +201.5 ps
+Hold slack, FF                  +10.2 ps       +4.8 ps
+Scan flops, chain length        26,385, 3,299  25,753, 3,220
+=============================== ============== ==============
+
+The area freed shows as lower utilization. By the rule that set 1.0's
+outline (48% utilization at 1.6 to 1), release 1.1's cells and macros at
+floorplan would give an outline of about 157.8 um by 252.5 um.
