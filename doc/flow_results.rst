@@ -563,6 +563,25 @@ Routing             sign-off  +4.4       4.0      +16.2      -0.1     listed
 ECO                 sign-off  +1.6       0.8      +4.9       8        covered
 =================== ========= ========== ======== ========== ======== =========
 
+The release run R17 of release 1.1 (commit c90fd95) measured the stages
+with these margins as below, in ps. Every margin held, and the routing
+stage's re-timed worst slack equalled its report.
+
+=================== ========= ========= ========== ======== =========
+Stage               Check     Against   Optimism   Margin   Verdict
+=================== ========= ========= ========== ======== =========
+Clock tree          setup     final     +56.3      90       covered
+Routing             setup     final     +26.9      40       covered
+Clock tree          setup     sign-off  +36.5      90       covered
+Routing             setup     sign-off  +4.1       40       covered
+ECO                 setup     sign-off  -13.3      0        covered
+ECO                 hold      sign-off  +4.9       8        covered
+=================== ========= ========= ========== ======== =========
+
+On R17's routed wires the flow's layer values put the total capacitance
+1.94% below OpenRCX, and 86.22% of loads had their wire delay within 10% of
+it, so the delay target of section 3 stays missed on release 1.1.
+
 5 Runs
 ======
 
