@@ -519,6 +519,80 @@ pad blocks, so it reaches at least 8.5 um past each side of the columns. The
 free tracks are counted on the routed layout and in the LEF by a check of the
 project.
 
+7.5 Spare cells
+---------------
+
+Spare cells in the base layers let a fix found after the base layers are
+made go into the metal layers alone. They stand in groups, each with the
+cells below, all of the LVT flavour. A group's gates and its flop are the
+kinds that late fixes most often need: a repeater or an inversion, a gate of
+two inputs, a complex gate, and a register. The group's own tie cells give
+the constants that a fix may need and hold the spare inputs.
+
+========= ================== ===== ===========================================
+Kind      Cell               Count Connections in the base
+========= ================== ===== ===========================================
+inv1      ``INVx1``          1     input low, output open
+inv2      ``INVx2``          1     input low, output open
+buf2      ``BUFx2``          1     input low, output open
+buf4      ``BUFx4``          1     input low, output open
+nand2     ``NAND2x1``        1     inputs high, output open
+nor2      ``NOR2x1``         1     inputs low, output open
+aoi22     ``AOI22x1``        1     inputs high, output open
+oai22     ``OAI22x1``        1     inputs low, output open
+flop      ``SDFHx1``         1     D low, on a scan chain, ungated clock
+tiehi     ``TIEHIx1``        1     drives the group's high net
+tielo     ``TIELOx1``        1     drives the group's low net
+========= ================== ===== ===========================================
+
+Group ``spare_NN`` holds the cells ``spare_NN_KIND`` and the tie nets
+``spare_NN_low`` and ``spare_NN_high``, so that a query by name finds every
+spare and its group. Gates and ties are marked untouchable, so that no
+repair uses, resizes or removes them. The flop is left free, because the
+tree builder stops on an untouchable sink.
+
+The reach of one ECO net sets the group pitch. An x1 spare gate drives 5.1
+ps/fF at SS (``INVx1`` and ``NAND2x1`` at 20 ps input slew, between 5.8 and
+11.5 fF), and a signal wire on M2 and M3 has about 0.165 fF and 31 ohm per um
+with the fitted layer values of the flow. A wire of length L um from such a
+gate then adds 0.84 L + 0.0025 L^2 ps, which is 31.5 ps, or 2.5% of the
+period, at L = 34 um. A fix that puts one spare gate into a path adds two
+such nets and the gate (about 30 ps), some 95 ps at SS, which is less than
+half of release 1.1's worst setup slack of 201.5 ps (R17). The reach is
+therefore 34 um of Manhattan distance. Over the 159.1 by 256.0 um core, a
+grid of 5 by 8 cells of 31.8 by 32.0 um puts no point farther than (31.8 +
+32.0) / 2 = 31.9 um from the centre of its cell, and a group stands at each
+of the 40 centres.
+
+Groups are twice as dense where late fixes are likeliest, with a further
+group at each grid corner inside these zones:
+
+* along the west and east pin edges, a quarter pitch deep over the span of
+  each edge's pins (port registers, the egress ready path),
+* around the conflict table and the two schedulers, over the middle half of
+  each unit's named cells after the first global placement, grown by a
+  quarter pitch,
+* around the descriptor store, grown by half a pitch.
+
+The zones add 22 groups on release 1.1's placement, for 62 groups of 11
+cells, or 682 cells. That is 0.9% of release 1.1's 76,491 placed cells.
+
+A group on a macro moves out to the nearer side of it. A group beside a
+staging macro, the descriptor store or a core edge then stands past the
+first M9 strap of each supply, as the tree buffers do, because the worst
+static drop of release 1.1 is at the descriptor store's supply pins
+(6.286 mV on VSS against a share of 6.300 mV, R17). The cells are fixed on
+free sites in two rows, the flop and ties in the lower one, within a quarter
+of the reach of the group's point.
+
+The spares are created after the first global placement and before the
+scan chains are stitched. The spare flops then sit in the eight chains,
+which hold 25,753 + 62 = 25,815 flops, or 3,226 to 3,227 each. Their scan
+enable is on the ``scan_en`` tree and their clock on the clock port's net,
+so that the tree builder hangs them on ungated leaves. A used spare flop is
+then scanned and clocked with no change to the tree, and only its D input
+is reconnected.
+
 8 Power
 =======
 

@@ -181,7 +181,11 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     if {[[$inst getMaster] isBlock]} continue
     lappend register_pins $pin
     set unit [lindex [split [$inst getName] .] 0]
-    if {$unit eq [$inst getName]} { set unit "(top level)" }
+    if {[regexp {^spare_\d+_} $unit]} {
+        set unit "(spares)"
+    } elseif {$unit eq [$inst getName]} {
+        set unit "(top level)"
+    }
     dict incr unit_counts "$unit registers"
     set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
     if {$net eq "NULL"} {
@@ -418,6 +422,7 @@ set cell_kinds [list \
     macros                     "^([join $block(macros) |])\$"  {}                              other \
     "fill and decap"           "^([join $fill_masters |])\$"   {}                              other \
     taps                       "^([join $tap_masters |])\$"    {}                              other \
+    "spare cells"              {}                              {^spare_\d+_[a-z0-9]+$}         spare \
     "tie cells"                {^TIE(HI|LO)}                   {^_\d+_$}                       synthesis \
     "clock gates"              {^ICG}                          $synthesized_name               synthesis \
     "flops"                    {^SDFH}                         $synthesized_name               synthesis \
@@ -462,7 +467,7 @@ line "5 Placed cells by kind"
 line
 line [format "  %-36s %10s" "kind" "cells"]
 set counted 0
-foreach {origin title} {synthesis "from synthesis" layout "added in layout" other "taps, fill and macros"} {
+foreach {origin title} {synthesis "from synthesis" layout "added in layout" spare "spare cells" other "taps, fill and macros"} {
     line "  $title"
     set subtotal 0
     dict for {key count} $kind_counts {
@@ -481,6 +486,8 @@ incr counted [llength $unclassified]
 line [format "  %-36s %10d" "sum of the kinds" $counted]
 line [format "  %-36s %10d" "placed instances" [llength $placed]]
 line [format "  %-36s %10d" "without taps, fill and macros" \
+    [expr {[dict get $subtotals synthesis] + [dict get $subtotals layout] + [dict get $subtotals spare]}]]
+line [format "  %-36s %10d" "the same without spare cells" \
     [expr {[dict get $subtotals synthesis] + [dict get $subtotals layout]}]]
 if {[llength $unclassified]} {
     figure "first unclassified" [lindex $unclassified 0]
@@ -489,6 +496,192 @@ if {[llength $unclassified]} {
     verdict "cell kinds" 0 "kinds sum to $counted of [llength $placed] placed cells"
 } else {
     verdict "cell kinds" 1 "every one of [llength $placed] placed cells in one kind"
+}
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# A group is complete when it holds every kind of the set-up. A gate is
+# unused while its output drives no net, a flop while D is on its group's
+# tie net. Distances are Manhattan, from each placed standard cell to the
+# centre of the nearest group.
+set spare_kinds [dict keys $block(spare_kinds)]
+set groups {}
+set kind_use {}
+foreach kind $spare_kinds { dict set kind_use $kind [list 0 0] }
+set spare_errors {}
+foreach inst [$db_block getInsts] {
+    if {![regexp {^(spare_\d+)_([a-z0-9]+)$} [$inst getName] -> group kind]} continue
+    if {![dict exists $block(spare_kinds) $kind]} {
+        lappend spare_errors "[$inst getName] is of no spare kind"
+        continue
+    }
+    if {[[$inst getMaster] getName] ne [dict get $block(spare_kinds) $kind]} {
+        lappend spare_errors "[$inst getName] is [[$inst getMaster] getName]"
+    }
+    dict lappend groups $group $inst
+    if {$kind eq "flop"} {
+        set used [expr {[[[$inst findITerm D] getNet] getName] ne "${group}_low"}]
+    } elseif {$kind in {tielo tiehi}} {
+        set used 0
+    } else {
+        set output ""
+        foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set output $iterm } }
+        set used [expr {[$output getNet] ne "NULL"}]
+    }
+    lassign [dict get $kind_use $kind] unused taken
+    dict set kind_use $kind [expr {$used ? [list $unused [incr taken]] : [list [incr unused] $taken]}]
+}
+
+set incomplete {}
+set centres {}
+dict for {group insts} $groups {
+    set kinds [lmap inst $insts { regsub {^spare_\d+_} [$inst getName] {} }]
+    foreach kind $spare_kinds {
+        if {$kind ni $kinds} { lappend incomplete "$group has no $kind" }
+    }
+    set x_low Inf; set y_low Inf; set x_high -Inf; set y_high -Inf
+    foreach inst $insts {
+        set box [$inst getBBox]
+        set x_low [expr {min($x_low, [$box xMin])}]
+        set y_low [expr {min($y_low, [$box yMin])}]
+        set x_high [expr {max($x_high, [$box xMax])}]
+        set y_high [expr {max($y_high, [$box yMax])}]
+    }
+    lappend centres [list $group [expr {($x_low + $x_high) / 2}] [expr {($y_low + $y_high) / 2}]]
+}
+set numbers [lsort -integer [lmap group [dict keys $groups] { scan [string range $group 6 end] %d }]]
+if {[llength $numbers]} {
+    for {set number 0} {$number <= [lindex $numbers end]} {incr number} {
+        if {$number ni $numbers} { lappend incomplete [format "spare_%02d is missing" $number] }
+    }
+}
+
+# Farthest placed standard cell from any group
+set farthest 0
+set farthest_cell ""
+if {[llength $centres]} {
+    foreach inst $placed {
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {[$master isBlock] || $name in $tap_masters || $name in $fill_masters} continue
+        if {[string match spare_* [$inst getName]]} continue
+        set box [$inst getBBox]
+        set x [$box xCenter]
+        set y [$box yCenter]
+        set nearest Inf
+        foreach centre $centres {
+            set distance [expr {abs($x - [lindex $centre 1]) + abs($y - [lindex $centre 2])}]
+            if {$distance < $nearest} { set nearest $distance }
+        }
+        if {$nearest > $farthest} {
+            set farthest $nearest
+            set farthest_cell [$inst getName]
+        }
+    }
+}
+set farthest_um [microns $farthest]
+
+# Spare flops on the chains, the scan_en tree and an ungated clock
+set flop_errors {}
+set enable_port_net [[$db_block findBTerm $block(scan_enable)] getNet]
+dict for {group insts} $groups {
+    foreach inst $insts {
+        if {![string match *_flop [$inst getName]]} continue
+        foreach pin {SI QN SE CLK} {
+            if {[[$inst findITerm $pin] getNet] eq "NULL"} { lappend flop_errors "[$inst getName]/$pin is open" }
+        }
+        set enable [[$inst findITerm SE] getNet]
+        if {$enable ne "NULL" && $enable ne $enable_port_net} {
+            set driver [$enable getFirstOutput]
+            if {$driver eq "NULL" || ![string match "$block(scan_enable)_tree_*" [[$driver getInst] getName]]} {
+                lappend flop_errors "[$inst getName]/SE is not on the $block(scan_enable) tree"
+            }
+        }
+        set clock [[$inst findITerm CLK] getNet]
+        if {$clock ne "NULL"} {
+            if {[catch {gates_above $clock} gates]} {
+                lappend flop_errors "[$inst getName]/CLK: $gates"
+            } elseif {[llength $gates]} {
+                lappend flop_errors "[$inst getName]/CLK is behind [lindex $gates 0]"
+            }
+        }
+    }
+}
+
+# Chain lengths, from scan_in through SI and QN and any buffers
+proc next_on_chain {net} {
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} { return $inst }
+            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+                }
+            }
+        }
+    }
+    return ""
+}
+set chain_lengths {}
+set chained_spares 0
+for {set chain 0} {$chain < $block(scan_chains)} {incr chain} {
+    set net [[$db_block findBTerm "$block(scan_in)\[$chain\]"] getNet]
+    set length 0
+    while {$net ne "NULL" && $length <= [llength $placed]} {
+        set flop [next_on_chain $net]
+        if {$flop eq ""} break
+        incr length
+        if {[string match spare_*_flop [$flop getName]]} { incr chained_spares }
+        set net [[$flop findITerm QN] getNet]
+    }
+    lappend chain_lengths $length
+}
+set spare_flops [lindex [dict get $kind_use flop] 0]
+incr spare_flops [lindex [dict get $kind_use flop] 1]
+if {$chained_spares != $spare_flops} {
+    lappend flop_errors "$chained_spares of $spare_flops spare flops on the chains"
+}
+
+line
+line "6 Spare cells"
+figure "groups" [dict size $groups]
+figure "reach (um)" [format %.1f $block(spare_reach)]
+figure "farthest cell from a group (um)" [format "%.1f (%s)" $farthest_um $farthest_cell]
+figure "scan chains (flops)" [join $chain_lengths ", "]
+figure "spare flops on the chains" "$chained_spares of $spare_flops"
+line
+line [format "  %-12s %-24s %8s %8s" "kind" "master" "unused" "used"]
+set total_unused 0
+set total_used 0
+foreach kind $spare_kinds {
+    lassign [dict get $kind_use $kind] unused taken
+    line [format "  %-12s %-24s %8d %8d" $kind [dict get $block(spare_kinds) $kind] $unused $taken]
+    incr total_unused $unused
+    incr total_used $taken
+}
+line [format "  %-12s %-24s %8d %8d" "total" "" $total_unused $total_used]
+
+if {![dict size $groups]} {
+    verdict "spare cells" 0 "no spare cells"
+} elseif {[llength $incomplete] || [llength $spare_errors]} {
+    set first [lindex [concat $incomplete $spare_errors] 0]
+    verdict "spare cells" 0 "[expr {[llength $incomplete] + [llength $spare_errors]}] faults, first: $first"
+} else {
+    verdict "spare cells" 1 "[dict size $groups] complete groups, $total_unused cells unused"
+}
+verdict "spare reach" [expr {[dict size $groups] && $farthest_um <= $block(spare_reach)}] \
+    [format "farthest cell %.1f um from a group, reach %.1f um" $farthest_um $block(spare_reach)]
+if {[llength $flop_errors]} {
+    verdict "spare flops" 0 "[llength $flop_errors] faults, first: [lindex $flop_errors 0]"
+} else {
+    verdict "spare flops" 1 "$chained_spares on the chains, on the $block(scan_enable) tree and ungated clocks"
 }
 
 # ============================================================================

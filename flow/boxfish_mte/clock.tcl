@@ -109,55 +109,10 @@ foreach iterm $macro_pins {
 # Tree buffers off the rail ends
 # ============================================================================
 
-# Beside a macro the rails start at its halo, and at the core's west and
-# east edges at the core margin. The first M9 strap of each supply that
-# reaches them can lie up to one strap pitch away. A tree buffer, the
-# largest steady load on a rail, is moved past that strap, so that its
-# current does not flow along the dead end of a rail.
-set strap_layer [[ord::get_db_tech] findLayer M9]
-set strap_spans {}
-foreach supply {VDD VSS} {
-    set spans {}
-    foreach wire [[$db_block findNet $supply] getSWires] {
-        foreach box [$wire getWires] {
-            if {[$box getTechLayer] ne $strap_layer || [$box getDY] < [$box getDX]} continue
-            lappend spans [list [$box xMin] [$box xMax]]
-        }
-    }
-    dict set strap_spans $supply [lsort -integer -index 0 $spans]
-}
-
-set halo [expr {round($block(macro_halo) * [$db_block getDbUnitsPerMicron])}]
-set rail_ends {}
-foreach inst [$db_block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set low  [expr {[$box yMin] - $halo}]
-    set high [expr {[$box yMax] + $halo}]
-    set east [expr {[$box xMax] + $halo}]
-    set west [expr {[$box xMin] - $halo}]
-    set east_end $east
-    set west_end $west
-    dict for {supply spans} $strap_spans {
-        set first ""
-        foreach span $spans { if {[lindex $span 0] >= $east} { set first [lindex $span 1]; break } }
-        if {$first ne "" && $first > $east_end} { set east_end $first }
-        set first ""
-        foreach span [lreverse $spans] { if {[lindex $span 1] <= $west} { set first [lindex $span 0]; break } }
-        if {$first ne "" && $first < $west_end} { set west_end $first }
-    }
-    lappend rail_ends [list $east $east_end $low $high east] [list $west_end $west $low $high west]
-}
-
-set core [$db_block getCoreArea]
-set west_end [$core xMin]
-set east_end [$core xMax]
-dict for {supply spans} $strap_spans {
-    foreach span $spans { if {[lindex $span 0] >= [$core xMin]} { set west_end [expr {max($west_end, [lindex $span 1])}]; break } }
-    foreach span [lreverse $spans] { if {[lindex $span 1] <= [$core xMax]} { set east_end [expr {min($east_end, [lindex $span 0])}]; break } }
-}
-lappend rail_ends [list [$core xMin] $west_end [$core yMin] [$core yMax] east] \
-    [list $east_end [$core xMax] [$core yMin] [$core yMax] west]
+# A tree buffer, the largest steady load on a rail, is moved past the first
+# M9 strap of each supply beside a macro or a core edge, so that its current
+# does not flow along the dead end of a rail.
+set rail_ends [rail_end_zones]
 
 set moved_buffers 0
 foreach inst [$db_block getInsts] {

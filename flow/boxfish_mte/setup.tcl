@@ -112,3 +112,27 @@ set block(scan_port_buffer)  BUFx2_ASAP7_75t_L
 
 set block(place_density)     0.62
 set block(setup_target)      -62
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# One ECO net from an x1 spare reaches 34 um in 2.5% of the period at SS
+# (Boxfish-MTE design plan, section 7.5).
+set block(clock_port)        clk
+set block(spare_reach)       34.0
+set block(spare_dense_units) {u_conflict_table u_dwrr0 u_dwrr1}
+set block(spare_high_inputs) {nand2 aoi22}
+set block(spare_kinds) {
+    inv1   INVx1_ASAP7_75t_L
+    inv2   INVx2_ASAP7_75t_L
+    buf2   BUFx2_ASAP7_75t_L
+    buf4   BUFx4_ASAP7_75t_L
+    nand2  NAND2x1_ASAP7_75t_L
+    nor2   NOR2x1_ASAP7_75t_L
+    aoi22  AOI22x1_ASAP7_75t_L
+    oai22  OAI22x1_ASAP7_75t_L
+    flop   SDFHx1_ASAP7_75t_L
+    tiehi  TIEHIx1_ASAP7_75t_L
+    tielo  TIELOx1_ASAP7_75t_L
+}

@@ -110,3 +110,58 @@ proc band_tracks {lo hi} {
     }
     return [list $total $inside $free]
 }
+
+# Rail ends beside the macros and at the core's west and east edges, as
+# {x_low x_high y_low y_high side}. Beside a macro the rails start at its
+# halo, and at the core edges at the core margin. The first M9 strap of each
+# supply that reaches them can lie up to one strap pitch away, and a zone
+# runs from the rail end past both. A cell in a zone moves to its side.
+proc rail_end_zones {} {
+    global block
+    set db_block [ord::get_db_block]
+    set strap_layer [[ord::get_db_tech] findLayer M9]
+    set strap_spans {}
+    foreach supply [list $block(power_net) $block(ground_net)] {
+        set spans {}
+        foreach wire [[$db_block findNet $supply] getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box getTechLayer] ne $strap_layer || [$box getDY] < [$box getDX]} continue
+                lappend spans [list [$box xMin] [$box xMax]]
+            }
+        }
+        dict set strap_spans $supply [lsort -integer -index 0 $spans]
+    }
+
+    set halo [dbu $block(macro_halo)]
+    set zones {}
+    foreach inst [$db_block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set low  [expr {[$box yMin] - $halo}]
+        set high [expr {[$box yMax] + $halo}]
+        set east [expr {[$box xMax] + $halo}]
+        set west [expr {[$box xMin] - $halo}]
+        set east_end $east
+        set west_end $west
+        dict for {supply spans} $strap_spans {
+            set first ""
+            foreach span $spans { if {[lindex $span 0] >= $east} { set first [lindex $span 1]; break } }
+            if {$first ne "" && $first > $east_end} { set east_end $first }
+            set first ""
+            foreach span [lreverse $spans] { if {[lindex $span 1] <= $west} { set first [lindex $span 0]; break } }
+            if {$first ne "" && $first < $west_end} { set west_end $first }
+        }
+        lappend zones [list $east $east_end $low $high east] [list $west_end $west $low $high west]
+    }
+
+    set core [$db_block getCoreArea]
+    set west_end [$core xMin]
+    set east_end [$core xMax]
+    dict for {supply spans} $strap_spans {
+        foreach span $spans { if {[lindex $span 0] >= [$core xMin]} { set west_end [expr {max($west_end, [lindex $span 1])}]; break } }
+        foreach span [lreverse $spans] { if {[lindex $span 1] <= [$core xMax]} { set east_end [expr {min($east_end, [lindex $span 0])}]; break } }
+    }
+    lappend zones [list [$core xMin] $west_end [$core yMin] [$core yMax] east] \
+        [list $east_end [$core xMax] [$core yMin] [$core yMax] west]
+    return $zones
+}

@@ -19,6 +19,8 @@ read_constraints
 # that synthesis left to layout.
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $block(place_density)
 
+# Spare flops join the chains, so the spares come first.
+source [file join [file dirname [info script]] spares.tcl]
 source scripts/scan_stitch.tcl
 
 global_placement -timing_driven -incremental -keep_resize_below_overflow 0 -density $block(place_density)

@@ -1,6 +1,6 @@
 # ============================================================================
 # layout_bad.tcl
-# Layout past the SLVT limit, with a cut clock and turned macro
+# Layout past the SLVT limit, cut clock, turned macro, lost spares
 # ============================================================================
 
 set db [ord::get_db]
@@ -11,6 +11,7 @@ set logic 0
 foreach inst [$db_block getInsts] {
     set name [[$inst getMaster] getName]
     if {![string match *_ASAP7_75t_L $name] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
+    if {[$inst isDoNotTouch]} continue
     incr logic
     if {$logic % 2} continue
     set twin [$db findMaster [regsub {_L$} $name _SL]]
@@ -38,5 +39,16 @@ foreach inst [$db_block getInsts] {
 foreach obstruction [$db_block getObstructions] {
     if {[[[$obstruction getBBox] getTechLayer] getName] eq $block(top_signal_layer)} {
         odb::dbObstruction_destroy $obstruction
+    }
+}
+
+# One spare group taken out
+foreach name {spare_00_low spare_00_high} {
+    [$db_block findNet $name] setDoNotTouch 0
+}
+foreach inst [$db_block getInsts] {
+    if {[string match spare_00_* [$inst getName]]} {
+        $inst setDoNotTouch 0
+        odb::dbInst_destroy $inst
     }
 }

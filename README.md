@@ -8,7 +8,7 @@ The picture is the final layout of the release run R17 of release 1.1, drawn by 
 
 ## Status
 
-**Release 1.1 is current: commit c90fd95**, as the releases table (`runs/releases.rst`) lists it. It is **signed off**: the release run R17, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of c90fd95 with the locked limits beside it, followed by `make views`, ended SIGNOFF PASS with 28 checks passed, and the views check passed 30 of 30 items, with the outline, every pin, the M7 band and the M9 straps equal to release 1.0's abstract. Later commits hold records and documents only. Release 1.0 (commit f5cd651, release run R09) is rebuilt by `git checkout f5cd651` and the commands of its README.
+**Release 1.1 is current: commit c90fd95**, as the releases table (`runs/releases.rst`) lists it. It is **signed off**: the release run R17, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of c90fd95 with the locked limits beside it, followed by `make views`, ended SIGNOFF PASS with 28 checks passed, and the views check passed 30 of 30 items, with the outline, every pin, the M7 band and the M9 straps equal to release 1.0's abstract. Later commits put spare cells into the layout for release 1.2, which is not yet signed off, so a build of main is not release 1.1. Release 1.0 (commit f5cd651, release run R09) is rebuilt by `git checkout f5cd651` and the commands of its README.
 
 Release 1.1 has the function, clock, corners, port budgets, outline, pins, M7 band and supply straps of release 1.0, so it takes the place that chip integration holds for 1.0. Its RTL addresses each descriptor word by the conflict-table entry of its request, so the free list of descriptor words is gone and the link state covers the 96 entries only. The function at the ports was shown unchanged three ways: the locked bench with coverage and mutants (sign-off's checks in R17), `make lockstep`, which runs release 1.0's RTL (taken from f5cd651 at build time) beside 1.1's over all twelve bench runs with no difference at any output port in any cycle, and the equivalence proof of the placed netlist with its bad case. Layout places 76,491 cells against 66,769 at synthesis, where release 1.0 placed 92,761 against 75,515, because the repair cells were cut at their causes (run records of R10 to R15 and of R17).
 
