@@ -27,3 +27,6 @@ LAYOUT_VERSION := $(shell $(LAYOUT_TOOL) -version 2>/dev/null) hooks $(firstword
 layout_run = FLOW_TOOL_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit $(1) 2>&1 | tee $(2)
 
 TOOL_VERSIONS  := $(SYNTH_VERSION) $(LAYOUT_VERSION)
+
+# The same by step, without the tools' names, for records outside tools/
+STEP_VERSIONS  := synthesis $(strip $(subst $(SYNTH_TOOL),,$(SYNTH_VERSION))), layout $(strip $(subst $(LAYOUT_TOOL),,$(LAYOUT_VERSION)))
