@@ -165,6 +165,38 @@ $(BUILD)/%/$(DESIGN).gds: $(BUILD)/%/$(DESIGN).odb scripts/gds_merge.py
 		2>&1 | grep -v 'DEF UNITS does not match' | tee $(BUILD)/$*/gds_merge.log
 
 # ============================================================================
+# Base identity
+# ============================================================================
+
+# A metal-only release starts from the base that an earlier release signed
+# off. The base is rebuilt from the same inputs at the recorded thread count,
+# and its DEF and GDS must equal the recorded ones by content.
+BASE_RELEASE  ?= 1.2
+BASE_RECORD   ?= runs/releases.rst
+BASE_IDENTITY := $(BUILD)/eco/base_identity.txt
+base_check = python3 scripts/base_check.py --def $(BUILD)/eco/$(DESIGN).def --gds $(BUILD)/eco/$(DESIGN).gds \
+	--threads $(THREADS) --versions '$(STEP_VERSIONS)' --out $(1)
+
+.PHONY: base-identity base-check base-check-bad
+base-identity: $(BUILD)/eco/$(DESIGN).gds
+	$(call base_check,$(BASE_IDENTITY))
+
+base-check: $(BUILD)/eco/$(DESIGN).gds
+	$(call base_check,$(BASE_IDENTITY)) --releases $(BASE_RECORD) --release $(BASE_RELEASE)
+
+# The check must stop on a record whose GDS digest differs in one digit.
+base-check-bad: $(BUILD)/eco/$(DESIGN).gds
+	mkdir -p $(BUILD)/eco/bad
+	sed -f tests/cases/base_digest_changed.sed $(BASE_RECORD) > $(BUILD)/eco/bad/releases.rst
+	if $(call base_check,$(BUILD)/eco/bad/base_identity.txt) --releases $(BUILD)/eco/bad/releases.rst \
+		--release $(BASE_RELEASE) > $(BUILD)/eco/bad/base_check.log 2>&1; then \
+		echo "base-check-bad: the check passed a changed digest" >&2; exit 1; \
+	fi
+	grep -q '^base check: gds differs' $(BUILD)/eco/bad/base_check.log || \
+		{ echo "base-check-bad: the check did not stop on the GDS digest" >&2; exit 1; }
+	@echo "base-check-bad: the check stopped on the changed digest, as it must"
+
+# ============================================================================
 # Checks
 # ============================================================================
 
@@ -219,9 +251,16 @@ picture-route: $(BUILD)/route/$(DESIGN).png
 doc-picture: $(BUILD)/eco/$(DESIGN).png
 	convert $< -resize 400x -colors 64 -strip doc/img/$(DESIGN)_routed.png
 
-$(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).odb
-	QT_QPA_PLATFORM=offscreen FLOW_TECH=$(TECH) FLOW_DEF=$(BUILD)/$*/$(DESIGN).def FLOW_PNG=$@ \
+# Spare groups are outlined in yellow.
+$(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).odb scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_TECH=$(TECH) FLOW_DEF=$(BUILD)/$*/$(DESIGN).def FLOW_PNG=$@.new \
 		openroad -no_init -no_splash -exit scripts/picture.tcl
+	if [ -s $@.new.spares ]; then \
+		convert $@.new -fill none -stroke yellow -strokewidth 5 -draw "$$(cat $@.new.spares)" $@; \
+	else \
+		mv $@.new $@; \
+	fi
+	rm -f $@.new $@.new.spares
 
 # ============================================================================
 # Sign-off

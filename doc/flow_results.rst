@@ -636,9 +636,9 @@ The following were not measured.
 
 * The cause of the 14 to 19 ps by which the flow's extraction is
   pessimistic against sign-off at the worst endpoints.
-* Hold margins, the fast corner and the scan shift mode. The ECO stage's
-  2,209 hold buffers in R08 show that the routing stage reads hold at FF
-  about 7 ps better than its final extraction with the fitted values.
+* Setup margins at the fast corner and in the scan shift mode. Hold margins
+  are measured at the fast corner in both modes (sections 4.5 and 4.6), and
+  setup only in func mode at the slow corner, where it binds.
 * The timer's own wire delay. Elmore delay stands in for it on both sides.
 * A fit of the placement estimate's single signal value, which keeps the
   tree stage optimistic by 31.8 ps on average.

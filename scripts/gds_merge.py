@@ -101,6 +101,10 @@ for index in layout.layer_indexes():
             top.shapes(drawn).insert(shape)
             copied += 1
 
-layout.write(args.out)
+# No time stamps, so that one layout always gives one file
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(args.out, save)
 print(f"gds merge: {args.out} with {len(list(top.each_inst()))} instances, {copied} pin shapes copied, "
       f"black boxes {', '.join(sorted(black_boxes - library)) or 'none'}")

@@ -11,6 +11,41 @@ foreach lef [concat $tech(cell_lefs) $tech(macro_lefs)] {
 }
 read_def $::env(FLOW_DEF)
 
+# The picture covers the die exactly, so that the spare groups can be marked
+# on it afterwards at pixel positions written beside it.
+set db_block [ord::get_db_block]
+set die [$db_block getDieArea]
+set units [$db_block getDbUnitsPerMicron]
+set width 1200
+set scale [expr {double($width) / [$die dx]}]
+set height [expr {round([$die dy] * $scale)}]
+
 # Supply straps and rails would hide the cells.
-save_image -width 1200 -display_option {Layers/M8 false} -display_option {Layers/M9 false} \
+save_image -width $width -area [list [expr {[$die xMin] / double($units)}] [expr {[$die yMin] / double($units)}] \
+    [expr {[$die xMax] / double($units)}] [expr {[$die yMax] / double($units)}]] \
+    -display_option {Layers/M8 false} -display_option {Layers/M9 false} \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(FLOW_PNG)
+
+# Spare groups as rectangles in pixels, one line each
+set groups {}
+foreach inst [$db_block getInsts] {
+    if {![regexp {^(spare_\d+)_} [$inst getName] -> group]} continue
+    set box [$inst getBBox]
+    if {[dict exists $groups $group]} {
+        lassign [dict get $groups $group] x_low y_low x_high y_high
+        dict set groups $group [list [expr {min($x_low, [$box xMin])}] [expr {min($y_low, [$box yMin])}] \
+            [expr {max($x_high, [$box xMax])}] [expr {max($y_high, [$box yMax])}]]
+    } else {
+        dict set groups $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set channel [open $::env(FLOW_PNG).spares w]
+dict for {group box} $groups {
+    lassign $box x_low y_low x_high y_high
+    set margin 6
+    puts $channel [format "rectangle %d,%d %d,%d" \
+        [expr {round(($x_low - [$die xMin]) * $scale) - $margin}] [expr {$height - round(($y_high - [$die yMin]) * $scale) - $margin}] \
+        [expr {round(($x_high - [$die xMin]) * $scale) + $margin}] [expr {$height - round(($y_low - [$die yMin]) * $scale) + $margin}]]
+}
+close $channel
+puts "picture: [dict size $groups] spare groups marked"
