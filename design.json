@@ -24,7 +24,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency", "+test=conflict", "+test=fairness", "+test=backpressure", "+test=errors", "+test=retry", "+test=full", "+test=reset", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=conflict +then=held_link", "+test=fairness +then=queue_refresh", "+test=backpressure", "+test=errors", "+test=retry", "+test=full", "+test=reset", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/mte_ref_model.sv",

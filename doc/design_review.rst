@@ -139,15 +139,15 @@ specification, at the sections named. The findings are listed below.
    * - M1
      - The clock gate of a conflict-table entry's fields opens on every grant of the lowest free entry, also when the header is not admitted (mutant 13 of sign-off's mutants check, ``alloc_claim`` stuck at 1 for entry 94).
      - medium
-     - None needed. The fields of a free entry are never read, and the next admission writes them again, so no port can show the change.
-     - sign-off's mutants check, where it survives as expected
+     - None needed. The fields of a free entry are never read, and the next admission writes them again, so no port can show the change. The reference model's entry context assertion holds every bench run to this. A completion must carry the context of the request whose command still owns the entry's tag, and a command the page and kind of a request that waits for one.
+     - entry context assertion in every bench run, ``make bench-assert-bad``, and sign-off's mutants check, where the mutant survives as expected
    * - M2
      - The head of read queue 10 (client 10 on subchannel 0) is rewritten also by a refresh of queue 74 (client 10 on subchannel 1), because one bit of the queue compare is lost (mutant 27 of sign-off's mutants check, ``refresh_queue[6]`` stuck at 0).
      - high
-     - None in the RTL, which is correct. The bench needs a test in which client 10 has reads queued on both subchannels and subchannel 1's queue of that client holds two or more reads, so that a pop there is followed by a refresh while subchannel 0's queue is not empty. It comes with the next release, once the bench is unlocked.
-     - not covered: survives sign-off's mutants check in release 1.1
+     - None in the RTL, which is correct. The bench test ``queue_refresh`` queues one read of client 10 on subchannel 0 and three on subchannel 1, and the first read of each queue waits for a write-back whose acknowledgement is held. Subchannel 1's write-back is acknowledged first, so queue 74 is popped and refreshed while queue 10 still holds its read. A read issued on subchannel 0 before its own write-back is acknowledged fails the test, and the reference model fails a command on the wrong subchannel or with no request of its page waiting.
+     - ``+test=fairness +then=queue_refresh``, sign-off's mutants check
    * - M3
      - While the last linked descriptor is word 10 and no other read is linked, the held flag of word 10 is taken again every cycle from the link's wait entry, so a finish of that entry seen earlier is forgotten and the word stays held (mutant 106, ``link_valid`` stuck at 1 in ``new_here`` of word 10).
      - high
-     - None in the RTL, which is correct. The bench needs a test in which the read in entry 10 waits for an earlier write-back to its page, is linked behind another read of its client, and no further read is linked until it reaches the head of its queue. It comes with the next release, once the bench is unlocked.
-     - not covered: survives sign-off's mutants check in release 1.1
+     - None in the RTL, which is correct. The bench test ``held_link`` holds the acknowledgement of a write-back in entry 0 and sends a read of client 5, reads of eight other clients and a second read of client 5 to its page. The second read takes entry 10 and is linked behind the first, and no read follows it. Once the write-back is acknowledged, the read in entry 10 must issue within 400 cycles. The test also fails when that read is not in entry 10, because the case would then be missed.
+     - ``+test=conflict +then=held_link``, sign-off's mutants check

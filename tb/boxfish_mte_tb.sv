@@ -227,6 +227,7 @@ module boxfish_mte_tb;
     // Result
     // ========================================================================
     string test_name   = "workload";
+    string then_name   = "";
     int    seed        = 1;
     int    errors      = 0;
     int    cycle_limit = 200000;
@@ -1944,6 +1945,136 @@ module boxfish_mte_tb;
         wait_quiet(40000);
     endtask
 
+    // ------------------------------------------------------------------------
+    // Directed queue cases
+    // ------------------------------------------------------------------------
+    // These start from a reset engine, either as the run's test or after the
+    // capacity check of another test, whose reset leaves every entry free.
+    task automatic directed_start();
+        ideal_links();
+        egress_ready_permille = 1000;
+        egress_hold           = 0;
+        ingress_gap           = 0;
+        client_limit          = 0;
+    endtask
+
+    // Write-backs whose acknowledgements are held until the bench releases them
+    task automatic held_write(int client, int page);
+        int start_beats;
+        start_beats = data_beats(page % 2);
+        hold_page(page, 32'h7FFF_FFFF);
+        write(client, page);
+        wait_data(page % 2, start_beats + PAGE_BEATS);
+    endtask
+
+    function automatic int version_of(int client, int page, int first);
+        int id;
+        id = find_request(client, page, OP_WRITE, first);
+        return (id < 0) ? -1 : u_model.req[id].version;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // queue_refresh: one client with reads queued on both subchannels
+    // ------------------------------------------------------------------------
+    // Client 10 queues a read on subchannel 0 and three on subchannel 1, and
+    // the first read of each queue waits for a write-back. The write-back of
+    // subchannel 1 is acknowledged first, so that queue is popped and its
+    // head refreshed while the subchannel 0 queue still holds its read.
+    task automatic test_queue_refresh();
+        int page0;
+        int page1;
+        int first;
+        int reads0;
+        int reads1;
+        directed_start();
+
+        page0 = fresh_page(0);
+        page1 = fresh_page(1);
+        first = u_model.req.size();
+        held_write(20, page0);
+        held_write(21, page1);
+
+        reads0 = read_commands(0);
+        reads1 = read_commands(1);
+        read(10, page0);
+        read(10, page1);
+        read(10, fresh_page(1));
+        read(10, fresh_page(1));
+        wait_headers(200, "queue refresh");
+        wait_cycles(40);
+        if (read_commands(0) != reads0 || read_commands(1) != reads1)
+            fail("queue refresh: a read issued before the write-back to its page was acknowledged");
+
+        hold_page(page1, 0);
+        wait_read_commands(1, reads1 + 3, 400, "queue refresh");
+        wait_cycles(100);
+        if (read_commands(0) != reads0)
+            fail($sformatf("queue refresh: %0d reads issued on subchannel 0 while the read of client 10 there waited",
+                           read_commands(0) - reads0));
+
+        hold_page(page0, 0);
+        wait_read_commands(0, reads0 + 1, 400, "queue refresh");
+        wait_quiet();
+        expect_version(find_request(10, page0, OP_READ, first), version_of(20, page0, first), "queue refresh, subchannel 0");
+        expect_version(find_request(10, page1, OP_READ, first), version_of(21, page1, first), "queue refresh, subchannel 1");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // held_link: a held read linked behind a read of its client
+    // ------------------------------------------------------------------------
+    // The write-back takes entry 0, the first read of client 5 entry 1 and
+    // eight readers of other clients entries 2 to 9, all to one page. The
+    // second read of client 5 then takes entry 10, waits for the write-back
+    // and is linked behind the client's first read, and no read follows it.
+    // The write-back is acknowledged while that read is still second in its
+    // queue, and it must issue once it reaches the head.
+    localparam int HELD_ENTRY = 10;
+
+    task automatic test_held_link();
+        int page;
+        int first;
+        int first_command;
+        int release_edge;
+        int issued;
+        int id;
+        directed_start();
+
+        page          = fresh_page(0);
+        first         = u_model.req.size();
+        first_command = u_model.cmd.size();
+        held_write(20, page);
+        read(5, page);
+        wait_headers(200, "held link");
+        for (int client = 30; client < 38; client++)
+            read(client, page);
+        wait_headers(200, "held link");
+        read(5, page);
+        wait_headers(200, "held link");
+        wait_cycles(40);
+        if (u_model.cmd.size() != first_command + 1)
+            fail("held link: a read issued before the write-back to its page was acknowledged");
+
+        hold_page(page, 0);
+        release_edge = cycle;
+        issued       = -1;
+        while (issued < 0 && cycle - release_edge < 400) begin
+            @(posedge clk);
+            for (int index = first_command; index < u_model.cmd.size(); index++)
+                if (!u_model.cmd[index].write && u_model.cmd[index].tag == HELD_ENTRY)
+                    issued = index;
+        end
+        if (issued < 0)
+            fail($sformatf("held link: no read of entry %0d issued within 400 cycles of the write acknowledgement", HELD_ENTRY));
+        wait_quiet();
+
+        // The case aims at entry 10, so a change in the order in which
+        // entries are given out must fail here rather than pass untested.
+        id = find_request(5, page, OP_READ, first);
+        if (issued >= 0 && (id < 0 || u_model.req[id].command != issued))
+            fail($sformatf("held link: entry %0d does not hold the second read of client 5", HELD_ENTRY));
+        expect_version(id, version_of(20, page, first), "held link");
+    endtask
+
     // ========================================================================
     // Run
     // ========================================================================
@@ -1963,29 +2094,47 @@ module boxfish_mte_tb;
         rst_n = 1'b1;
         wait_cycles(12);
 
-        case (test_name)
-            "workload":     test_workload();
-            "latency":      test_latency();
-            "conflict":     test_conflict();
-            "fairness":     test_fairness();
-            "backpressure": test_backpressure();
-            "errors":       test_errors();
-            "retry":        test_retry();
-            "full":         test_full();
-            "reset":        test_reset();
-            "random":       test_random();
-            default: begin
-                fail($sformatf("unknown test %s", test_name));
-                finish_run();
-            end
-        endcase
+        run_test(test_name);
+        close_test();
 
-        wait_quiet();
-        u_model.final_check();
-        check_capacity();
+        // +then adds a directed case to the run, because sign-off takes at
+        // most twelve bench runs.
+        if ($value$plusargs("then=%s", then_name)) begin
+            test_name = {test_name, " then ", then_name};
+            run_test(then_name);
+            close_test();
+        end
         $display("%s: %0d completions, %0d RETRY, %0d cycles", test_name, completions, status_count[ST_RETRY], cycle);
         finish_run();
     end
+
+    task automatic run_test(string name);
+        case (name)
+            "workload":      test_workload();
+            "latency":       test_latency();
+            "conflict":      test_conflict();
+            "fairness":      test_fairness();
+            "backpressure":  test_backpressure();
+            "errors":        test_errors();
+            "retry":         test_retry();
+            "full":          test_full();
+            "reset":         test_reset();
+            "random":        test_random();
+            "queue_refresh": test_queue_refresh();
+            "held_link":     test_held_link();
+            default: begin
+                fail($sformatf("unknown test %s", name));
+                finish_run();
+            end
+        endcase
+    endtask
+
+    // The capacity check ends with a reset, so every entry is free after it.
+    task automatic close_test();
+        wait_quiet();
+        u_model.final_check();
+        check_capacity();
+    endtask
 
     // Hang guard: a run with work outstanding must complete something.
     always @(posedge clk)

@@ -122,6 +122,7 @@ module mte_ref_model (
     int tag_owner[TABLE_DEPTH];
     int tag_last[TABLE_DEPTH];
     int data_queue[2][$];
+    int awaiting_command[longint];
     int memory_version[int];
     int epoch_base[int];
     logic [255:0] response_data[int][$];
@@ -220,8 +221,12 @@ module mte_ref_model (
             if (by_client_tag.exists(client_tag_key(entry.client, entry.tag)))
                 fail($sformatf("bench sent client %0d tag %0d twice", entry.client, entry.tag));
             by_client_tag[client_tag_key(entry.client, entry.tag)] = packet;
-            if (entry.op == OP_READ || entry.op == OP_WRITE)
+            if (entry.op == OP_READ || entry.op == OP_WRITE) begin
+                longint key;
+                key = page_kind_key(entry.page, entry.op == OP_WRITE);
                 page_requests[entry.page].push_back(packet);
+                awaiting_command[key] = awaiting_command.exists(key) ? awaiting_command[key] + 1 : 1;
+            end
             if (entry.version_ok)
                 by_version[entry.version] = packet;
         end
@@ -250,6 +255,7 @@ module mte_ref_model (
 
         if ($isunknown({write, page, tag}) || tag >= TABLE_DEPTH)
             return;
+        check_command_context(sc, write, int'(page), int'(tag));
         id     = cmd.size();
         previous = tag_last[tag];
         if (tag_owner[tag] >= 0)
@@ -354,6 +360,73 @@ module mte_ref_model (
     endfunction
 
     // ------------------------------------------------------------------------
+    // Entry context
+    // ------------------------------------------------------------------------
+    // A command is built from the descriptor word of its entry and a
+    // completion from the entry's context, so neither may show the fields of
+    // an entry that holds no request. Headers are counted before their
+    // status is known, which makes the command count an upper bound.
+    function automatic longint page_kind_key(int page, bit write);
+        return longint'(page) * 2 + longint'(write);
+    endfunction
+
+    function automatic void check_command_context(int sc, bit write, int page, int tag);
+        longint key;
+        string  kind;
+        key  = page_kind_key(page, write);
+        kind = "read";
+        if (write)
+            kind = "write";
+        if (page % 2 != sc)
+            fail($sformatf("entry context: %s command of page %0d (tag %0d) on subchannel %0d", kind, page, tag, sc));
+        if (!awaiting_command.exists(key) || awaiting_command[key] < 1)
+            fail($sformatf("entry context: %s command of page %0d (tag %0d) on subchannel %0d, with no request of the page waiting for one",
+                           kind, page, tag, sc));
+        else
+            awaiting_command[key]--;
+    endfunction
+
+    function automatic bit holds_entry(int op, int status);
+        if (op == OP_READ)
+            return status == ST_OK || status == ST_POISONED;
+        if (op == OP_WRITE)
+            return status == ST_OK || status == ST_LENGTH || status == ST_CTRL;
+        return 0;
+    endfunction
+
+    // The command answered must still own its tag, which is the entry. A
+    // header with unknown bits fails whatever its kind, since the kind is
+    // one of those bits.
+    function automatic void check_completion_context(int id, int op, int status);
+        int    command;
+        string kind;
+        if ($isunknown(egr_tuser[26:0])) begin
+            fail($sformatf("entry context: completion header %h has unknown bits", egr_tuser[26:0]));
+            return;
+        end
+        if (!holds_entry(op, status))
+            return;
+        kind = "read";
+        if (op == OP_WRITE)
+            kind = "write-back";
+        if (id < 0 || (req[id].op != OP_READ && req[id].op != OP_WRITE)) begin
+            fail($sformatf("entry context: %s completion of client %0d tag %0d names no request that holds a table entry",
+                           kind, egr_tuser[10:5], egr_tuser[26:11]));
+            return;
+        end
+        command = req[id].command;
+        if (command < 0)
+            fail($sformatf("entry context: completion of %s answers no command of its request", describe(id)));
+        else if (tag_last[cmd[command].tag] != command)
+            fail($sformatf("entry context: completion of %s left after entry %0d went out again on command %0d", describe(id),
+                           cmd[command].tag, tag_last[cmd[command].tag]));
+        else if (cmd[command].page != req[id].page || cmd[command].write != (req[id].op == OP_WRITE)
+                 || cmd[command].edge_number <= req[id].header_edge)
+            fail($sformatf("entry context: completion of %s carries the context of command %0d (page %0d, edge %0d)",
+                           describe(id), command, cmd[command].page, cmd[command].edge_number));
+    endfunction
+
+    // ------------------------------------------------------------------------
     // Egress
     // ------------------------------------------------------------------------
     function automatic void claim_poisoned_write(int id, int now);
@@ -394,6 +467,7 @@ module mte_ref_model (
             fail($sformatf("completion header has upper bits %h", egr_tuser[63:28]));
         if (!by_client_tag.exists(key)) begin
             fail($sformatf("completion for client %0d tag %0d, which has no request outstanding", client, tag));
+            check_completion_context(-1, int'(egr_tuser[1:0]), status);
             completion_beats = egr_tlast ? 1 : PAGE_BEATS;
             return;
         end
@@ -494,6 +568,8 @@ module mte_ref_model (
                 end
             end
         end
+
+        check_completion_context(id, int'(egr_tuser[1:0]), status);
     endfunction
 
     function automatic void completion_beat_in(int now);
@@ -845,6 +921,7 @@ module mte_ref_model (
         end
         data_queue[0].delete();
         data_queue[1].delete();
+        awaiting_command.delete();
         foreach (weight[client])
             weight[client] = 1;
         in_packet      = 0;
