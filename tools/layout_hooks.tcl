@@ -15,3 +15,9 @@ if {[info commands router_repair_timing] eq ""} {
         uplevel 1 [list router_repair_timing {*}$args]
     }
 }
+
+# Faults in a routed database's wiring (opens, dead ends, rings and joints),
+# found by the router's own check. The flow asks for them by this name.
+proc wiring_faults {} {
+    check_wiring
+}
