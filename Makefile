@@ -320,13 +320,16 @@ signoff-slack: $(BUILD)/eco/$(DESIGN).gds
 -include tools/unit_sizes.mk
 -include scripts/lockstep.mk
 -include scripts/repair_classes.mk
+-include scripts/bench_assert.mk
+-include scripts/metal_eco.mk
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
 
 # Lock, design, bench and mutants, the reset check from an unknown start, the
-# lockstep against release 1.0 with its bad cases, then
+# lockstep against release 1.0 with its bad cases, the bench's entry context
+# assertion on a planted fault, then
 # the flow through placement with its checks, the equivalence proof of its
 # last netlist and the early sign-off.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
@@ -339,6 +342,7 @@ signoff-ci:
 ci: signoff-ci
 	$(MAKE) reset-check reset-check-bad
 	$(MAKE) lockstep lockstep-bad lockstep-order-bad lockstep-ports-bad
+	$(MAKE) bench-assert-bad
 	$(MAKE) ci-flow
 	$(MAKE) equiv equiv-bad
 	$(MAKE) early

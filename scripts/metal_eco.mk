@@ -1,0 +1,74 @@
+# ============================================================================
+# metal_eco.mk
+# Metal-only change on the spares of a routed base
+# ============================================================================
+
+BASE_DB        ?= $(BUILD)/eco/$(DESIGN).odb
+BASE_DEF       ?= $(BASE_DB:.odb=.def)
+CHANGE         ?= $(BLOCK_DIR)/change_1_2_1.txt
+METAL_OUT      := $(BUILD)/metal
+METAL_SCRIPTS  := flow/lib/metal_eco.tcl scripts/metal_route.tcl scripts/metal_compare.py
+METAL_NO_SPARE ?= tests/cases/metal_no_spare.txt
+METAL_ROUTES   ?= tests/cases/metal_route_mismatch.txt
+METAL_DISTURB  ?= tests/cases/metal_disturbed.tcl
+
+# $(call metal_env,OUT,CHANGE) with the stage's settings in the environment
+metal_env = FLOW_TECH=$(TECH) FLOW_SETUP=$(SETUP) FLOW_BLOCK_DIR=$(BLOCK_DIR) FLOW_SDC=$(FUNC_SDC) \
+	FLOW_SCAN_SDC=$(SCAN_SDC) FLOW_IN=$(BASE_DB) FLOW_BASE_DEF=$(BASE_DEF) FLOW_OUT=$(1) FLOW_CHANGE=$(2)
+
+.PHONY: metal metal-inputs metal-bad metal-routes-bad metal-checks-bad
+
+metal: $(METAL_OUT)/$(DESIGN).gds
+
+# The base is never rebuilt from here, because a metal-only change has to
+# start from the layout whose base layers are already made.
+metal-inputs:
+	@for file in $(BASE_DB) $(BASE_DEF) $(CHANGE); do \
+		test -f $$file || { echo "metal: $$file is missing" >&2; exit 1; }; \
+	done
+
+$(METAL_OUT)/inputs.sha: $(TECH) metal-inputs FORCE
+	$(call stamp,$(BASE_DB) $(BASE_DEF) $(CHANGE) $(SCENE_INPUTS) $(METAL_SCRIPTS),$(LAYOUT_VERSION) $(THREADS))
+
+$(METAL_OUT)/$(DESIGN).odb: $(METAL_OUT)/inputs.sha
+	$(call metal_env,$(@D),$(CHANGE)) $(call layout_run,flow/lib/metal_eco.tcl,$(@D)/metal.log)
+
+# ============================================================================
+# Bad cases
+# ============================================================================
+
+# $(call metal_bad,NAME,CHANGE,EXTRA) runs the stage into its own folder and
+# passes only when the stage fails.
+metal_bad = mkdir -p $(METAL_OUT)/$(1) && \
+	if $(3) $(call metal_env,$(METAL_OUT)/$(1),$(2)) \
+		$(call layout_run,flow/lib/metal_eco.tcl,$(METAL_OUT)/$(1)/metal.log) > /dev/null; then \
+		echo "$(1): the stage passed a bad change" >&2; exit 1; \
+	fi
+
+# A change that asks for more buf4 spares near a port than the reach holds
+metal-bad: $(TECH) metal-inputs
+	$(call metal_bad,metal-bad,$(METAL_NO_SPARE))
+	grep -q 'metal: no unused buf4 spare within .* um of ' $(METAL_OUT)/metal-bad/metal.log || \
+		{ echo "metal-bad: the stage did not stop for want of a spare" >&2; exit 1; }
+	@echo "metal-bad: the stage stopped for want of a spare, as it must"
+
+# A change whose route lines leave out the spares' tie nets and name a net
+# whose pins stay
+metal-routes-bad: $(TECH) metal-inputs
+	$(call metal_bad,metal-routes-bad,$(METAL_ROUTES))
+	for miss in 'the pins of spare_[0-9]+_(low|high)[ ,].* no route line names them' \
+		'the route lines name egr_tready, whose pins do not change'; do \
+		grep -Eq "metal: in .*$$miss" $(METAL_OUT)/metal-routes-bad/metal.log || \
+			{ echo "metal-routes-bad: the stage did not stop on '$$miss'" >&2; exit 1; }; \
+	done
+	@echo "metal-routes-bad: the stage stopped on the wrong route lines, as it must"
+
+# The good change with a short and a stray wire on a routed net laid in
+# after the splice
+metal-checks-bad: $(TECH) metal-inputs
+	$(call metal_bad,metal-checks-bad,$(CHANGE),FLOW_CHECK_CASE=$(METAL_DISTURB))
+	for check in splice wiring drc; do \
+		grep -q "^FAIL  $$check " $(METAL_OUT)/metal-checks-bad/reports/checks.txt || \
+			{ echo "metal-checks-bad: the $$check check did not fail" >&2; exit 1; }; \
+	done
+	@echo "metal-checks-bad: the splice, wiring and drc checks failed, as they must"
