@@ -32,6 +32,9 @@ OTHER_KINDS = [
     ("scan_en tree", re.compile(r"^scan_en_tree_\d+_\d+_buffer$")),
     ("scan port buffers", re.compile(r"^scan_(in|out)_buffer_\d+$")),
 ]
+# Spare cells are neither repairs nor ties, although their groups hold tie
+# cells, so they are named before the tie masters are looked at.
+SPARE_KIND = ("spare cells", re.compile(r"^spare_\d+_[a-z0-9]+$"))
 CHECKS = ["setup", "remapping", "hold", "electrical", "ties"]
 CLASSES = ["clock/tree", "macro paths", "port inputs", "port outputs", "scan-shift links",
            "register to register", "constants"]
@@ -161,6 +164,8 @@ def read_log(path):
             counts["clock tree"] += 1
         if match := re.match(r"scan stitch: scan_en level \d+ has (\d+) buffers", line):
             counts["scan_en tree"] += int(match.group(1))
+        if match := re.match(r"spares: (\d+) groups of (\d+) cells", line):
+            counts["spare cells"] += int(match.group(1)) * int(match.group(2))
         if re.match(r"scan stitch: \d+ chains", line):
             evidence["scan port buffers"].append(line.strip())
         if match := LOG["placement pass"].search(line):
@@ -186,6 +191,8 @@ def cell_kind(name, master, tie_masters):
     for kind, pattern in REPAIR_KINDS:
         if pattern.match(name):
             return kind
+    if SPARE_KIND[1].match(name):
+        return SPARE_KIND[0]
     if master in tie_masters:
         return "ties"
     for kind, pattern in OTHER_KINDS:
@@ -551,7 +558,7 @@ def main():
     report.line("  count, a line that shows the insertion must be there, and the row says so.")
     report.line()
     log_rows, log_misses, uncounted = [], [], []
-    kinds = CHECKS + [kind for kind, pattern in OTHER_KINDS] + ["no known kind"]
+    kinds = CHECKS + [kind for kind, pattern in OTHER_KINDS] + [SPARE_KIND[0], "no known kind"]
     for stage in STAGES[1:]:
         counts, evidence = logs[stage]
         for kind in kinds:
