@@ -131,14 +131,15 @@ own table once ``make wire-rc`` has run on its first signed-off layout.
      - Record
    * - ``cts_setup_margin``
      - ``flow/boxfish_mte/clock.tcl``
-     - 90 ps
-     - clock tree stage up to 50.2 ps optimistic with a spread of 17.5 ps
-       in run R16 (flow results, section 4.6)
+     - 60 ps
+     - clock tree stage up to 35.1 ps optimistic with a spread of 10.0 ps
+       in run R24, with the rail dead ends kept free (flow results,
+       section 4.7)
    * - ``route_setup_margin``
      - ``flow/lib/route.tcl``
      - 40 ps
      - routing stage up to 15.5 ps optimistic with a spread of 11.0 ps in
-       run R16 (section 4.6)
+       run R16 (section 4.6), and 13.8 ps with 8.4 ps in R24 (section 4.7)
    * - ``eco_setup_margin``
      - ``flow/boxfish_mte/eco.tcl``
      - 0 ps
@@ -181,7 +182,13 @@ leaves to layout. A block whose pins a top level already holds names its
 held abstract items in ``block(held_pins)`` (Boxfish-MTE holds release
 1.0's), and the floorplan puts each pin on its held shape. The block's
 ``clock.tcl`` also moves tree buffers off the rail ends beside its macros
-and at the core edges. The
+and at the core edges, and the library's floorplan keeps placement off the
+rail dead ends beside every macro, from the rail end to the nearer M9
+strap, until the tree stage lifts those blockages (Boxfish-MTE design
+plan, section 8). Spare cells come from the ``block(spare_*)`` settings:
+their kinds and masters, the reach that sets the group pitch, the units
+around which groups are denser, and the kinds whose inputs are tied high
+(Boxfish-MTE design plan, section 7.5). The
 routing stage's margins stand in the library's ``flow/lib/route.tcl``, and
 a new value there applies to every block.
 

@@ -582,6 +582,47 @@ On R17's routed wires the flow's layer values put the total capacitance
 1.94% below OpenRCX, and 86.22% of loads had their wire delay within 10% of
 it, so the delay target of section 3 stays missed on release 1.1.
 
+4.7 Margins of release 1.2
+--------------------------
+
+Release 1.1 raised the tree stage's margin to 90 ps on a spread of 17.5 ps
+whose cause was not measured. For release 1.2 the cause was measured, the
+fitted layer values were tried in the placement estimate, and the margin
+was set again by the rule of section 4.4. The trial builds are described in
+the run record of R18 to R27.
+
+The spread does not come from 1.1's placement. Release 1.1's flow with the
+timing-driven placement buffers of 1.0 kept gave 17.6 ps, and 1.1's RTL on
+release 1.0's flow gave 20.3 ps. It comes from the mix of paths among the
+worst 200 endpoints. In 1.0 they were dominated by the descriptor queue
+heads' paths, which 1.1's RTL removed, and they fell into 6 families of
+start and end; in R17 they fall into 21. The placement estimate errs by
+path kind: nets under 50 um have 15 to 26% less capacitance there than
+extracted, and long nets on M5 to M7 are given the platform's 32.3 ohm/um
+where the extraction reads about 12. A mix of short-net and long-net paths
+therefore spreads the stage's error.
+
+Layer values fitted for each direction (horizontal 18.14 ohm/um and 0.1698
+fF/um, vertical 24.04 ohm/um and 0.1522 fF/um) narrowed the spread from
+17.5 to 11.9 ps when R17's fixed layout was timed with them, but not in
+flow builds, where the layout follows the estimate. With them in the tree
+stage's estimate the spread was 16.3 ps and the worst optimism 98.4 ps, and
+with them in placement as well, 29.1 ps and 104.2 ps. The tree stage's
+repair cells were 3,561 in R17 and 3,295 and 3,308 in these builds. Since
+the spread did not narrow and the optimism grew past any margin that the
+rule would keep, the estimate keeps the platform's single value.
+
+Release 1.2 keeps the placement's cells off the rail dead ends beside the
+macros (Boxfish-MTE design plan, section 8). On that layout (R24) the tree
+stage's worst optimism against the final extraction was 35.1 ps with a
+spread of 10.0 ps, and the routing stage's 13.8 ps with a spread of 8.4 ps.
+By the rule the tree margin becomes 35.1 + 2 x 10.0, rounded up to 60 ps.
+The routing stage's figures ask for 35 ps, and its 40 ps are kept, since
+its layout was not measured at a smaller margin. The tree stage's repair
+cells at a margin of 60 ps were 3,475 (354 setup, 305 remapping, 2,686
+hold and 130 electrical, ``make repair-classes`` on R25), against 3,561
+in R17 at 90 ps.
+
 5 Runs
 ======
 
@@ -640,7 +681,8 @@ The following were not measured.
   are measured at the fast corner in both modes (sections 4.5 and 4.6), and
   setup only in func mode at the slow corner, where it binds.
 * The timer's own wire delay. Elmore delay stands in for it on both sides.
-* A fit of the placement estimate's single signal value, which keeps the
-  tree stage optimistic by 31.8 ps on average.
+* The cause of the tree stage's optimism apart from the path mix of
+  section 4.7. Fitted values in the placement estimate were tried there
+  and not kept.
 * Layer values fitted and judged on the same routes of a layout that they
   produced. The table was fitted on R06's routes and judged on R08's.

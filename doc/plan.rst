@@ -574,8 +574,11 @@ group at each grid corner inside these zones:
   quarter pitch,
 * around the descriptor store, grown by half a pitch.
 
-The zones add 22 groups on release 1.1's placement, for 62 groups of 11
-cells, or 682 cells. That is 0.9% of release 1.1's 76,491 placed cells.
+The zones add 18 groups on release 1.2's first placement, for 58 groups of
+11 cells, or 638 cells. That is 0.83% of the 77,243 cells that release
+1.2's layout places (76,605 without the spares, run R25), which is the
+about 1% asked. The count follows from the reach and the dense zones, and
+no placed cell lies farther than 31.8 um from a group (R25).
 
 A group on a macro moves out to the nearer side of it. A group beside a
 staging macro, the descriptor store or a core edge then stands past the
@@ -587,7 +590,7 @@ of the reach of the group's point.
 
 The spares are created after the first global placement and before the
 scan chains are stitched. The spare flops then sit in the eight chains,
-which hold 25,753 + 62 = 25,815 flops, or 3,226 to 3,227 each. Their scan
+which hold 25,753 + 58 = 25,811 flops, or 3,226 to 3,227 each. Their scan
 enable is on the ``scan_en`` tree and their clock on the clock port's net,
 so that the tree builder hangs them on ungated leaves. A used spare flop is
 then scanned and clocked with no change to the tree, and only its D input
@@ -606,6 +609,30 @@ for the descriptor store. The macros alone draw 17.2 mW (about 25 mA). The
 standard cells' part comes from the workload run on the final netlist, and
 the strap pitch is set from that figure. The top level's drop to the M9 pins
 adds to the block's drop.
+
+Beside a macro the M1 and M2 rails end at its halo, and the stretch from
+the rail end to the nearer M9 strap is fed from one side only. Cells on
+such a dead end draw their current along it. With release 1.2's spares
+placed and nothing else changed, the worst VSS drop moved to the dead end
+west of the first staging column, at x 61.9 um, and rose to 7.50 mV, or
+1.07% (R18). Placement therefore keeps these stretches free of cells, all
+but the end caps: ten zones, from each rail end beside the staging columns
+and the descriptor store to the nearer strap (x 59.08 to 61.83 um west of
+the first column, 99.52 to 103.08 um east of the second, and 119.08 to
+119.93 and 132.57 to 133.08 um beside the store). The zones are lifted
+before the clock tree, since the tree builder splits its clusters around a
+blockage; kept through the tree they cost 1.6 mW of clock power and 128 ps
+of tree-stage optimism (R19). The tree buffers are moved off the rail ends
+instead (section 3.2).
+
+On release 1.2's layout (R25) the worst drop is 5.76 mV (0.82%) on VDD and
+6.29 mV (0.898%) on VSS, both at the descriptor store's supply pins, as in
+release 1.1. The 58 groups of spare cells draw 0.059 mW in the workload run,
+0.1% of the block's 60.11 mW, nearly all of it (0.058 mW) in the clock pins
+of the spare flops. Within the reach of 34 um of the worst point they draw
+0.17% of the power of the cells there, so their share of the drop is about
+0.01 mV on each rail. The nearest spare cell lies 13 um from that point. No
+layout without spares was signed off to measure the share apart.
 
 9 Technology set-up and layers
 ==============================

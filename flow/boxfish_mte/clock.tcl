@@ -14,10 +14,11 @@ set macro_clock_buffer BUFx4_ASAP7_75t_L
 
 # Margins of the repair behind the tree, in ps. Since placement keeps no
 # timing-driven buffers, the tree stage read the worst 200 endpoints up to
-# 50.2 ps better than the extracted layout, with a spread of 17.5 ps. The
-# setup margin is the worst optimism and two spreads, rounded up to 5 ps
-# (Boxfish-MTE flow results, section 4.6).
-set cts_setup_margin  90
+# 35.1 ps better than the extracted layout, with a spread of 10.0 ps, once
+# the rail ends at the macros were kept free of cells. The setup margin is
+# the worst optimism and two spreads, rounded up to 5 ps (Boxfish-MTE flow
+# results, section 4.7).
+set cts_setup_margin  60
 set cts_hold_margin    5
 
 set db_block [ord::get_db_block]

@@ -115,8 +115,10 @@ proc band_tracks {lo hi} {
 # {x_low x_high y_low y_high side}. Beside a macro the rails start at its
 # halo, and at the core edges at the core margin. The first M9 strap of each
 # supply that reaches them can lie up to one strap pitch away, and a zone
-# runs from the rail end past both. A cell in a zone moves to its side.
-proc rail_end_zones {} {
+# runs from the rail end past both. A cell in a zone moves to its side. With
+# reach "first", the zones beside the macros alone are given, each up to the
+# nearer of the two straps.
+proc rail_end_zones {{reach both}} {
     global block
     set db_block [ord::get_db_block]
     set strap_layer [[ord::get_db_tech] findLayer M9]
@@ -141,17 +143,23 @@ proc rail_end_zones {} {
         set high [expr {[$box yMax] + $halo}]
         set east [expr {[$box xMax] + $halo}]
         set west [expr {[$box xMin] - $halo}]
-        set east_end $east
-        set west_end $west
+        set east_ends {}
+        set west_ends {}
         dict for {supply spans} $strap_spans {
-            set first ""
-            foreach span $spans { if {[lindex $span 0] >= $east} { set first [lindex $span 1]; break } }
-            if {$first ne "" && $first > $east_end} { set east_end $first }
-            set first ""
-            foreach span [lreverse $spans] { if {[lindex $span 1] <= $west} { set first [lindex $span 0]; break } }
-            if {$first ne "" && $first < $west_end} { set west_end $first }
+            foreach span $spans { if {[lindex $span 0] >= $east} { lappend east_ends [lindex $span [expr {$reach eq "first" ? 0 : 1}]]; break } }
+            foreach span [lreverse $spans] { if {[lindex $span 1] <= $west} { lappend west_ends [lindex $span [expr {$reach eq "first" ? 1 : 0}]]; break } }
+        }
+        if {$reach eq "first"} {
+            set east_end [expr {[llength $east_ends] ? [tcl::mathfunc::min {*}$east_ends] : $east}]
+            set west_end [expr {[llength $west_ends] ? [tcl::mathfunc::max {*}$west_ends] : $west}]
+        } else {
+            set east_end [tcl::mathfunc::max $east {*}$east_ends]
+            set west_end [tcl::mathfunc::min $west {*}$west_ends]
         }
         lappend zones [list $east $east_end $low $high east] [list $west_end $west $low $high west]
+    }
+    if {$reach eq "first"} {
+        return $zones
     }
 
     set core [$db_block getCoreArea]

@@ -13,6 +13,13 @@ set_dont_use [concat $tech(dont_use) [get_lib_cells $tech(fast_vt_cells)]]
 
 source scripts/macro_tracks.tcl
 
+# The rail dead ends beside the macros hold the logic off them in placement.
+# The tree builder splits its clusters around such blockages, so they are
+# lifted here, and the tree buffers are moved off the rail ends instead.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
+
 # ============================================================================
 # Clock tree
 # ============================================================================

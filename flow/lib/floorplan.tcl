@@ -124,6 +124,44 @@ if {[info exists block(held_pins)]} {
 
 source [file join [file dirname [info script]] pdn.tcl]
 
+# Beside a macro the rails end at its halo, and the stretch from there to the
+# nearer M9 strap of either supply carries the current of its cells along a
+# dead end. That stretch is kept free of cells, all but the end caps, so that
+# no rail end beside a macro is loaded farther than half a strap pitch from
+# its strap.
+set macro_boxes {}
+foreach inst [$db_block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
+}
+set dead_ends 0
+foreach zone [rail_end_zones first] {
+    lassign $zone x_low x_high y_low y_high side
+    set on_macro 0
+    foreach box $macro_boxes {
+        if {$x_low < [$box xMax] && $x_high > [$box xMin] && $y_low < [$box yMax] && $y_high > [$box yMin]} { set on_macro 1 }
+    }
+    if {$on_macro} continue
+
+    # The end caps stand at the rail end and stay outside the blockage.
+    foreach inst [$db_block getInsts] {
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} continue
+        set box [$inst getBBox]
+        if {$x_low < [$box xMax] && $x_high > [$box xMin] && $y_low < [$box yMax] && $y_high > [$box yMin]} {
+            if {$side eq "east"} {
+                set x_low [expr {max($x_low, [$box xMax])}]
+            } else {
+                set x_high [expr {min($x_high, [$box xMin])}]
+            }
+        }
+    }
+    if {$x_high - $x_low < [dbu $tech(site_width)]} continue
+    odb::dbBlockage_create $db_block $x_low $y_low $x_high $y_high
+    incr dead_ends
+    puts [format "floorplan: rail dead end kept free at x %.3f to %.3f um, y %.3f to %.3f um" \
+        [microns $x_low] [microns $x_high] [microns $y_low] [microns $y_high]]
+}
+puts "floorplan: $dead_ends rail dead ends kept free"
+
 # ============================================================================
 # M7 band for the top level
 # ============================================================================
