@@ -251,16 +251,20 @@ picture-route: $(BUILD)/route/$(DESIGN).png
 doc-picture: $(BUILD)/eco/$(DESIGN).png
 	convert $< -resize 400x -colors 64 -strip doc/img/$(DESIGN)_routed.png
 
-# Spare groups are outlined in yellow.
+# Spare groups are outlined in yellow. The drawing must end in .png, or the
+# picture is written under another name.
+picture_raw = $(@:.png=_raw.png)
 $(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).odb scripts/picture.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_TECH=$(TECH) FLOW_DEF=$(BUILD)/$*/$(DESIGN).def FLOW_PNG=$@.new \
+	rm -f $(picture_raw) $(picture_raw).spares
+	QT_QPA_PLATFORM=offscreen FLOW_TECH=$(TECH) FLOW_DEF=$(BUILD)/$*/$(DESIGN).def FLOW_PNG=$(picture_raw) \
 		openroad -no_init -no_splash -exit scripts/picture.tcl
-	if [ -s $@.new.spares ]; then \
-		convert $@.new -fill none -stroke yellow -strokewidth 5 -draw "$$(cat $@.new.spares)" $@; \
+	test -s $(picture_raw) || { echo "picture: $(picture_raw) was not written" >&2; exit 1; }
+	if [ -s $(picture_raw).spares ]; then \
+		convert $(picture_raw) -fill none -stroke yellow -strokewidth 5 -draw "$$(cat $(picture_raw).spares)" $@; \
 	else \
-		mv $@.new $@; \
+		mv $(picture_raw) $@; \
 	fi
-	rm -f $@.new $@.new.spares
+	rm -f $(picture_raw) $(picture_raw).spares
 
 # ============================================================================
 # Sign-off
