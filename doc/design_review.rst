@@ -28,8 +28,11 @@ they check. A finding is closed when its covering test or run passes.
 
 Findings R1 to R14 came from the review. H1 is a hazard that stood in the
 plan from the start, and S1 to S4 are later cases that also held against the
-plan as reviewed. M1 to M3 are mutants of release 1.1's RTL that the locked
-bench does not catch. Their fixes are in the Boxfish-MTE interface
+plan as reviewed. M1 to M3 are mutants of release 1.1's RTL that the bench
+of release 1.1 did not catch. R20 to R23 came from the review of the plan
+for releases 1.2 and 1.2.1 (spare cells and the first metal-only change),
+whose fixes are in the Boxfish-MTE design plan, section 7.5, and in the flow
+library notes. Their fixes are in the Boxfish-MTE interface
 specification, at the sections named. The findings are listed below.
 
 .. list-table::
@@ -151,3 +154,23 @@ specification, at the sections named. The findings are listed below.
      - high
      - None in the RTL, which is correct. The bench test ``held_link`` holds the acknowledgement of a write-back in entry 0 and sends a read of client 5, reads of eight other clients and a second read of client 5 to its page. The second read takes entry 10 and is linked behind the first, and no read follows it. Once the write-back is acknowledged, the read in entry 10 must issue within 400 cycles. The test also fails when that read is not in entry 10, because the case would then be missed.
      - ``+test=conflict +then=held_link``, sign-off's mutants check
+   * - R20
+     - The router moves neighbouring wires and clock trunks when it routes on a routed database, and the ``egr_tvalid`` and ``ing_tready`` pins lie either side of the clock pin. A trunk that moves near the root shifts whole subtrees, while 1.1's worst hold slack is +4.8 ps at FF, and a stage that adds no cell cannot mend hold.
+     - high
+     - The metal-only stage routes only the nets whose pins the change file moves, with every other net held as special wiring, and stops when the routed nets differ from them. Hold after the change is judged on sign-off's extraction.
+     - ``make metal-routes-bad``, sign-off's frozen check (``nets_rerouted`` against the change file) and hold at FF in both modes in the release run of 1.2.1
+   * - R21
+     - 1.2's base cannot be shown equal from a clean checkout of 1.2.1: ``build/`` is not committed, the GDS merge stamped each structure with the time of writing, and the thread count is not fixed by the records.
+     - high
+     - The GDS is written without time stamps. 1.2's release records the digests of its base DEF and GDS, the thread count and the step versions in the releases table, and the 1.2.1 build rebuilds the base and stops unless both digests match.
+     - ``make base-check`` in the release run of 1.2.1, ``make base-check-bad``
+   * - R22
+     - Spare flops with every input tied and no output connected fall off the scan chains and the ``scan_en`` tree, so a used spare flop would be an unscanned register.
+     - medium
+     - Spare flops are created before the chains are stitched and sit in the eight chains, with scan enable on the ``scan_en`` tree and the clock on an ungated leaf, so that only D is tied.
+     - ``make scan-flush`` and the spare flops and chain lengths of ``make layout-report`` in the release run of 1.2, sign-off's scan check
+   * - R23
+     - R17's VSS drop is 6.286 mV against a 0.90% share of 6.300 mV, at the descriptor store's supply pins, where the plan puts dense spare groups. Clocked spare flops there, or cells on the rail ends at the store's halo, can use up the last 0.014 mV.
+     - medium
+     - Spare groups beside the macros stand past the first M9 strap of each supply, and placement keeps cells off the rail dead ends beside the macros (Boxfish-MTE design plan, section 8). The spares' share of power and drop is stated.
+     - static drop per rail in the release run of 1.2, against 0.88% on VDD and 0.90% on VSS

@@ -21,7 +21,10 @@ their sign-off reports beside this table. R08 is the closing run, with the
 fitted wire values and the new stage margins, and its excerpt is
 signoff_r08.txt. R09 is the release run of release 1.0, described in
 section 4, with its excerpt signoff_r09.txt. R17 is the release run of
-release 1.1, with its record and its excerpt signoff_r17.txt.
+release 1.1, with its record and its excerpt signoff_r17.txt. R18 to R27
+led to releases 1.2 and 1.2.1 and have one record; the numbers R20 to R23
+are not used, because review findings carry them. "partial" is a sign-off
+run limited to some checks, as the record says.
 
 ===== ======== ============== ======== ===== ======== ======== ===== ========= ============
 Run   Commit   Stage          WNS (ps) TNS   Hold(ps) Overflow DRC   Cells     Record
@@ -44,6 +47,10 @@ R14   d9d3e02  layout         +217 fl. 0     +7.6 fl. --       --    75,689    R
 R15   edit     layout         +237 fl. 0     +7.9 fl. --       --    75,562    R10-R15 record
 R16   8f1d559  sign-off, FAIL +240     0     +3.3     0        0     75,689    section 5
 R17   c90fd95  release, PASS  +202     0     +4.8     0        0     76,491    R17 record
+R18   bd4b8a1  sign-off, FAIL +251     0     +3.4     0        0     --        R18-R27 record
+R19   edit     partial        --       --    --       --       --    --        R18-R27 record
+R24   edit     partial        +232 fl. 0     +7.9 fl. --       --    77,243    R18-R27 record
+R25   18ea4d5  partial        +265     0     +2.3     --       --    77,243    R18-R27 record
 ===== ======== ============== ======== ===== ======== ======== ===== ========= ============
 
 R10 to R15 are the repair cuts of release 1.1, each one fix ahead of the

@@ -2,15 +2,15 @@ name,figure,value
 boxfish_mte,bench_cmd_latency_cycles,9
 boxfish_mte,bench_egress_permille,999
 boxfish_mte,bench_ingress_permille,1000
-boxfish_mte,cell_area_um2,14021.3
+boxfish_mte,cell_area_um2,14083.1
 boxfish_mte,core_area_um2,40733
 boxfish_mte,die_area_um2,41634.2
 boxfish_mte,excepted_endpoints,0
 boxfish_mte,exceptions,1
-boxfish_mte,hold_slack_ns,0.004826
+boxfish_mte,hold_slack_ns,0.002271
 boxfish_mte,period_ns,1.25
-boxfish_mte,power_mw,60.2226
-boxfish_mte,setup_slack_ns,0.201535
+boxfish_mte,power_mw,60.1124
+boxfish_mte,setup_slack_ns,0.265462
 boxfish_mte,synth_cells,66769
-boxfish_mte,timed_endpoints,134337
-boxfish_mte,wire_length_um,807469
+boxfish_mte,timed_endpoints,134511
+boxfish_mte,wire_length_um,815245

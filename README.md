@@ -2,15 +2,15 @@
 
 Boxfish-MTE (`boxfish_mte`) is the remote-memory target engine of a far-memory NIC. It takes 4 KB page reads and write-backs from up to 64 remote clients on a 256-bit AXI4-Stream port, orders requests that meet on one page, schedules them onto the two subchannel controllers of one DDR5-6400 channel by weighted deficit round-robin, and returns completions on a second 256-bit stream. It is one flat ASAP7 block at 800 MHz with nine SRAM macros (eight 256x64 staging macros and one 128x64 descriptor store).
 
-<img src="doc/img/boxfish_mte_routed.png" width="200" alt="Final layout, release run R17">
+<img src="doc/img/boxfish_mte_routed.png" width="200" alt="Final layout, release run R26">
 
-The picture is the final layout of the release run R17 of release 1.1, drawn by `make doc-picture`. The staging macros stand as two columns on the centre line under the M7 band kept free for the top level, the descriptor store lies east of them, the NIC ports are on the west edge and the subchannel ports on the east edge.
+The picture is the final layout of the release run R26 of release 1.2, drawn by `make doc-picture` with the 58 groups of spare cells outlined in yellow. The staging macros stand as two columns on the centre line under the M7 band kept free for the top level, the descriptor store lies east of them, the NIC ports are on the west edge and the subchannel ports on the east edge.
 
 ## Status
 
-**Release 1.1 is current: commit c90fd95**, as the releases table (`runs/releases.rst`) lists it. It is **signed off**: the release run R17, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of c90fd95 with the locked limits beside it, followed by `make views`, ended SIGNOFF PASS with 28 checks passed, and the views check passed 30 of 30 items, with the outline, every pin, the M7 band and the M9 straps equal to release 1.0's abstract. Later commits put spare cells into the layout for release 1.2, which is not yet signed off, so a build of main is not release 1.1. Release 1.0 (commit f5cd651, release run R09) is rebuilt by `git checkout f5cd651` and the commands of its README.
+**Release 1.2 is current: commit 18ea4d5**, as the releases table (`runs/releases.rst`) lists it. It is **signed off**: the release run R26, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 18ea4d5 with the locked limits beside it, followed by `make views`, ended SIGNOFF PASS with 28 checks passed, every own check passed but the wire delay target, and the views check passed 30 of 30 items, with the outline, every pin, the M7 band and the M9 straps equal to release 1.0's abstract. The releases table records the digests of its base DEF and GDS for metal-only changes. Later commits prepare release 1.2.1, the first metal-only change on this base, which is not yet signed off, so a build of main is not release 1.2. Release 1.1 (commit c90fd95, R17) and release 1.0 (commit f5cd651, R09) are rebuilt by `git checkout` of their commit and the commands of its README.
 
-Release 1.1 has the function, clock, corners, port budgets, outline, pins, M7 band and supply straps of release 1.0, so it takes the place that chip integration holds for 1.0. Its RTL addresses each descriptor word by the conflict-table entry of its request, so the free list of descriptor words is gone and the link state covers the 96 entries only. The function at the ports was shown unchanged three ways: the locked bench with coverage and mutants (sign-off's checks in R17), `make lockstep`, which runs release 1.0's RTL (taken from f5cd651 at build time) beside 1.1's over all twelve bench runs with no difference at any output port in any cycle, and the equivalence proof of the placed netlist with its bad case. Layout places 76,491 cells against 66,769 at synthesis, where release 1.0 placed 92,761 against 75,515, because the repair cells were cut at their causes (run records of R10 to R15 and of R17).
+Release 1.2 has the function, RTL, clock, corners, port budgets, outline, pins, M7 band and supply straps of release 1.1, and adds 58 groups of 11 spare cells (638 cells, 0.83% of the placed cells) in its base layers, so that a later fix can go into the metal layers alone (Boxfish-MTE design plan, section 7.5). The spare flops sit in the scan chains. Placement keeps cells off the rail dead ends beside the macros, which held the VSS drop at 0.898% with the spares in, and the tree stage's setup margin was set again, to 60 ps, from the measured cause of its spread (Boxfish-MTE flow results, section 4.7). The bench gained directed tests that catch two mutants which survived release 1.1's bench.
 
 **One of the two flow results holds.** The stage margins hold at every stage, against the final extraction and against sign-off, with the hold margins measured beside them. The wire RC correlation meets its capacitance target but not its delay target (see below). The requirements count the block as done only when both flow results hold, so the delay target stays open.
 
@@ -22,49 +22,54 @@ The table gives each target of the specification with the run that measured it. 
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.25 ns, 30 ps uncertainty | +201.5 ps slack | R17 |
-| Hold at every corner | 8 ps uncertainty | +4.8 ps slack (FF) | R17 |
-| Scan shift clock | 10 ns | +5.34 ns setup | R17 |
-| Ingress rate | at least 990 permille | 1000 | R17 bench |
-| Egress rate | at least 990 permille | 999 | R17 bench |
-| Header to command | at most 12 cycles | 9 | R17 bench |
-| Port skew at port registers | 5% of the period (62.5 ps) | 20.5 ps | R17 |
-| Static IR drop per rail | at most 2.5% | 0.82% VDD, 0.90% VSS | R17 |
-| Power in the workload run | reported | 60.2 mW, 40.0 mW of it in the macros | R17 |
-| DRC and router markers | none beyond a stock block's | 0 and 0 | R17 |
-| Coverage | 90% of lines and branches | 100% and 98.9% | R17 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | R17 |
-| Outline | die area at most 41,635 um2 | 161.298 x 258.120 um, 41,634 um2, 49.3% placed | R17 |
-| Instances | planned 66,769 (about 50,000 in the requirements) | 66,769 at synthesis, 76,491 placed | R17 |
-| SLVT share | at most 32% of instances | 0.8% (fill left out) | `make layout-report`, R17 |
-| Clock-gate coverage | reported | 23,402 of 25,753 registers, 854 gates | `make layout-report`, R17 |
-| Scan | 8 balanced chains | 8 chains of 3,219 to 3,220 flops, each flushed | `make scan-flush`, R17 |
-| Shortest reset from an unknown start | one edge, control outputs known, counters at reset values | 149 of 149 checks, no assertion fired | `make reset-check`, R17 |
-| Free M7 tracks in the band | a third of the die's (840) | 864 in the layout, 870 in the abstract LEF | `make layout-report`, `make views`, R17 |
-| Stage margins | each stage's optimism within its margin | setup: tree 56.3 ps (90), routing 26.9 ps (40); hold: ECO 4.9 ps (8) | `make stage-margins`, R17 |
-| Wire RC correlation | capacitance within 5%, 90% of wire delays within 10% | -1.94%, 86.22% (open) | `make wire-rc`, R17 |
-| Equivalence, placed netlist | proved | equal, and one changed gate found different | `make equiv equiv-bad`, CI on a clean checkout of c90fd95 |
+| Core clock, setup at SS | 1.25 ns, 30 ps uncertainty | +265.5 ps slack | R26 |
+| Hold at every corner | 8 ps uncertainty | +2.3 ps slack (FF) | R26 |
+| Scan shift clock | 10 ns | +5.31 ns setup | R26 |
+| Ingress rate | at least 990 permille | 1000 | R26 bench |
+| Egress rate | at least 990 permille | 999 | R26 bench |
+| Header to command | at most 12 cycles | 9 | R26 bench |
+| Port skew at port registers | 5% of the period (62.5 ps) | 24.7 ps | R26 |
+| Static IR drop per rail | at most 2.5% | 0.82% VDD, 0.898% VSS | R26 |
+| Power in the workload run | reported | 60.1 mW, 40.0 mW of it in the macros, 0.06 mW in the spares | R26 |
+| DRC and router markers | none beyond a stock block's | 0 and 0 | R26 |
+| Coverage | 90% of lines and branches | 100% and 98.9% | R26 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | R26 |
+| Outline | die area at most 41,635 um2 | 161.298 x 258.120 um, 41,634 um2, 49.5% placed | R26 |
+| Instances | planned 66,769 (about 50,000 in the requirements) | 66,769 at synthesis, 77,243 placed (76,605 without spares) | R26 |
+| SLVT share | at most 32% of instances | 1.5% (fill left out) | `make layout-report`, R26 |
+| Clock-gate coverage | reported | 23,402 of 25,811 registers (58 spare flops ungated), 854 gates | `make layout-report`, R26 |
+| Scan | 8 balanced chains | 8 chains of 3,226 to 3,227 flops, 58 spare flops among them, each flushed | `make scan-flush`, R26 |
+| Shortest reset from an unknown start | one edge, control outputs known, counters at reset values | 149 of 149 checks, no assertion fired | `make reset-check`, R26 |
+| Free M7 tracks in the band | a third of the die's (840) | 864 in the layout, 870 in the abstract LEF | `make layout-report`, `make views`, R26 |
+| Stage margins | each stage's optimism within its margin | setup: tree 33.1 ps (60), routing 11.8 ps (40); hold: ECO 6.7 ps (8) | `make stage-margins`, R26 |
+| Wire RC correlation | capacitance within 5%, 90% of wire delays within 10% | 87.08% of delays within 10% (open) | `make wire-rc`, R26 |
+| Equivalence, placed netlist | proved | equal, and one changed gate found different | `make equiv equiv-bad`, CI |
 
 The instance row reads against the planned size of the Boxfish-MTE design plan, section 5.6.2, counted unit by unit from release 1.1's RTL. The requirements gave about 50,000 instances.
 
-Release 1.1's own targets are met as below, against release 1.0's release run R09.
+Release 1.2's own targets are met as below, against release 1.1's release run R17.
 
-| Figure | 1.0 (R09) | 1.1 target | 1.1 (R17) |
+| Figure | 1.1 (R17) | 1.2 target | 1.2 (R26) |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS from a clean checkout with the locked limits | SIGNOFF PASS, 28 checks |
-| Cells at synthesis | 75,515 | at most 67,000 | 66,769 |
-| Placed standard cells | 92,761 | at most 81,000 | 76,491 |
-| Power, workload run | 60.7 mW | below 60.7 mW | 60.2 mW |
-| Static drop, VDD and VSS | 0.88%, 0.90% | within the same shares | 0.82%, 0.90% |
-| Setup, hold, scan shift, port skew, bench, coverage, mutants | as R09 | every locked limit met | every limit met (table above) |
-| Stage margins | met | met, measured again, hold beside | met, margins set from R16, hold measured |
-| Wire RC | C -0.43%, 86.51% of loads | measured and listed | C -1.94%, 86.22% of loads (open) |
+| Base identity | -- | base DEF and GDS digests in the releases table | recorded, equal in two checkouts |
+| Cells at synthesis | 66,769 | 66,769 (no RTL change) | 66,769 |
+| Placed standard cells | 76,491 | at most 81,000, with and without spares | 77,243 with, 76,605 without |
+| Spare cells | none | about 1% of placed cells, kinds and reach as planned | 638 (0.83%), 11 kinds, every cell within 31.8 um of a group (reach 34 um) |
+| Power, workload run | 60.2 mW | at most 60.7 mW, spares' share stated | 60.1 mW, spares 0.06 mW |
+| Static drop, VDD and VSS | 0.82%, 0.90% | within 0.88% and 0.90% | 0.82%, 0.898%; spares about 0.01 mV |
+| Setup, hold, scan shift, port skew, bench, coverage | as R17 | every locked limit met, hold at FF beside 1.1's +4.8 ps | every limit met; hold +2.3 ps at FF |
+| Mutants | 28 of 30, 19 of 20 | M2 and M3 killed, both figures at least R17's | 29 of 30, 20 of 20; M2 and M3 killed |
+| Abstract | equal to 1.0's contract | equal | equal (views check, 30 of 30) |
+| Stage margins | met | met, tree margin set again | met, tree margin 60 ps (was 90) |
+| Wire RC | C -1.94%, 86.22% of loads | measured and listed; the row stays pending while missed | 87.08% of loads (open) |
 
 ## Open items
 
-* Wire RC correlation, delay target. The layer values used before routing are fitted to sign-off's OpenRCX extraction of this block's routed wires, and they meet the capacitance target. The delay target is missed: 86.22% of loads within 10% on R17's routes, and 88.75% at best on R06's, against 90%. Three attempts have been made: fitted resistances in the estimate (33.9%), the extraction rules in the estimator (35.2%), and layer values judged on the routed wires (88.75%). Each net's capacitance follows its neighbours, which no per-layer value follows (Boxfish-MTE flow results, sections 3.5 and 3.6). The row stands in `signoff/pending`.
-* Two mutants of release 1.1's RTL survive the locked bench and need better tests (review findings M2 and M3): a refresh of one client's subchannel-1 queue while its subchannel-0 queue holds reads, and a held read linked last behind another read with no later link. The tests come once the bench is unlocked. A third survivor (M1) changes no port.
-* The hold slack at FF is 4.8 ps, against 10.2 ps in release 1.0, because hold repair now mends only the ends under its margin.
+* Wire RC correlation, delay target. The layer values used before routing are fitted to sign-off's OpenRCX extraction of this block's routed wires, and they meet the capacitance target. The delay target is missed: 87.08% of loads within 10% on R26's routes (86.22% on R17's), and 88.75% at best on R06's, against 90%. Three attempts have been made: fitted resistances in the estimate (33.9%), the extraction rules in the estimator (35.2%), and layer values judged on the routed wires (88.75%). Each net's capacitance follows its neighbours, which no per-layer value follows (Boxfish-MTE flow results, sections 3.5 and 3.6). The row stands in `signoff/pending`.
+* Mutant 13 (review finding M1) survives the bench. It changes no port: the fields of a free conflict-table entry are written again before they are read, which the bench's entry context assertion holds over every run.
+* The hold slack at FF is 2.3 ps (R26), against 4.8 ps in release 1.1 and 10.2 ps in release 1.0. The ECO stage repairs hold to 8 ps on the flow's extraction, and sign-off reads the worst path (an ingress fill register into a staging macro) up to 6.7 ps worse.
+* Electrical repair places 2,649 buffers, mostly on the selects of wide multiplexers that one register drives (180 to 256 pins each). The cut is a duplicated select register in the RTL, which this release does not change (run record of R18 to R27, section 4).
 * The Liberty views are estimates, because the SRAM macros have a typical view only (integration notes, section 9).
 * The 1,719 hold buffers on port inputs remain. Input budgets count from the register nearest the mean clock arrival, and the derate on the unshared clock path takes most of the hold slack. Clocking the input registers one tree level early saved only 151 of them (run record of R10 to R15).
 * Words 96 to 127 of the 128-word descriptor store are unused, because the requirements fix the store at 128 words and DEPTH is 96.
@@ -87,7 +92,7 @@ The block builds from its own checkout with the installed tools. The tools used 
 | `make repair-classes` | the repair cells of a layout by stage, check, hold scene and path class |
 | `make model` | the Murphi models of the ordering protocol (not in CI; needs the Debian package rumur) |
 
-Each stage saves its database and is redone only when the content of its inputs changes. Build results go to `build/`, which is never committed. In R17 the flow to GDS, the sign-off run and the own checks took 50.6 minutes on this machine, and `make views` 38 s. CI takes about 9 minutes.
+Each stage saves its database and is redone only when the content of its inputs changes. Build results go to `build/`, which is never committed. In R26 the flow to GDS, the sign-off run and the own checks took 48.1 minutes on this machine, and `make views` 36 s. CI takes about 9 minutes.
 
 ## Documents
 
