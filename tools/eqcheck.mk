@@ -7,13 +7,14 @@ EQCHECK_TOP     ?= boxfish_mte
 EQCHECK_THREADS ?= 4
 EQCHECK_REMOVED ?= scan_out
 EQCHECK_STAGES  ?= build/boxfish_mte/synth/stages
+EQCHECK_METAL   ?= build/boxfish_mte/metal/boxfish_mte.v
 EQCHECK_PLACED  ?= build/boxfish_mte/place/boxfish_mte.v
 EQCHECK_SYNTH   ?= build/boxfish_mte/synth/boxfish_mte.v
 
-# The placed netlist is chosen when the recipe runs, because the flow may write
-# it earlier in the same make call. Until the flow places, the synthesized one
-# stands in.
-EQCHECK_NETLIST ?= $$(test -f $(EQCHECK_PLACED) && echo $(EQCHECK_PLACED) || echo $(EQCHECK_SYNTH))
+# The last netlist is chosen when the recipe runs, because the flow may write
+# it earlier in the same make call: the metal-only change's once it stands,
+# else the placed one, and until the flow places, the synthesized one.
+EQCHECK_NETLIST ?= $$(for n in $(EQCHECK_METAL) $(EQCHECK_PLACED); do test -f $$n && { echo $$n; exit; }; done; echo $(EQCHECK_SYNTH))
 
 # RTL and libraries
 EQCHECK_RTL     := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
