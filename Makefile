@@ -248,7 +248,7 @@ picture-route: $(BUILD)/route/$(DESIGN).png
 
 # The README's picture is the final layout, scaled down.
 .PHONY: doc-picture
-doc-picture: $(BUILD)/eco/$(DESIGN).png
+doc-picture: $(BUILD)/metal/$(DESIGN).png
 	convert $< -resize 400x -colors 64 -strip doc/img/$(DESIGN)_routed.png
 
 # Spare groups are outlined in yellow. The drawing must end in .png, or the
@@ -270,23 +270,26 @@ $(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).odb scripts/picture.tcl
 # Sign-off
 # ============================================================================
 
-# The whole run takes about 20 minutes and most of the machine's memory, so
+# The whole run takes about 45 minutes and up to 36 GB of memory, so
 # only one runs at a time. Between layouts the slack and electrical checks
 # alone serve.
 SIGNOFF_OUT   ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
 
+# The layout signed off is the metal-only change on the base (scripts/metal_eco.mk).
+SIGNED_GDS    ?= $(BUILD)/metal/$(DESIGN).gds
+
 .PHONY: signoff signoff-slack own-checks
-signoff: $(BUILD)/eco/$(DESIGN).gds
+signoff: $(SIGNED_GDS)
 	status=0; signoff run signoff/$(DESIGN).toml -j 4 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 # The project's own checks of what sign-off does not measure, each beside its
 # bad case. A miss that stands in signoff/pending under the check's key is
 # shown as open and does not fail the run.
-OWN_CHECKS      := reset-check scan-flush layout-report views wire-rc stage-margins repair-classes
+OWN_CHECKS      := reset-check scan-flush layout-report views wire-rc stage-margins repair-classes base-check equiv
 OWN_BAD_CHECKS  := reset-check-bad scan-flush-bad layout-report-bad cell-kinds-bad views-check-bad wire-rc-bad stage-margins-bad \
-                   stage-margins-hold-bad repair-classes-bad
+                   stage-margins-hold-bad repair-classes-bad base-check-bad metal-bad metal-routes-bad metal-checks-bad equiv-bad
 OWN_KEYS        := wire-rc=wire_rc_correlation stage-margins=stage_margins
 OWN_LOGS        := $(BUILD)/own_checks
 
@@ -306,7 +309,7 @@ own-checks:
 		fi; \
 	done; exit $$failed
 
-signoff-slack: $(BUILD)/eco/$(DESIGN).gds
+signoff-slack: $(SIGNED_GDS)
 	signoff run signoff/$(DESIGN).toml --only slack,electrical -j 4 --out build/signoff/slack
 
 # ============================================================================

@@ -233,3 +233,57 @@ or given other values before they serve another block.
 * ``scripts/early.mk``, ``scripts/sim_checks.mk`` and the equivalence make
   include in ``tools/`` default to the paths of ``boxfish_mte``.
 * The reset check's testbench is written for this block's ports.
+
+7 Spare cells and metal-only changes
+====================================
+
+A block that may need a fix after its base layers are made carries spare
+cells from ``block(spare_kinds)``, ``block(spare_reach)``,
+``block(spare_dense_units)`` and ``block(spare_high_inputs)``. The
+placement stage creates them after the first global placement, as groups
+``spare_NN`` of cells ``spare_NN_KIND`` with tie nets ``spare_NN_low`` and
+``spare_NN_high``, fixes them on free sites and puts the spare flops on the
+scan chains before stitching. ``make layout-report`` counts them by kind
+and use, and checks the groups, the reach and the flops.
+
+A metal-only change on a signed-off base is made in the steps below. The
+change is Boxfish-MTE's release 1.2.1 on release 1.2's base.
+
+1. Release the base: ``make signoff SIGNOFF_FLAGS=--record`` from a clean
+   checkout, then ``make base-identity``, which writes the digests of the
+   base DEF and of its GDS (written without time stamps), the thread count
+   and the step versions to ``build/<block>/eco/base_identity.txt``. They
+   go into the releases table (``runs/releases.rst``) as a literal block
+   that starts with ``release NAME`` and holds one ``def``, ``gds``,
+   ``threads`` and ``versions`` line each.
+2. Write the change file ``flow/<block>/change_<release>.txt``. Its
+   statements, one a line, are ``cell LABEL KIND ANCHOR`` (the nearest
+   unused spare of KIND to a port, cell or pin, within the reach),
+   ``net NAME``, ``rename NET NAME``, ``port PORT NET``, ``pin CELL/PIN
+   NET`` and ``route NET ...``, which names every net whose pins change,
+   with ``ties(LABEL)`` for the tie nets that a taken spare leaves. Name
+   the file in ``CHANGE`` and the base release in ``BASE_RELEASE``.
+3. ``make metal`` rebuilds the base from the same committed inputs at the
+   recorded thread count and runs ``make base-check``, which stops unless
+   both digests equal the recorded ones. The stage then takes the spares,
+   reconnects them, removes the wires of the named nets, routes those nets
+   alone with every other net held as special wiring, splices the routes
+   into the base, checks the splice, the wiring and the router's markers,
+   and extracts. It stops on a missing spare, on route lines that differ
+   from the nets whose pins change, and on a bad splice. Its results are
+   in ``build/<block>/metal/``.
+4. Point the sign-off configuration's ``files.def`` and ``files.gds`` at
+   the stage's DEF and GDS, and give it a ``[frozen]`` section whose start
+   is the base DEF, keeping logic, placement, base layers, clock tree,
+   ports, pins, pin order and outline, and the layers above the change's
+   wires. Sign-off's frozen figures must show no cell added, removed,
+   resized or moved, and ``nets_rerouted`` equal to the route lines' nets.
+5. Judge hold on sign-off's extraction: the stage adds no cell and cannot
+   mend hold, and the flow's extraction reads the ECO layout's hold about
+   5 ps better than sign-off.
+6. ``make views`` then writes the hand-off views from the stage's layout,
+   and ``make equiv`` proves the stage's netlist against the RTL.
+
+Each base-layer input of the flow (the set-up, the library's stage scripts,
+the hooks, the constraints, the RTL and the GDS writer) must stay as the
+base release had it, or the base check stops the build.

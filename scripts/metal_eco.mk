@@ -20,9 +20,11 @@ metal_env = FLOW_TECH=$(TECH) FLOW_SETUP=$(SETUP) FLOW_BLOCK_DIR=$(BLOCK_DIR) FL
 
 metal: $(METAL_OUT)/$(DESIGN).gds
 
-# The base is never rebuilt from here, because a metal-only change has to
-# start from the layout whose base layers are already made.
-metal-inputs:
+# A metal-only change has to start from the layout whose base layers are
+# already made. The flow builds the base, and the stage runs only once it
+# equals by content the base of release $(BASE_RELEASE) that the releases
+# table records.
+metal-inputs: base-check
 	@for file in $(BASE_DB) $(BASE_DEF) $(CHANGE); do \
 		test -f $$file || { echo "metal: $$file is missing" >&2; exit 1; }; \
 	done

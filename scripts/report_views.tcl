@@ -231,29 +231,15 @@ if {[info exists ::env(FLOW_CHECK_CORNER)]} {
     }
     set_input_transition [lindex $clock_slews 0] [get_ports clk]
 
-    # The model's input checks are written with every output at its rated
-    # load, and an output wire that also feeds logic inside slows the paths
-    # of the inputs that meet it. Inputs are therefore timed with each output
-    # at its max_capacitance less the pin's own, and outputs afterwards at the
-    # loads set above.
-    set rated_loads {}
-    set channel [open $view_lib r]
-    set lib_pin ""
-    while {[gets $channel text] >= 0} {
-        regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $text -> lib_pin
-        if {[regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $text -> rated]
-            && [dict exists $model pins $lib_pin capacitance]} {
-            dict set rated_loads $lib_pin [expr {max(0.0, $rated - [dict get $model pins $lib_pin capacitance])}]
-        }
-    }
-    close $channel
-    if {![dict size $rated_loads]} {
-        error "views: no output of the $corner model has a max_capacitance"
-    }
-    # Figures of the sampled ports, inputs first
+    # Every output carries the load of its table's first point, inputs and
+    # outputs alike. Each NIC port that the block drives has the pin as its
+    # only load since release 1.2.1, so the model's input checks, written
+    # with the outputs at their rated load, no longer depend on that load.
     set figures {}
-    dict for {name load} $rated_loads {
-        set_load $load [get_ports $name]
+    dict for {port direction} $samples {
+        if {$direction eq "output" && [dict exists $conditions $port]} {
+            set_load [lindex [dict get $conditions $port] 1] [get_ports $port]
+        }
     }
     dict for {port direction} $samples {
         if {$direction ne "input" || [dict exists $untimed $port]} continue
@@ -269,14 +255,6 @@ if {[info exists ::env(FLOW_CHECK_CORNER)]} {
             [format "hold %s %.3f %s" $port [expr {-[worst_slack $early]}] $condition]]
     }
 
-    dict for {name load} $rated_loads {
-        set_load 0 [get_ports $name]
-    }
-    dict for {port direction} $samples {
-        if {$direction eq "output" && [dict exists $conditions $port]} {
-            set_load [lindex [dict get $conditions $port] 1] [get_ports $port]
-        }
-    }
     dict for {port direction} $samples {
         if {$direction ne "output" || [dict exists $untimed $port]} continue
         set condition [dict get $conditions $port]

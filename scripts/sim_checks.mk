@@ -68,7 +68,7 @@ reset-check-bad:
 # Scan shift of the final netlist
 # ============================================================================
 
-SCAN_FLUSH_NETLIST ?= build/boxfish_mte/eco/boxfish_mte.v
+SCAN_FLUSH_NETLIST ?= build/boxfish_mte/metal/boxfish_mte.v
 SCAN_FLUSH_TOP     ?= boxfish_mte
 SCAN_FLUSH_DIR     := $(SIM_CHECKS_OUT)/scan_flush
 SCAN_FLUSH_LIST    := scripts/scan_flush/scan_flush.f

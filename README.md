@@ -83,9 +83,10 @@ The block builds from its own checkout with the installed tools. The tools used 
 | `make ci` | the test command: sign-off's lock, design, bench and mutants checks, the reset check, the lockstep against release 1.0 with its bad cases, the flow through placement with its floorplan, scan and constraint checks, the equivalence proof of the placed netlist with its bad case, and the early sign-off |
 | `make place` | synthesis, floorplan, scan insertion and placement |
 | `make eco` | the whole flow to GDS: clock tree, routing, final extraction and the ECO round on the routed database |
-| `make signoff` | the whole flow, then the whole sign-off run and the project's own checks (`make own-checks`) |
-| `make views` | the hand-off views: GDS, abstract LEF, Liberty at SS, TT and FF (one session each), netlist, SPEF and SDCs, read back by the views check |
-| `make equiv`, `make equiv-bad` | the equivalence proof of the placed netlist against the RTL, and its bad case |
+| `make metal` | the base, checked against release 1.2's digests (`make base-check`), then the metal-only change of `flow/boxfish_mte/change_1_2_1.txt` on it |
+| `make signoff` | the whole flow with the metal-only change, then the whole sign-off run, with the frozen check against the base, and the project's own checks (`make own-checks`) |
+| `make views` | the hand-off views of the metal-only stage's layout: GDS, abstract LEF, Liberty at SS, TT and FF (one session each), netlist, SPEF and SDCs, read back by the views check |
+| `make equiv`, `make equiv-bad` | the equivalence proof of the last netlist (the metal-only stage's, else the placed one) against the RTL, and its bad case |
 | `make wire-rc`, `make stage-margins` | the two flow results, after a whole sign-off run |
 | `make unit-sizes` | synthesis of each unit alone, for the planned size |
 | `make lockstep` | release 1.0's RTL (from f5cd651) beside the current RTL over all twelve bench runs, every output port compared every cycle |
