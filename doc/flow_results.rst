@@ -623,6 +623,30 @@ cells at a margin of 60 ps were 3,475 (354 setup, 305 remapping, 2,686
 hold and 130 electrical, ``make repair-classes`` on R25), against 3,561
 in R17 at 90 ps.
 
+The release run R26 of release 1.2 (commit 18ea4d5) measured the stages
+with these margins as below, in ps. Every margin held, and the routing
+stage's re-timed worst slack was within the check's 1.5 ps of its report.
+The tree stage's spread
+over these endpoints was 14.1 ps against the final extraction, so the rule
+applied to R26 alone would ask 65 ps; the margin is judged by its cover,
+which holds with 26.9 ps to spare, and each setting gives another layout
+(section 4.4). The release run R27 of release 1.2.1 has the same base
+stages.
+
+=================== ========= ========= ========== ======== =========
+Stage               Check     Against   Optimism   Margin   Verdict
+=================== ========= ========= ========== ======== =========
+Clock tree          setup     final     +33.1      60       covered
+Routing             setup     final     +11.8      40       covered
+Clock tree          setup     sign-off  +4.8       60       covered
+Routing             setup     sign-off  -8.3       40       covered
+ECO                 setup     sign-off  -10.9      0        covered
+ECO                 hold      sign-off  +6.7       8        covered
+=================== ========= ========= ========== ======== =========
+
+On R26's routed wires 87.08% of loads had their wire delay within 10% of
+OpenRCX, so the delay target of section 3 stays missed on release 1.2.
+
 5 Runs
 ======
 
