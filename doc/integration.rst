@@ -17,13 +17,14 @@ once for each DDR5-6400 channel. It is one flat ASAP7 block of
 The protocols of its ports are given in the Boxfish-MTE interface
 specification.
 
-This document describes release 1.1 (commit c90fd95). Its figures were
-measured in the release run R17, which is ``make signoff
+This document describes release 1.2.1 (commit 2f8552e), a metal-only
+change on the base layers of release 1.2 (commit 18ea4d5). Its figures were
+measured in the release run R27, which is ``make signoff
 SIGNOFF_FLAGS=--record`` from a clean checkout of that commit followed by
 ``make views``, and each names the check or make target of that run that
-produced it. Release 1.1 keeps release 1.0's function, ports, outline,
-pins, M7 band and supply straps, and section 11 lists what changed for
-integration.
+produced it. Releases 1.2 and 1.2.1 keep release 1.0's function, ports,
+outline, pins, M7 band and supply straps, and sections 11 and 12 list what
+changed for integration.
 
 1.1 Instantiation
 -----------------
@@ -105,18 +106,18 @@ clock ``core_clk`` has a period of 1.25 ns, and the scan shift clock
 and the transport block run on the same clock, and no port crosses a domain.
 
 The insertion delay from ``clk`` to the registers is given below, as
-measured by sign-off's clocks check in R17.
+measured by sign-off's clocks check in R27.
 
 ====== =============== ========================= ===========================
 Corner Conditions      Mean register arrival     Port-register skew
 ====== =============== ========================= ===========================
-SS     0.63 V, 100 C   307.6 ps                  19.4 ps
-TT     0.70 V, 25 C    227.5 ps                  18.1 ps
-FF     0.77 V, 0 C     181.9 ps                  18.2 ps
+SS     0.63 V, 100 C   317.2 ps                  24.7 ps
+TT     0.70 V, 25 C    235.6 ps                  19.5 ps
+FF     0.77 V, 0 C     189.1 ps                  19.5 ps
 ====== =============== ========================= ===========================
 
-At SS the register arrivals lie between 296.5 and 327.8 ps
-(``make layout-report``, R17). The port-register skew limit is 62.5 ps,
+At SS the register arrivals lie between 294.4 and 339.2 ps
+(``make layout-report``, R27). The port-register skew limit is 62.5 ps,
 which is 5% of the period.
 
 The port budgets of section 5 count from the mean register arrival. The top
@@ -173,7 +174,7 @@ engine must be reset by the same signal. A reset of the engine alone, with
 its partners running, is not supported.
 
 The reset check (``make reset-check``) starts the RTL from an unknown state
-and holds ``rst_n`` low for exactly one edge, the shortest reset. In R17 it
+and holds ``rst_n`` low for exactly one edge, the shortest reset. In R27 it
 passed 149 of 149 checks with no assertion fired, and reset ended in cycle
 4. The bench never drives a shorter reset, since none exists.
 
@@ -181,23 +182,23 @@ passed 149 of 149 checks with no assertion fired, and reset ended in cycle
 ======
 
 The scan structure is given below. Chain lengths were traced on the routed
-netlist by ``make scan-flush`` in R17, which also shifted each chain over
+netlist by ``make scan-flush`` in R27, which also shifted each chain over
 its full length in the simulator. Shift timing is from sign-off's slack
-check in R17.
+check in R27.
 
 ===================== =====================================================
 Item                  Value
 ===================== =====================================================
 Chains                8, from ``scan_in[i]`` to ``scan_out[i]``
-Scan flops            25,753 ``SDFHx1_ASAP7_75t_L``
-Chain length          3,219 flops (chains 0 to 6), 3,220 (chain 7)
+Scan flops            25,811 ``SDFHx1_ASAP7_75t_L``, 58 of them spares
+Chain length          3,226 flops (chains 0, 1, 3, 4, 6), 3,227 (2, 5, 7)
 SRAM macros           not on the chains
 Shift clock           ``scan_clk`` on ``clk``, 10 ns (100 MHz)
 ``scan_en``           high in shift, low in operation and capture
 Capture               functional clock (1.25 ns) with ``scan_en`` low
-One load              3,220 shifts, 32.2 us
-Shift setup slack     +5.34 ns at SS
-Shift hold slack      +4.8 ps at FF
+One load              3,227 shifts, 32.3 us
+Shift setup slack     +5.31 ns at SS
+Shift hold slack      +2.3 ps at FF
 ===================== =====================================================
 
 ``scan_en`` drives a buffer tree and the test enables of the clock gates,
@@ -236,9 +237,9 @@ the ``func`` mode.
 the clock gates of the egress output stage in the cycle in which it is
 sampled, within the same 500 ps budget.
 
-Sign-off's slack check in R17 found no failing path in either mode at the
-three corners. The worst output had 287.8 ps of setup slack at SS
-(``sc0_wd_data[204]``) and 37.9 ps of hold slack at FF (``sc0_wd_data[74]``).
+Sign-off's slack check in R27 found no failing path in either mode at the
+three corners. The worst output had 266.8 ps of setup slack at SS
+(``sc0_wd_data[204]``) and 44.6 ps of hold slack at FF (``egr_tuser[5]``).
 
 6 Pins
 ======
@@ -272,7 +273,7 @@ east of the block, across the memory spine.
 A vertical band of M7 over the two staging-macro columns is kept free for
 the top level, which routes the other engines' subchannel buses through it.
 Its position and free tracks are given below (``make layout-report`` and
-``make views``, R17).
+``make views``, R27).
 
 ============================== ============================================
 Item                           Value
@@ -297,7 +298,7 @@ obstructions, and may route no other layer over the block.
 8.1 Supply pins
 ---------------
 
-The block's supply pins are its M9 straps, as listed below from R17's
+The block's supply pins are its M9 straps, as listed below from R27's
 abstract LEF, which the views check found equal to release 1.0's. The grid inside the block uses M8 and M9, with rails on M1
 and M2. The top level connects its grid to these pins and runs no wire over
 the block on M8 or M9.
@@ -312,7 +313,7 @@ VSS    M9      16      1.0 um  10.0 um  3.08 to 153.08 um  1.04 to 257.08 um
 8.2 Power in the workload run
 -----------------------------
 
-The power of the block is given below, from sign-off's power check in R17.
+The power of the block is given below, from sign-off's power check in R27.
 It was computed at TT in the ``func`` mode at 1.25 ns, from the activity of
 the bench's workload test over 39.4 us. The activity comes from a run
 without cell delays, so glitch power is left out.
@@ -322,16 +323,17 @@ Part                           Power
 ============================== ============
 SRAM macros                    40.0 mW
 Registers                      9.2 mW
-Clock network                  5.8 mW
-Other logic                    5.2 mW
-Total                          60.2 mW
+Clock network                  5.7 mW
+Other logic                    5.1 mW
+Total                          60.1 mW
 Of it, leakage                 1.3 mW
+Of it, spare cells             0.06 mW
 ============================== ============
 
 8.3 Static IR drop
 ------------------
 
-The drop inside the block was measured by sign-off's IR check in R17. The
+The drop inside the block was measured by sign-off's IR check in R27. The
 check is static, with the workload power and ideal supplies at the 16 M9
 straps of each net. The block's limit is 2.5% of the 0.7 V supply on each
 rail, which is 17.5 mV.
@@ -339,24 +341,26 @@ rail, which is 17.5 mV.
 The drops of the block and of the top level add. Of a 2.5% budget for each
 rail, the block holds the share that release 1.0 set, and the top level
 must hold its drop to the block's M9 pins within the rest. The shares and
-release 1.1's drops are given below.
+release 1.2.1's drops are given below.
 
 ====== ======== ============ ====================== ========================
-Rail   Share    Drop in R17  Left for the top level  Worst point (um)
+Rail   Share    Drop in R27  Left for the top level  Worst point (um)
 ====== ======== ============ ====================== ========================
 VDD    0.88%    5.76 mV      11.32 mV, 1.62%         126.3, 129.3
 VSS    0.90%    6.29 mV      11.21 mV, 1.60%         126.3, 128.9
 ====== ======== ============ ====================== ========================
 
-Both worst points lie at the descriptor store's supply pins. The macro
+Both worst points lie at the descriptor store's supply pins. The spare
+cells' share of the drop there is about 0.01 mV (Boxfish-MTE design plan,
+section 8). The macro
 power and the drop are estimates, because the macros have typical-corner
 views only.
 
 9 Views
 =======
 
-``make views`` writes the views below from the ECO stage's layout and its
-extracted parasitics. Each Liberty view was written in a separate session,
+``make views`` writes the views below from the metal-only stage's layout
+and its extracted parasitics. Each Liberty view was written in a separate session,
 with the cell libraries of its corner alone and the macros' single view.
 
 .. list-table::
@@ -409,27 +413,28 @@ macro is therefore an estimate.
 
 The worst clock-to-output time of each Liberty view, measured from ``clk``
 with the insertion delay included, is given below (views check of
-``make views``, R17).
+``make views``, R27).
 
 ====== ============ ============
 View   Late         Early
 ====== ============ ============
-SS     566.6 ps     550.5 ps
-TT     409.9 ps     398.8 ps
-FF     323.0 ps     314.3 ps
+SS     563.4 ps     547.6 ps
+TT     411.6 ps     400.2 ps
+FF     323.4 ps     314.7 ps
 ====== ============ ============
 
-In R17 the views check passed 30 of 30 items, among them the abstract's
+In R27 the views check passed 30 of 30 items, among them the abstract's
 outline, pins, M7 band and supply straps against release 1.0's. Each view was read back with
 all ports, and all 1,854 arcs of the FF view were faster than in the SS
 view.
 
 The views check times the block on its extracted parasitics at each corner,
 in a session with that corner's libraries alone, with a propagated clock,
-zero port delays and the table's first slew and load. Inputs are timed with
-every output at its rated load (its ``max_capacitance`` less the pin's own),
-as the model's input checks are written, because the ``egr_tvalid`` and
-``ing_tready`` output wires also feed logic inside the block. For 20 sampled ports
+zero port delays and the table's first slew and load, inputs and outputs
+alike. Since release 1.2.1 each output net has its pin as its only load, so
+the model's input checks, which the writer computes with the outputs at
+their rated load, hold at the ports' own loads too (section 12). For 20
+sampled ports
 (the first, middle and last of each interface and direction) the setup,
 hold and clock-to-output figures of each Liberty view agree with that timing
 within 2 ps. The views carry no on-chip variation derate, because the
@@ -446,45 +451,94 @@ The items below are open on the released block.
 * Wire RC correlation. The layer values used before routing are fitted to
   sign-off's OpenRCX extraction and put the total wire capacitance 1.94%
   below it, within its 5% target. 86.22% of loads have their wire delay
-  within 10% of OpenRCX, against a target of 90% (``make wire-rc``, R17),
+  within 10% of OpenRCX, against a target of 90% (87.08% in ``make
+  wire-rc``, R27; 86.22% in R17),
   because each net's coupling to its neighbours varies more than any
   per-layer value can follow (Boxfish-MTE flow results, section 3.6). The
   views rest on extraction and not on the estimate.
-* Hold slack. The worst hold slack at FF is 4.8 ps, against 10.2 ps in
-  release 1.0, because hold repair now mends only the ends under its
-  margin.
+* Hold slack. The worst hold slack at FF is 2.3 ps (R27), against 4.8 ps
+  in release 1.1 and 10.2 ps in release 1.0, on an ingress fill register
+  into a staging macro. Hold repair mends only the ends under its margin of
+  8 ps on the flow's extraction, which reads that path up to 6.7 ps better
+  than sign-off.
 * Unused descriptor words. The descriptor store has the 128 words that the
   requirements give it, and each request's word is the one of its table
   entry, so words 96 to 127 are never used. In release 1.1 they have no
   logic of their own.
 
-11 Changes from release 1.0
+11 Changes from release 1.1
 ===========================
 
-Release 1.1 drops into the place that chip integration holds for release
-1.0. Its function, clock, corners, port budgets, outline, pins, M7 band and
-supply straps are unchanged, and the views check compares its abstract with
-1.0's item by item. The figures that changed are listed below, from the
-release runs R09 and R17.
+Releases 1.2 and 1.2.1 drop into the place that chip integration holds for
+releases 1.0 and 1.1. Their function, clock, corners, port budgets,
+outline, pins, M7 band and supply straps are unchanged, and the views check
+compares each abstract with 1.0's item by item. Release 1.2 adds spare
+cells to the base layers, and release 1.2.1 changes the metal layers alone.
+The figures that changed are listed below, from the release runs R17, R26
+and R27.
 
-=============================== ============== ==============
-Figure                          1.0 (R09)      1.1 (R17)
-=============================== ============== ==============
-Cells at synthesis              75,515         66,769
-Placed standard cells           92,761         76,491
-Clock tree buffers              2,584          2,021
-Setup repair and remapping      6,759          733
-Hold repair                     7,464          3,301
-Electrical repair               49             2,624
-Placed utilization              52.7%          49.3%
-Power, workload run             60.7 mW        60.2 mW
-Static drop, VDD and VSS        0.88%, 0.90%   0.82%, 0.90%
-Mean clock latency, SS          326 ps         308 ps
-Setup slack, func at SS         +247.7 ps      +201.5 ps
-Hold slack, FF                  +10.2 ps       +4.8 ps
-Scan flops, chain length        26,385, 3,299  25,753, 3,220
-=============================== ============== ==============
+=============================== ============== ============== ==============
+Figure                          1.1 (R17)      1.2 (R26)      1.2.1 (R27)
+=============================== ============== ============== ==============
+Cells at synthesis              66,769         66,769         66,769
+Placed standard cells           76,491         77,243         77,243
+Spare cells, unused             --             638            636
+Clock tree buffers              2,021          2,064          2,064
+Hold repair                     3,301          3,511          3,511
+Electrical repair               2,624          2,649          2,649
+Placed utilization              49.3%          49.5%          49.5%
+Power, workload run             60.2 mW        60.1 mW        60.1 mW
+Static drop, VDD and VSS        0.82%, 0.90%   0.82%, 0.898%  0.82%, 0.898%
+Mean clock latency, SS          308 ps         317 ps         317 ps
+Setup slack, func at SS         +201.5 ps      +265.5 ps      +266.8 ps
+Hold slack, FF                  +4.8 ps        +2.3 ps        +2.3 ps
+Scan flops, chain length        25,753, 3,220  25,811, 3,227  25,811, 3,227
+=============================== ============== ============== ==============
 
-The area freed shows as lower utilization. By the rule that set 1.0's
-outline (48% utilization at 1.6 to 1), release 1.1's cells and macros at
-floorplan would give an outline of about 157.8 um by 252.5 um.
+Release 1.0's figures are in the integration notes of release 1.1 (commit
+c90fd95), section 11.
+
+12 Spare cells and the change of release 1.2.1
+==============================================
+
+Release 1.2's base layers hold 58 groups of 11 spare cells (Boxfish-MTE
+design plan, section 7.5): an ``INVx1``, ``INVx2``, ``BUFx2``, ``BUFx4``,
+``NAND2x1``, ``NOR2x1``, ``AOI22x1``, ``OAI22x1``, a scan flop and two tie
+cells each, named ``spare_NN_KIND``. Every placed cell lies within 31.8 um
+of a group. The spare flops are on the scan chains, so a top-level test
+program sees 58 more flops than the RTL has. Spare gates draw leakage only,
+and the spare flops' clock pins 0.058 mW.
+
+Release 1.2.1 drives ``egr_tvalid`` and ``ing_tready`` from a spare
+``BUFx4`` each (``spare_03_buf4`` and ``spare_43_buf4``), so that each port
+net has its pin as its only load, and the logic inside keeps the old net.
+No cell was added, removed or moved, and 6 nets were routed again
+(sign-off's frozen check in R27). 636 spare cells remain unused: 58 of
+each kind but the ``BUFx4``, of which 56 remain.
+
+For integration, the clock-to-output of the two ports grew by the buffer,
+and the Liberty input check of ``egr_tready`` lost the rated load of those
+outputs' internal wires. The figures below are from the views check of
+R26 (release 1.2) and R27 (release 1.2.1), in ps.
+
+====== ============== ======= ======= ======= =======
+Corner Port           Figure  1.2     1.2.1   Change
+====== ============== ======= ======= ======= =======
+SS     ``egr_tvalid`` late    432.6   480.9   +48.3
+SS     ``ing_tready`` late    411.7   461.5   +49.9
+SS     ``egr_tready`` setup   33.9    26.2    -7.7
+TT     ``egr_tvalid`` late    314.2   347.4   +33.3
+TT     ``ing_tready`` late    301.9   335.7   +33.8
+TT     ``egr_tready`` setup   9.4     5.1     -4.3
+FF     ``egr_tvalid`` late    246.0   271.5   +25.5
+FF     ``ing_tready`` late    237.9   263.7   +25.8
+FF     ``egr_tready`` setup   -3.1    -5.7    -2.6
+====== ============== ======= ======= ======= =======
+
+Both outputs keep more than 260 ps of their 750 ps inside budget at SS. In
+release 1.2 the ``egr_tready`` setup check of the SS view was 7.6 ps
+pessimistic at the ports' own loads, because the writer puts every output
+at its rated load and the ``egr_tvalid`` wire also fed the take logic; in
+release 1.2.1 the views check finds every sampled input check within
+0.01 ps of the block's own timing at the ports' own loads, and every figure
+within 0.86 ps.

@@ -235,3 +235,69 @@ Not run in R26: the model check of the ordering protocol (``make model``),
 the lockstep against release 1.0 and the equivalence proof of the placed
 netlist (both in CI), and any reading of the views by another tool than the
 router that wrote them.
+
+6 R27: release run of 1.2.1
+===========================
+
+Release 1.2.1 is commit 2f8552e. ``make signoff SIGNOFF_FLAGS=--record``
+ran from a clean checkout of it with the locked limits beside it, followed
+by ``make views`` and ``make doc-picture``. The build made release 1.2's
+base again at 8 threads, and ``make base-check`` found its DEF and GDS
+equal by content to the digests that the releases table records for 1.2
+before the metal-only stage ran. The stage took ``spare_03_buf4`` for
+``egr_tvalid`` and ``spare_43_buf4`` for ``ing_tready``, routed the 6 nets
+of the change file alone, and passed its splice, wiring and router-marker
+checks. A candidate run of the same layout on the working tree of
+2f8552e, before that commit, had also passed all 30 checks.
+
+Sign-off ended SIGNOFF PASS with 29 checks passed; antenna, rebuilt,
+levels, faults and record had nothing to judge. The frozen check passed 12
+of 12 items against the base DEF, with these figures:
+
+=================== ======= ==========================================
+Figure              R27     Against
+=================== ======= ==========================================
+cells_added         0       none allowed
+cells_removed       0       none allowed
+cells_resized       0       none allowed
+cells_moved         0       none allowed
+nets_rerouted       6       6 nets named by the change file's route
+                            lines (``egr_tvalid``, ``egr_tvalid_core``,
+                            ``ing_tready``, ``ing_tready_core`` and the
+                            tie nets ``spare_03_low``, ``spare_43_low``)
+=================== ======= ==========================================
+
+=================================== ============== ==============
+Figure                              R26 (1.2)      R27 (1.2.1)
+=================================== ============== ==============
+Placed standard cells               77,243         77,243
+Spare cells unused                  638            636
+Power, workload run                 60.1124 mW     60.1129 mW
+Static drop, VDD and VSS            0.82%, 0.898%  0.82%, 0.898%
+Setup slack, func at SS             +265.5 ps      +266.8 ps
+Hold slack, FF, both modes          +2.27 ps       +2.26 ps
+Setup slack, scan shift             +5.31 ns       +5.31 ns
+Port skew                           24.7 ps        24.7 ps
+Mutants, control mutants            96.7%, 100%    96.7%, 100%
+Line and branch coverage            100%, 98.9%    100%, 98.9%
+Wire length                         815.2 mm       815.3 mm
+=================================== ============== ==============
+
+Hold was judged on sign-off's extraction: the worst path is the one of
+R26, away from the change, and lost 0.01 ps.
+
+Every own check passed with its bad case, except ``wire-rc``, which stands
+open under ``wire_rc_correlation`` in signoff/pending. The own checks now
+include ``base-check`` with ``base-check-bad`` (one changed digit of the
+GDS digest stops it), ``equiv`` on the metal-only stage's netlist
+(EQUIVALENT) with ``equiv-bad`` (NOT-EQUIVALENT on one changed gate), and
+the stage's bad cases ``metal-bad``, ``metal-routes-bad`` and
+``metal-checks-bad``. The views were written from the metal-only layout,
+and the views check passed 30 of 30 items, timing the inputs at the ports'
+own loads: every sampled input check agreed with the block within 0.01 ps
+and every port figure within 0.86 ps at the three corners (integration
+notes, section 12). The excerpt of the report is signoff_r27.txt.
+
+Not run in R27: the model check of the ordering protocol, the lockstep
+against release 1.0 (in CI), and any reading of the views by another tool
+than the router that wrote them.

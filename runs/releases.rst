@@ -23,27 +23,30 @@ Release Commit   Run        Verdict          Record
 1.0     f5cd651  R09        SIGNOFF PASS     runs README, section 4
 1.1     c90fd95  R17        SIGNOFF PASS     R17 record
 1.2     18ea4d5  R26        SIGNOFF PASS     R18 to R27 record, section 5
+1.2.1   2f8552e  R27        SIGNOFF PASS     R18 to R27 record, section 6
 ======= ======== ========== ================ ================================
 
 2 Rebuilding a release
 ======================
 
 The commands below rebuild a release from a clean clone, with its commit
-from the table (18ea4d5 for release 1.2, c90fd95 for release 1.1, f5cd651
+from the table (2f8552e for release 1.2.1, 18ea4d5 for release 1.2, c90fd95 for release 1.1, f5cd651
 for release 1.0). The
 locked sign-off limits must stand beside the checkout, as for every sign-off
 run.
 
 .. code-block:: sh
 
-   git checkout 18ea4d5
+   git checkout 2f8552e
    make signoff SIGNOFF_FLAGS=--record
    make views
 
-Release 1.2 is current. It keeps release 1.0's function, clock, corners,
-port budgets, outline, pins, M7 band and supply straps, takes 1.0's and
-1.1's place at the top level, and carries 58 groups of spare cells in its
-base layers for metal-only changes.
+Release 1.2.1 is current. It is a metal-only change on release 1.2's base
+layers, and its build rebuilds that base and stops unless it equals the
+record of section 3. Releases 1.2 and 1.2.1 keep release 1.0's function,
+clock, corners, port budgets, outline, pins, M7 band and supply straps,
+take 1.0's and 1.1's place at the top level, and carry 58 groups of spare
+cells in their base layers for metal-only changes (636 unused in 1.2.1).
 
 3 Base identity
 ===============

@@ -7,10 +7,10 @@ boxfish_mte,core_area_um2,40733
 boxfish_mte,die_area_um2,41634.2
 boxfish_mte,excepted_endpoints,0
 boxfish_mte,exceptions,1
-boxfish_mte,hold_slack_ns,0.002271
+boxfish_mte,hold_slack_ns,0.002258
 boxfish_mte,period_ns,1.25
-boxfish_mte,power_mw,60.1124
-boxfish_mte,setup_slack_ns,0.265462
+boxfish_mte,power_mw,60.1129
+boxfish_mte,setup_slack_ns,0.266792
 boxfish_mte,synth_cells,66769
 boxfish_mte,timed_endpoints,134511
-boxfish_mte,wire_length_um,815245
+boxfish_mte,wire_length_um,815268

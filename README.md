@@ -2,13 +2,15 @@
 
 Boxfish-MTE (`boxfish_mte`) is the remote-memory target engine of a far-memory NIC. It takes 4 KB page reads and write-backs from up to 64 remote clients on a 256-bit AXI4-Stream port, orders requests that meet on one page, schedules them onto the two subchannel controllers of one DDR5-6400 channel by weighted deficit round-robin, and returns completions on a second 256-bit stream. It is one flat ASAP7 block at 800 MHz with nine SRAM macros (eight 256x64 staging macros and one 128x64 descriptor store).
 
-<img src="doc/img/boxfish_mte_routed.png" width="200" alt="Final layout, release run R26">
+<img src="doc/img/boxfish_mte_routed.png" width="200" alt="Final layout, release run R27">
 
-The picture is the final layout of the release run R26 of release 1.2, drawn by `make doc-picture` with the 58 groups of spare cells outlined in yellow. The staging macros stand as two columns on the centre line under the M7 band kept free for the top level, the descriptor store lies east of them, the NIC ports are on the west edge and the subchannel ports on the east edge.
+The picture is the final layout of the release run R27 of release 1.2.1, drawn by `make doc-picture` with the 58 groups of spare cells outlined in yellow. The staging macros stand as two columns on the centre line under the M7 band kept free for the top level, the descriptor store lies east of them, the NIC ports are on the west edge and the subchannel ports on the east edge.
 
 ## Status
 
-**Release 1.2 is current: commit 18ea4d5**, as the releases table (`runs/releases.rst`) lists it. It is **signed off**: the release run R26, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 18ea4d5 with the locked limits beside it, followed by `make views`, ended SIGNOFF PASS with 28 checks passed, every own check passed but the wire delay target, and the views check passed 30 of 30 items, with the outline, every pin, the M7 band and the M9 straps equal to release 1.0's abstract. The releases table records the digests of its base DEF and GDS for metal-only changes. Later commits prepare release 1.2.1, the first metal-only change on this base, which is not yet signed off, so a build of main is not release 1.2. Release 1.1 (commit c90fd95, R17) and release 1.0 (commit f5cd651, R09) are rebuilt by `git checkout` of their commit and the commands of its README.
+**Release 1.2.1 is current: commit 2f8552e**, as the releases table (`runs/releases.rst`) lists it. It is **signed off**: the release run R27, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 2f8552e with the locked limits beside it, followed by `make views`, ended SIGNOFF PASS with 30 checks passed, among them sign-off's frozen check against release 1.2's base (no cell added, removed, resized or moved, 6 nets rerouted, the 6 that the change file names). The base was rebuilt in that run and found equal by content to release 1.2's recorded DEF and GDS before the change was made. Every own check passed but the wire delay target, and the views check passed 30 of 30 items, with the outline, every pin, the M7 band and the M9 straps equal to release 1.0's abstract. Release 1.2 (commit 18ea4d5, R26), the base, and releases 1.1 (c90fd95, R17) and 1.0 (f5cd651, R09) are rebuilt by `git checkout` of their commit and the commands of its README.
+
+Release 1.2.1 changes the metal layers of release 1.2 alone: `egr_tvalid` and `ing_tready` are driven from a spare buffer each, so that each port net has its pin as its only load, and the Liberty input checks agree with the block's own timing at the ports' own loads. The change is proved equal to the RTL by `make equiv` and by sign-off's equiv and rtl checks (integration notes, section 12).
 
 Release 1.2 has the function, RTL, clock, corners, port budgets, outline, pins, M7 band and supply straps of release 1.1, and adds 58 groups of 11 spare cells (638 cells, 0.83% of the placed cells) in its base layers, so that a later fix can go into the metal layers alone (Boxfish-MTE design plan, section 7.5). The spare flops sit in the scan chains. Placement keeps cells off the rail dead ends beside the macros, which held the VSS drop at 0.898% with the spares in, and the tree stage's setup margin was set again, to 60 ps, from the measured cause of its spread (Boxfish-MTE flow results, section 4.7). The bench gained directed tests that catch two mutants which survived release 1.1's bench.
 
@@ -22,28 +24,28 @@ The table gives each target of the specification with the run that measured it. 
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.25 ns, 30 ps uncertainty | +265.5 ps slack | R26 |
-| Hold at every corner | 8 ps uncertainty | +2.3 ps slack (FF) | R26 |
-| Scan shift clock | 10 ns | +5.31 ns setup | R26 |
-| Ingress rate | at least 990 permille | 1000 | R26 bench |
-| Egress rate | at least 990 permille | 999 | R26 bench |
-| Header to command | at most 12 cycles | 9 | R26 bench |
-| Port skew at port registers | 5% of the period (62.5 ps) | 24.7 ps | R26 |
-| Static IR drop per rail | at most 2.5% | 0.82% VDD, 0.898% VSS | R26 |
-| Power in the workload run | reported | 60.1 mW, 40.0 mW of it in the macros, 0.06 mW in the spares | R26 |
-| DRC and router markers | none beyond a stock block's | 0 and 0 | R26 |
-| Coverage | 90% of lines and branches | 100% and 98.9% | R26 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | R26 |
-| Outline | die area at most 41,635 um2 | 161.298 x 258.120 um, 41,634 um2, 49.5% placed | R26 |
-| Instances | planned 66,769 (about 50,000 in the requirements) | 66,769 at synthesis, 77,243 placed (76,605 without spares) | R26 |
-| SLVT share | at most 32% of instances | 1.5% (fill left out) | `make layout-report`, R26 |
-| Clock-gate coverage | reported | 23,402 of 25,811 registers (58 spare flops ungated), 854 gates | `make layout-report`, R26 |
-| Scan | 8 balanced chains | 8 chains of 3,226 to 3,227 flops, 58 spare flops among them, each flushed | `make scan-flush`, R26 |
-| Shortest reset from an unknown start | one edge, control outputs known, counters at reset values | 149 of 149 checks, no assertion fired | `make reset-check`, R26 |
-| Free M7 tracks in the band | a third of the die's (840) | 864 in the layout, 870 in the abstract LEF | `make layout-report`, `make views`, R26 |
-| Stage margins | each stage's optimism within its margin | setup: tree 33.1 ps (60), routing 11.8 ps (40); hold: ECO 6.7 ps (8) | `make stage-margins`, R26 |
-| Wire RC correlation | capacitance within 5%, 90% of wire delays within 10% | 87.08% of delays within 10% (open) | `make wire-rc`, R26 |
-| Equivalence, placed netlist | proved | equal, and one changed gate found different | `make equiv equiv-bad`, CI |
+| Core clock, setup at SS | 1.25 ns, 30 ps uncertainty | +266.8 ps slack | R27 |
+| Hold at every corner | 8 ps uncertainty | +2.3 ps slack (FF) | R27 |
+| Scan shift clock | 10 ns | +5.31 ns setup | R27 |
+| Ingress rate | at least 990 permille | 1000 | R27 bench |
+| Egress rate | at least 990 permille | 999 | R27 bench |
+| Header to command | at most 12 cycles | 9 | R27 bench |
+| Port skew at port registers | 5% of the period (62.5 ps) | 24.7 ps | R27 |
+| Static IR drop per rail | at most 2.5% | 0.82% VDD, 0.898% VSS | R27 |
+| Power in the workload run | reported | 60.1 mW, 40.0 mW of it in the macros, 0.06 mW in the spares | R27 |
+| DRC and router markers | none beyond a stock block's | 0 and 0 | R27 |
+| Coverage | 90% of lines and branches | 100% and 98.9% | R27 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | R27 |
+| Outline | die area at most 41,635 um2 | 161.298 x 258.120 um, 41,634 um2, 49.5% placed | R27 |
+| Instances | planned 66,769 (about 50,000 in the requirements) | 66,769 at synthesis, 77,243 placed (76,605 without spares) | R27 |
+| SLVT share | at most 32% of instances | 1.5% (fill left out) | `make layout-report`, R27 |
+| Clock-gate coverage | reported | 23,402 of 25,811 registers (58 spare flops ungated), 854 gates | `make layout-report`, R27 |
+| Scan | 8 balanced chains | 8 chains of 3,226 to 3,227 flops, 58 spare flops among them, each flushed | `make scan-flush`, R27 |
+| Shortest reset from an unknown start | one edge, control outputs known, counters at reset values | 149 of 149 checks, no assertion fired | `make reset-check`, R27 |
+| Free M7 tracks in the band | a third of the die's (840) | 864 in the layout, 870 in the abstract LEF | `make layout-report`, `make views`, R27 |
+| Stage margins | each stage's optimism within its margin | setup: tree 33.1 ps (60), routing 11.8 ps (40); hold: ECO 6.7 ps (8) | `make stage-margins`, R27 |
+| Wire RC correlation | capacitance within 5%, 90% of wire delays within 10% | 87.08% of delays within 10% (open) | `make wire-rc`, R27 |
+| Equivalence, last netlist | proved | the metal-only stage's netlist equal, and one changed gate found different | `make equiv equiv-bad`, R27; the placed netlist in CI |
 
 The instance row reads against the planned size of the Boxfish-MTE design plan, section 5.6.2, counted unit by unit from release 1.1's RTL. The requirements gave about 50,000 instances.
 
@@ -64,11 +66,30 @@ Release 1.2's own targets are met as below, against release 1.1's release run R1
 | Stage margins | met | met, tree margin set again | met, tree margin 60 ps (was 90) |
 | Wire RC | C -1.94%, 86.22% of loads | measured and listed; the row stays pending while missed | 87.08% of loads (open) |
 
+Release 1.2.1's own targets are met as below, against release 1.2's release run R26.
+
+| Figure | 1.2 (R26) | 1.2.1 target | 1.2.1 (R27) |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS from a clean checkout with the locked limits and the frozen check against 1.2's base | SIGNOFF PASS, 30 checks, frozen 12 of 12 |
+| Base identity | digests recorded | rebuilt base equal to them by content | DEF and GDS equal (`make base-check` in R27) |
+| Cells at synthesis | 66,769 | 66,769 | 66,769 |
+| Placed standard cells | 77,243 | equal to 1.2's | 77,243 |
+| Spare cells | 638 | 1.2's less those that the change took | 636 unused, 2 `BUFx4` taken |
+| Frozen figures | -- | no cell added, removed or moved; rerouted nets equal the change file's | 0 added, 0 removed, 0 resized, 0 moved; 6 rerouted, 6 named |
+| Power, workload run | 60.11 mW | at most 1.2's plus 0.1 mW | 60.11 mW (+0.0005 mW) |
+| Static drop, VDD and VSS | 0.82%, 0.898% | within 0.88% and 0.90% | 0.82%, 0.898% |
+| Setup, hold, scan shift, port skew, bench, coverage | every limit met | every locked limit met on sign-off's extraction | every limit met; hold +2.3 ps at FF |
+| Mutants | 29 of 30, 20 of 20 | as 1.2 | 29 of 30, 20 of 20 |
+| Liberty input checks, NIC ports | `egr_tready` 7.6 ps pessimistic | within 2 ps at the ports' own loads | within 0.01 ps; every port figure within 0.86 ps |
+| Abstract | equal to 1.0's contract | equal | equal |
+| Stage margins | met | met | met, the same optimism as R26 at every stage |
+| Wire RC | 87.08% of loads | measured and listed | 87.08% of loads on the metal layout (open) |
+
 ## Open items
 
-* Wire RC correlation, delay target. The layer values used before routing are fitted to sign-off's OpenRCX extraction of this block's routed wires, and they meet the capacitance target. The delay target is missed: 87.08% of loads within 10% on R26's routes (86.22% on R17's), and 88.75% at best on R06's, against 90%. Three attempts have been made: fitted resistances in the estimate (33.9%), the extraction rules in the estimator (35.2%), and layer values judged on the routed wires (88.75%). Each net's capacitance follows its neighbours, which no per-layer value follows (Boxfish-MTE flow results, sections 3.5 and 3.6). The row stands in `signoff/pending`.
+* Wire RC correlation, delay target. The layer values used before routing are fitted to sign-off's OpenRCX extraction of this block's routed wires, and they meet the capacitance target. The delay target is missed: 87.08% of loads within 10% on R27's routes, as on R26's (86.22% on R17's), and 88.75% at best on R06's, against 90%. Three attempts have been made: fitted resistances in the estimate (33.9%), the extraction rules in the estimator (35.2%), and layer values judged on the routed wires (88.75%). Each net's capacitance follows its neighbours, which no per-layer value follows (Boxfish-MTE flow results, sections 3.5 and 3.6). The row stands in `signoff/pending`.
 * Mutant 13 (review finding M1) survives the bench. It changes no port: the fields of a free conflict-table entry are written again before they are read, which the bench's entry context assertion holds over every run.
-* The hold slack at FF is 2.3 ps (R26), against 4.8 ps in release 1.1 and 10.2 ps in release 1.0. The ECO stage repairs hold to 8 ps on the flow's extraction, and sign-off reads the worst path (an ingress fill register into a staging macro) up to 6.7 ps worse.
+* The hold slack at FF is 2.3 ps (R26, R27), against 4.8 ps in release 1.1 and 10.2 ps in release 1.0. The ECO stage repairs hold to 8 ps on the flow's extraction, and sign-off reads the worst path (an ingress fill register into a staging macro) up to 6.7 ps worse.
 * Electrical repair places 2,649 buffers, mostly on the selects of wide multiplexers that one register drives (180 to 256 pins each). The cut is a duplicated select register in the RTL, which this release does not change (run record of R18 to R27, section 4).
 * The Liberty views are estimates, because the SRAM macros have a typical view only (integration notes, section 9).
 * The 1,719 hold buffers on port inputs remain. Input budgets count from the register nearest the mean clock arrival, and the derate on the unshared clock path takes most of the hold slack. Clocking the input registers one tree level early saved only 151 of them (run record of R10 to R15).
@@ -93,7 +114,7 @@ The block builds from its own checkout with the installed tools. The tools used 
 | `make repair-classes` | the repair cells of a layout by stage, check, hold scene and path class |
 | `make model` | the Murphi models of the ordering protocol (not in CI; needs the Debian package rumur) |
 
-Each stage saves its database and is redone only when the content of its inputs changes. Build results go to `build/`, which is never committed. In R26 the flow to GDS, the sign-off run and the own checks took 48.1 minutes on this machine, and `make views` 36 s. CI takes about 9 minutes.
+Each stage saves its database and is redone only when the content of its inputs changes. Build results go to `build/`, which is never committed. In R27 the flow to GDS with the metal-only change, the sign-off run and the own checks took 54.5 minutes on this machine, and `make views` 36 s. CI takes about 9 minutes.
 
 ## Documents
 
