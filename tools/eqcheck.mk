@@ -3,22 +3,23 @@
 # Equivalence of the last netlist with the RTL
 # ============================================================================
 
-EQCHECK_TOP     ?= boxfish_mte
+EQCHECK_TOP     ?= $(TOP)
 EQCHECK_THREADS ?= 4
 EQCHECK_REMOVED ?= scan_out
-EQCHECK_STAGES  ?= build/boxfish_mte/synth/stages
-EQCHECK_METAL   ?= build/boxfish_mte/metal/boxfish_mte.v
-EQCHECK_PLACED  ?= build/boxfish_mte/place/boxfish_mte.v
-EQCHECK_SYNTH   ?= build/boxfish_mte/synth/boxfish_mte.v
+EQCHECK_STAGES  ?= $(BUILD)/synth/stages
+EQCHECK_METAL   ?= $(BUILD)/$(SIGNED_STAGE)/$(TOP).v
+EQCHECK_PLACED  ?= $(BUILD)/place/$(TOP).v
+EQCHECK_SYNTH   ?= $(BUILD)/synth/$(TOP).v
 
 # The last netlist is chosen when the recipe runs, because the flow may write
-# it earlier in the same make call: the metal-only change's once it stands,
+# it earlier in the same make call: the signed-off stage's once it stands
+# (the metal-only change's at 800 MHz, the ECO round's for the speed grade),
 # else the placed one, and until the flow places, the synthesized one.
 EQCHECK_NETLIST ?= $$(for n in $(EQCHECK_METAL) $(EQCHECK_PLACED); do test -f $$n && { echo $$n; exit; }; done; echo $(EQCHECK_SYNTH))
 
 # RTL and libraries
-EQCHECK_RTL     := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
-EQCHECK_INCLUDE := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["inc"])')
+EQCHECK_RTL     := $(shell python3 -c 'import json; print(*json.load(open("$(DESIGN_JSON)"))["files"])')
+EQCHECK_INCLUDE := $(shell python3 -c 'import json; print(*json.load(open("$(DESIGN_JSON)"))["inc"])')
 EQCHECK_LIB_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lib/NLDM
 EQCHECK_LIBERTY := $(foreach vt,LVT RVT SLVT,$(wildcard $(EQCHECK_LIB_DIR)/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*)) \
                    $(EQCHECK_LIB_DIR)/fakeram_256x64.lib \
