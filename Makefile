@@ -7,11 +7,24 @@ SHELL        := /bin/bash
 .SHELLFLAGS  := -o pipefail -c
 .DELETE_ON_ERROR:
 
+# The level: boxfish_mte (800 MHz) or boxfish_mte_g1100 (the 1.1 GHz speed
+# grade). Both are laid out from one RTL top, whose name the layout files take.
 DESIGN       ?= boxfish_mte
+TOP          := boxfish_mte
 THREADS      ?= 8
 BUILD        := build/$(DESIGN)
 BLOCK_DIR    := flow/$(DESIGN)
 SETUP        := $(BLOCK_DIR)/setup.tcl
+DESIGN_JSON  ?= design.json
+# Block files that the level's own files read in turn: its set-up, and its
+# floorplan, clock and ECO files
+BLOCK_DEPS   ?=
+FLOORPLAN_DEPS ?=
+CLOCK_DEPS   ?=
+ECO_DEPS     ?=
+
+# A level's settings for make (design JSON, signed-off layout, own checks)
+-include $(BLOCK_DIR)/level.mk
 FLOW_HOME    ?= /opt/orfs/flow
 export FLOW_HOME
 
@@ -21,19 +34,19 @@ include tools/tools.mk
 # Design inputs from design.json
 # ============================================================================
 
-design_field  = $(shell python3 -c 'import json; print(*json.load(open("design.json"))$(1))')
+design_field  = $(shell python3 -c 'import json; print(*json.load(open("$(DESIGN_JSON)"))$(1))')
 RTL_FILES    := $(call design_field,["files"])
 FUNC_SDC     := $(firstword $(call design_field,["flow"]["sdc"]))
 SCAN_SDC     ?= constraints/$(DESIGN)_scan_shift.sdc
 
 TECH         := $(BUILD)/tech/tech.tcl
-NETLIST      := $(BUILD)/synth/$(DESIGN).v
-FLOORPLAN    := $(BUILD)/floorplan/$(DESIGN).odb
-PLACED       := $(BUILD)/place/$(DESIGN).odb
-CLOCKED      := $(BUILD)/cts/$(DESIGN).odb
-ROUTED       := $(BUILD)/route/$(DESIGN).odb
-FINAL        := $(BUILD)/final/$(DESIGN).odb
-REPAIRED     := $(BUILD)/eco/$(DESIGN).odb
+NETLIST      := $(BUILD)/synth/$(TOP).v
+FLOORPLAN    := $(BUILD)/floorplan/$(TOP).odb
+PLACED       := $(BUILD)/place/$(TOP).odb
+CLOCKED      := $(BUILD)/cts/$(TOP).odb
+ROUTED       := $(BUILD)/route/$(TOP).odb
+FINAL        := $(BUILD)/final/$(TOP).odb
+REPAIRED     := $(BUILD)/eco/$(TOP).odb
 
 # ============================================================================
 # Content stamps
@@ -59,7 +72,7 @@ FORCE:
 tech: $(TECH)
 
 $(BUILD)/tech/inputs.sha: FORCE
-	$(call stamp,flow/lib/tech.tcl $(SETUP) $(wildcard $(BLOCK_DIR)/wire_rc_table.tcl),$(FLOW_HOME))
+	$(call stamp,flow/lib/tech.tcl $(SETUP) $(BLOCK_DEPS) $(wildcard $(BLOCK_DIR)/wire_rc_table.tcl),$(FLOW_HOME))
 
 $(TECH): $(BUILD)/tech/inputs.sha
 	tclsh flow/lib/tech.tcl $(SETUP) $(@D)
@@ -72,7 +85,7 @@ $(TECH): $(BUILD)/tech/inputs.sha
 synth: $(NETLIST)
 
 $(BUILD)/synth/inputs.sha: $(TECH) FORCE
-	$(call stamp,$(RTL_FILES) $(FUNC_SDC) $(SETUP) $(TECH) $(SYNTH_SCRIPT),$(SYNTH_VERSION))
+	$(call stamp,$(RTL_FILES) $(FUNC_SDC) $(SETUP) $(BLOCK_DEPS) $(TECH) $(SYNTH_SCRIPT),$(SYNTH_VERSION))
 
 $(NETLIST): $(BUILD)/synth/inputs.sha
 	rm -rf $(@D)/stages
@@ -100,7 +113,7 @@ floorplan: $(FLOORPLAN)
 place: $(PLACED)
 
 $(BUILD)/floorplan/inputs.sha: $(NETLIST) FORCE
-	$(call stamp,$(NETLIST) $(TECH) $(FUNC_SDC) $(SETUP) $(BLOCK_DIR)/floorplan.tcl flow/lib/common.tcl \
+	$(call stamp,$(NETLIST) $(TECH) $(FUNC_SDC) $(SETUP) $(BLOCK_DEPS) $(BLOCK_DIR)/floorplan.tcl $(FLOORPLAN_DEPS) flow/lib/common.tcl \
 		flow/lib/floorplan.tcl flow/lib/pdn.tcl scripts/scan_swap.tcl $(wildcard $(BLOCK_DIR)/abstract_contract_*.txt), \
 		$(LAYOUT_VERSION) $(THREADS))
 
@@ -108,20 +121,20 @@ $(FLOORPLAN): $(BUILD)/floorplan/inputs.sha
 	$(call layout_env,$(NETLIST)) $(call layout_run,flow/lib/floorplan.tcl,$(@D)/floorplan.log)
 
 $(BUILD)/place/inputs.sha: $(FLOORPLAN) FORCE
-	$(call stamp,$(FLOORPLAN) $(TECH) $(FUNC_SDC) $(SETUP) flow/lib/common.tcl flow/lib/place.tcl \
+	$(call stamp,$(FLOORPLAN) $(TECH) $(FUNC_SDC) $(SETUP) $(BLOCK_DEPS) flow/lib/common.tcl flow/lib/place.tcl \
 		flow/lib/spares.tcl scripts/scan_stitch.tcl,$(LAYOUT_VERSION) $(THREADS))
 
 $(PLACED): $(BUILD)/place/inputs.sha
 	$(call layout_env,$(FLOORPLAN)) $(call layout_run,flow/lib/place.tcl,$(@D)/place.log)
 
 # The stages behind the tree time both modes at the slow and fast corners.
-SCENE_INPUTS := $(TECH) $(FUNC_SDC) $(SCAN_SDC) $(SETUP) flow/lib/common.tcl scripts/scenes.tcl
+SCENE_INPUTS := $(TECH) $(FUNC_SDC) $(SCAN_SDC) $(SETUP) $(BLOCK_DEPS) flow/lib/common.tcl scripts/scenes.tcl
 
 .PHONY: cts
 cts: $(CLOCKED)
 
 $(BUILD)/cts/inputs.sha: $(PLACED) FORCE
-	$(call stamp,$(PLACED) $(SCENE_INPUTS) flow/lib/cts.tcl $(BLOCK_DIR)/clock.tcl scripts/scan_reorder.tcl \
+	$(call stamp,$(PLACED) $(SCENE_INPUTS) flow/lib/cts.tcl $(BLOCK_DIR)/clock.tcl $(CLOCK_DEPS) scripts/scan_reorder.tcl \
 		scripts/macro_tracks.tcl flow/lib/pdn.tcl,$(LAYOUT_VERSION) $(THREADS))
 
 $(CLOCKED): $(BUILD)/cts/inputs.sha
@@ -137,8 +150,8 @@ $(ROUTED): $(BUILD)/route/inputs.sha
 	$(call layout_env,$(CLOCKED)) $(call layout_run,flow/lib/route.tcl,$(@D)/route.log)
 
 .PHONY: final eco
-final: $(BUILD)/final/$(DESIGN).gds
-eco: $(BUILD)/eco/$(DESIGN).gds
+final: $(BUILD)/final/$(TOP).gds
+eco: $(BUILD)/eco/$(TOP).gds
 
 $(BUILD)/final/inputs.sha: $(ROUTED) FORCE
 	$(call stamp,$(ROUTED) $(SCENE_INPUTS) flow/lib/final.tcl,$(LAYOUT_VERSION) $(THREADS))
@@ -148,11 +161,11 @@ $(FINAL): $(BUILD)/final/inputs.sha
 
 # The repair round starts from the final layout and its extracted wires.
 $(BUILD)/eco/inputs.sha: $(FINAL) FORCE
-	$(call stamp,$(FINAL) $(BUILD)/final/$(DESIGN).spef $(BUILD)/route/reports/drc.rpt $(SCENE_INPUTS) \
-		$(BLOCK_DIR)/eco.tcl,$(LAYOUT_VERSION) $(THREADS))
+	$(call stamp,$(FINAL) $(BUILD)/final/$(TOP).spef $(BUILD)/route/reports/drc.rpt $(SCENE_INPUTS) \
+		$(BLOCK_DIR)/eco.tcl $(ECO_DEPS),$(LAYOUT_VERSION) $(THREADS))
 
 $(REPAIRED): $(BUILD)/eco/inputs.sha
-	$(call layout_env,$(FINAL)) FLOW_SPEF=$(BUILD)/final/$(DESIGN).spef FLOW_ROUTE_DRC=$(BUILD)/route/reports/drc.rpt \
+	$(call layout_env,$(FINAL)) FLOW_SPEF=$(BUILD)/final/$(TOP).spef FLOW_ROUTE_DRC=$(BUILD)/route/reports/drc.rpt \
 		$(call layout_run,$(BLOCK_DIR)/eco.tcl,$(@D)/eco.log)
 
 # ============================================================================
@@ -160,8 +173,8 @@ $(REPAIRED): $(BUILD)/eco/inputs.sha
 # ============================================================================
 
 # The routed DEF with the kit's cell layouts, streamed by KLayout
-$(BUILD)/%/$(DESIGN).gds: $(BUILD)/%/$(DESIGN).odb scripts/gds_merge.py
-	python3 scripts/gds_merge.py --tech $(TECH) --def $(BUILD)/$*/$(DESIGN).def --top $(DESIGN) --out $@ \
+$(BUILD)/%/$(TOP).gds: $(BUILD)/%/$(TOP).odb scripts/gds_merge.py
+	python3 scripts/gds_merge.py --tech $(TECH) --def $(BUILD)/$*/$(TOP).def --top $(TOP) --out $@ \
 		2>&1 | grep -v 'DEF UNITS does not match' | tee $(BUILD)/$*/gds_merge.log
 
 # ============================================================================
@@ -174,18 +187,18 @@ $(BUILD)/%/$(DESIGN).gds: $(BUILD)/%/$(DESIGN).odb scripts/gds_merge.py
 BASE_RELEASE  ?= 1.2
 BASE_RECORD   ?= runs/releases.rst
 BASE_IDENTITY := $(BUILD)/eco/base_identity.txt
-base_check = python3 scripts/base_check.py --def $(BUILD)/eco/$(DESIGN).def --gds $(BUILD)/eco/$(DESIGN).gds \
+base_check = python3 scripts/base_check.py --def $(BUILD)/eco/$(TOP).def --gds $(BUILD)/eco/$(TOP).gds \
 	--threads $(THREADS) --versions '$(STEP_VERSIONS)' --out $(1)
 
 .PHONY: base-identity base-check base-check-bad
-base-identity: $(BUILD)/eco/$(DESIGN).gds
+base-identity: $(BUILD)/eco/$(TOP).gds
 	$(call base_check,$(BASE_IDENTITY))
 
-base-check: $(BUILD)/eco/$(DESIGN).gds
+base-check: $(BUILD)/eco/$(TOP).gds
 	$(call base_check,$(BASE_IDENTITY)) --releases $(BASE_RECORD) --release $(BASE_RELEASE)
 
 # The check must stop on a record whose GDS digest differs in one digit.
-base-check-bad: $(BUILD)/eco/$(DESIGN).gds
+base-check-bad: $(BUILD)/eco/$(TOP).gds
 	mkdir -p $(BUILD)/eco/bad
 	sed -f tests/cases/base_digest_changed.sed $(BASE_RECORD) > $(BUILD)/eco/bad/releases.rst
 	if $(call base_check,$(BUILD)/eco/bad/base_identity.txt) --releases $(BUILD)/eco/bad/releases.rst \
@@ -243,20 +256,20 @@ ci-flow: check-constraints check-floorplan check-floorplan-bad check-constraints
 # ============================================================================
 
 .PHONY: picture picture-route
-picture: $(BUILD)/place/$(DESIGN).png
-picture-route: $(BUILD)/route/$(DESIGN).png
+picture: $(BUILD)/place/$(TOP).png
+picture-route: $(BUILD)/route/$(TOP).png
 
 # The README's picture is the final layout, scaled down.
 .PHONY: doc-picture
-doc-picture: $(BUILD)/metal/$(DESIGN).png
+doc-picture: $(BUILD)/$(SIGNED_STAGE)/$(TOP).png
 	convert $< -resize 400x -colors 64 -strip doc/img/$(DESIGN)_routed.png
 
 # Spare groups are outlined in yellow. The drawing must end in .png, or the
 # picture is written under another name.
 picture_raw = $(@:.png=_raw.png)
-$(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).odb scripts/picture.tcl
+$(BUILD)/%/$(TOP).png: $(BUILD)/%/$(TOP).odb scripts/picture.tcl
 	rm -f $(picture_raw) $(picture_raw).spares
-	QT_QPA_PLATFORM=offscreen FLOW_TECH=$(TECH) FLOW_DEF=$(BUILD)/$*/$(DESIGN).def FLOW_PNG=$(picture_raw) \
+	QT_QPA_PLATFORM=offscreen FLOW_TECH=$(TECH) FLOW_DEF=$(BUILD)/$*/$(TOP).def FLOW_PNG=$(picture_raw) \
 		openroad -no_init -no_splash -exit scripts/picture.tcl
 	test -s $(picture_raw) || { echo "picture: $(picture_raw) was not written" >&2; exit 1; }
 	if [ -s $(picture_raw).spares ]; then \
@@ -277,7 +290,8 @@ SIGNOFF_OUT   ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
 
 # The layout signed off is the metal-only change on the base (scripts/metal_eco.mk).
-SIGNED_GDS    ?= $(BUILD)/metal/$(DESIGN).gds
+SIGNED_STAGE  ?= metal
+SIGNED_GDS    := $(BUILD)/$(SIGNED_STAGE)/$(TOP).gds
 
 .PHONY: signoff signoff-slack own-checks
 signoff: $(SIGNED_GDS)
@@ -338,13 +352,21 @@ signoff-slack: $(SIGNED_GDS)
 # lockstep against release 1.0 with its bad cases, the bench's entry context
 # assertion on a planted fault, then
 # the flow through placement with its checks, the equivalence proof of its
-# last netlist and the early sign-off.
+# last netlist and the early sign-off. The speed grade then gets sign-off's
+# lock, design and bench checks, and its own flow through placement with
+# its floorplan, scan and constraint checks.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
 SIGNOFF_JOBS      ?= 8
+GRADE             := boxfish_mte_g1100
+GRADE_CI_CHECKS   := lock,design,bench
 
-.PHONY: ci signoff-ci
+.PHONY: ci ci-grade signoff-ci
 signoff-ci:
-	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci
+	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_$(DESIGN)
+
+ci-grade:
+	$(MAKE) DESIGN=$(GRADE) SIGNOFF_CI_CHECKS=$(GRADE_CI_CHECKS) signoff-ci
+	$(MAKE) DESIGN=$(GRADE) ci-flow
 
 ci: signoff-ci
 	$(MAKE) reset-check reset-check-bad
@@ -353,6 +375,7 @@ ci: signoff-ci
 	$(MAKE) ci-flow
 	$(MAKE) equiv equiv-bad
 	$(MAKE) early
+	$(MAKE) ci-grade
 
 .PHONY: clean
 clean:

@@ -3,9 +3,9 @@
 # Early sign-off check of the placed block
 # ============================================================================
 
-EARLY_CONFIG ?= signoff/boxfish_mte.toml
-EARLY_DEF    ?= build/boxfish_mte/place/boxfish_mte.def
-EARLY_OUT    ?= build/signoff/early
+EARLY_CONFIG ?= signoff/$(DESIGN).toml
+EARLY_DEF    ?= $(BUILD)/place/$(TOP).def
+EARLY_OUT    ?= build/signoff/early_$(DESIGN)
 
 .PHONY: early
 

@@ -19,8 +19,8 @@ results_env = FLOW_TECH=$(RESULTS_TECH) FLOW_SETUP=$(SETUP) FLOW_BLOCK_DIR=$(BLO
 
 # The judged comparison is against sign-off's OpenRCX extraction of the
 # database that sign-off read, the metal-only stage's.
-WIRE_RC_STAGE   ?= metal
-WIRE_RC_BASE     = $(RESULTS_FROM)/$(WIRE_RC_STAGE)/$(DESIGN)
+WIRE_RC_STAGE   ?= $(SIGNED_STAGE)
+WIRE_RC_BASE     = $(RESULTS_FROM)/$(WIRE_RC_STAGE)/$(TOP)
 WIRE_RC_OUT     ?= $(RESULTS_DIR)/wire_rc/$(WIRE_RC_STAGE)
 WIRE_RC_OPENRCX ?= $(SIGNOFF_OUT)/parasitics/SS.spef
 
@@ -71,7 +71,7 @@ MARGIN_SIGNOFF      ?= $(SIGNOFF_OUT)/timing/func/SS/sta.tsv
 MARGIN_HOLD_SPEF    ?= $(SIGNOFF_OUT)/parasitics/FF.spef
 MARGIN_HOLD_SIGNOFF ?= $(SIGNOFF_OUT)/timing/func/FF/sta.tsv $(SIGNOFF_OUT)/timing/scan_shift/FF/sta.tsv
 
-margin_base = $(RESULTS_FROM)/$(1)/$(DESIGN)
+margin_base = $(RESULTS_FROM)/$(1)/$(TOP)
 
 # Setup margin that each stage's repair keeps, read from the flow's scripts
 flow_setting = $(shell sed -n 's/^set $(1)  *\(-\{0,1\}[0-9.][0-9.]*\).*/\1/p' $(2))

@@ -3,7 +3,7 @@
 # Metal-only change on the spares of a routed base
 # ============================================================================
 
-BASE_DB        ?= $(BUILD)/eco/$(DESIGN).odb
+BASE_DB        ?= $(BUILD)/eco/$(TOP).odb
 BASE_DEF       ?= $(BASE_DB:.odb=.def)
 CHANGE         ?= $(BLOCK_DIR)/change_1_2_1.txt
 METAL_OUT      := $(BUILD)/metal
@@ -18,7 +18,7 @@ metal_env = FLOW_TECH=$(TECH) FLOW_SETUP=$(SETUP) FLOW_BLOCK_DIR=$(BLOCK_DIR) FL
 
 .PHONY: metal metal-inputs metal-bad metal-routes-bad metal-checks-bad
 
-metal: $(METAL_OUT)/$(DESIGN).gds
+metal: $(METAL_OUT)/$(TOP).gds
 
 # A metal-only change has to start from the layout whose base layers are
 # already made. The flow builds the base, and the stage runs only once it
@@ -32,7 +32,7 @@ metal-inputs: base-check
 $(METAL_OUT)/inputs.sha: $(TECH) metal-inputs FORCE
 	$(call stamp,$(BASE_DB) $(BASE_DEF) $(CHANGE) $(SCENE_INPUTS) $(METAL_SCRIPTS),$(LAYOUT_VERSION) $(THREADS))
 
-$(METAL_OUT)/$(DESIGN).odb: $(METAL_OUT)/inputs.sha
+$(METAL_OUT)/$(TOP).odb: $(METAL_OUT)/inputs.sha
 	$(call metal_env,$(@D),$(CHANGE)) $(call layout_run,flow/lib/metal_eco.tcl,$(@D)/metal.log)
 
 # ============================================================================

@@ -8,7 +8,7 @@
 REPAIR_BUILD  ?= $(BUILD)
 REPAIR_OUT    ?= $(BUILD)/report
 REPAIR_TECH   ?= $(REPAIR_BUILD)/tech/tech.tcl
-REPAIR_SPEF   ?= $(REPAIR_BUILD)/eco/$(DESIGN).spef
+REPAIR_SPEF   ?= $(REPAIR_BUILD)/eco/$(TOP).spef
 REPAIR_RUN    ?= make repair-classes at commit $(shell git describe --always --dirty 2>/dev/null)
 REPAIR_BAD    ?= tests/cases/repair_classes_stray.tcl
 REPAIR_STAGES := floorplan place cts route final eco
@@ -21,7 +21,7 @@ repair_sessions = mkdir -p $(1) && \
 	for stage in $(REPAIR_STAGES); do \
 		spef=; case=; \
 		if [ $$stage = eco ]; then spef=$(REPAIR_SPEF); case=$(2); fi; \
-		$(repair_env) FLOW_OUT=$(1) FLOW_REPAIR_STAGE=$$stage FLOW_CHECK_DB=$(REPAIR_BUILD)/$$stage/$(DESIGN).odb \
+		$(repair_env) FLOW_OUT=$(1) FLOW_REPAIR_STAGE=$$stage FLOW_CHECK_DB=$(REPAIR_BUILD)/$$stage/$(TOP).odb \
 			FLOW_SPEF=$$spef FLOW_CHECK_CASE=$$case \
 			$(call layout_run,scripts/repair_classes.tcl,$(1)/$$stage.log) > /dev/null || exit 1; \
 	done
@@ -32,7 +32,7 @@ repair_report = python3 scripts/repair_classes.py --build $(REPAIR_BUILD) --dump
 .PHONY: repair-classes repair-classes-bad repair-classes-inputs
 
 repair-classes-inputs:
-	@for file in $(REPAIR_TECH) $(REPAIR_SPEF) $(foreach stage,$(REPAIR_STAGES),$(REPAIR_BUILD)/$(stage)/$(DESIGN).odb \
+	@for file in $(REPAIR_TECH) $(REPAIR_SPEF) $(foreach stage,$(REPAIR_STAGES),$(REPAIR_BUILD)/$(stage)/$(TOP).odb \
 		$(REPAIR_BUILD)/$(stage)/$(stage).log); do \
 		test -f $$file || { echo "repair-classes: $$file is missing" >&2; exit 1; }; \
 	done

@@ -9,8 +9,8 @@
 
 # The report reads the final layout, which make builds first. Give
 # REPORT_SPEF= to time on estimated wires.
-REPORT_DB   ?= $(BUILD)/metal/$(DESIGN).odb
-REPORT_SPEF ?= $(BUILD)/metal/$(DESIGN).spef
+REPORT_DB   ?= $(BUILD)/$(SIGNED_STAGE)/$(TOP).odb
+REPORT_SPEF ?= $(BUILD)/$(SIGNED_STAGE)/$(TOP).spef
 REPORT_OUT  ?= $(BUILD)/report
 REPORT_BAD  ?= tests/cases/layout_bad.tcl
 
@@ -48,10 +48,10 @@ layout-report-bad: layout-report-inputs
 # Hand-off views
 # ============================================================================
 
-VIEWS_DB      ?= $(BUILD)/metal/$(DESIGN).odb
-VIEWS_SPEF    ?= $(BUILD)/metal/$(DESIGN).spef
-VIEWS_GDS     ?= $(BUILD)/metal/$(DESIGN).gds
-VIEWS_NETLIST ?= $(BUILD)/metal/$(DESIGN).v
+VIEWS_DB      ?= $(BUILD)/$(SIGNED_STAGE)/$(TOP).odb
+VIEWS_SPEF    ?= $(BUILD)/$(SIGNED_STAGE)/$(TOP).spef
+VIEWS_GDS     ?= $(BUILD)/$(SIGNED_STAGE)/$(TOP).gds
+VIEWS_NETLIST ?= $(BUILD)/$(SIGNED_STAGE)/$(TOP).v
 VIEWS_OUT     ?= $(BUILD)/views
 VIEW_CORNERS  ?= slow typical fast
 VIEWS_BAD     ?= tests/cases/views_bad.tcl

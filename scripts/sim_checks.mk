@@ -68,8 +68,8 @@ reset-check-bad:
 # Scan shift of the final netlist
 # ============================================================================
 
-SCAN_FLUSH_NETLIST ?= build/boxfish_mte/metal/boxfish_mte.v
-SCAN_FLUSH_TOP     ?= boxfish_mte
+SCAN_FLUSH_NETLIST ?= $(BUILD)/$(SIGNED_STAGE)/$(TOP).v
+SCAN_FLUSH_TOP     ?= $(TOP)
 SCAN_FLUSH_DIR     := $(SIM_CHECKS_OUT)/scan_flush
 SCAN_FLUSH_LIST    := scripts/scan_flush/scan_flush.f
 SCAN_FLUSH_KIT     ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog/stdcell
