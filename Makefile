@@ -299,32 +299,62 @@ signoff: $(SIGNED_GDS)
 	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 # The project's own checks of what sign-off does not measure, each beside its
-# bad case. A miss that stands in signoff/pending under the check's key is
-# shown as open and does not fail the run.
+# bad case. A check whose script ends on a MISS line has measured a figure
+# that misses its target. Such a miss that stands in the pending file under
+# the check's key is shown as open and does not fail the run. Every other
+# failure fails it.
 OWN_CHECKS      := reset-check scan-flush layout-report views wire-rc stage-margins repair-classes base-check equiv
 OWN_BAD_CHECKS  := reset-check-bad scan-flush-bad layout-report-bad cell-kinds-bad views-check-bad wire-rc-bad stage-margins-bad \
-                   stage-margins-hold-bad repair-classes-bad base-check-bad metal-bad metal-routes-bad metal-checks-bad equiv-bad
+                   stage-margins-hold-bad repair-classes-bad base-check-bad metal-bad metal-routes-bad metal-checks-bad equiv-bad \
+                   own-checks-bad
 OWN_KEYS        := wire-rc=wire_rc_correlation stage-margins=stage_margins
 OWN_LOGS        := $(BUILD)/own_checks
+OWN_PENDING     ?= signoff/pending
 
 own-checks:
-	@mkdir -p $(OWN_LOGS); failed=0; \
-	for check in $(OWN_CHECKS) $(OWN_BAD_CHECKS); do \
-		if $(MAKE) --no-print-directory $$check > $(OWN_LOGS)/$$check.log 2>&1; then \
-			echo "PASS  $$check"; continue; \
-		fi; \
-		key=$$(echo " $(OWN_KEYS) " | sed -n "s/.* $$check=\([^ ]*\) .*/\1/p"); \
-		key=$${key:-$$(echo $$check | tr - _)}; \
-		reason=$$(awk -v key=$$key '$$1 == key { $$1 = ""; print; exit }' signoff/pending); \
-		if [ -n "$$reason" ]; then \
-			echo "OPEN  $$check (pending $$key:$$reason)"; \
-		else \
-			echo "FAIL  $$check, see $(OWN_LOGS)/$$check.log"; failed=1; \
-		fi; \
-	done; exit $$failed
+	@OWN_MAKE="$(MAKE)" bash scripts/own_checks.sh --logs $(OWN_LOGS) --pending $(OWN_PENDING) --keys '$(OWN_KEYS)' \
+		$(OWN_CHECKS) $(OWN_BAD_CHECKS)
+
+# The loop must fail a crash, a miss followed by a crash and the wire RC
+# check without its inputs, each under a pending row, and a miss without a
+# row. A miss under a row must be open. The rows go in a copy of the pending
+# file in the build folder.
+OWN_BAD_LOGS    := $(OWN_LOGS)/bad
+OWN_BAD_PLANTED := own-planted-crash own-planted-miss-crash own-planted-wire-rc-missing own-planted-miss own-planted-miss-unlisted
+
+.PHONY: own-checks-bad
+own-checks-bad:
+	rm -rf $(OWN_BAD_LOGS) && mkdir -p $(OWN_BAD_LOGS)
+	{ cat signoff/pending; \
+	  for check in $(filter-out own-planted-miss-unlisted own-planted-wire-rc-missing,$(OWN_BAD_PLANTED)); do \
+		echo "$${check//-/_}  planted row of the bad case"; \
+	  done; } > $(OWN_BAD_LOGS)/pending
+	if OWN_MAKE="$(MAKE) -f Makefile -f tests/cases/own_checks_planted.mk" \
+		bash scripts/own_checks.sh --logs $(OWN_BAD_LOGS) --pending $(OWN_BAD_LOGS)/pending \
+		--keys 'own-planted-wire-rc-missing=wire_rc_correlation' $(OWN_BAD_PLANTED) > $(OWN_BAD_LOGS)/verdicts.txt; then \
+		cat $(OWN_BAD_LOGS)/verdicts.txt; \
+		echo "own-checks-bad: the loop passed with planted crashes" >&2; exit 1; \
+	fi
+	cat $(OWN_BAD_LOGS)/verdicts.txt
+	for check in $(filter-out own-planted-miss,$(OWN_BAD_PLANTED)); do \
+		grep -q "^FAIL  $$check, see " $(OWN_BAD_LOGS)/verdicts.txt || \
+			{ echo "own-checks-bad: the loop did not fail $$check" >&2; exit 1; }; \
+	done
+	grep -q '^OPEN  own-planted-miss (pending own_planted_miss: planted row of the bad case)$$' $(OWN_BAD_LOGS)/verdicts.txt || \
+		{ echo "own-checks-bad: the loop did not show the planted miss as open" >&2; exit 1; }
+	@echo "own-checks-bad: the loop failed every planted crash and showed the planted miss as open, as it must"
 
 signoff-slack: $(SIGNED_GDS)
 	signoff run signoff/$(DESIGN).toml --only slack,electrical -j 4 --out build/signoff/slack
+
+# ============================================================================
+# Run records
+# ============================================================================
+
+# The commit that a record names, with the files that differ from it. It is
+# read when a recipe uses it, so a record made after a file was rewritten
+# names that file.
+RUN_STATE = $(or $(shell python3 scripts/run_state.py),$(error the checkout's commit and changes could not be read))
 
 # ============================================================================
 # Other engineers' parts

@@ -8,7 +8,7 @@
 RESULTS_DIR   ?= $(BUILD)/results
 RESULTS_FROM  ?= $(BUILD)
 RESULTS_TECH  ?= $(RESULTS_FROM)/tech/tech.tcl
-RESULTS_RUN   ?= commit $(shell git describe --always --dirty 2>/dev/null)
+RESULTS_RUN   ?= $(RUN_STATE)
 
 results_env = FLOW_TECH=$(RESULTS_TECH) FLOW_SETUP=$(SETUP) FLOW_BLOCK_DIR=$(BLOCK_DIR) \
 	FLOW_SDC=$(FUNC_SDC) FLOW_SCAN_SDC=$(SCAN_SDC)

@@ -9,7 +9,7 @@ REPAIR_BUILD  ?= $(BUILD)
 REPAIR_OUT    ?= $(BUILD)/report
 REPAIR_TECH   ?= $(REPAIR_BUILD)/tech/tech.tcl
 REPAIR_SPEF   ?= $(REPAIR_BUILD)/eco/$(TOP).spef
-REPAIR_RUN    ?= make repair-classes at commit $(shell git describe --always --dirty 2>/dev/null)
+REPAIR_RUN    ?= make repair-classes at $(RUN_STATE)
 REPAIR_BAD    ?= tests/cases/repair_classes_stray.tcl
 REPAIR_STAGES := floorplan place cts route final eco
 

@@ -144,7 +144,7 @@ def main():
     parser.add_argument("--run", default="")
     arguments = parser.parse_args()
 
-    lines, failures = [], []
+    lines, failures, misses = [], [], []
 
     def figure(name, value):
         lines.append(f"{name:<36} {value}")
@@ -312,8 +312,9 @@ def main():
                 verdict = "covered"
             else:
                 verdict = "short"
-                failures.append(f"{name} is {worst:.1f} ps optimistic {'in hold ' if check == 'hold' else ''}"
-                                f"against {against_name}, beyond its {margin:g} ps {check} margin")
+                misses.append(f"{name} is {worst:.1f} ps optimistic {'in hold ' if check == 'hold' else ''}"
+                              f"against {against_name}, beyond its {margin:g} ps {check} margin")
+                failures.append(misses[-1])
             lines.append(f"{name:<24} {len(found):>5} {statistics.fmean(differences):>+7.1f} "
                          f"{statistics.pstdev(differences):>6.1f} {worst:>+9.1f} {best:>+10.1f} "
                          f"{'--' if margin is None else format(margin, 'g'):>7} {verdict:>8}")
@@ -436,6 +437,12 @@ def main():
         for line in lines + [f"FAIL {failure}" for failure in failures] + ([] if failures else ["PASS stage margins"]):
             report.write(line + "\n")
             print(line)
+
+    # Misses are printed last, and only when nothing else failed, so that
+    # the own checks can tell a measured miss from a check that broke.
+    if failures and len(failures) == len(misses):
+        for miss in misses:
+            print(f"MISS stage margins: {miss}", flush=True)
     return 1 if failures else 0
 
 

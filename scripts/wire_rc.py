@@ -673,7 +673,7 @@ def main():
         print(f"FAIL wire rc cannot run: {error}")
         return 2
 
-    lines, failures = [], []
+    lines, failures, misses = [], [], []
 
     def figure(name, value):
         lines.append(f"{name:<40} {value}")
@@ -807,10 +807,14 @@ def main():
         figure("pins tied beside their box", f"{len(tied)}, farthest {max(tied) if tied else 0.0:.3f} um")
         cap_error, load_share, net_share, pairs, names = routed_results[("flow values", "OpenRCX")]
         if not abs(cap_error) <= arguments.cap_bound:
-            failures.append(f"total wire capacitance {cap_error:+.2%} off OpenRCX, bound {arguments.cap_bound:.0%}")
-        if not pairs or load_share < arguments.delay_share:
-            failures.append(f"{load_share:.2%} of wire delays within {arguments.delay_bound:.0%} of OpenRCX, "
-                            f"needed {arguments.delay_share:.0%}")
+            misses.append(f"total wire capacitance {cap_error:+.2%} off OpenRCX, bound {arguments.cap_bound:.0%}")
+            failures.append(misses[-1])
+        if not pairs:
+            failures.append("no load has a wire delay on both the routes and OpenRCX")
+        elif load_share < arguments.delay_share:
+            misses.append(f"{load_share:.2%} of wire delays within {arguments.delay_bound:.0%} of OpenRCX, "
+                          f"needed {arguments.delay_share:.0%}")
+            failures.append(misses[-1])
         lines.append("")
         lines.append(f"{'Loads on nets of fanout':<24} {'loads':>8} {'in ' + format(arguments.delay_bound, '.0%'):>7}")
         for low, high in ((1, 1), (2, 4), (5, 16), (17, None)):
@@ -1023,6 +1027,12 @@ def main():
         for name in compared:
             guess, delay, load = worst.get(name, (0.0, 0.0, ""))
             table.write(f"{name},{judged[name].wire_cap:.4f},{extracted[name].wire_cap:.4f},{load},{guess:.4f},{delay:.4f}\n")
+
+    # Misses are printed last, and only when nothing else failed, so that
+    # the own checks can tell a measured miss from a check that broke.
+    if failures and len(failures) == len(misses):
+        for miss in misses:
+            print(f"MISS wire RC correlation: {miss}", flush=True)
     return 1 if failures else 0
 
 
