@@ -304,9 +304,9 @@ signoff: $(SIGNED_GDS)
 # the check's key is shown as open and does not fail the run. Every other
 # failure fails it.
 OWN_CHECKS      := reset-check scan-flush layout-report views wire-rc stage-margins repair-classes base-check equiv
-OWN_BAD_CHECKS  := reset-check-bad scan-flush-bad layout-report-bad cell-kinds-bad views-check-bad wire-rc-bad stage-margins-bad \
-                   stage-margins-hold-bad repair-classes-bad base-check-bad metal-bad metal-routes-bad metal-checks-bad equiv-bad \
-                   own-checks-bad
+OWN_BAD_CHECKS  := reset-check-bad scan-flush-bad layout-report-bad cell-kinds-bad views-check-bad views-identity-bad wire-rc-bad \
+                   stage-margins-bad stage-margins-hold-bad repair-classes-bad base-check-bad metal-bad metal-routes-bad \
+                   metal-checks-bad equiv-bad own-checks-bad
 OWN_KEYS        := wire-rc=wire_rc_correlation stage-margins=stage_margins
 OWN_LOGS        := $(BUILD)/own_checks
 OWN_PENDING     ?= signoff/pending

@@ -107,9 +107,9 @@ read_db $::env(FLOW_CHECK_DB)
 set lef_file $::env(FLOW_VIEW_LEF)
 read_lef $lef_file
 
-set master [[ord::get_db] findMaster $block(top)]
+set master [[ord::get_db] findMaster $::env(FLOW_VIEW_CELL)]
 if {$master eq "NULL"} {
-    error "lef_contract: no macro $block(top) in $lef_file"
+    error "lef_contract: no macro $::env(FLOW_VIEW_CELL) in $lef_file"
 }
 set lines [contract_lines $master]
 if {![llength [lsearch -inline $lines "band *"]]} {

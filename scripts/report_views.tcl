@@ -9,6 +9,7 @@ source scripts/lef_contract.tcl
 
 set started [clock seconds]
 set lib_files $::env(FLOW_VIEW_LIBS)
+set view_cell $::env(FLOW_VIEW_CELL)
 
 # ============================================================================
 # Procedures
@@ -335,7 +336,7 @@ foreach bterm [$db_block getBTerms] {
     if {[$bterm getSigType] ni {POWER GROUND}} { lappend signal_ports [$bterm getName] }
 }
 
-line "Hand-off views of $block(top) read back"
+line "Hand-off views of $view_cell read back"
 line
 figure "layout" $::env(FLOW_CHECK_DB)
 figure "abstract" $lef_file
@@ -352,9 +353,9 @@ foreach case $cases {
 
 line
 line "1 Abstract"
-set master [[ord::get_db] findMaster $block(top)]
+set master [[ord::get_db] findMaster $view_cell]
 if {$master eq "NULL"} {
-    verdict "LEF block" 0 "no macro $block(top) in $lef_file"
+    verdict "LEF block" 0 "no macro $view_cell in $lef_file"
 } else {
     set width  [$master getWidth]
     set height [$master getHeight]
@@ -506,8 +507,8 @@ set models {}
 dict for {corner path} $lib_files {
     set model [read_model $path]
     dict set models $corner $model
-    set library [file rootname [file tail $path]]
-    set cell [get_lib_cells -quiet $library/$block(top)]
+    set library ${view_cell}_$corner
+    set cell [get_lib_cells -quiet $library/$view_cell]
     set pins [dict get $model pins]
 
     set late {}
@@ -526,7 +527,7 @@ dict for {corner path} $lib_files {
 
     set lacking [missing_from $signal_ports [dict keys $pins]]
     if {$cell eq ""} {
-        verdict "$corner model" 0 "no cell $block(top) in library $library"
+        verdict "$corner model" 0 "no cell $view_cell in library $library"
     } elseif {[llength $lacking]} {
         verdict "$corner model" 0 "[llength $lacking] of [llength $signal_ports] ports without a pin, first [lindex $lacking 0]"
     } else {
@@ -696,12 +697,26 @@ figure "figures by port" [file join $report_dir port_timing.txt]
 # Constraints
 # ============================================================================
 
+# Designs other than the views' cell that the constraints name
+proc other_designs {path} {
+    set channel [open $path r]
+    set text [read $channel]
+    close $channel
+    set others {}
+    foreach {whole name} [regexp -all -line -inline {^\s*current_design\s+(\S+)} $text] {
+        if {$name ne $::view_cell} { lappend others $name }
+    }
+    return $others
+}
+
 line
 line "4 Constraints"
 dict for {mode path} $::env(FLOW_VIEW_SDCS) {
     figure "$mode" $path
     if {![file exists $path]} {
         verdict "$mode SDC" 0 "not written"
+    } elseif {[llength [set others [other_designs $path]]]} {
+        verdict "$mode SDC" 0 "current_design [lindex $others 0], not $view_cell"
     } elseif {[catch {read_sdc -mode $mode $path} message]} {
         verdict "$mode SDC" 0 "read stopped: $message"
     } else {
@@ -825,7 +840,7 @@ if {$held_fault ne ""} {
     }
 } elseif {$master eq "NULL"} {
     foreach item {outline pins {M7 band} supply} {
-        verdict "contract $item" 0 "no macro $block(top) in $lef_file"
+        verdict "contract $item" 0 "no macro $view_cell in $lef_file"
     }
 } else {
     set held_outline  "[join [dict get $held outline] { x }] at [dict get $held units] per um"
@@ -861,6 +876,46 @@ if {$held_fault ne ""} {
         } else {
             verdict "contract $item" 1 "$names with $shapes shapes, each as held"
         }
+    }
+}
+
+# ============================================================================
+# Layout, netlist and wires against the signed-off files
+# ============================================================================
+
+# The comparison runs before this session and leaves its report whole or not
+# at all. A report that is missing, or has a line or an item unread, fails
+# the items concerned.
+line
+line "6 Layout, netlist and wires against the signed-off files"
+set identity_items {gds "GDS as signed off" netlist "netlist as signed off" spef "SPEF as signed off"}
+set identity_file [file join $report_dir views_identity.txt]
+figure "comparison" $identity_file
+set identity {}
+set unread {}
+if {[file exists $identity_file]} {
+    set channel [open $identity_file r]
+    while {[gets $channel text] >= 0} {
+        if {[regexp {^compared (\w+) (\S+) (\S+)$} $text -> kind signed copy] && [dict exists $identity_items $kind]} {
+            figure "$kind signed off" $signed
+            figure "$kind view" $copy
+        } elseif {[regexp {^(\w+) (PASS|FAIL) (.+)$} $text -> kind result detail] && [dict exists $identity_items $kind]} {
+            dict set identity $kind [list [expr {$result eq "PASS"}] $detail]
+        } else {
+            lappend unread $text
+        }
+    }
+    close $channel
+}
+dict for {kind item} $identity_items {
+    if {![file exists $identity_file]} {
+        verdict $item 0 "not compared, see views_identity.log"
+    } elseif {[llength $unread]} {
+        verdict $item 0 "[llength $unread] lines of the comparison not read, first '[lindex $unread 0]'"
+    } elseif {![dict exists $identity $kind]} {
+        verdict $item 0 "not in the comparison"
+    } else {
+        verdict $item {*}[dict get $identity $kind]
     }
 }
 

@@ -15,3 +15,6 @@ SIGNED_GDS     := $(BUILD)/eco/$(TOP).gds
 
 # The abstract contract that every level keeps
 VIEWS_CONTRACT := flow/boxfish_mte/abstract_contract_1_0.txt
+
+# The grade's views carry its own cell name.
+VIEWS_CELL     := boxfish_mte_g1100

@@ -10,7 +10,18 @@ source scripts/scenes.tcl
 # takes the slow clock-to-output into the fast view and hides hold misses at
 # the top level.
 set view $::env(FLOW_VIEW)
-set base [file join $flow_out $block(top)]
+set cell $::env(FLOW_VIEW_CELL)
+set base [file join $flow_out $cell]
+
+# $text with each line that matches pattern rewritten, and exactly the
+# expected number of such lines
+proc rename_lines {text pattern replacement expected what} {
+    set count [regsub -all -line $pattern $text $replacement text]
+    if {$count != $expected} {
+        error "views: $count $what lines, expected $expected"
+    }
+    return $text
+}
 
 # ============================================================================
 # Abstract
@@ -40,7 +51,19 @@ if {$view eq "lef"} {
         error "views: found $removed $block(top_signal_layer) blockages across the die, expected the band alone"
     }
     write_abstract_lef $base.lef
-    puts "views: abstract written without the $block(top_signal_layer) band blockage"
+
+    # The writer names the macro after the layout's top, so the macro, its
+    # GDS cell and its end are renamed to the views' cell.
+    set channel [open $base.lef r]
+    set text [read $channel]
+    close $channel
+    set text [rename_lines $text "^MACRO $block(top)\$" "MACRO $cell" 1 MACRO]
+    set text [rename_lines $text "^(\[ \t\]+FOREIGN) $block(top)( .*)?\$" "\\1 $cell\\2" 1 FOREIGN]
+    set text [rename_lines $text "^END $block(top)\$" "END $cell" 1 "macro END"]
+    set channel [open $base.lef w]
+    puts -nonewline $channel $text
+    close $channel
+    puts "views: abstract of $cell written without the $block(top_signal_layer) band blockage"
     exit
 }
 
@@ -62,16 +85,18 @@ if {$view eq "sdc"} {
     # whichever corner's libraries the reader has loaded.
     foreach {mode sdc} [list func $::env(FLOW_SDC) scan_shift $::env(FLOW_SCAN_SDC)] {
         read_sdc -mode $mode $sdc
-        set path [file join $flow_out $block(top)_$mode.sdc]
+        set path [file join $flow_out ${cell}_$mode.sdc]
         write_sdc -mode $mode $path
         set channel [open $path r]
         set text [read $channel]
         close $channel
+        set text [regsub -all {(set_driving_cell) -library \S+} $text {\1}]
+        set text [rename_lines $text {^current_design \S+$} "current_design $cell" 1 current_design]
         set channel [open $path w]
-        puts -nonewline $channel [regsub -all {(set_driving_cell) -library \S+} $text {\1}]
+        puts -nonewline $channel $text
         close $channel
     }
-    puts "views: constraints written"
+    puts "views: constraints of $cell written"
     exit
 }
 
@@ -97,7 +122,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_VIEW_SDC)
 
 set lib_file ${base}_$view.lib
-write_timing_model -library_name $block(top)_$view -cell_name $block(top) $lib_file
+write_timing_model -library_name ${cell}_$view -cell_name $cell $lib_file
 
 # Estimate mark
 set channel [open $lib_file r]

@@ -4,7 +4,7 @@
 # ============================================================================
 
 # Block the whole height of the die on M7 in the abstract.
-set master [[ord::get_db] findMaster $block(top)]
+set master [[ord::get_db] findMaster $view_cell]
 set die [[ord::get_db_block] getDieArea]
 set layer [[[ord::get_db] getTech] findLayer $block(top_signal_layer)]
 odb::dbBox_create $master $layer 0 0 [$die dx] [$die dy]

@@ -107,7 +107,7 @@ The block builds from its own checkout with the installed tools. The tools used 
 | `make metal` | the base, checked against release 1.2's digests (`make base-check`), then the metal-only change of `flow/boxfish_mte/change_1_2_1.txt` on it |
 | `make signoff` | the whole flow with the metal-only change, then the whole sign-off run, with the frozen check against the base, and the project's own checks (`make own-checks`) |
 | `make own-checks`, `make own-checks-bad` | the project's own checks with their bad cases. A check is shown as open only when its script ended on a measured miss (a line starting `MISS`) and its key has a row in `signoff/pending`. Any other failure, a crash or a missing input included, fails the run. The bad case plants crashes and misses under pending rows of a copy of that file |
-| `make views` | the hand-off views of the metal-only stage's layout: GDS, abstract LEF, Liberty at SS, TT and FF (one session each), netlist, SPEF and SDCs, read back by the views check |
+| `make views` | the hand-off views of the metal-only stage's layout: GDS, abstract LEF, Liberty at SS, TT and FF (one session each), netlist, SPEF and SDCs, read back by the views check. Every view carries the cell name `VIEWS_CELL` (`boxfish_mte`, and `boxfish_mte_g1100` for the speed grade), and the check finds the GDS, netlist and SPEF equal to the signed-off files but for that name |
 | `make equiv`, `make equiv-bad` | the equivalence proof of the last netlist (the metal-only stage's, else the placed one) against the RTL, and its bad case |
 | `make wire-rc`, `make stage-margins` | the two flow results, after a whole sign-off run |
 | `make unit-sizes` | synthesis of each unit alone, for the planned size |
