@@ -14,17 +14,20 @@ Boxfish-MTE releases
 A release is named by the commit that its release run checked out. The
 repository carries no tags, so a release is rebuilt with ``git checkout``
 of its commit followed by the commands of the README at that commit
-(``make signoff`` and ``make views``). The table below lists each release
-with its run and verdict.
+(``make signoff`` and ``make views``). The block has two levels from one
+RTL: ``boxfish_mte`` at 800 MHz and the 1.1 GHz speed grade
+``boxfish_mte_g1100``. The table below lists each release with its level,
+run and verdict.
 
-======= ======== ========== ================ ================================
-Release Commit   Run        Verdict          Record
-======= ======== ========== ================ ================================
-1.0     f5cd651  R09        SIGNOFF PASS     runs README, section 4
-1.1     c90fd95  R17        SIGNOFF PASS     R17 record
-1.2     18ea4d5  R26        SIGNOFF PASS     R18 to R27 record, section 5
-1.2.1   2f8552e  R27        SIGNOFF PASS     R18 to R27 record, section 6
-======= ======== ========== ================ ================================
+======= ============ ======== ========== ================ ================================
+Release Level        Commit   Run        Verdict          Record
+======= ============ ======== ========== ================ ================================
+1.0     boxfish_mte  f5cd651  R09        SIGNOFF PASS     runs README, section 4
+1.1     boxfish_mte  c90fd95  R17        SIGNOFF PASS     R17 record
+1.2     boxfish_mte  18ea4d5  R26        SIGNOFF PASS     R18 to R27 record, section 5
+1.2.1   boxfish_mte  2f8552e  R27        SIGNOFF PASS     R18 to R27 record, section 6
+1.2.1   boxfish_mte  2f8552e  R28        SIGNOFF PASS     section 5 below
+======= ============ ======== ========== ================ ================================
 
 2 Rebuilding a release
 ======================
@@ -69,3 +72,62 @@ figures as a second build of that commit in another checkout):
    gds       60e6f5041d6c4c1ce0edee597282070a4f2337a089fdd67d88dbfb1550cf8962
    threads   8
    versions  synthesis 0.19.0 source=058d8684d804 build=rules, layout 0.25.0 source=a6fef608b6be hooks abdd5738a737ba94ef9a3d2ac50bf8b1f460857568612dc2171425c20b0a5a19
+
+4 Locked files
+==============
+
+Sign-off's lock check compares the files that the specification locks with
+their copies in the checkout. The table below lists, by the first twelve
+digits of their SHA-256, the locked files that each release was signed off
+with. Release 1.0 was signed off with the limits alone, release 1.1 with
+the limits and the bench (its lock check held the bench's pending list
+too), and releases 1.2 and 1.2.1 with the limits alone (R27's lock check
+compared one file). The speed grade's limits were locked after release
+1.2.1, and a dash marks a file that was not locked then.
+
+=========================================== ============ ============ ============ ============
+File                                        1.0 (R09)    1.1 (R17)    1.2 (R26),   today's lock
+                                                                      1.2.1 (R27)
+=========================================== ============ ============ ============ ============
+``signoff/boxfish_mte.limits.toml``         814cdae7c538 814cdae7c538 814cdae7c538 814cdae7c538
+``signoff/boxfish_mte_g1100.limits.toml``   --           --           --           4579271038ae
+``tb/boxfish_mte_tb.sv``                    --           a945d7d49289 --           9e312d9a992c
+``tb/mte_ref_model.sv``                     --           d0ed9dc86784 --           deb07bbfa2d4
+``tb/mte_tb_controller.sv``                 --           30b72fced14d --           30b72fced14d
+``tb/mte_tb_pkg.sv``                        --           1d0bd51979a9 --           1d0bd51979a9
+=========================================== ============ ============ ============ ============
+
+Every file under the lock must stand in a checkout that is signed off, and
+a checkout of an older release lacks the files locked after it. An older
+release is therefore signed off again from its commit with today's locked
+files copied in (``rsync -rl --exclude pending`` of the lock into the
+checkout), and its own files are left as they are. Releases 1.2 and 1.2.1
+carry the bench that is locked today. Releases 1.0 and 1.1 carry the
+bench of release 1.1, which differs from today's locked bench, so their
+lock check fails with today's lock: they stand as signed off with the
+locked files of their own release runs above.
+
+5 Release 1.2.1 signed off again
+================================
+
+Run R28 signed release 1.2.1 off again with today's locked files: a clean
+clone checked out at 2f8552e, today's six locked files copied in (the
+speed grade's limits added, every other file equal to the commit's),
+``make signoff`` without ``--record``, in 48 minutes. It ended SIGNOFF
+PASS with 30 checks, ``record`` among them, the lock check comparing six
+files. The base was rebuilt and ``make base-check`` found it equal to
+section 3, and every own check passed but the wire delay target, which
+stays open under its pending row. The excerpt is ``runs/signoff_r28.txt``.
+
+=========================== ============ ============
+Figure                      R27          R28
+=========================== ============ ============
+Setup slack at SS           +266.8 ps    +266.8 ps
+Hold slack at FF            +2.26 ps     +2.26 ps
+Power, workload run         60.11 mW     60.11 mW
+Static drop, VSS            0.898%       0.898%
+Placed cells                77,243       77,243
+Port skew                   24.7 ps      24.7 ps
+Checks passed               29, record   30
+                            not judged
+=========================== ============ ============

@@ -8,7 +8,9 @@ The picture is the final layout of the release run R27 of release 1.2.1, drawn b
 
 ## Status
 
-**Release 1.2.1 is current: commit 2f8552e**, as the releases table (`runs/releases.rst`) lists it. It is **signed off**: the release run R27, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 2f8552e with the locked limits beside it, followed by `make views`, ended SIGNOFF PASS with 30 checks passed, among them sign-off's frozen check against release 1.2's base (no cell added, removed, resized or moved, 6 nets rerouted, the 6 that the change file names). The base was rebuilt in that run and found equal by content to release 1.2's recorded DEF and GDS before the change was made. Every own check passed but the wire delay target, and the views check passed 30 of 30 items, with the outline, every pin, the M7 band and the M9 straps equal to release 1.0's abstract. Release 1.2 (commit 18ea4d5, R26), the base, and releases 1.1 (c90fd95, R17) and 1.0 (f5cd651, R09) are rebuilt by `git checkout` of their commit and the commands of its README.
+The block has two levels built from one RTL: `boxfish_mte` at 800 MHz, and the 1.1 GHz speed grade `boxfish_mte_g1100` for channels of DDR5-8800 (Boxfish-MTE design plan, section 13). **Release 1.2.1 is the current 800 MHz release: commit 2f8552e**, as the releases table (`runs/releases.rst`) lists it. **Release 2.0, the speed grade, is in progress** and not yet signed off.
+
+Release 1.2.1 is **signed off**: the release run R27, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 2f8552e with the locked limits beside it, followed by `make views`, ended SIGNOFF PASS with 29 checks passed and `record` not judged (a run with `--record` writes the record that the check reads), among them sign-off's frozen check against release 1.2's base (no cell added, removed, resized or moved, 6 nets rerouted, the 6 that the change file names). The base was rebuilt in that run and found equal by content to release 1.2's recorded DEF and GDS before the change was made. Every own check passed but the wire delay target, and the views check passed 30 of 30 items, with the outline, every pin, the M7 band and the M9 straps equal to release 1.0's abstract. Run R28 signed release 1.2.1 off again from 2f8552e with today's locked files copied in, the speed grade's limits among them: SIGNOFF PASS with 30 checks, `record` included, and every figure equal to R27's (releases table, section 5). Release 1.2 (commit 18ea4d5, R26, 28 checks passed), the base, and releases 1.1 (c90fd95, R17) and 1.0 (f5cd651, R09) are rebuilt by `git checkout` of their commit and the commands of its README.
 
 Release 1.2.1 changes the metal layers of release 1.2 alone: `egr_tvalid` and `ing_tready` are driven from a spare buffer each, so that each port net has its pin as its only load, and the Liberty input checks agree with the block's own timing at the ports' own loads. The change is proved equal to the RTL by `make equiv` and by sign-off's equiv and rtl checks (integration notes, section 12).
 
@@ -16,7 +18,7 @@ Release 1.2 has the function, RTL, clock, corners, port budgets, outline, pins, 
 
 **One of the two flow results holds.** The stage margins hold at every stage, against the final extraction and against sign-off, with the hold margins measured beside them. The wire RC correlation meets its capacitance target but not its delay target (see below). The requirements count the block as done only when both flow results hold, so the delay target stays open.
 
-The block has one level, so flat timing across a hierarchy does not apply.
+Each level is one flat block, so flat timing across a hierarchy does not apply.
 
 ## Targets and results
 
@@ -70,7 +72,7 @@ Release 1.2.1's own targets are met as below, against release 1.2's release run 
 
 | Figure | 1.2 (R26) | 1.2.1 target | 1.2.1 (R27) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS from a clean checkout with the locked limits and the frozen check against 1.2's base | SIGNOFF PASS, 30 checks, frozen 12 of 12 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS from a clean checkout with the locked limits and the frozen check against 1.2's base | SIGNOFF PASS, 29 checks (record not judged), frozen 12 of 12 |
 | Base identity | digests recorded | rebuilt base equal to them by content | DEF and GDS equal (`make base-check` in R27) |
 | Cells at synthesis | 66,769 | 66,769 | 66,769 |
 | Placed standard cells | 77,243 | equal to 1.2's | 77,243 |
