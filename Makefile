@@ -122,7 +122,7 @@ $(FLOORPLAN): $(BUILD)/floorplan/inputs.sha
 
 $(BUILD)/place/inputs.sha: $(FLOORPLAN) FORCE
 	$(call stamp,$(FLOORPLAN) $(TECH) $(FUNC_SDC) $(SETUP) $(BLOCK_DEPS) flow/lib/common.tcl flow/lib/place.tcl \
-		flow/lib/spares.tcl scripts/scan_stitch.tcl,$(LAYOUT_VERSION) $(THREADS))
+		flow/lib/spares.tcl flow/lib/port_drivers.tcl scripts/scan_stitch.tcl,$(LAYOUT_VERSION) $(THREADS))
 
 $(PLACED): $(BUILD)/place/inputs.sha
 	$(call layout_env,$(FLOORPLAN)) $(call layout_run,flow/lib/place.tcl,$(@D)/place.log)

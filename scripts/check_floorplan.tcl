@@ -204,16 +204,37 @@ lassign [split $tech(signal_layers) -] low_layer high_layer
 if {$high_layer ne $block(top_signal_layer)} {
     fail "signal layers end at $high_layer, not $block(top_signal_layer)"
 }
+# Straps on M5 and M6 stand only over the macros, and only where the block
+# asks for them.
+set macro_areas {}
+if {[info exists block(macro_straps)]} {
+    set halo [dbu $block(macro_halo)]
+    foreach inst [$db_block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend macro_areas [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+}
+proc over_macro {box} {
+    foreach area $::macro_areas {
+        lassign $area x_low y_low x_high y_high
+        if {[$box xMin] >= $x_low && [$box xMax] <= $x_high && [$box yMin] >= $y_low && [$box yMax] <= $y_high} {
+            return 1
+        }
+    }
+    return 0
+}
 foreach net [$db_block getNets] {
     if {![$net isSpecial]} continue
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia] || [$box getWireShapeType] eq "DRCFILL"} continue
             set layer [[$box getTechLayer] getName]
-            if {$layer ni {M1 M2 M8 M9}} {
-                fail "supply wire of [$net getName] on $layer"
-                break
-            }
+            if {$layer in {M1 M2 M8 M9}} continue
+            if {$layer in {M5 M6} && [over_macro $box]} continue
+            fail "supply wire of [$net getName] on $layer"
+            break
         }
     }
 }

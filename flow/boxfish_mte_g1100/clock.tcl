@@ -6,3 +6,34 @@
 # The tree is built as at 800 MHz: macro clock pins hung on the register
 # tree, tree buffers off the rail ends.
 source [file join [file dirname [info script]] .. boxfish_mte clock.tcl]
+
+# ============================================================================
+# Macro clock buffers off the rail ends
+# ============================================================================
+
+# A macro's clock buffer starts at the macro's clock pin, inside its halo,
+# so the move above passes it by, and legalization then puts it on the
+# first site beside the halo, at a rail dead end. It is moved past the
+# first M9 strap of each supply instead.
+set halo [dbu $block(macro_halo)]
+set moved_macro_buffers 0
+foreach inst [$db_block getInsts] {
+    if {![string match clkbuf_macro_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    foreach zone $rail_ends {
+        lassign $zone zone_low zone_high y_low y_high side
+        if {[$box yMax] <= $y_low || [$box yMin] >= $y_high} continue
+        if {$side eq "east" && ([$box xMax] <= $zone_low - $halo || [$box xMin] >= $zone_high)} continue
+        if {$side eq "west" && ([$box xMax] <= $zone_low || [$box xMin] >= $zone_high + $halo)} continue
+        lassign [$inst getLocation] x y
+        if {$side eq "east"} {
+            set x $zone_high
+        } else {
+            set x [expr {$zone_low - [$box getDX]}]
+        }
+        $inst setLocation $x $y
+        incr moved_macro_buffers
+        break
+    }
+}
+puts "clock: $moved_macro_buffers macro clock buffers moved off the rail ends"

@@ -21,3 +21,32 @@ set block(rc_table)          ../boxfish_mte/wire_rc_table.tcl
 
 # Every pin on the shape that release 1.0's abstract gave it
 set block(held_pins)         ../boxfish_mte/abstract_contract_1_0.txt
+
+# ============================================================================
+# Output ports
+# ============================================================================
+
+# Each output register drives its pin through one driver sized for the rated
+# load (3 fF at the NIC ports, 6 fF at the subchannel ports), and the pin is
+# the only load of the port net.
+set block(port_drivers) {
+    ing_*  INVx3_ASAP7_75t_L
+    egr_*  INVx3_ASAP7_75t_L
+    sc0_*  INVx4_ASAP7_75t_L
+    sc1_*  INVx4_ASAP7_75t_L
+}
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+# At 1.375 times the 800 MHz current the macros' stacks to M9 drop too much
+# (Boxfish-MTE design plan, section 10.4). M5 and M6 straps over each macro
+# gather its pins: pairs of M5 straps at a 2 um pitch from 1.5 um, seven over
+# a staging macro and three over the store, and M6 straps over the height.
+set block(macro_straps)      {fakeram_256x64 7 fakeregfile_128x64 3}
+set block(macro_strap_pitch) 2.0
+set block(macro_m5_width)    0.504
+set block(macro_m5_offset)   1.5
+set block(macro_m6_width)    0.544
+set block(macro_m6_offset)   0.5

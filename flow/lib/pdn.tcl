@@ -43,10 +43,29 @@ add_pdn_connect -grid upper -layers {M8 M9} -cut_pitch $block(strap_cut_pitch)
 
 # The macros' M4 supply pins join the M9 straps that cross them. The stacks
 # are kept narrow, because an M7 pad wider than 0.64 um breaks M7.W.2.
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $block(macros) \
-    -halo [list $block(macro_halo) $block(macro_halo)]
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $block(strap_cut_pitch) \
-    -max_columns $block(macro_via_columns)
+if {![info exists block(macro_straps)]} {
+    define_pdn_grid -name macros -voltage_domains CORE -macro -cells $block(macros) \
+        -halo [list $block(macro_halo) $block(macro_halo)]
+    add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $block(strap_cut_pitch) \
+        -max_columns $block(macro_via_columns)
+} else {
+    # Where the macros draw more current, M5 and M6 straps over each macro
+    # gather its M4 pins, since a stack from a pin to M9 passes V5 by a
+    # single cut. The M5 straps keep clear of the pin edge on either side.
+    foreach {cell m5_pairs} $block(macro_straps) {
+        define_pdn_grid -name macros_$cell -voltage_domains CORE -macro -cells $cell \
+            -halo [list $block(macro_halo) $block(macro_halo)]
+        add_pdn_stripe -grid macros_$cell -layer M5 -width $block(macro_m5_width) \
+            -pitch $block(macro_strap_pitch) -offset $block(macro_m5_offset) -number_of_straps $m5_pairs
+        add_pdn_stripe -grid macros_$cell -layer M6 -width $block(macro_m6_width) \
+            -pitch $block(macro_strap_pitch) -offset $block(macro_m6_offset)
+        add_pdn_connect -grid macros_$cell -layers {M4 M9} -cut_pitch $block(strap_cut_pitch) \
+            -max_columns $block(macro_via_columns)
+        add_pdn_connect -grid macros_$cell -layers {M4 M5} -cut_pitch $block(strap_cut_pitch)
+        add_pdn_connect -grid macros_$cell -layers {M5 M6} -cut_pitch $block(strap_cut_pitch)
+        add_pdn_connect -grid macros_$cell -layers {M6 M9} -cut_pitch $block(strap_cut_pitch)
+    }
+}
 
 pdngen
 

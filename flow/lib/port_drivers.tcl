@@ -1,0 +1,75 @@
+# ============================================================================
+# port_drivers.tcl
+# Output ports driven for their rated load
+# ============================================================================
+
+# Each output port that block(port_drivers) names gets one driver of at
+# least the given strength, with the pin as the only load of its net. A
+# driver that also feeds logic inside the block keeps that logic, and a new
+# buffer drives the pin. The driver and the port net are then untouchable,
+# so that later repair neither resizes the driver nor buffers the pin; hold
+# repair at an output goes between the register and the driver instead.
+set port_block [ord::get_db_block]
+set port_db    [ord::get_db]
+
+proc drive_strength {master_name} {
+    if {[regexp {^(INV|BUF)x(p?)(\d+)f?_} $master_name -> kind fraction strength]} {
+        return [list $kind [expr {$fraction eq "p" ? 0 : $strength}]]
+    }
+    return {}
+}
+
+set resized  0
+set buffered 0
+set kept     0
+foreach bterm [$port_block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set port [$bterm getName]
+    set cell ""
+    foreach {pattern wanted} $block(port_drivers) {
+        if {[string match $pattern $port]} { set cell $wanted; break }
+    }
+    if {$cell eq ""} continue
+    lassign [drive_strength $cell] wanted_kind wanted_strength
+    set vt [lindex [split $cell _] end]
+
+    set net [$bterm getNet]
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm } else { incr loads }
+    }
+    if {$driver eq ""} { error "port drivers: $port has no driving cell" }
+    set inst [$driver getInst]
+    set strength [drive_strength [[$inst getMaster] getName]]
+
+    if {$loads > 0 || ![llength $strength]} {
+        # A new buffer between the net and the pin
+        set master [$port_db findMaster [string map [list INV BUF] $cell]]
+        if {$master eq "NULL"} { error "port drivers: no buffer for $cell" }
+        set name [regsub -all {[\[\]]} $port _]
+        set buffer [odb::dbInst_create $port_block $master port_driver_$name]
+        set pin_net [odb::dbNet_create $port_block port_net_$name]
+        $bterm connect $pin_net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $pin_net
+        set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+        set driver_box [$inst getBBox]
+        $buffer setLocation [expr {([$pin_box xCenter] + [$driver_box xCenter]) / 2}] [$driver_box yMin]
+        $buffer setPlacementStatus PLACED
+        set inst $buffer
+        set net $pin_net
+        incr buffered
+    } elseif {[lindex $strength 1] < $wanted_strength} {
+        set kind [lindex $strength 0]
+        set master [$port_db findMaster ${kind}x${wanted_strength}_ASAP7_75t_$vt]
+        if {$master eq "NULL"} { error "port drivers: no ${kind}x${wanted_strength} for $port" }
+        $inst swapMaster $master
+        incr resized
+    } else {
+        incr kept
+    }
+    $inst setDoNotTouch 1
+    $net setDoNotTouch 1
+}
+puts "port drivers: $resized resized, $buffered buffered, $kept kept"
