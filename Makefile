@@ -122,7 +122,7 @@ $(FLOORPLAN): $(BUILD)/floorplan/inputs.sha
 
 $(BUILD)/place/inputs.sha: $(FLOORPLAN) FORCE
 	$(call stamp,$(FLOORPLAN) $(TECH) $(FUNC_SDC) $(SETUP) $(BLOCK_DEPS) flow/lib/common.tcl flow/lib/place.tcl \
-		flow/lib/spares.tcl flow/lib/port_drivers.tcl scripts/scan_stitch.tcl,$(LAYOUT_VERSION) $(THREADS))
+		flow/lib/spares.tcl scripts/scan_stitch.tcl,$(LAYOUT_VERSION) $(THREADS))
 
 $(PLACED): $(BUILD)/place/inputs.sha
 	$(call layout_env,$(FLOORPLAN)) $(call layout_run,flow/lib/place.tcl,$(@D)/place.log)
@@ -134,7 +134,7 @@ SCENE_INPUTS := $(TECH) $(FUNC_SDC) $(SCAN_SDC) $(SETUP) $(BLOCK_DEPS) flow/lib/
 cts: $(CLOCKED)
 
 $(BUILD)/cts/inputs.sha: $(PLACED) FORCE
-	$(call stamp,$(PLACED) $(SCENE_INPUTS) flow/lib/cts.tcl $(BLOCK_DIR)/clock.tcl $(CLOCK_DEPS) scripts/scan_reorder.tcl \
+	$(call stamp,$(PLACED) $(SCENE_INPUTS) flow/lib/cts.tcl $(BLOCK_DIR)/clock.tcl $(CLOCK_DEPS) flow/lib/port_drivers.tcl scripts/scan_reorder.tcl \
 		scripts/macro_tracks.tcl flow/lib/pdn.tcl,$(LAYOUT_VERSION) $(THREADS))
 
 $(CLOCKED): $(BUILD)/cts/inputs.sha
@@ -303,8 +303,8 @@ signoff: $(SIGNED_GDS)
 # that misses its target. Such a miss that stands in the pending file under
 # the check's key is shown as open and does not fail the run. Every other
 # failure fails it.
-OWN_CHECKS      := reset-check scan-flush layout-report views wire-rc stage-margins repair-classes base-check equiv
-OWN_BAD_CHECKS  := reset-check-bad scan-flush-bad layout-report-bad cell-kinds-bad views-check-bad views-identity-bad wire-rc-bad \
+OWN_CHECKS      ?= reset-check scan-flush layout-report views wire-rc stage-margins repair-classes base-check equiv
+OWN_BAD_CHECKS  ?= reset-check-bad scan-flush-bad layout-report-bad cell-kinds-bad views-check-bad views-identity-bad wire-rc-bad \
                    stage-margins-bad stage-margins-hold-bad repair-classes-bad base-check-bad metal-bad metal-routes-bad \
                    metal-checks-bad equiv-bad own-checks-bad
 OWN_KEYS        := wire-rc=wire_rc_correlation stage-margins=stage_margins

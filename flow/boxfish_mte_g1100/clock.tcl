@@ -37,3 +37,32 @@ foreach inst [$db_block getInsts] {
     }
 }
 puts "clock: $moved_macro_buffers macro clock buffers moved off the rail ends"
+
+# ============================================================================
+# Output port drivers
+# ============================================================================
+
+# The drivers are sized once the tree stands. Sized before it, in placement,
+# the same drivers took the tree from 1,972 to 3,254 buffers and 3.7 mW more
+# clock power (R31), with the sinks unchanged.
+source [file join [file dirname [info script]] .. lib port_drivers.tcl]
+
+# ============================================================================
+# Rail dead ends closed again
+# ============================================================================
+
+# Once the tree stands, the rail dead ends beside the macros are closed to
+# cells again, so that the repair buffers of this and later stages are
+# legalized outside them. Left open, one such buffer on the dead end west of
+# the first staging column drew the VSS drop to 0.96% (R31).
+foreach box $rail_end_blockages {
+    odb::dbBlockage_create $db_block {*}$box
+}
+puts "clock: [llength $rail_end_blockages] rail dead ends closed again"
+
+# ============================================================================
+# Repair margins
+# ============================================================================
+
+set cts_setup_margin  60
+set cts_hold_margin    5

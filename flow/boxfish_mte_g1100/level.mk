@@ -8,13 +8,17 @@ SCAN_SDC       := constraints/boxfish_mte_scan_shift.sdc
 BLOCK_DEPS     := flow/boxfish_mte/setup.tcl flow/boxfish_mte/wire_rc_table.tcl
 FLOORPLAN_DEPS := flow/boxfish_mte/floorplan.tcl flow/boxfish_mte/abstract_contract_1_0.txt
 CLOCK_DEPS     := flow/boxfish_mte/clock.tcl
-ECO_DEPS       := flow/boxfish_mte/eco.tcl
 
 # The grade is laid out whole: the layout signed off is the ECO stage's.
-SIGNED_GDS     := $(BUILD)/eco/$(TOP).gds
+SIGNED_STAGE   := eco
 
 # The abstract contract that every level keeps
 VIEWS_CONTRACT := flow/boxfish_mte/abstract_contract_1_0.txt
 
 # The grade's views carry its own cell name.
 VIEWS_CELL     := boxfish_mte_g1100
+
+# Own checks: the grade has no metal-only change and no recorded base.
+OWN_CHECKS     := reset-check scan-flush layout-report views wire-rc stage-margins repair-classes equiv
+OWN_BAD_CHECKS := reset-check-bad scan-flush-bad layout-report-bad cell-kinds-bad views-check-bad views-identity-bad \
+                  wire-rc-bad stage-margins-bad stage-margins-hold-bad repair-classes-bad equiv-bad own-checks-bad

@@ -16,7 +16,10 @@ source scripts/macro_tracks.tcl
 # The rail dead ends beside the macros hold the logic off them in placement.
 # The tree builder splits its clusters around such blockages, so they are
 # lifted here, and the tree buffers are moved off the rail ends instead.
+set rail_end_blockages {}
 foreach blockage [[ord::get_db_block] getBlockages] {
+    set box [$blockage getBBox]
+    lappend rail_end_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     odb::dbBlockage_destroy $blockage
 }
 

@@ -63,7 +63,8 @@ if {![info exists block(macro_straps)]} {
             -max_columns $block(macro_via_columns)
         add_pdn_connect -grid macros_$cell -layers {M4 M5} -cut_pitch $block(strap_cut_pitch)
         add_pdn_connect -grid macros_$cell -layers {M5 M6} -cut_pitch $block(strap_cut_pitch)
-        add_pdn_connect -grid macros_$cell -layers {M6 M9} -cut_pitch $block(strap_cut_pitch)
+        add_pdn_connect -grid macros_$cell -layers {M6 M9} -cut_pitch $block(strap_cut_pitch) \
+            -max_columns $block(macro_via_columns)
     }
 }
 

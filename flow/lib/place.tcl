@@ -31,9 +31,6 @@ global_placement -timing_driven -incremental -keep_resize_below_overflow 0 -dens
 
 estimate_parasitics -placement
 repair_design
-if {[info exists block(port_drivers)]} {
-    source [file join [file dirname [info script]] port_drivers.tcl]
-}
 detailed_placement
 check_placement -verbose
 global_connect
