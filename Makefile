@@ -22,6 +22,9 @@ BLOCK_DEPS   ?=
 FLOORPLAN_DEPS ?=
 CLOCK_DEPS   ?=
 ECO_DEPS     ?=
+# Constraints that only the layout's repairs read, on top of the functional
+# ones, so that sign-off finds the slack that they keep
+KEEP_SDC     ?=
 
 # A level's settings for make (design JSON, signed-off layout, own checks)
 -include $(BLOCK_DIR)/level.mk
@@ -106,14 +109,14 @@ $(BUILD)/synth/units/reports/synth_units.txt: $(BUILD)/synth/inputs.sha
 
 # Each stage starts from the database that the previous one saved.
 layout_env = FLOW_TECH=$(TECH) FLOW_SETUP=$(SETUP) FLOW_BLOCK_DIR=$(BLOCK_DIR) \
-	FLOW_SDC=$(FUNC_SDC) FLOW_SCAN_SDC=$(SCAN_SDC) FLOW_OUT=$(@D) FLOW_IN=$(1)
+	FLOW_SDC=$(FUNC_SDC) FLOW_SCAN_SDC=$(SCAN_SDC) FLOW_KEEP_SDC=$(KEEP_SDC) FLOW_OUT=$(@D) FLOW_IN=$(1)
 
 .PHONY: floorplan place
 floorplan: $(FLOORPLAN)
 place: $(PLACED)
 
 $(BUILD)/floorplan/inputs.sha: $(NETLIST) FORCE
-	$(call stamp,$(NETLIST) $(TECH) $(FUNC_SDC) $(SETUP) $(BLOCK_DEPS) $(BLOCK_DIR)/floorplan.tcl $(FLOORPLAN_DEPS) flow/lib/common.tcl \
+	$(call stamp,$(NETLIST) $(TECH) $(FUNC_SDC) $(KEEP_SDC) $(SETUP) $(BLOCK_DEPS) $(BLOCK_DIR)/floorplan.tcl $(FLOORPLAN_DEPS) flow/lib/common.tcl \
 		flow/lib/floorplan.tcl flow/lib/pdn.tcl scripts/scan_swap.tcl $(wildcard $(BLOCK_DIR)/abstract_contract_*.txt), \
 		$(LAYOUT_VERSION) $(THREADS))
 
@@ -121,14 +124,14 @@ $(FLOORPLAN): $(BUILD)/floorplan/inputs.sha
 	$(call layout_env,$(NETLIST)) $(call layout_run,flow/lib/floorplan.tcl,$(@D)/floorplan.log)
 
 $(BUILD)/place/inputs.sha: $(FLOORPLAN) FORCE
-	$(call stamp,$(FLOORPLAN) $(TECH) $(FUNC_SDC) $(SETUP) $(BLOCK_DEPS) flow/lib/common.tcl flow/lib/place.tcl \
+	$(call stamp,$(FLOORPLAN) $(TECH) $(FUNC_SDC) $(KEEP_SDC) $(SETUP) $(BLOCK_DEPS) flow/lib/common.tcl flow/lib/place.tcl \
 		flow/lib/spares.tcl scripts/scan_stitch.tcl,$(LAYOUT_VERSION) $(THREADS))
 
 $(PLACED): $(BUILD)/place/inputs.sha
 	$(call layout_env,$(FLOORPLAN)) $(call layout_run,flow/lib/place.tcl,$(@D)/place.log)
 
 # The stages behind the tree time both modes at the slow and fast corners.
-SCENE_INPUTS := $(TECH) $(FUNC_SDC) $(SCAN_SDC) $(SETUP) $(BLOCK_DEPS) flow/lib/common.tcl scripts/scenes.tcl
+SCENE_INPUTS := $(TECH) $(FUNC_SDC) $(KEEP_SDC) $(SCAN_SDC) $(SETUP) $(BLOCK_DEPS) flow/lib/common.tcl scripts/scenes.tcl
 
 .PHONY: cts
 cts: $(CLOCKED)

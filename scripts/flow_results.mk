@@ -11,7 +11,7 @@ RESULTS_TECH  ?= $(RESULTS_FROM)/tech/tech.tcl
 RESULTS_RUN   ?= $(RUN_STATE)
 
 results_env = FLOW_TECH=$(RESULTS_TECH) FLOW_SETUP=$(SETUP) FLOW_BLOCK_DIR=$(BLOCK_DIR) \
-	FLOW_SDC=$(FUNC_SDC) FLOW_SCAN_SDC=$(SCAN_SDC)
+	FLOW_SDC=$(FUNC_SDC) FLOW_SCAN_SDC=$(SCAN_SDC) FLOW_KEEP_SDC=$(KEEP_SDC)
 
 # ============================================================================
 # Wire RC correlation

@@ -19,11 +19,18 @@ proc read_corner_views {} {
 # The mode files are read twice. The first read makes the modes that the
 # scenes need, and the second lets the port budgets find their reference
 # register once the scenes and the wire estimates exist.
+proc read_mode_sdc {mode sdc} {
+    read_sdc -mode $mode $sdc
+    if {$mode eq "func" && [info exists ::env(FLOW_KEEP_SDC)] && $::env(FLOW_KEEP_SDC) ne ""} {
+        read_sdc -mode $mode $::env(FLOW_KEEP_SDC)
+    }
+}
+
 proc read_modes {} {
     global tech
     set modes [list func $::env(FLOW_SDC) scan_shift $::env(FLOW_SCAN_SDC)]
     foreach {mode sdc} $modes {
-        read_sdc -mode $mode $sdc
+        read_mode_sdc $mode $sdc
     }
     set scenes [lmap scene [sta::scenes] { $scene name }]
     foreach {mode sdc} $modes {
@@ -35,7 +42,7 @@ proc read_modes {} {
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         estimate_parasitics -placement
         foreach {mode sdc} $modes {
-            read_sdc -mode $mode $sdc
+            read_mode_sdc $mode $sdc
         }
     }
     set_routing_layers -signal $tech(signal_layers) -clock $tech(clock_layers)

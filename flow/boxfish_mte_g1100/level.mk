@@ -22,3 +22,6 @@ VIEWS_CELL     := boxfish_mte_g1100
 OWN_CHECKS     := reset-check scan-flush layout-report views wire-rc stage-margins repair-classes equiv
 OWN_BAD_CHECKS := reset-check-bad scan-flush-bad layout-report-bad cell-kinds-bad views-check-bad views-identity-bad \
                   wire-rc-bad stage-margins-bad stage-margins-hold-bad repair-classes-bad equiv-bad own-checks-bad
+
+# Slack that the layout keeps on the egress ready path
+KEEP_SDC       := constraints/boxfish_mte_g1100_keep.sdc

@@ -33,6 +33,9 @@ proc read_views {} {
 proc read_constraints {} {
     global tech
     read_sdc $::env(FLOW_SDC)
+    if {[info exists ::env(FLOW_KEEP_SDC)] && $::env(FLOW_KEEP_SDC) ne ""} {
+        read_sdc $::env(FLOW_KEEP_SDC)
+    }
     source $tech(rc_script)
     set_routing_layers -signal $tech(signal_layers) -clock $tech(clock_layers)
     set_dont_use [concat $tech(dont_use) [get_lib_cells $tech(fast_vt_cells)]]

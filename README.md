@@ -101,15 +101,17 @@ Release 1.2.1's own targets are met as below, against release 1.2's release run 
 
 The block builds from its own checkout with the installed tools. The tools used for each step, and their versions, are listed in [tools/README.rst](tools/README.rst). The machine's sign-off command `signoff` is required: it is the project's sign-off, and only SIGNOFF PASS from it counts as signed off.
 
+Every command below builds the 800 MHz level `boxfish_mte`. With `DESIGN=boxfish_mte_g1100` it builds the speed grade instead, in `build/boxfish_mte_g1100/`: for example `make DESIGN=boxfish_mte_g1100 signoff` and `make DESIGN=boxfish_mte_g1100 views`. The grade has no metal-only change, so its signed-off layout is the ECO stage's, and `make metal` and `make base-check` belong to the 800 MHz level alone.
+
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench and mutants checks, the reset check, the lockstep against release 1.0 with its bad cases, the flow through placement with its floorplan, scan and constraint checks, the equivalence proof of the placed netlist with its bad case, and the early sign-off |
+| `make ci` | the test command: sign-off's lock, design, bench and mutants checks, the reset check, the lockstep against release 1.0 with its bad cases, the flow through placement with its floorplan, scan and constraint checks, the equivalence proof of the placed netlist with its bad case, and the early sign-off; then, for the speed grade, sign-off's lock, design and bench checks and its flow through placement with the floorplan, scan and constraint checks (`make ci-grade`) |
 | `make place` | synthesis, floorplan, scan insertion and placement |
-| `make eco` | the whole flow to GDS: clock tree, routing, final extraction and the ECO round on the routed database |
+| `make eco` | the whole flow to GDS: clock tree, routing, final extraction and the ECO round on the routed database (the speed grade's signed-off layout) |
 | `make metal` | the base, checked against release 1.2's digests (`make base-check`), then the metal-only change of `flow/boxfish_mte/change_1_2_1.txt` on it |
-| `make signoff` | the whole flow with the metal-only change, then the whole sign-off run, with the frozen check against the base, and the project's own checks (`make own-checks`) |
+| `make signoff` | the whole flow with the metal-only change (the ECO round for the speed grade), then the whole sign-off run of `signoff/$(DESIGN).toml`, with the frozen check against the base at 800 MHz, and the project's own checks (`make own-checks`) |
 | `make own-checks`, `make own-checks-bad` | the project's own checks with their bad cases. A check is shown as open only when its script ended on a measured miss (a line starting `MISS`) and its key has a row in `signoff/pending`. Any other failure, a crash or a missing input included, fails the run. The bad case plants crashes and misses under pending rows of a copy of that file |
-| `make views` | the hand-off views of the metal-only stage's layout: GDS, abstract LEF, Liberty at SS, TT and FF (one session each), netlist, SPEF and SDCs, read back by the views check. Every view carries the cell name `VIEWS_CELL` (`boxfish_mte`, and `boxfish_mte_g1100` for the speed grade), and the check finds the GDS, netlist and SPEF equal to the signed-off files but for that name |
+| `make views` | the hand-off views of the signed-off layout: GDS, abstract LEF, Liberty at SS, TT and FF (one session each), netlist, SPEF and SDCs, read back by the views check. Every view carries the cell name `VIEWS_CELL` (`boxfish_mte`, and `boxfish_mte_g1100` for the speed grade), and the check finds the GDS, netlist and SPEF equal to the signed-off files but for that name |
 | `make equiv`, `make equiv-bad` | the equivalence proof of the last netlist (the metal-only stage's, else the placed one) against the RTL, and its bad case |
 | `make wire-rc`, `make stage-margins` | the two flow results, after a whole sign-off run |
 | `make unit-sizes` | synthesis of each unit alone, for the planned size |
