@@ -23,18 +23,19 @@ set block(rc_table)          ../boxfish_mte/wire_rc_table.tcl
 set block(held_pins)         ../boxfish_mte/abstract_contract_1_0.txt
 
 # ============================================================================
-# Output ports
+# Ports
 # ============================================================================
 
 # Each output register drives its pin through one driver sized for the rated
 # load (3 fF at the NIC ports, 6 fF at the subchannel ports), and the pin is
-# the only load of the port net.
+# the only load of the port net. Each data input meets a buffer first.
 set block(port_drivers) {
     ing_*  INVx3_ASAP7_75t_L
     egr_*  INVx3_ASAP7_75t_L
     sc0_*  INVx4_ASAP7_75t_L
     sc1_*  INVx4_ASAP7_75t_L
 }
+set block(port_input_buffer) BUFx2_ASAP7_75t_L
 
 # ============================================================================
 # Power grid
@@ -50,3 +51,12 @@ set block(macro_m5_width)    0.504
 set block(macro_m5_offset)   1.5
 set block(macro_m6_width)    0.544
 set block(macro_m6_offset)   0.5
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# A fix through one spare must fit in the 80 ps that the grade keeps on the
+# ports and the egress ready path at SS, which gives a reach of 27 um
+# (Boxfish-MTE design plan, section 10.5).
+set block(spare_reach)       27.0

@@ -73,3 +73,39 @@ foreach bterm [$port_block getBTerms] {
     $net setDoNotTouch 1
 }
 puts "port drivers: $resized resized, $buffered buffered, $kept kept"
+
+# ============================================================================
+# Input buffers
+# ============================================================================
+
+# Each data input meets a buffer first. Most inputs get one from repair, but
+# an input that drives one register nearby can reach it directly, so such an
+# input gets a buffer of its own, untouchable like the drivers.
+set input_master [$port_db findMaster $block(port_input_buffer)]
+if {$input_master eq "NULL"} { error "port drivers: no cell $block(port_input_buffer)" }
+set input_buffers 0
+foreach bterm [$port_block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] eq $block(clock_port)} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+    }
+    if {!$bare} continue
+    set name [regsub -all {[\[\]]} [$bterm getName] _]
+    set buffer [odb::dbInst_create $port_block $input_master port_buffer_$name]
+    set inner [odb::dbNet_create $port_block port_net_$name]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$pin_box xCenter] [$pin_box yCenter]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    incr input_buffers
+}
+puts "port drivers: $input_buffers inputs buffered"
