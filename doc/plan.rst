@@ -656,3 +656,138 @@ SLVT                  at most 32% of instances
 
 SLVT goes first to the conflict match of section 2.4, where the page number
 fans out to every entry and folds back to a hit within one period.
+
+10 Speed grade boxfish_mte_g1100
+================================
+
+10.1 Clock and budgets
+----------------------
+
+The speed grade ``boxfish_mte_g1100`` serves channels of DDR5-8800, whose
+controllers run at 1,100 MHz at 1:4 gear. It is laid out from the same RTL
+top ``boxfish_mte`` in the same outline, with the same macros, pins, M7 band
+and M9 straps, and it keeps every function, credit and bench goal of the
+800 MHz level. Its clock and port budgets are listed below.
+
+================== ==================== ===========================================
+Item               Value                Reason
+================== ==================== ===========================================
+``core_clk``       0.909 ns             DDR5-8800 controller clock at 1:4 gear
+Uncertainty        30 ps setup, 8 hold  source jitter does not scale with the period
+``scan_clk``       10 ns                shift stays at 100 MHz
+NIC ports          0.37 ns outside      40% of the period, rounded up
+Subchannel ports   0.52 ns outside      the NIC's share plus 150 ps for the spine
+Port skew          at most 45 ps        5% of the period
+================== ==================== ===========================================
+
+Port delays count from the mean register arrival, as at 800 MHz. The
+grade's constraints are ``constraints/boxfish_mte_g1100_func.sdc``, and the
+shift mode uses the 800 MHz level's shift constraints unchanged.
+
+10.2 Timing at the grade's period
+---------------------------------
+
+Release 1.2.1's layout timed with the grade's limits (run R29) misses setup
+at SS by 72.1 ps on 454 of 53,923 endpoints, in the families below.
+
+==================================================== ========== ====
+Family (start to end)                                Worst (ps) Ends
+==================================================== ========== ====
+``entry_valid`` to the schedulers' lists             -72.1      31
+``queue_nonempty`` to a scheduler's turn and deficit -69.8      7
+scheduler ``pop_client`` to the queue heads          -68.4      106
+scheduler ``current`` to its turn and deficit        -67.7      9
+ingress ``late_client`` to the entry field gates     -53.0      91
+``refresh_descriptor`` to ``queue_held``             -46.3      119
+the other 27 families                                -43.7      91
+==================================================== ========== ====
+
+That layout was repaired against 1.25 ns and mapped to LVT alone. Laid out
+for the grade with the 800 MHz flow unchanged (R30), the same RTL met setup
+at SS by 77.7 ps on sign-off's extraction, with SLVT in 4.7% of the
+instances, so no family needs an RTL change. Placement alone, before any
+setup repair and with ideal clocks, reads -169.3 ps, since the repair behind
+the clock tree is the first that sizes for setup (section 3.2). That stage
+read +76.9 ps with propagated clocks, OCV, uncertainty, scan flops and clock
+gates in, which is the placed timing that routing starts from.
+
+10.3 Output drivers
+-------------------
+
+Each NIC and subchannel output register drives its pin through one driver
+sized for the rated load, ``INVx3`` at the NIC ports (3 fF) and ``INVx4`` at
+the subchannel ports (6 fF). A register whose net also feeds logic inside
+the block, as ``ing_tready``, ``egr_tvalid`` and the subchannel command
+valid and write bits do, keeps that logic and gets a ``BUFx3`` or
+``BUFx4`` of its own for the pin, so that each output port net has the pin
+as its only load, as release 1.2.1's change gave the 800 MHz level. The
+drivers are sized once the clock tree stands and are then untouchable, so
+hold repair at an output goes between the register and the driver. Sized in
+placement, the same drivers took the tree builder from 1,972 to 3,254
+buffers and 3.7 mW more clock power with the sinks unchanged (R31).
+
+10.4 Power grid
+---------------
+
+The grade keeps the block's 800 MHz shares of the static drop, 0.88% on VDD
+(6.16 mV) and 0.90% on VSS (6.30 mV), since the top level's grid carries
+the faster engines' current too. The macros draw 1.375 times their 800 MHz
+power (2.75 mW for each staging macro and 1.65 mW for the store in the
+limits). On the 800 MHz grid the first full layout of the grade (R30, 81.9
+mW) dropped 7.86 mV (1.12%) on VDD and 8.58 mV (1.23%) on VSS, both at the
+descriptor store, and 6.55 mV on VDD at the staging macros of the west
+column.
+
+Sign-off feeds each supply over the whole length of its M9 straps, so the
+drop is what lies between a strap and the cells. The store drew 7.69 mW in
+that workload run, 11.0 mA, and it reaches VSS through the one M9 strap that
+crosses it, by 44 stacks from its M4 pins, 0.25 mA in each. A stack from a
+0.096 um pin passes V5 by a single cut (11.8 ohm), and the 8.58 mV over
+0.25 mA is 34 ohm a stack. More M8 straps or a finer M8 pitch change
+nothing there, because the current leaves the macro below M8. The grid is
+therefore strengthened over the macros alone, below M8:
+
+* M5 straps 0.504 um wide cross every M4 supply pin of a macro, in pairs of
+  VDD and VSS at a 2 um pitch from 1.5 um, seven pairs over a staging macro
+  and three over the store, so that they keep clear of the pin edge on
+  either side.
+* M6 straps 0.544 um wide run over the macro's height at a 2 um pitch and
+  join the M5 straps below and the M9 straps above, by stacks of at most
+  four cuts a layer, since a wider M7 pad breaks M7.W.2.
+
+Analysed on R30's layout with R30's power, the straps over the store alone
+took its drop below 5.70 mV, and over every macro they left the worst VDD
+drop at 6.33 mV, at a macro clock buffer on a rail dead end east of the
+second column. Each macro's clock buffer starts at the macro's clock pin,
+inside the halo, and legalization put it on the first site beyond, so it is
+now moved past the first strap of each supply as the tree buffers are, and
+the analysis then read 5.20 mV (0.74%) on VDD and 4.91 mV (0.70%) on VSS.
+The first layout with the straps (R31) read 0.80% and 0.96%: a repair buffer
+of the routing stage stood on the dead end west of the first column. The
+dead ends are therefore closed to cells again once the tree stands.
+
+10.5 Spare cells
+----------------
+
+The grade carries spare groups of the kinds of section 7.5. Their reach
+comes from the slack that the grade keeps where late fixes are likeliest:
+the port paths and the egress ready path. A fix that puts one spare gate
+into such a path adds two nets of length L and the gate, 2 (0.84 L +
+0.0025 L^2) + 30 ps at SS (section 7.5). The grade keeps at least 80 ps on
+these paths, which gives a reach of 27 um (79.0 ps). The egress ready path
+runs from ``egr_tready`` into the clock gate of the egress skid stage, which
+the tree clocks some 170 ps early, and on the first layouts it was the
+block's worst path (40.0 ps in R32). The layout's repairs therefore time
+``egr_tready`` with 60 ps more outside
+(``constraints/boxfish_mte_g1100_keep.sdc``), which sign-off does not read.
+On the layout before the reach was set (R33) the kept slack was 85.6 ps, on
+an input of subchannel 0 (161.5 ps on the egress ready path and 163.9 ps on
+the outputs).
+
+A 27 um reach takes a grid of 6 by 10 cells of 26.5 by 25.6 um over the
+core, whose farthest point is 26.1 um from its centre, and the dense zones
+of section 7.5 add 27 groups, for 87 groups of 11 cells, or 957 cells.
+Before layout they were counted against the grade's limits: 957 cells are
+1.0% of the 95,000 placed cells allowed, and at the 800 MHz groups' 0.001
+mW a group in the workload run, scaled by the clock, they draw about 0.1 mW
+of the 87 mW and add about 0.01 mV to the drop, as at 800 MHz.
