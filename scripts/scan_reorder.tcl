@@ -144,17 +144,24 @@ dict for {port head} $heads {
     incr breaks_after [dict size $leaves]
 
     # The end of the chain, the port or the first buffer in front of it,
-    # is moved to the new last flop.
+    # is moved to the new last flop. The walk back from the port stops at a
+    # net with other loads, since a buffer that the last flop shares with
+    # logic must stay on that flop.
     set out_port [$reorder_block findBTerm [string map [list $block(scan_in) $block(scan_out)] $port]]
     set tail_load $out_port
     set tail_net [$out_port getNet]
     while {[lindex [scan_driver $tail_net] 0] eq "flop"} {
         set driver [$tail_net getFirstOutput]
         if {[[$driver getInst] findITerm SI] ne "NULL"} break
+        set sinks [llength [$tail_net getBTerms]]
+        foreach iterm [$tail_net getITerms] {
+            if {![$iterm isOutputSignal]} { incr sinks }
+        }
+        if {$sinks != 1} break
         set tail_load [[$driver getInst] findITerm A]
         set tail_net [$tail_load getNet]
     }
-    if {$tail_net ne [[[lindex $order end] findITerm QN] getNet]} {
+    if {[scan_driver $tail_net] ne [list flop [lindex $order end]]} {
         error "scan reorder: chain at $port does not end on its scan_out port"
     }
     $tail_load disconnect
