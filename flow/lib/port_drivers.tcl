@@ -44,21 +44,25 @@ foreach bterm [$port_block getBTerms] {
     set strength [drive_strength [[$inst getMaster] getName]]
 
     if {$loads > 0 || ![llength $strength]} {
-        # A new buffer between the net and the pin
+        # A buffer of its own for the pin
         set master [$port_db findMaster [string map [list INV BUF] $cell]]
         if {$master eq "NULL"} { error "port drivers: no buffer for $cell" }
+        # The port keeps its net, whose name the netlist gives the port, and
+        # the register's driver and the logic move to a net of their own.
         set name [regsub -all {[\[\]]} $port _]
         set buffer [odb::dbInst_create $port_block $master port_driver_$name]
-        set pin_net [odb::dbNet_create $port_block port_net_$name]
-        $bterm connect $pin_net
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $pin_net
+        set inner [odb::dbNet_create $port_block port_net_$name]
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
         set pin_box [[lindex [$bterm getBPins] 0] getBBox]
         set driver_box [$inst getBBox]
         $buffer setLocation [expr {([$pin_box xCenter] + [$driver_box xCenter]) / 2}] [$driver_box yMin]
         $buffer setPlacementStatus PLACED
         set inst $buffer
-        set net $pin_net
         incr buffered
     } elseif {[lindex $strength 1] < $wanted_strength} {
         set kind [lindex $strength 0]
