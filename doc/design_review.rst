@@ -32,7 +32,9 @@ plan as reviewed. M1 to M3 are mutants of release 1.1's RTL that the bench
 of release 1.1 did not catch. R20 to R23 came from the review of the plan
 for releases 1.2 and 1.2.1 (spare cells and the first metal-only change),
 whose fixes are in the Boxfish-MTE design plan, section 7.5, and in the flow
-library notes. Their fixes are in the Boxfish-MTE interface
+library notes. R24 to R28 came from the review of the plan for release
+2.0, the speed grade, whose fixes are in the Boxfish-MTE design plan,
+section 10. Their fixes are in the Boxfish-MTE interface
 specification, at the sections named. The findings are listed below.
 
 .. list-table::
@@ -174,3 +176,28 @@ specification, at the sections named. The findings are listed below.
      - medium
      - Spare groups beside the macros stand past the first M9 strap of each supply, and placement keeps cells off the rail dead ends beside the macros (Boxfish-MTE design plan, section 8). The spares' share of power and drop is stated.
      - static drop per rail in the release run of 1.2, against 0.88% on VDD and 0.90% on VSS
+   * - R24
+     - Scaling the block's drop shares by the clock (1.21% VDD, 1.24% VSS) takes the top level's share down while four faster engines push more current through the top's grid, and R27's 6.29 mV at 60.11 mW scales to about 1.30% at the 87 mW cap.
+     - high
+     - The speed grade keeps the 800 MHz shares, 0.88% on VDD and 0.90% on VSS, and strengthens its grid below M8 over the macros, where the analysis placed the drop (Boxfish-MTE design plan, section 10.4).
+     - static drop per rail in the release run of 2.0 (R35), against 0.88% and 0.90%
+   * - R25
+     - An RTL change made for the grade respins the 800 MHz level, whose frozen check and base check stop its build on main, and the failing families sit beside the descriptor store, where R27 leaves 0.014 mV of the VSS share and 2.3 ps of hold.
+     - high
+     - The grade closed on the current RTL by sizing, Vt, placement and buffering (R30), so no define and no release 1.3 were needed. Library options default to the 800 MHz flow, and main's base check shows release 1.2's base unchanged.
+     - ``make base-check`` on main before each landing, and in the 800 MHz run at 2.0's commit (R36)
+   * - R26
+     - With the grade's limits locked, a clean checkout of 2f8552e lacks a locked file and ends SIGNOFF FAIL at its lock check, and release 1.0 differs from the locked bench.
+     - medium
+     - The releases table lists each release's locked files by digest, and an older release is signed off again from its commit with today's locked files copied in.
+     - run R28, release 1.2.1 signed off again from 2f8552e (releases table, sections 4 and 5)
+   * - R27
+     - The spares' reach rule of design plan section 7.5 gives no reach when the grade signs off with a few picoseconds of slack.
+     - medium
+     - The grade states its own rule from the 80 ps that it keeps on the port paths and the egress ready path, which gives a reach of 27 um and 87 groups, counted against the cell cap, power and drop before layout (Boxfish-MTE design plan, section 10.5).
+     - the grade's layout report in R35 (groups, reach against the rule, cells with and without spares), and the kept slack on those paths at sign-off
+   * - R28
+     - Both grades' views would carry the cell name ``boxfish_mte`` with equal abstracts, so a library holding both can pair the 800 MHz layout with the grade's timing.
+     - medium
+     - The grade's views carry the cell name ``boxfish_mte_g1100``, written from the signed-off layout, and the views check reads the renamed GDS, netlist and SPEF back as equal to the signed-off files but for the name.
+     - the grade's views check in R35, ``make views-identity-bad``

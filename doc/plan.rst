@@ -722,7 +722,10 @@ valid and write bits do, keeps that logic and gets a ``BUFx3`` or
 ``BUFx4`` of its own for the pin, so that each output port net has the pin
 as its only load, as release 1.2.1's change gave the 800 MHz level. The
 drivers are sized once the clock tree stands and are then untouchable, so
-hold repair at an output goes between the register and the driver. Sized in
+hold repair at an output goes between the register and the driver. Every
+data input likewise meets a ``BUFx2`` of its own first, which sign-off's
+port buffer check asks for: repair had buffered every input at 800 MHz,
+but one input of the grade reached its register directly (R33). Sized in
 placement, the same drivers took the tree builder from 1,972 to 3,254
 buffers and 3.7 mW more clock power with the sinks unchanged (R31).
 

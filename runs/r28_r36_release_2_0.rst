@@ -1,0 +1,136 @@
+..
+   ============================================================================
+   r28_r36_release_2_0.rst
+   Runs R28 to R36: release 1.2.1 again and the speed grade
+   ============================================================================
+
+=====================================================
+Runs R28 to R36: release 1.2.1 again and release 2.0
+=====================================================
+
+1 Design
+========
+
+Release 2.0 is the 1.1 GHz speed grade ``boxfish_mte_g1100`` of the
+engine, a second level laid out from the same RTL in the same outline
+(Boxfish-MTE design plan, section 10). These runs sign release 1.2.1 off
+again with today's locked files, time release 1.2.1's layout at the
+grade's period, lay the grade out, and sign both levels off from one
+commit. Slack is sign-off's at SS (setup) and FF (hold) unless marked
+"fl.", the flow's own on its final extraction. Run numbers R24, R25 and R28
+also name findings of the design review, and a record calls a run a run.
+
+2 Release 1.2.1 again (R28)
+===========================
+
+A clean clone at 2f8552e with today's six locked files copied in gave
+SIGNOFF PASS with 30 checks and every figure equal to R27's (releases
+table, section 5). The speed grade's limits were the only file added.
+
+3 Release 1.2.1's layout at 0.909 ns (R29)
+==========================================
+
+``signoff run`` with ``--only slack,clocks`` on R27's layout, with the
+grade's limits and constraints (excerpt ``signoff_r29.txt``), found setup missed at SS by 72.1 ps on
+454 of 53,923 endpoints. ``scripts/path_families.py`` groups them by the
+registers at both ends. The families and their worst paths are listed in
+the design plan, section 10.2. The worst path ran from the conflict table's
+``entry_valid[2]`` to ``u_dwrr1.list_descriptor[1][6]``. No output failed:
+the worst, ``sc0_wd_data[204]``, kept 55.8 ps. Hold, scan shift, clock skew
+(46.0 ps) and port skew (24.7 ps) passed.
+
+4 First layout of the grade (R30)
+=================================
+
+The 800 MHz flow was run with the grade's constraints and nothing else
+changed. Placement, before any setup repair and with ideal clocks, read
+-169.3 ps, and the tree stage, the first that repairs setup, read +76.9
+ps. A sign-off run limited to slack, clocks, electrical, power and IR gave
+the figures below.
+
+=========================== ====================================
+Figure                      R30
+=========================== ====================================
+Setup at SS                 +77.7 ps
+Hold at FF                  +3.3 ps
+Port skew                   17.3 ps
+Power, workload run         81.9 mW
+Static drop, VDD            7.86 mV (1.12%), at the store
+Static drop, VSS            8.58 mV (1.23%), at the store
+SLVT share                  4.7%
+=========================== ====================================
+
+Every failing family of R29 closed by sizing and Vt alone, so the RTL is
+unchanged. Five output nets (``ing_tready``, ``sc0_cmd_valid``,
+``sc0_cmd_write``, ``sc1_cmd_valid``, ``sc1_cmd_write``) also fed logic
+inside, and 64 outputs were driven by delay cells or ``INVxp33`` to
+``INVx1`` cells. The drop missed both shares, which section 6 follows.
+
+5 Output drivers and the clock tree (R31)
+=========================================
+
+R31 sized the output drivers in placement and added the straps over the
+macros (design plan, sections 10.3 and 10.4). Its layout met setup by
+55.7 ps and hold by 0.5 ps, and drew 86.4 mW. The tree builder made 3,254
+buffers against 1,972 in R30. Three more placements told the cause apart:
+without the macro straps the tree still had 3,254 buffers, and without the
+drivers it had 1,972 again, so the drivers alone moved the tree. They are
+now sized once the tree stands. Sign-off's DRC found 18 M7.W.2 markers at
+the new stacks from M6 to M9, which are now held to four cuts a layer as
+the other stacks are.
+
+6 Static drop (R30 to R32)
+==========================
+
+The drop of R30 lay at the descriptor store, whose 44 stacks to the one
+VSS strap over it carried 0.25 mA each through a single V5 cut (design
+plan, section 10.4). Analysed on R30's layout, the straps over the macros
+and the macro clock buffers moved off the rail ends took the worst drop to
+0.74% on VDD and 0.70% on VSS. R31 read 0.80% and 0.96%: a repair buffer of
+the routing stage (``load_slew51096``) stood on the rail dead end west of
+the first staging column, at x 61.7 um. The dead ends are closed to cells
+again once the tree stands. Before and after, in mV:
+
+====== ============== ============== ==============
+Rail   R30            R31            R35
+====== ============== ============== ==============
+VDD    7.86 (1.12%)   5.63 (0.80%)   see section 9
+VSS    8.58 (1.23%)   6.71 (0.96%)   see section 9
+====== ============== ============== ==============
+
+7 Egress ready path and spare reach (R32 to R34)
+================================================
+
+R32's layout met setup by 40.0 ps, and its worst path ran from
+``egr_tready`` into the clock gate of the egress skid stage, which the tree
+clocks some 170 ps early, behind a hold buffer on the input. That is the
+path where the plan expects late fixes, and a fix through one spare needs
+79 to 95 ps there. The layout's repairs now read a second constraints file
+that gives ``egr_tready`` 60 ps more outside, which sign-off does not read.
+R33 then kept 161.5 ps on that path and met setup by 63.3 ps, but
+sign-off's port buffer check found ``sc1_rsp_tag[1]`` wired straight to
+its register. Every data input now meets a buffer of its own once the tree
+stands. The least slack on the ports and the egress ready path was 85.6 ps
+in R33, and the grade's reach rule keeps 80 ps there, for a reach of 27 um
+and 87 spare groups (design plan, section 10.5). R34 kept 95.1 ps with
+them.
+
+8 Scan reorder fault (R34)
+==========================
+
+R34 met setup by 66.7 ps and hold by 2.4 ps, but its power and IR checks
+stopped: the workload failed on the final netlist, with egress beats that
+differed from the model's from cycle 37. The equivalence proof of the tree
+stage's netlist found ``egr_tdata[183]`` different, and its driver traced
+to ``u_egress.skid_data[122]``, the new end of scan chain 0. The scan
+reorder had walked back from ``scan_out[0]`` through a repair buffer that
+the chain's old last flop (``u_egress.egr_tdata[183]``) shared with the
+port's driver, and moved that buffer, port driver included, onto the new
+end. The walk now stops at a net with other loads. The layout built again
+(commit b3d1abf) was proved equivalent to the RTL, and release 1.2's base
+was rebuilt equal by digest with the change. The 800 MHz level never had
+such a shared buffer at a chain end, which its equivalence proofs show.
+
+Only the tree stage moves scan inputs, and CI proves the placed netlist, so
+CI does not see this kind of fault. The release run's own equivalence proof
+of the final netlist and sign-off's equiv, rtl and gatesim checks do.
