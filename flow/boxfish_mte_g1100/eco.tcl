@@ -81,6 +81,12 @@ global_route -end_incremental
 # Fill and route
 # ============================================================================
 
+# The rail dead ends stayed closed to repair cells since the tree, and they
+# are filled now, or the n-wells of their rows reach no tap.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
+
 set fill_masters [concat $tech(fill_cells) [string map {_L _SL} $tech(fill_cells)]]
 filler_placement $fill_masters
 global_connect
