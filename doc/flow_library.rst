@@ -287,3 +287,46 @@ change is Boxfish-MTE's release 1.2.1 on release 1.2's base.
 Each base-layer input of the flow (the set-up, the library's stage scripts,
 the hooks, the constraints, the RTL and the GDS writer) must stay as the
 base release had it, or the base check stops the build.
+
+8 A second level of a block
+===========================
+
+A speed grade or another variant of a block is a second block of the
+library, built from the same RTL top into its own build folder. Boxfish-MTE
+has two: ``boxfish_mte`` at 800 MHz and ``boxfish_mte_g1100`` at 1.1 GHz.
+``make DESIGN=<level> <target>`` builds a level, and the layout files keep
+the RTL top's name in every level.
+
+The level's folder ``flow/<level>/`` holds its block files. They may read
+the first level's files and set only what differs, as
+``boxfish_mte_g1100``'s do. Its ``level.mk`` gives make what differs: the
+design JSON, the block files that its own files read (so that the stage
+stamps follow them), the signed-off stage, the views' cell name, the own
+checks, and constraints that only the layout's repairs read
+(``KEEP_SDC``). Its sign-off configuration ``signoff/<level>.toml`` names
+its own design JSON and includes its own locked limits.
+
+Every option that a second level needs from the library defaults to the
+first level's flow, so the first level's results stay equal by content.
+For Boxfish-MTE, ``make base-check`` rebuilt release 1.2's base equal by
+digest after each change below. The options are listed below.
+
+=========================== ============== ==========================================
+Setting                     File           Effect when set
+=========================== ============== ==========================================
+``block(macro_straps)``     pdn.tcl        M5 and M6 straps over the named macros
+``block(port_drivers)``     port_drivers   output drivers sized by port pattern, and
+                                           a buffer on every data input
+``KEEP_SDC``                scenes, common constraints read after the functional ones
+                                           by the layout alone
+``rail_end_blockages``      cts.tcl        the rail dead ends, for a block's clock
+                                           file to close them again after the tree
+=========================== ============== ==========================================
+
+A block's clock file must set its own ``cts_setup_margin`` and
+``cts_hold_margin``, and its ECO file ``eco_setup_margin`` and
+``eco_hold_margin``, since ``make stage-margins`` reads them from those
+files by name. The tree stage moves scan inputs by clock leaf, and only an
+equivalence proof of a later netlist than the placed one sees a fault
+there, so a new level's first layouts are proved with ``make equiv`` on the
+ECO stage's netlist.
