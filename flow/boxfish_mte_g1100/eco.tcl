@@ -15,10 +15,11 @@ set_dont_use $tech(dont_use)
 # The round is timed on the extracted wires of the layout that it starts from.
 read_spef $::env(FLOW_SPEF)
 
-# Sign-off's extraction read input hold up to 6 ps worse than the flow's on
-# the routed block, so hold is repaired here with that much in hand.
+# Sign-off's extraction read hold 8.4 ps worse than the flow's on the scan
+# input of chain 3 (the release run's first attempt at 0698d02), so hold is
+# repaired here with that and a spread of 3.6 ps in hand.
 set eco_setup_margin  0
-set eco_hold_margin   8
+set eco_hold_margin  12
 set eco_cell_padding  2
 
 set channel [open [file join $report_dir slack_before.txt] w]
