@@ -767,7 +767,9 @@ now moved past the first strap of each supply as the tree buffers are, and
 the analysis then read 5.20 mV (0.74%) on VDD and 4.91 mV (0.70%) on VSS.
 The first layout with the straps (R31) read 0.80% and 0.96%: a repair buffer
 of the routing stage stood on the dead end west of the first column. The
-dead ends are therefore closed to cells again once the tree stands.
+dead ends are therefore closed to cells again once the tree stands, and
+opened for the fill alone. The release run of 2.0 (R35, 83.6 mW) read 5.22
+mV (0.75%) on VDD and 5.29 mV (0.76%) on VSS.
 
 10.5 Spare cells
 ----------------
@@ -785,7 +787,9 @@ block's worst path (40.0 ps in R32). The layout's repairs therefore time
 (``constraints/boxfish_mte_g1100_keep.sdc``), which sign-off does not read.
 On the layout before the reach was set (R33) the kept slack was 85.6 ps, on
 an input of subchannel 0 (161.5 ps on the egress ready path and 163.9 ps on
-the outputs).
+the outputs). In the release run of 2.0 (R35) it was 88.3 ps, on
+``sc1_rsp_tag[1]``, with 103.4 ps on the egress ready path and 156.2 ps on
+the outputs, while the block's worst path, inside it, had 15.9 ps.
 
 A 27 um reach takes a grid of 6 by 10 cells of 26.5 by 25.6 um over the
 core, whose farthest point is 26.1 um from its centre, and the dense zones
