@@ -542,3 +542,95 @@ at its rated load and the ``egr_tvalid`` wire also fed the take logic; in
 release 1.2.1 the views check finds every sampled input check within
 0.01 ps of the block's own timing at the ports' own loads, and every figure
 within 0.86 ps.
+
+13 Speed grade boxfish_mte_g1100
+================================
+
+Release 2.0 (commit 96ce4d0, not yet released) is the 1.1 GHz speed grade of the block, for
+channels of DDR5-8800. It is the cell ``boxfish_mte_g1100``, built from
+the same RTL in the same outline, with every pin, the M7 band and the M9
+straps of release 1.0's abstract, so it drops into any engine's place in
+the NIC floorplan. Its figures come from its release run R35, ``make
+DESIGN=boxfish_mte_g1100 signoff SIGNOFF_FLAGS=--record`` from a clean
+checkout of that commit (Boxfish-MTE design plan, section 10). That run
+ended SIGNOFF FAIL on port skew alone, and the abstract's M7 band edges
+moved 0.288 um from release 1.0's, so the figures below describe the grade
+as it stands and not a released block.
+
+13.1 Clock and port budgets
+---------------------------
+
+``clk`` runs at 1,100 MHz (0.909 ns) in the ``func`` mode, with 30 ps of
+setup and 8 ps of hold uncertainty, and at 100 MHz in the ``scan_shift``
+mode, as at 800 MHz. The budgets outside the block are listed below. The
+transport block abuts, so the NIC ports keep 40% of the period, rounded up.
+The subchannel controllers sit across the memory spine, whose crossing
+does not get faster, so those ports keep the 150 ps that the requirements
+add for it over the NIC's share.
+
+================ ========================= ========= ========= ==========
+Interface        Ports                     Outside   Inside    Load
+================ ========================= ========= ========= ==========
+Ingress stream   ``ing_*``                 370 ps    539 ps    3.0 fF
+Egress stream    ``egr_*``                 370 ps    539 ps    3.0 fF
+Subchannel 0     ``sc0_*``                 520 ps    389 ps    6.0 fF
+Subchannel 1     ``sc1_*``                 520 ps    389 ps    6.0 fF
+Reset            ``rst_n``                 370 ps    539 ps    --
+Scan, capture    ``scan_in``, ``scan_out`` 370 ps    539 ps    3.0 fF
+================ ========================= ========= ========= ==========
+
+Budgets count from the mean register arrival, and every port is
+registered at its pin. Port skew at the port registers was 63.4 ps
+against 45 ps (5% of the period), on five descriptor-queue registers. Each output register drives its pin
+through one ``INVx3`` (NIC) or ``INVx4`` (subchannel), or a buffer of that
+size where the register also feeds logic, and every output net has its
+pin as its only load. Every data input meets a ``BUFx2`` first.
+
+13.2 Timing and clock-to-output
+-------------------------------
+
+Setup was met at SS by 15.9 ps, hold at FF by 5.5 ps and scan shift
+by 5.32 ns. The worst clock-to-output time of each Liberty view, from
+``clk`` with the insertion delay included, is given below (views check of R35's own checks).
+
+====== ============ ============
+View   Late         Early
+====== ============ ============
+SS     644.7 ps     627.2 ps
+TT     495.0 ps     481.5 ps
+FF     406.5 ps     395.2 ps
+====== ============ ============
+
+13.3 Power, drop and threshold voltages
+---------------------------------------
+
+The workload run at 0.909 ns drew 83.6 mW, 54.9 mW of it in the
+macros and 1.3 mW as leakage, against the grade's 87 mW. The static drop
+was 5.22 mV (0.75%) on VDD and 5.29 mV (0.76%) on VSS, against the block's shares of 0.88% and
+0.90%, which the grade keeps so that the top level's share does not shrink.
+M5 and M6 straps over each macro, below the fixed M9 straps, hold the drop
+at the macros (design plan, section 10.4). Of the placed cells, 7.7% are SLVT (limit 32%) and the rest LVT.
+
+13.4 Spare cells
+----------------
+
+The grade carries 87 groups of 11 spare cells, 957 cells, of the kinds of
+section 12, on a 6 by 10 grid with denser zones, so that every placed cell
+lies within 25.9 um of a group against the reach of 27 um that the grade's
+80 ps of kept slack allows (design plan, section 10.5). The spare flops are
+on the scan chains.
+
+13.5 What differs from the 800 MHz views
+----------------------------------------
+
+The outline, pins, M7 band and supply straps are equal to the 800 MHz
+level's, and the function, ports and protocols are the same. The views
+differ in the cell name, ``boxfish_mte_g1100`` in the GDS, LEF, Liberty,
+netlist and SPEF, so that a library that holds both grades cannot pair one
+grade's layout with the other's timing. The views check shows that the
+renamed GDS, netlist and SPEF equal the signed-off files but for that
+name. The Liberty views are timed at 0.909 ns constraints and have shorter
+clock-to-output times, and the grade carries more cells (81,033 placed
+standard cells against 77,243), 87 spare groups against 58, and the straps
+over the macros. The macro power and the drop rest on the macros'
+typical-only views, as at 800 MHz.

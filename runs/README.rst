@@ -23,7 +23,9 @@ signoff_r08.txt. R09 is the release run of release 1.0, described in
 section 4, with its excerpt signoff_r09.txt. R17 is the release run of
 release 1.1, with its record and its excerpt signoff_r17.txt. R18 to R27
 led to releases 1.2 and 1.2.1 and have one record; the numbers R20 to R23
-are not used, because review findings carry them. "partial" is a sign-off
+are not used, because review findings carry them. R28 to R36 are the runs of
+release 2.0, the speed grade (g1100 in the table), with release 1.2.1
+signed off again as R28; R24, R25 and R28 also name review findings. "partial" is a sign-off
 run limited to some checks, as the record says.
 
 ===== ======== ============== ======== ===== ======== ======== ===== ========= ============
@@ -51,6 +53,17 @@ R18   bd4b8a1  sign-off, FAIL +251     0     +3.4     0        0     --        R
 R19   edit     partial        --       --    --       --       --    --        R18-R27 record
 R24   edit     partial        +232 fl. 0     +7.9 fl. --       --    77,243    R18-R27 record
 R25   18ea4d5  partial        +265     0     +2.3     --       --    77,243    R18-R27 record
+R26   18ea4d5  release, PASS  +266     0     +2.3     0        0     77,243    R18-R27 record
+R27   2f8552e  release, PASS  +267     0     +2.3     0        0     77,243    R18-R27 record
+R28   2f8552e  sign-off, PASS +267     0     +2.3     0        0     77,243    R28-R36 record
+R29   2f8552e  partial g1100  -72      -11k  +2.3     --       --    77,243    R28-R36 record
+R30   6554341  partial g1100  +78      0     +3.3     --       --    --        R28-R36 record
+R31   b82b2a8  partial g1100  +56      0     +0.5     0        18    --        R28-R36 record
+R32   6ef9a0e  partial g1100  +40      0     +1.3     0        --    --        R28-R36 record
+R33   c450e89  partial g1100  +63      0     +2.9     0        --    --        R28-R36 record
+R34   80f456c  partial g1100  +67      0     +2.4     0        0     --        R28-R36 record
+R35   96ce4d0  release, FAIL  +16      0     +5.5     0        0     81,033    R28-R36 record
+R36   0698d02  sign-off 800   --       --    --       --       --    --        R28-R36 record
 ===== ======== ============== ======== ===== ======== ======== ===== ========= ============
 
 R10 to R15 are the repair cuts of release 1.1, each one fix ahead of the

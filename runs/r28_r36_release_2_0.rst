@@ -134,3 +134,94 @@ such a shared buffer at a chain end, which its equivalence proofs show.
 Only the tree stage moves scan inputs, and CI proves the placed netlist, so
 CI does not see this kind of fault. The release run's own equivalence proof
 of the final netlist and sign-off's equiv, rtl and gatesim checks do.
+
+9 Release run of 2.0 (R35)
+==========================
+
+Three attempts at the release run stopped on faults that the partial runs
+before them had not judged, and each was fixed and proved before the next:
+
+* at b3d1abf, sign-off's structure check found six outputs with fighting
+  drivers and six loops: the buffered outputs' old nets kept the port's
+  name in the netlist, so a port buffer now drives the port's own net;
+* at d3e4f3f, LVS found 70 n-wells with no tap in the rows of the rail
+  dead ends, which stayed closed to fill; they are opened before the fill;
+* at 0698d02, hold at FF missed by 0.25 ps on the scan input of chain 3,
+  which sign-off read 8.4 ps worse than the flow; the ECO stage's hold
+  margin is 12 ps.
+
+R35, ``make DESIGN=boxfish_mte_g1100 signoff SIGNOFF_FLAGS=--record`` from
+a clean checkout of 96ce4d0, ended SIGNOFF FAIL with 27 checks passed and
+``clocks`` failed on port skew alone (excerpt ``signoff_r35.txt``).
+
+=============================== ========================== ====================
+Figure                          Target                     R35
+=============================== ========================== ====================
+Setup at SS                     met at 0.909 ns            +15.9 ps
+Hold at FF                      met                        +5.5 ps
+Scan shift, setup at SS         met at 10 ns               +5.32 ns
+Port skew                       at most 45 ps              63.4 ps (fail)
+Bench                           990, 990, 12 cycles        1000, 999, 9
+Mutants                         29 of 30, 20 of 20         29 of 30, 20 of 20
+Coverage, lines and branches    100%, 98.9%                100%, 98.9%
+Cells at synthesis              reported                   67,627
+Placed standard cells           at most 95,000             81,033 (80,076
+                                                           without spares)
+SLVT share                      at most 32%                7.7%
+Utilization, placed             reported                   50.0%
+Power, workload run             at most 87 mW              83.6 mW
+Static drop, VDD and VSS        0.88%, 0.90%               0.75%, 0.76%
+Kept slack, ports and ready     80 ps (reach rule)         88.3 ps
+Spare groups                    reach 27 um                87 groups, farthest
+                                                           cell 25.9 um
+=============================== ========================== ====================
+
+Port skew failed at all three corners on five registers of the descriptor
+queues, ``u_desc_queues.write_data[*]``, which take an ingress input
+straight to a register and so count as port registers. The worst,
+``write_data[38]``, is clocked 63.4 ps after the mean arrival at SS. In R30
+the port skew was 17.3 ps, so the cause lies in the later tree or in the
+input buffers, and it was not traced in this job.
+
+Of the own checks, the reset check and the scan flush passed, and the
+layout report missed two items: 855 cells of no kind (the port drivers and
+input buffers, which the report does not yet count as a kind), and the
+spare flop ``spare_27_flop``, whose scan enable is not on the ``scan_en``
+tree. The input buffer step does not yet leave the test inputs alone. The
+other own checks and the views are given in section 11 as far as they ran.
+
+10 The 800 MHz level (R36)
+==========================
+
+The 800 MHz level's ``make signoff`` ran from a second clean clone at
+0698d02, whose 800 MHz inputs equal those of 96ce4d0 (the commit between
+them changed the speed grade's ECO file alone), while R35 ran. Its result
+is given in section 11.
+
+11 Own checks, views and what stays open
+========================================
+
+The grade's views were written from R35's layout by the own checks' views
+step, with the cell name ``boxfish_mte_g1100``. The views check passed 32
+of 33 items: the renamed GDS (289 child cells and all geometry), netlist
+and SPEF equal the signed-off files but for the name, every sampled port
+figure of the three Liberty views lies within 2 ps of the block's own
+timing, and the outline, pins and supply straps equal release 1.0's
+contract. The M7 band failed the contract: the abstract gives the band from
+x 50.532 to 110.820 um with 871 free tracks, where release 1.0 held 50.820
+to 110.532 um with 870. The new stacks from the macros' M6 straps to M9 move
+the band's edges. The worst clock-to-output times of the views are 644.7 ps
+late at SS, 495.0 ps at TT and 406.5 ps at FF.
+
+Open on release 2.0, each with its cause as far as it is known:
+
+* port skew of five descriptor-queue port registers, 63.4 ps against 45 ps
+  (section 9);
+* the M7 band's edges in the abstract, moved by 0.288 um on each side;
+* the layout report's cell kinds, which do not yet name the port drivers
+  and input buffers, and the input buffer on ``scan_en``'s net, which took
+  one spare flop's scan enable off the ``scan_en`` tree;
+* the stage margins and the wire RC correlation of the grade, which the
+  own checks had not reached when the job stopped, and the views' own run
+  after sign-off;
+* the 800 MHz level's run R36 as section 10 gives it.

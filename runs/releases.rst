@@ -27,7 +27,12 @@ Release Level        Commit   Run        Verdict          Record
 1.2     boxfish_mte  18ea4d5  R26        SIGNOFF PASS     R18 to R27 record, section 5
 1.2.1   boxfish_mte  2f8552e  R27        SIGNOFF PASS     R18 to R27 record, section 6
 1.2.1   boxfish_mte  2f8552e  R28        SIGNOFF PASS     section 5 below
+2.0     g1100        96ce4d0  R35        SIGNOFF FAIL     R28 to R36 record, section 9
 ======= ============ ======== ========== ================ ================================
+
+Release 2.0 (level ``boxfish_mte_g1100``, g1100 in the table) is not
+released: its release run failed on port skew, and the next attempt starts
+from main.
 
 2 Rebuilding a release
 ======================

@@ -8,7 +8,7 @@ The picture is the final layout of the release run R27 of release 1.2.1, drawn b
 
 ## Status
 
-The block has two levels built from one RTL: `boxfish_mte` at 800 MHz, and the 1.1 GHz speed grade `boxfish_mte_g1100` for channels of DDR5-8800 (Boxfish-MTE design plan, section 13). **Release 1.2.1 is the current 800 MHz release: commit 2f8552e**, as the releases table (`runs/releases.rst`) lists it. **Release 2.0, the speed grade, is in progress** and not yet signed off.
+The block has two levels built from one RTL: `boxfish_mte` at 800 MHz, and the 1.1 GHz speed grade `boxfish_mte_g1100` for channels of DDR5-8800 (Boxfish-MTE design plan, section 13). **Release 1.2.1 is the current 800 MHz release: commit 2f8552e**, as the releases table (`runs/releases.rst`) lists it. **Release 2.0, the speed grade, is in progress** and not yet signed off: its release run R35 (`make DESIGN=boxfish_mte_g1100 signoff SIGNOFF_FLAGS=--record` from a clean checkout of 96ce4d0) ended SIGNOFF FAIL on port skew alone. Five port registers of the descriptor queues (`u_desc_queues.write_data[*]`) are clocked up to 63.4 ps from the mean arrival at SS, against 45 ps. Setup met by 15.9 ps at SS, hold by 5.5 ps at FF, power was 83.6 mW against 87 mW, and the static drop 0.75% on VDD and 0.76% on VSS. The 800 MHz level built from the same inputs is unchanged (`make base-check` passes on main), and the run record of R28 to R36 (`runs/r28_r36_release_2_0.rst`) gives the grade's runs.
 
 Release 1.2.1 is **signed off**: the release run R27, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 2f8552e with the locked limits beside it, followed by `make views`, ended SIGNOFF PASS with 29 checks passed and `record` not judged (a run with `--record` writes the record that the check reads), among them sign-off's frozen check against release 1.2's base (no cell added, removed, resized or moved, 6 nets rerouted, the 6 that the change file names). The base was rebuilt in that run and found equal by content to release 1.2's recorded DEF and GDS before the change was made. Every own check passed but the wire delay target, and the views check passed 30 of 30 items, with the outline, every pin, the M7 band and the M9 straps equal to release 1.0's abstract. Run R28 signed release 1.2.1 off again from 2f8552e with today's locked files copied in, the speed grade's limits among them: SIGNOFF PASS with 30 checks, `record` included, and every figure equal to R27's (releases table, section 5). Release 1.2 (commit 18ea4d5, R26, 28 checks passed), the base, and releases 1.1 (c90fd95, R17) and 1.0 (f5cd651, R09) are rebuilt by `git checkout` of their commit and the commands of its README.
 
@@ -87,8 +87,33 @@ Release 1.2.1's own targets are met as below, against release 1.2's release run 
 | Stage margins | met | met | met, the same optimism as R26 at every stage |
 | Wire RC | 87.08% of loads | measured and listed | 87.08% of loads on the metal layout (open) |
 
+Release 2.0's own targets, from the release run R35 of the speed grade, are below against release 1.2.1's R27.
+
+| Figure | 1.2.1 (R27, 800 MHz) | 2.0 target (`boxfish_mte_g1100`) | 2.0 (R35) |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS from a clean checkout with the locked limits | SIGNOFF FAIL, 27 checks passed, clocks failed on port skew |
+| Setup at SS, 5% OCV | +266.8 ps at 1.25 ns | met at 0.909 ns, 30 ps uncertainty | +15.9 ps |
+| Hold, every corner | +2.3 ps at FF | met with 8 ps uncertainty, on sign-off's extraction | +5.5 ps at FF |
+| Scan shift | +5.31 ns | met at 10 ns | +5.32 ns |
+| Port budgets | 0.50 and 0.65 ns | 0.37 ns NIC, 0.52 ns subchannel, every port registered at its pin | met at every port (slack check); every port registered |
+| Port skew | 24.7 ps | at most 45 ps | 63.4 ps (fail, 5 registers of 1,800) |
+| Bench | 1000, 999, 9 cycles | at least 990 and 990, at most 12 cycles, locked bench | 1000, 999, 9 cycles |
+| Mutants, coverage | 29 of 30, 20 of 20; 100%, 98.9% | at least these on the grade's RTL | 29 of 30, 20 of 20; 100%, 98.9% |
+| Cells at synthesis | 66,769 | reported | 67,627 |
+| Placed standard cells | 77,243 | at most 95,000, with and without spares | 81,033 with spares, 80,076 without |
+| SLVT share | 1.5% | at most 32% of instances | 7.7% |
+| Utilization | 49.5% placed | reported, in the same outline | 50.0% placed |
+| Power, workload run | 60.11 mW | at most 87 mW | 83.6 mW |
+| Static drop, VDD and VSS | 0.82%, 0.898% | within 0.88% and 0.90% | 0.75%, 0.76% |
+| Abstract | equal to 1.0's contract | equal, cell name `boxfish_mte_g1100` | outline, pins and straps equal; M7 band edges moved 0.288 um (fail, 871 free tracks) |
+| Liberty checks | within 2 ps | within 2 ps at every corner | within 2 ps at SS, TT and FF; renamed GDS, netlist and SPEF equal the signed-off files |
+| Stage margins | met | set by the rule and met | not measured in R35 (own checks after sign-off, see the run record) |
+| Wire RC | 87.08% of loads | measured and listed | not measured in R35 |
+| 800 MHz level at 2.0's commit | -- | SIGNOFF PASS with every figure as R27's | see the run record, section 11 |
+
 ## Open items
 
+* Release 2.0 is not signed off. Its release run R35 failed on port skew (63.4 ps against 45 ps on five registers of `u_desc_queues.write_data`), its abstract's M7 band edges moved 0.288 um from release 1.0's, and its layout report missed two items (the port drivers and input buffers have no cell kind yet, and the input buffer on `scan_en` took one spare flop's scan enable off the `scan_en` tree). The grade's stage margins and wire RC were not measured before the job stopped (run record of R28 to R36, section 11).
 * Wire RC correlation, delay target. The layer values used before routing are fitted to sign-off's OpenRCX extraction of this block's routed wires, and they meet the capacitance target. The delay target is missed: 87.08% of loads within 10% on R27's routes, as on R26's (86.22% on R17's), and 88.75% at best on R06's, against 90%. Three attempts have been made: fitted resistances in the estimate (33.9%), the extraction rules in the estimator (35.2%), and layer values judged on the routed wires (88.75%). Each net's capacitance follows its neighbours, which no per-layer value follows (Boxfish-MTE flow results, sections 3.5 and 3.6). The row stands in `signoff/pending`.
 * Mutant 13 (review finding M1) survives the bench. It changes no port: the fields of a free conflict-table entry are written again before they are read, which the bench's entry context assertion holds over every run.
 * The hold slack at FF is 2.3 ps (R26, R27), against 4.8 ps in release 1.1 and 10.2 ps in release 1.0. The ECO stage repairs hold to 8 ps on the flow's extraction, and sign-off reads the worst path (an ingress fill register into a staging macro) up to 6.7 ps worse.
