@@ -4,7 +4,9 @@ Boxfish-MTE (`boxfish_mte`) is the remote-memory target engine of a far-memory N
 
 <img src="doc/img/boxfish_mte_routed.png" width="200" alt="Final layout, release run R27">
 
-The picture is the final layout of the release run R27 of release 1.2.1, drawn by `make doc-picture` with the 58 groups of spare cells outlined in yellow. The staging macros stand as two columns on the centre line under the M7 band kept free for the top level, the descriptor store lies east of them, the NIC ports are on the west edge and the subchannel ports on the east edge.
+<img src="doc/img/boxfish_mte_g1100_routed.png" width="200" alt="Speed grade layout, run R35">
+
+The first picture is the final layout of the release run R27 of release 1.2.1, drawn by `make doc-picture` with the 58 groups of spare cells outlined in yellow. The staging macros stand as two columns on the centre line under the M7 band kept free for the top level, the descriptor store lies east of them, the NIC ports are on the west edge and the subchannel ports on the east edge. The second is the speed grade's layout of R35 (not released), drawn by `make DESIGN=boxfish_mte_g1100 doc-picture` from a build of the same commit whose DEF equals R35's by digest, with its 87 spare groups.
 
 ## Status
 
