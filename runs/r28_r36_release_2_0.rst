@@ -221,7 +221,16 @@ Open on release 2.0, each with its cause as far as it is known:
 * the layout report's cell kinds, which do not yet name the port drivers
   and input buffers, and the input buffer on ``scan_en``'s net, which took
   one spare flop's scan enable off the ``scan_en`` tree;
-* the stage margins and the wire RC correlation of the grade, which the
-  own checks had not reached when the job stopped, and the views' own run
-  after sign-off;
+* the stage margins: the tree stage read 142.0 ps more setup slack than
+  the final extraction and 127.6 ps more than sign-off, beyond its 60 ps
+  margin, and the routing stage re-timed to -22.9 ps where its report gave
+  -19.8 ps (the layout's repairs read the egress ready path with 60 ps
+  more outside, which the re-timing and the optimism have not been
+  checked against);
+* the wire RC correlation of the grade, 86.79% of loads within 10% against
+  90% (open under its pending row);
+* the repair-class report, which missed 2 of 5 items, and the bad cases
+  ``cell-kinds-bad``, ``repair-classes-bad`` and ``views-identity-bad``,
+  which fail because the good layout already misses the items that they
+  plant (the unknown cell kinds and the M7 band);
 * the 800 MHz level's run R36 as section 10 gives it.

@@ -109,13 +109,13 @@ Release 2.0's own targets, from the release run R35 of the speed grade, are belo
 | Static drop, VDD and VSS | 0.82%, 0.898% | within 0.88% and 0.90% | 0.75%, 0.76% |
 | Abstract | equal to 1.0's contract | equal, cell name `boxfish_mte_g1100` | outline, pins and straps equal; M7 band edges moved 0.288 um (fail, 871 free tracks) |
 | Liberty checks | within 2 ps | within 2 ps at every corner | within 2 ps at SS, TT and FF; renamed GDS, netlist and SPEF equal the signed-off files |
-| Stage margins | met | set by the rule and met | not measured in R35 (own checks after sign-off, see the run record) |
-| Wire RC | 87.08% of loads | measured and listed | not measured in R35 |
+| Stage margins | met | set by the rule and met | missed: the tree stage 142.0 ps optimistic against its 60 ps margin (R35's own checks) |
+| Wire RC | 87.08% of loads | measured and listed | 86.79% of loads (open, pending row) |
 | 800 MHz level at 2.0's commit | -- | SIGNOFF PASS with every figure as R27's | see the run record, section 11 |
 
 ## Open items
 
-* Release 2.0 is not signed off. Its release run R35 failed on port skew (63.4 ps against 45 ps on five registers of `u_desc_queues.write_data`), its abstract's M7 band edges moved 0.288 um from release 1.0's, and its layout report missed two items (the port drivers and input buffers have no cell kind yet, and the input buffer on `scan_en` took one spare flop's scan enable off the `scan_en` tree). The grade's stage margins and wire RC were not measured before the job stopped (run record of R28 to R36, section 11).
+* Release 2.0 is not signed off. Its release run R35 failed on port skew (63.4 ps against 45 ps on five registers of `u_desc_queues.write_data`), its abstract's M7 band edges moved 0.288 um from release 1.0's, and its layout report missed two items (the port drivers and input buffers have no cell kind yet, and the input buffer on `scan_en` took one spare flop's scan enable off the `scan_en` tree). The grade's stage margins miss (the tree stage reads 142.0 ps optimistic against its 60 ps margin), and its wire RC correlation is 86.79% of loads (run record of R28 to R36, section 11).
 * Wire RC correlation, delay target. The layer values used before routing are fitted to sign-off's OpenRCX extraction of this block's routed wires, and they meet the capacitance target. The delay target is missed: 87.08% of loads within 10% on R27's routes, as on R26's (86.22% on R17's), and 88.75% at best on R06's, against 90%. Three attempts have been made: fitted resistances in the estimate (33.9%), the extraction rules in the estimator (35.2%), and layer values judged on the routed wires (88.75%). Each net's capacitance follows its neighbours, which no per-layer value follows (Boxfish-MTE flow results, sections 3.5 and 3.6). The row stands in `signoff/pending`.
 * Mutant 13 (review finding M1) survives the bench. It changes no port: the fields of a free conflict-table entry are written again before they are read, which the bench's entry context assertion holds over every run.
 * The hold slack at FF is 2.3 ps (R26, R27), against 4.8 ps in release 1.1 and 10.2 ps in release 1.0. The ECO stage repairs hold to 8 ps on the flow's extraction, and sign-off reads the worst path (an ingress fill register into a staging macro) up to 6.7 ps worse.
