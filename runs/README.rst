@@ -63,7 +63,7 @@ R32   6ef9a0e  partial g1100  +40      0     +1.3     0        --    --        R
 R33   c450e89  partial g1100  +63      0     +2.9     0        --    --        R28-R36 record
 R34   80f456c  partial g1100  +67      0     +2.4     0        0     --        R28-R36 record
 R35   96ce4d0  release, FAIL  +16      0     +5.5     0        0     81,033    R28-R36 record
-R36   0698d02  sign-off 800   --       --    --       --       --    --        R28-R36 record
+R36   0698d02  sign-off, PASS +267     0     +2.3     0        0     77,243    R28-R36 record
 ===== ======== ============== ======== ===== ======== ======== ===== ========= ============
 
 R10 to R15 are the repair cuts of release 1.1, each one fix ahead of the

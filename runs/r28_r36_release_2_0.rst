@@ -195,8 +195,14 @@ other own checks and the views are given in section 11 as far as they ran.
 
 The 800 MHz level's ``make signoff`` ran from a second clean clone at
 0698d02, whose 800 MHz inputs equal those of 96ce4d0 (the commit between
-them changed the speed grade's ECO file alone), while R35 ran. Its result
-is given in section 11.
+them changed the speed grade's ECO file alone), while R35 ran. It ended
+SIGNOFF PASS with 30 checks, ``record`` among them, and every figure equal
+to R27's: setup +266.8 ps, hold +2.26 ps at FF, 60.11 mW, drop 0.898% on
+VSS, 77,243 placed cells, port skew 24.7 ps (excerpt ``signoff_r36.txt``).
+Of its own checks, the reset check, the scan flush, the layout report and
+the views passed and the wire RC stayed open under its row. The rest were
+stopped unrun when the job ended, and main's ``make base-check`` had passed
+on the same inputs.
 
 11 Own checks, views and what stays open
 ========================================
@@ -233,4 +239,5 @@ Open on release 2.0, each with its cause as far as it is known:
   ``cell-kinds-bad``, ``repair-classes-bad`` and ``views-identity-bad``,
   which fail because the good layout already misses the items that they
   plant (the unknown cell kinds and the M7 band);
-* the 800 MHz level's run R36 as section 10 gives it.
+* the 800 MHz level's own checks after the base check, stopped unrun in
+  R36 (section 10).

@@ -28,6 +28,7 @@ Release Level        Commit   Run        Verdict          Record
 1.2.1   boxfish_mte  2f8552e  R27        SIGNOFF PASS     R18 to R27 record, section 6
 1.2.1   boxfish_mte  2f8552e  R28        SIGNOFF PASS     section 5 below
 2.0     g1100        96ce4d0  R35        SIGNOFF FAIL     R28 to R36 record, section 9
+--      boxfish_mte  0698d02  R36        SIGNOFF PASS     R28 to R36 record, section 10
 ======= ============ ======== ========== ================ ================================
 
 Release 2.0 (level ``boxfish_mte_g1100``, g1100 in the table) is not

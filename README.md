@@ -111,7 +111,7 @@ Release 2.0's own targets, from the release run R35 of the speed grade, are belo
 | Liberty checks | within 2 ps | within 2 ps at every corner | within 2 ps at SS, TT and FF; renamed GDS, netlist and SPEF equal the signed-off files |
 | Stage margins | met | set by the rule and met | missed: the tree stage 142.0 ps optimistic against its 60 ps margin (R35's own checks) |
 | Wire RC | 87.08% of loads | measured and listed | 86.79% of loads (open, pending row) |
-| 800 MHz level at 2.0's commit | -- | SIGNOFF PASS with every figure as R27's | see the run record, section 11 |
+| 800 MHz level at 2.0's commit | -- | SIGNOFF PASS with every figure as R27's | SIGNOFF PASS, 30 checks, every figure as R27's (R36, from 0698d02, whose 800 MHz inputs equal 96ce4d0's) |
 
 ## Open items
 
