@@ -431,6 +431,8 @@ set cell_kinds [list \
     "clock tree buffers"       {}                              {^clkbuf_}                      layout \
     "scan_en tree"             {}                              {^scan_en_tree_\d+_\d+_buffer$} layout \
     "scan port buffers"        {}                              {^scan_(in|out)_buffer_\d+$}    layout \
+    "output port drivers"      {}                              {^port_driver_}                 layout \
+    "input port buffers"       {}                              {^port_buffer_}                 layout \
     "electrical repair"        {}                              {^load_slew\d+$}                layout \
     "setup repair"             {}                              {^rebuffer\d+$}                 layout \
     "setup remapping"          {}                              {^remap\d+$}                    layout \
@@ -592,12 +594,21 @@ dict for {group insts} $groups {
         foreach pin {SI QN SE CLK} {
             if {[[$inst findITerm $pin] getNet] eq "NULL"} { lappend flop_errors "[$inst getName]/$pin is open" }
         }
+        # The enable reaches the port or a buffer of the tree, through any
+        # buffers that electrical repair put on the tree's nets
         set enable [[$inst findITerm SE] getNet]
-        if {$enable ne "NULL" && $enable ne $enable_port_net} {
+        set on_tree 0
+        for {set step 0} {$enable ne "NULL" && $step < 16} {incr step} {
+            if {$enable eq $enable_port_net} { set on_tree 1; break }
             set driver [$enable getFirstOutput]
-            if {$driver eq "NULL" || ![string match "$block(scan_enable)_tree_*" [[$driver getInst] getName]]} {
-                lappend flop_errors "[$inst getName]/SE is not on the $block(scan_enable) tree"
-            }
+            if {$driver eq "NULL"} break
+            set source [$driver getInst]
+            if {[string match "$block(scan_enable)_tree_*" [$source getName]]} { set on_tree 1; break }
+            if {![regexp {^(BUF|HB)} [[$source getMaster] getName]]} break
+            set enable [[$source findITerm A] getNet]
+        }
+        if {$enable ne "NULL" && !$on_tree} {
+            lappend flop_errors "[$inst getName]/SE is not on the $block(scan_enable) tree"
         }
         set clock [[$inst findITerm CLK] getNet]
         if {$clock ne "NULL"} {

@@ -30,15 +30,16 @@ layout-report: layout-report-inputs
 		$(call layout_run,scripts/report_layout.tcl,$(REPORT_OUT)/layout_report.log)
 
 # The report must fail on a layout past the SLVT limit, with a register cut
-# from the clock, an idle clock gate, a turned macro, no M7 band and a spare
-# group missing, and on each of these items.
+# from the clock, an idle clock gate, a turned macro, no M7 band, a spare
+# group missing and a spare flop whose scan enable a buffer off the scan_en
+# tree drives, and on each of these items.
 layout-report-bad: layout-report-inputs
 	mkdir -p $(REPORT_OUT)/bad
 	if $(report_env) FLOW_OUT=$(REPORT_OUT)/bad FLOW_CHECK_CASE=$(REPORT_BAD) \
 		$(call layout_run,scripts/report_layout.tcl,$(REPORT_OUT)/bad/layout_report.log); then \
 		echo "layout-report-bad: the report passed a broken layout" >&2; exit 1; \
 	fi
-	for item in 'Vt mix' 'clock gating' 'clock arrival' 'macro orientation' 'M7 band' 'spare cells' 'spare reach'; do \
+	for item in 'Vt mix' 'clock gating' 'clock arrival' 'macro orientation' 'M7 band' 'spare cells' 'spare reach' 'spare flops'; do \
 		grep -q "^FAIL  $$item" $(REPORT_OUT)/bad/reports/layout.txt || \
 			{ echo "layout-report-bad: the report did not fail on $$item" >&2; exit 1; }; \
 	done

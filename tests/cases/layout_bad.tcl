@@ -1,6 +1,7 @@
 # ============================================================================
 # layout_bad.tcl
-# Layout past the SLVT limit, cut clock, turned macro, lost spares
+# Layout past the SLVT limit, cut clock, turned macro, lost spares, a spare
+# flop off the scan_en tree
 # ============================================================================
 
 set db [ord::get_db]
@@ -52,3 +53,15 @@ foreach inst [$db_block getInsts] {
         odb::dbInst_destroy $inst
     }
 }
+
+# One spare flop's scan enable behind a buffer that no part of the scan_en
+# tree drives, so that the walk through buffers finds no tree
+set flop [$db_block findInst spare_01_flop]
+$flop setDoNotTouch 0
+set loose [odb::dbNet_create $db_block layout_bad_enable_source]
+set behind [odb::dbNet_create $db_block layout_bad_enable]
+set buffer [odb::dbInst_create $db_block [$db findMaster BUFx2_ASAP7_75t_L] layout_bad_enable_buffer]
+[$buffer findITerm A] connect $loose
+[$buffer findITerm Y] connect $behind
+[$flop findITerm SE] disconnect
+[$flop findITerm SE] connect $behind
