@@ -44,13 +44,19 @@ set block(port_input_buffer) BUFx2_ASAP7_75t_L
 # At 1.375 times the 800 MHz current the macros' stacks to M9 drop too much
 # (Boxfish-MTE design plan, section 10.4). M5 and M6 straps over each macro
 # gather its pins: pairs of M5 straps at a 2 um pitch from 1.5 um, seven over
-# a staging macro and three over the store, and M6 straps over the height.
+# a staging macro and three over the store, and M6 straps over the height at
+# a 4 um pitch. M6 is the only layer on which wires cross the staging columns
+# from east to west, since the macros block M1 to M4 and signals end at M7;
+# M6 straps at a 2 um pitch took so much of it that the router drew the
+# write gate's clock net of the descriptor queues 1.76 times its span, and
+# the port skew rose to 63.4 ps (R35).
 set block(macro_straps)      {fakeram_256x64 7 fakeregfile_128x64 3}
 set block(macro_strap_pitch) 2.0
 set block(macro_m5_width)    0.504
 set block(macro_m5_offset)   1.5
 set block(macro_m6_width)    0.544
 set block(macro_m6_offset)   0.5
+set block(macro_m6_pitch)    4.0
 
 # ============================================================================
 # Spare cells
