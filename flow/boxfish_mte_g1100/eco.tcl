@@ -22,6 +22,11 @@ set eco_setup_margin  0
 set eco_hold_margin  12
 set eco_cell_padding  2
 
+# The round's cells are placed on estimated wires. A hold cell of the round
+# drove two staging macros' data pins 33 um apart at 329 ps against the
+# 320 ps limit once routed, so a tenth of each slew limit is kept in hand.
+set eco_slew_margin  10
+
 set channel [open [file join $report_dir slack_before.txt] w]
 scene_slacks $channel
 close $channel
@@ -72,8 +77,12 @@ foreach name $marked_nets {
 }
 puts "eco: [llength $marked_cells] cells padded and [llength $marked_nets] nets routed again for router markers"
 
-repair_design
+repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+# A hold cell that drives a long net, as at the staging macros' data pins,
+# is buffered or sized, and the hold that this costs is repaired again.
+repair_design -slew_margin $eco_slew_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 global_route -end_incremental
@@ -121,6 +130,8 @@ report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -di
     > [file join $report_dir setup_paths.txt]
 report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 \
     > [file join $report_dir hold_paths.txt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > [file join $report_dir electrical.txt]
 report_cell_usage -verbose > [file join $report_dir cells.txt]
 
 set channel [open [file join $report_dir summary.txt] w]
