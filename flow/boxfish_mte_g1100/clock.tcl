@@ -64,5 +64,10 @@ puts "clock: [llength $rail_end_blockages] rail dead ends closed again"
 # Repair margins
 # ============================================================================
 
-set cts_setup_margin  60
+# The tree stage read the worst 200 endpoints of the final extraction up to
+# 72.4 ps better than that extraction, with a spread of 11.1 ps, on the
+# layout of the grid with M6 straps at a 4 um pitch (R37). By the rule of
+# the 800 MHz level, the worst optimism and two spreads rounded up to 5 ps,
+# the setup margin is 95 ps (Boxfish-MTE flow results, section 4.4).
+set cts_setup_margin  95
 set cts_hold_margin    5
