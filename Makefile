@@ -22,6 +22,8 @@ BLOCK_DEPS   ?=
 FLOORPLAN_DEPS ?=
 CLOCK_DEPS   ?=
 ECO_DEPS     ?=
+# Repair rounds of the ECO stage
+ECO_ROUNDS   ?= 1
 # Constraints that only the layout's repairs read, on top of the functional
 # ones, so that sign-off finds the slack that they keep
 KEEP_SDC     ?=
@@ -162,14 +164,23 @@ $(BUILD)/final/inputs.sha: $(ROUTED) FORCE
 $(FINAL): $(BUILD)/final/inputs.sha
 	$(call layout_env,$(ROUTED)) $(call layout_run,flow/lib/final.tcl,$(@D)/final.log)
 
-# The repair round starts from the final layout and its extracted wires.
+# The repair round starts from the final layout and its extracted wires. A
+# level may ask for more rounds (ECO_ROUNDS): each starts from the layout and
+# the extraction that the round before wrote, in eco/round<N>, and the last
+# writes the stage's files.
 $(BUILD)/eco/inputs.sha: $(FINAL) FORCE
 	$(call stamp,$(FINAL) $(BUILD)/final/$(TOP).spef $(BUILD)/route/reports/drc.rpt $(SCENE_INPUTS) \
-		$(BLOCK_DIR)/eco.tcl $(ECO_DEPS),$(LAYOUT_VERSION) $(THREADS))
+		$(BLOCK_DIR)/eco.tcl $(ECO_DEPS),$(LAYOUT_VERSION) $(THREADS)$(if $(filter-out 1,$(ECO_ROUNDS)), rounds $(ECO_ROUNDS)))
 
 $(REPAIRED): $(BUILD)/eco/inputs.sha
-	$(call layout_env,$(FINAL)) FLOW_SPEF=$(BUILD)/final/$(TOP).spef FLOW_ROUTE_DRC=$(BUILD)/route/reports/drc.rpt \
-		$(call layout_run,$(BLOCK_DIR)/eco.tcl,$(@D)/eco.log)
+	in=$(FINAL); spef=$(BUILD)/final/$(TOP).spef; markers=$(BUILD)/route/reports/drc.rpt; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+		out=$(@D); [ $$round -eq $(ECO_ROUNDS) ] || out=$(@D)/round$$round; \
+		mkdir -p $$out; \
+		$(call layout_env,$$in) FLOW_OUT=$$out FLOW_SPEF=$$spef FLOW_ROUTE_DRC=$$markers \
+			$(call layout_run,$(BLOCK_DIR)/eco.tcl,$$out/eco.log) || exit 1; \
+		in=$$out/$(TOP).odb; spef=$$out/$(TOP).spef; markers=$$out/reports/drc.rpt; \
+	done
 
 # ============================================================================
 # GDS

@@ -92,8 +92,13 @@ global_route -end_incremental
 # ============================================================================
 
 # The rail dead ends stayed closed to repair cells since the tree, and they
-# are filled now, or the n-wells of their rows reach no tap.
+# are filled now, or the n-wells of their rows reach no tap. They are closed
+# again behind the fill, so that a later round legalizes its cells outside
+# them too.
+set rail_end_blockages {}
 foreach blockage [[ord::get_db_block] getBlockages] {
+    set box [$blockage getBBox]
+    lappend rail_end_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     odb::dbBlockage_destroy $blockage
 }
 
@@ -101,6 +106,9 @@ set fill_masters [concat $tech(fill_cells) [string map {_L _SL} $tech(fill_cells
 filler_placement $fill_masters
 global_connect
 check_placement -verbose
+foreach box $rail_end_blockages {
+    odb::dbBlockage_create [ord::get_db_block] {*}$box
+}
 
 set bottom_layer [lindex [split $tech(signal_layers) -] 0]
 set top_layer    [lindex [split $tech(signal_layers) -] 1]

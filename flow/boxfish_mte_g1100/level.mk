@@ -25,3 +25,7 @@ OWN_BAD_CHECKS := reset-check-bad scan-flush-bad layout-report-bad cell-kinds-ba
 
 # Slack that the layout keeps on the egress ready path
 KEEP_SDC       := constraints/boxfish_mte_g1100_keep.sdc
+
+# A second repair round on the first round's own routing and extraction,
+# since the first round times the nets that it changes on their old wires
+ECO_ROUNDS     := 2
