@@ -167,7 +167,7 @@ $(FINAL): $(BUILD)/final/inputs.sha
 # The repair round starts from the final layout and its extracted wires. A
 # level may ask for more rounds (ECO_ROUNDS): each starts from the layout and
 # the extraction that the round before wrote, in eco/round<N>, and the last
-# writes the stage's files.
+# writes the stage's files. FLOW_ECO_NEXT tells a round that another follows.
 $(BUILD)/eco/inputs.sha: $(FINAL) FORCE
 	$(call stamp,$(FINAL) $(BUILD)/final/$(TOP).spef $(BUILD)/route/reports/drc.rpt $(SCENE_INPUTS) \
 		$(BLOCK_DIR)/eco.tcl $(ECO_DEPS),$(LAYOUT_VERSION) $(THREADS)$(if $(filter-out 1,$(ECO_ROUNDS)), rounds $(ECO_ROUNDS)))
@@ -175,9 +175,9 @@ $(BUILD)/eco/inputs.sha: $(FINAL) FORCE
 $(REPAIRED): $(BUILD)/eco/inputs.sha
 	in=$(FINAL); spef=$(BUILD)/final/$(TOP).spef; markers=$(BUILD)/route/reports/drc.rpt; \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
-		out=$(@D); [ $$round -eq $(ECO_ROUNDS) ] || out=$(@D)/round$$round; \
+		out=$(@D); next=0; [ $$round -eq $(ECO_ROUNDS) ] || { out=$(@D)/round$$round; next=1; }; \
 		mkdir -p $$out; \
-		$(call layout_env,$$in) FLOW_OUT=$$out FLOW_SPEF=$$spef FLOW_ROUTE_DRC=$$markers \
+		$(call layout_env,$$in) FLOW_OUT=$$out FLOW_SPEF=$$spef FLOW_ROUTE_DRC=$$markers FLOW_ECO_NEXT=$$next \
 			$(call layout_run,$(BLOCK_DIR)/eco.tcl,$$out/eco.log) || exit 1; \
 		in=$$out/$(TOP).odb; spef=$$out/$(TOP).spef; markers=$$out/reports/drc.rpt; \
 	done

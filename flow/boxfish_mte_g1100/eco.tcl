@@ -92,9 +92,10 @@ global_route -end_incremental
 # ============================================================================
 
 # The rail dead ends stayed closed to repair cells since the tree, and they
-# are filled now, or the n-wells of their rows reach no tap. They are closed
-# again behind the fill, so that a later round legalizes its cells outside
-# them too.
+# are filled now, or the n-wells of their rows reach no tap. Where another
+# round follows, they are closed again behind the fill, so that it legalizes
+# its cells outside them too. The last round leaves them open, since
+# blockages over the fill make its cells illegal placements.
 set rail_end_blockages {}
 foreach blockage [[ord::get_db_block] getBlockages] {
     set box [$blockage getBBox]
@@ -106,8 +107,10 @@ set fill_masters [concat $tech(fill_cells) [string map {_L _SL} $tech(fill_cells
 filler_placement $fill_masters
 global_connect
 check_placement -verbose
-foreach box $rail_end_blockages {
-    odb::dbBlockage_create [ord::get_db_block] {*}$box
+if {[info exists ::env(FLOW_ECO_NEXT)] && $::env(FLOW_ECO_NEXT)} {
+    foreach box $rail_end_blockages {
+        odb::dbBlockage_create [ord::get_db_block] {*}$box
+    }
 }
 
 set bottom_layer [lindex [split $tech(signal_layers) -] 0]
