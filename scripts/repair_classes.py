@@ -31,6 +31,8 @@ OTHER_KINDS = [
     ("clock tree", re.compile(r"^clkbuf_")),
     ("scan_en tree", re.compile(r"^scan_en_tree_\d+_\d+_buffer$")),
     ("scan port buffers", re.compile(r"^scan_(in|out)_buffer_\d+$")),
+    ("output port drivers", re.compile(r"^port_driver_")),
+    ("input port buffers", re.compile(r"^port_buffer_")),
 ]
 # Spare cells are neither repairs nor ties, although their groups hold tie
 # cells, so they are named before the tie masters are looked at.
@@ -178,8 +180,26 @@ def read_log(path):
             counts["cones rebuilt"] += int(match.group(1))
         if LOG["rebuilt cones"].search(line):
             evidence["remapping"].append(line.strip())
+        if match := re.match(r"port drivers: \d+ resized, (\d+) buffered, \d+ kept", line):
+            counts["output port drivers"] += int(match.group(1))
+        if match := re.match(r"port drivers: (\d+) inputs buffered", line):
+            counts["input port buffers"] += int(match.group(1))
         if re.match(r"scan reorder: \d+ buffers without load removed", line):
             evidence["removed"].append(line.strip())
+    return counts, evidence
+
+
+def stage_logs(folder, stage):
+    """read_log over a stage's log and those of its earlier rounds, which a
+    stage of several rounds keeps in round<N> folders, summed."""
+    counts = collections.Counter()
+    evidence = collections.defaultdict(list)
+    rounds = sorted(folder.glob(f"round*/{stage}.log"), key=lambda path: int(path.parent.name[5:]))
+    for path in rounds + [folder / f"{stage}.log"]:
+        more_counts, more_evidence = read_log(path)
+        counts.update(more_counts)
+        for kind, lines in more_evidence.items():
+            evidence[kind].extend(lines)
     return counts, evidence
 
 
@@ -451,7 +471,7 @@ def main():
             physical |= masters
         instances, ports = read_netlist(dumps / "netlist_eco.tsv")
         hold_slacks, hold_counts = read_hold(dumps / "hold_eco.tsv")
-        logs = {stage: read_log(build / stage / f"{stage}.log") for stage in STAGES[1:]}
+        logs = {stage: stage_logs(build / stage, stage) for stage in STAGES[1:]}
     except CannotRun as error:
         print(f"repair classes: cannot run: {error}", file=sys.stderr)
         return 2

@@ -594,17 +594,29 @@ dict for {group insts} $groups {
         foreach pin {SI QN SE CLK} {
             if {[[$inst findITerm $pin] getNet] eq "NULL"} { lappend flop_errors "[$inst getName]/$pin is open" }
         }
-        # The enable reaches the port or a buffer of the tree, through any
-        # buffers that electrical repair put on the tree's nets
+        # The enable reaches the port through the tree's buffers and any
+        # buffers or pairs of inverters that repair put on the tree's nets,
+        # and it passes at least one buffer of the tree unless the port
+        # drives it
         set enable [[$inst findITerm SE] getNet]
         set on_tree 0
-        for {set step 0} {$enable ne "NULL" && $step < 16} {incr step} {
-            if {$enable eq $enable_port_net} { set on_tree 1; break }
+        set through_tree 0
+        set inverted 0
+        for {set step 0} {$enable ne "NULL" && $step < 64} {incr step} {
+            if {$enable eq $enable_port_net} {
+                set on_tree [expr {!$inverted && ($through_tree || $step == 0)}]
+                break
+            }
             set driver [$enable getFirstOutput]
             if {$driver eq "NULL"} break
             set source [$driver getInst]
-            if {[string match "$block(scan_enable)_tree_*" [$source getName]]} { set on_tree 1; break }
-            if {![regexp {^(BUF|HB)} [[$source getMaster] getName]]} break
+            set master [[$source getMaster] getName]
+            if {[string match "$block(scan_enable)_tree_*" [$source getName]]} { set through_tree 1 }
+            if {[regexp {^INV} $master]} {
+                set inverted [expr {!$inverted}]
+            } elseif {![regexp {^(BUF|HB)} $master]} {
+                break
+            }
             set enable [[$source findITerm A] getNet]
         }
         if {$enable ne "NULL" && !$on_tree} {
