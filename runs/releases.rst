@@ -29,18 +29,23 @@ Release Level        Commit   Run        Verdict          Record
 1.2.1   boxfish_mte  2f8552e  R28        SIGNOFF PASS     section 5 below
 2.0     g1100        96ce4d0  R35        SIGNOFF FAIL     R28 to R36 record, section 9
 --      boxfish_mte  0698d02  R36        SIGNOFF PASS     R28 to R36 record, section 10
+2.0     g1100        50977d5  R39        SIGNOFF PASS     R37 to R40 record, section 5
+--      boxfish_mte  50977d5  R40        SIGNOFF PASS     R37 to R40 record, section 6
 ======= ============ ======== ========== ================ ================================
 
-Release 2.0 (level ``boxfish_mte_g1100``, g1100 in the table) is not
-released: its release run failed on port skew, and the next attempt starts
-from main.
+Release 2.0 is the speed grade (level ``boxfish_mte_g1100``, g1100 in the
+table), signed off at commit 50977d5 by R39. Its first release run, R35 at
+96ce4d0, failed on port skew and is not the release. R40 is the 800 MHz
+level's ``make signoff`` from the same commit: SIGNOFF PASS with every
+figure equal to release 1.2.1's R27, so release 1.2.1 stays the current
+800 MHz release and commit 50977d5 builds both.
 
 2 Rebuilding a release
 ======================
 
 The commands below rebuild a release from a clean clone, with its commit
-from the table (2f8552e for release 1.2.1, 18ea4d5 for release 1.2, c90fd95 for release 1.1, f5cd651
-for release 1.0). The
+from the table (50977d5 for release 2.0, 2f8552e for release 1.2.1, 18ea4d5
+for release 1.2, c90fd95 for release 1.1, f5cd651 for release 1.0). The
 locked sign-off limits must stand beside the checkout, as for every sign-off
 run.
 
@@ -49,6 +54,14 @@ run.
    git checkout 2f8552e
    make signoff SIGNOFF_FLAGS=--record
    make views
+
+Release 2.0 is the speed grade's level, built in ``build/boxfish_mte_g1100``:
+
+.. code-block:: sh
+
+   git checkout 50977d5
+   make DESIGN=boxfish_mte_g1100 signoff SIGNOFF_FLAGS=--record
+   make DESIGN=boxfish_mte_g1100 views
 
 Release 1.2.1 is current. It is a metal-only change on release 1.2's base
 layers, and its build rebuilds that base and stops unless it equals the
@@ -91,17 +104,17 @@ too), and releases 1.2 and 1.2.1 with the limits alone (R27's lock check
 compared one file). The speed grade's limits were locked after release
 1.2.1, and a dash marks a file that was not locked then.
 
-=========================================== ============ ============ ============ ============
-File                                        1.0 (R09)    1.1 (R17)    1.2 (R26),   today's lock
+=========================================== ============ ============ ============ ============ ============
+File                                        1.0 (R09)    1.1 (R17)    1.2 (R26),   2.0 (R39)    today's lock
                                                                       1.2.1 (R27)
-=========================================== ============ ============ ============ ============
-``signoff/boxfish_mte.limits.toml``         814cdae7c538 814cdae7c538 814cdae7c538 814cdae7c538
-``signoff/boxfish_mte_g1100.limits.toml``   --           --           --           4579271038ae
-``tb/boxfish_mte_tb.sv``                    --           a945d7d49289 --           9e312d9a992c
-``tb/mte_ref_model.sv``                     --           d0ed9dc86784 --           deb07bbfa2d4
-``tb/mte_tb_controller.sv``                 --           30b72fced14d --           30b72fced14d
-``tb/mte_tb_pkg.sv``                        --           1d0bd51979a9 --           1d0bd51979a9
-=========================================== ============ ============ ============ ============
+=========================================== ============ ============ ============ ============ ============
+``signoff/boxfish_mte.limits.toml``         814cdae7c538 814cdae7c538 814cdae7c538 814cdae7c538 814cdae7c538
+``signoff/boxfish_mte_g1100.limits.toml``   --           --           --           4579271038ae 4579271038ae
+``tb/boxfish_mte_tb.sv``                    --           a945d7d49289 --           9e312d9a992c 9e312d9a992c
+``tb/mte_ref_model.sv``                     --           d0ed9dc86784 --           deb07bbfa2d4 deb07bbfa2d4
+``tb/mte_tb_controller.sv``                 --           30b72fced14d --           30b72fced14d 30b72fced14d
+``tb/mte_tb_pkg.sv``                        --           1d0bd51979a9 --           1d0bd51979a9 1d0bd51979a9
+=========================================== ============ ============ ============ ============ ============
 
 Every file under the lock must stand in a checkout that is signed off, and
 a checkout of an older release lacks the files locked after it. An older
