@@ -315,13 +315,32 @@ digest after each change below. The options are listed below.
 Setting                     File           Effect when set
 =========================== ============== ==========================================
 ``block(macro_straps)``     pdn.tcl        M5 and M6 straps over the named macros
+                                           (``macro_m6_pitch`` spaces the M6
+                                           straps), joined to M9 only at the
+                                           straps that a macro pin of their
+                                           supply crosses in full
 ``block(port_drivers)``     port_drivers   output drivers sized by port pattern, and
                                            a buffer on every data input
 ``KEEP_SDC``                scenes, common constraints read after the functional ones
                                            by the layout alone
 ``rail_end_blockages``      cts.tcl        the rail dead ends, for a block's clock
                                            file to close them again after the tree
+``ECO_ROUNDS``              Makefile       repair rounds of the ECO stage, each on
+                                           the routing and extraction of the round
+                                           before (default 1)
 =========================== ============== ==========================================
+
+A second round serves where the first round's repairs change nets whose
+extracted wires it keeps: the round times such a net on its old wire until
+it is routed again. In the speed grade a hold cell took one of a net's two
+staging macro pins, and the pin left on the net, timed on the old wire to
+both, missed hold at FF by 3.8 ps once routed; the second round repaired it
+with 7 cells. A round ends with the layout written before its extraction,
+since the extraction drops the router's patches, so each round is a session
+of its own. A block's ECO file that opens the rail dead ends for the fill
+closes them again behind it where another round follows (``FLOW_ECO_NEXT``
+is 1), and never in the last round: blockages left over the fill made 5,020
+fill cells illegal placements in sign-off's placement check.
 
 A block's clock file must set its own ``cts_setup_margin`` and
 ``cts_hold_margin``, and its ECO file ``eco_setup_margin`` and

@@ -647,6 +647,64 @@ ECO                 hold      sign-off  +6.7       8        covered
 On R26's routed wires 87.08% of loads had their wire delay within 10% of
 OpenRCX, so the delay target of section 3 stays missed on release 1.2.
 
+4.8 Margins of release 2.0
+--------------------------
+
+The speed grade ``boxfish_mte_g1100`` keeps the routing stage's 40 ps and
+the ECO stage's setup margin of 0, and sets its tree stage's setup margin
+and its ECO stage's hold margin from its own layouts.
+
+In the first release run of the grade (R35) the tree stage read the worst
+200 endpoints of the final extraction up to 142.0 ps better than that
+extraction, against a margin of 60 ps, and the routing stage re-timed to
+-22.9 ps where its report gave -19.8 ps. The cause was the routing over
+the staging columns: M6 straps over the macros at a 2 um pitch left little
+of the only layer on which wires cross the columns from east to west, so
+that routed wires went round where the estimates ran straight
+(Boxfish-MTE design plan, section 10.4). With the M6 straps at a 4 um pitch
+(R37) the tree stage's worst optimism against the final extraction fell to
+72.4 ps with a spread of 11.1 ps, and the routing stage re-timed within
+0.2 ps of its report. By the rule of section 4.4 the tree stage's margin is
+72.4 + 2 x 11.1, rounded up to 95 ps.
+
+The ECO stage's hold margin stays 12 ps: sign-off's extraction read hold
+8.4 ps worse than the flow's on one end of an attempt at R35's release run,
+and on R37 the ECO stage was at most 4.8 ps optimistic against sign-off's
+fast-corner extraction (spread 0.9 ps), which the rule would round to
+10 ps. A margin of 20 ps, tried on the layout of the 95 ps tree margin,
+asked for 19,161 hold cells against 1,284 at 12 ps, since 18,892 ends met
+hold by less than 20 ps there. The one end that the round's timing
+did not foresee, a staging macro pin on a net whose other load a hold cell
+took, is the case of a second ECO round (Boxfish-MTE flow library notes,
+section 8).
+
+The release run R39 of release 2.0 (commit 50977d5) measured the stages as
+below, in ps. Every stage re-timed within 0.2 ps of its report. The tree
+stage's margin held, and so did the ECO stage's hold margin against
+sign-off's fast-corner extraction. The routing stage's did not: it read
+43.1 ps of optimism against the final extraction, with a spread of 17.7
+ps, against its 40 ps, although against sign-off it read 23.3 ps. Its
+spread grew from 8.2 ps on R37, where the tree stage kept 60 ps and not
+95; the cause of the growth was not measured. By the rule the
+routing stage would keep 80 ps. That margin is the library's, shared with
+the 800 MHz level, whose base must stay equal, so it needs an option of the
+library and a new layout of the grade, which were not made, and the miss
+stays listed.
+
+=================== ========= ========= ========== ======== =========
+Stage               Check     Against   Optimism   Margin   Verdict
+=================== ========= ========= ========== ======== =========
+Clock tree          setup     final     +56.5      95       covered
+Routing             setup     final     +43.1      40       short
+Clock tree          setup     sign-off  +33.2      95       covered
+Routing             setup     sign-off  +23.3      40       covered
+ECO                 setup     sign-off  -8.7       0        covered
+ECO                 hold      sign-off  +4.4       12       covered
+=================== ========= ========= ========== ======== =========
+
+On R39's routed wires 88.12% of loads had their wire delay within 10% of
+OpenRCX, so the delay target of section 3 stays missed on release 2.0.
+
 5 Runs
 ======
 

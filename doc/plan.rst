@@ -768,8 +768,36 @@ the analysis then read 5.20 mV (0.74%) on VDD and 4.91 mV (0.70%) on VSS.
 The first layout with the straps (R31) read 0.80% and 0.96%: a repair buffer
 of the routing stage stood on the dead end west of the first column. The
 dead ends are therefore closed to cells again once the tree stands, and
-opened for the fill alone. The release run of 2.0 (R35, 83.6 mW) read 5.22
-mV (0.75%) on VDD and 5.29 mV (0.76%) on VSS.
+opened for the fill alone. The first release run of 2.0 (R35, 83.6 mW)
+read 5.22 mV (0.75%) on VDD and 5.29 mV (0.76%) on VSS.
+
+R35 showed what the M6 straps cost the routing. Over the staging columns
+the macros block M1 to M4 and the signal layers end at M7, so M6 is the
+only layer on which a wire crosses the columns from east to west, and
+straps 0.544 um wide at a 2 um pitch for each supply left little of it. The
+router drew the clock net of the descriptor queues' write gate, from the
+gate east of the columns to leaf buffers west of them, 215.6 um long over
+pins that span 122.7 um, where the 800 MHz level's net ran 192.4 um over
+187.7 um. The net's wire to its far leaf took 23.9 ps in the extraction
+against 7.6 ps in the tree stage's estimate, and five port registers came
+63.4 ps after the port registers' mean arrival. The same detours made the
+tree stage 142.0 ps optimistic (Boxfish-MTE flow results, section 4.8).
+The M6 straps now stand at a 4 um pitch.
+
+pdngen also joined the M6 straps to every M9 strap over a macro: also where
+the macro's M4 pins of that supply stop short of the strap, at the west
+edge of the first column, and where the halo of the macro beside it clips
+the strap, east of the first column. Those stacks had M7 pads 0.396 um wide
+where the 800 MHz level has none, and they moved the M7 band's edges out by
+0.288 um on each side. They are taken off, so that the M7 pads stand where
+release 1.0's stand, and the band keeps 1.0's edges and free tracks.
+
+With both changes, the first layout (R37, sign-off's power, drop, slack and
+electrical checks alone) dropped 5.22 mV (0.746%) on each supply at 83.0 mW,
+with the worst nodes at input and output port buffers on the die's edges
+and no longer at the macros. The release run of 2.0 (R39, 83.1 mW) read
+5.04 mV (0.72%) on VDD and 5.35 mV (0.765%) on VSS, the port skew 23.8 ps
+at SS, and the abstract's M7 band release 1.0's edges and 870 free tracks.
 
 10.5 Spare cells
 ----------------
@@ -789,7 +817,10 @@ On the layout before the reach was set (R33) the kept slack was 85.6 ps, on
 an input of subchannel 0 (161.5 ps on the egress ready path and 163.9 ps on
 the outputs). In the release run of 2.0 (R35) it was 88.3 ps, on
 ``sc1_rsp_tag[1]``, with 103.4 ps on the egress ready path and 156.2 ps on
-the outputs, while the block's worst path, inside it, had 15.9 ps.
+the outputs, while the block's worst path, inside it, had 15.9 ps. In the
+release run R39 it was 142.3 ps, into ``u_sc0_port.response_data[155]``,
+with 163.4 ps on the egress ready path and 180.7 ps on the outputs, and
+94.8 ps on the block's worst path.
 
 A 27 um reach takes a grid of 6 by 10 cells of 26.5 by 25.6 um over the
 core, whose farthest point is 26.1 um from its centre, and the dense zones
