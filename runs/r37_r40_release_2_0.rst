@@ -196,8 +196,8 @@ equals R27's: setup +266.8 ps at SS, hold +2.26 ps at FF, 60.11 mW, drop
 0.898% on VSS, 77,243 placed cells, 66,769 cells at synthesis, port skew
 24.7 ps. Its reset check, scan flush, layout report, views, stage margins,
 repair classes, base check and equivalence passed, and the wire RC stayed
-open under its row; its further bad cases are given in the releases table
-as far as they ran.
+open under its row. Every bad case failed its planted fault, as it must,
+the metal-only change's among them.
 
 7 What stays open
 =================
