@@ -74,9 +74,10 @@ MARGIN_HOLD_SIGNOFF ?= $(SIGNOFF_OUT)/timing/func/FF/sta.tsv $(SIGNOFF_OUT)/timi
 margin_base = $(RESULTS_FROM)/$(1)/$(TOP)
 
 # Setup margin that each stage's repair keeps, read from the flow's scripts
+# (the routing stage's from the block's set-up where it sets its own)
 flow_setting = $(shell sed -n 's/^set $(1)  *\(-\{0,1\}[0-9.][0-9.]*\).*/\1/p' $(2))
 MARGIN_SETTINGS = cts=$(call flow_setting,cts_setup_margin,$(BLOCK_DIR)/clock.tcl) \
-	route=$(call flow_setting,route_setup_margin,flow/lib/route.tcl) \
+	route=$(or $(call flow_setting,block(route_setup_margin),$(SETUP)),$(call flow_setting,route_setup_margin,flow/lib/route.tcl)) \
 	eco=$(call flow_setting,eco_setup_margin,$(BLOCK_DIR)/eco.tcl)
 MARGIN_HOLD_SETTINGS = cts=$(call flow_setting,cts_hold_margin,$(BLOCK_DIR)/clock.tcl) \
 	route=$(call flow_setting,route_hold_margin,flow/lib/route.tcl) \

@@ -59,6 +59,17 @@ set block(macro_m6_offset)   0.5
 set block(macro_m6_pitch)    4.0
 
 # ============================================================================
+# Routing stage margin
+# ============================================================================
+
+# The routing stage read the worst 200 endpoints of the final extraction up
+# to 43.1 ps better than that extraction, with a spread of 17.7 ps, in the
+# release run R39, beyond the library's 40 ps. By the rule of the flow
+# results, section 4.4, the worst optimism and two spreads rounded up to
+# 5 ps, the grade's routing stage keeps 80 ps.
+set block(route_setup_margin) 80
+
+# ============================================================================
 # Spare cells
 # ============================================================================
 

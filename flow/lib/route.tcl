@@ -31,6 +31,12 @@ set route_setup_margin  40
 # against coupling, which sign-off does not time.
 set route_hold_margin  -0.1
 
+# A block may keep a setup margin of its own at this stage, set by the same
+# rule on its own layouts.
+if {[info exists block(route_setup_margin)]} {
+    set route_setup_margin $block(route_setup_margin)
+}
+
 # ============================================================================
 # Global route
 # ============================================================================
