@@ -210,3 +210,22 @@ the metal-only change's among them.
 * The repair-class report's count of the tree stage's hold cells, 2 more
   in the database than the router's log states, on the grade.
 * The wire RC correlation, 88.12% of loads on the grade, under its row.
+
+8 The routing stage's margin (R41)
+==================================
+
+R41 is a layout of the speed grade with the routing stage's setup margin
+at 80 ps, the rule's figure from R39 (library option
+``block(route_setup_margin)``, commit 5b4c17d; the trial build set the same
+value before the commit's comments were written). Its tree stage is R39's.
+In the flow's own timing the routing stage read the worst 200 endpoints of
+the final extraction up to 8.5 ps better than that extraction (spread 4.7
+ps) and the tree stage 30.1 ps (spread 10.5 ps), both within their
+margins, and every stage re-timed within 0.2 ps of its report. The final
+extraction read setup +99.7 ps at SS, the SLVT share rose to 18.0%, and
+the ECO stage's two rounds added 11 cells. Sign-off ran with ``--only
+slack,power,ir,electrical``: setup +117.1 ps at SS, hold +8.4 ps at FF,
+83.18 mW (1.35 mW leakage, against 1.33 mW in R39), drop 0.76%, and every
+electrical item passed. The stage margins against sign-off were not
+measured on R41, since sign-off's extraction of its own layout was not
+written by those checks.

@@ -115,6 +115,7 @@ Release 2.0's own targets, from the release run R39 of the speed grade, are belo
 
 ## Open items
 
+* Main carries one change to the speed grade after release 2.0: the routing stage keeps 80 ps of setup margin, the rule's figure from R39 (commit 5b4c17d; trial R41, run record of R37 to R40, section 8). Its layout is not yet signed off, so `make DESIGN=boxfish_mte_g1100 signoff` on main builds a layout other than release 2.0's; release 2.0 is rebuilt from 50977d5.
 * Release 2.0's routing stage margin misses: on R39 the routing stage read the worst 200 endpoints up to 43.1 ps better than the final extraction (spread 17.7 ps), beyond its 40 ps, while against sign-off it was 23.3 ps and covered. The rule of the flow results (section 4.4) asks for 80 ps; the margin is the library's, shared with the 800 MHz level, and a grade's own value, with the layout it gives, was not tried (run record of R37 to R40, section 7).
 * Release 2.0's repair-class report misses one of 5 items: the tree stage's hold repair put in 2,545 cells, numbered in one run, and its log states 2,543, so two hold cells are not accounted for by a log line.
 * Wire RC correlation, delay target. The layer values used before routing are fitted to sign-off's OpenRCX extraction of this block's routed wires, and they meet the capacitance target. The delay target is missed: 87.08% of loads within 10% on R27's routes, as on R26's (86.22% on R17's, 88.12% on the speed grade's R39), and 88.75% at best on R06's, against 90%. Three attempts have been made: fitted resistances in the estimate (33.9%), the extraction rules in the estimator (35.2%), and layer values judged on the routed wires (88.75%). Each net's capacitance follows its neighbours, which no per-layer value follows (Boxfish-MTE flow results, sections 3.5 and 3.6). The row stands in `signoff/pending`.
