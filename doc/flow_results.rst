@@ -687,9 +687,9 @@ ps, against its 40 ps, although against sign-off it read 23.3 ps. Its
 spread grew from 8.2 ps on R37, where the tree stage kept 60 ps and not
 95; the cause of the growth was not measured. By the rule the
 routing stage would keep 80 ps. That margin is the library's, shared with
-the 800 MHz level, whose base must stay equal, so it needs an option of the
-library and a new layout of the grade, which were not made, and the miss
-stays listed.
+the 800 MHz level, whose base must stay equal, so a block's set-up may now
+give its own (``block(route_setup_margin)``), and the grade keeps 80 ps
+from release 2.0.1 on.
 
 =================== ========= ========= ========== ======== =========
 Stage               Check     Against   Optimism   Margin   Verdict
@@ -704,6 +704,25 @@ ECO                 hold      sign-off  +4.4       12       covered
 
 On R39's routed wires 88.12% of loads had their wire delay within 10% of
 OpenRCX, so the delay target of section 3 stays missed on release 2.0.
+
+The release run R42 of release 2.0.1 (commit 5b4c17d), with the routing
+stage at 80 ps, measured every margin covered, and every stage re-timed
+within 0.2 ps of its report:
+
+=================== ========= ========= ========== ======== =========
+Stage               Check     Against   Optimism   Margin   Verdict
+=================== ========= ========= ========== ======== =========
+Clock tree          setup     final     +30.1      95       covered
+Routing             setup     final     +8.5       80       covered
+Clock tree          setup     sign-off  +17.9      95       covered
+Routing             setup     sign-off  +3.7       80       covered
+ECO                 setup     sign-off  -4.3       0        covered
+ECO                 hold      sign-off  +5.5       12       covered
+=================== ========= ========= ========== ======== =========
+
+The larger routing margin raised the SLVT share from 7.9% to 11.1% and the
+power from 83.1 to 83.2 mW. On R42's routed wires 88.31% of loads had
+their wire delay within 10% of OpenRCX.
 
 5 Runs
 ======

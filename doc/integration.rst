@@ -546,14 +546,17 @@ within 0.86 ps.
 13 Speed grade boxfish_mte_g1100
 ================================
 
-Release 2.0 (commit 50977d5) is the 1.1 GHz speed grade of the block, for
+Release 2.0.1 (commit 5b4c17d) is the 1.1 GHz speed grade of the block, for
 channels of DDR5-8800. It is the cell ``boxfish_mte_g1100``, built from
 the same RTL in the same outline, with every pin, the M7 band and the M9
 straps of release 1.0's abstract, so it drops into any engine's place in
-the NIC floorplan. Its figures come from its release run R39, ``make
+the NIC floorplan. Its figures come from its release run R42, ``make
 DESIGN=boxfish_mte_g1100 signoff SIGNOFF_FLAGS=--record`` from a clean
 checkout of that commit, which ended SIGNOFF PASS, and from the views that
 the same run wrote and checked (Boxfish-MTE design plan, section 10).
+Release 2.0 (commit 50977d5, R39) has the same RTL, pins and abstract and a
+layout routed with a smaller margin; its views serve alike, with the
+figures of the run record of R37 to R43, section 5.
 
 13.1 Clock and port budgets
 ---------------------------
@@ -578,8 +581,8 @@ Scan, capture    ``scan_in``, ``scan_out`` 370 ps    539 ps    3.0 fF
 ================ ========================= ========= ========= ==========
 
 Budgets count from the mean register arrival, and every port is
-registered at its pin. Port skew at the port registers is 23.8 ps at SS,
-22.0 ps at TT and 21.1 ps at FF, against 45 ps (5% of the period). Each output register drives its pin
+registered at its pin. Port skew at the port registers is 23.1 ps at SS,
+21.2 ps at TT and 20.4 ps at FF, against 45 ps (5% of the period). Each output register drives its pin
 through one ``INVx3`` (NIC) or ``INVx4`` (subchannel), or a buffer of that
 size where the register also feeds logic, and every output net has its
 pin as its only load. Every data input meets a ``BUFx2`` first.
@@ -587,31 +590,31 @@ pin as its only load. Every data input meets a ``BUFx2`` first.
 13.2 Timing and clock-to-output
 -------------------------------
 
-Setup is met at SS by 94.8 ps, hold at FF by 7.8 ps and scan shift
-by 5.30 ns. The worst clock-to-output time of each Liberty view, from
+Setup is met at SS by 117.1 ps, hold at FF by 8.4 ps and scan shift
+by 5.29 ns. The worst clock-to-output time of each Liberty view, from
 ``clk`` with the insertion delay included, is given below (views check of
-R39). Every sampled port figure of each view lies within 0.79 ps of the
+R42). Every sampled port figure of each view lies within 0.80 ps of the
 block's own timing.
 
 ====== ============ ============
 View   Late         Early
 ====== ============ ============
-SS     590.7 ps     572.9 ps
-TT     431.4 ps     418.9 ps
-FF     347.1 ps     337.0 ps
+SS     587.0 ps     569.6 ps
+TT     435.4 ps     423.2 ps
+FF     349.9 ps     340.2 ps
 ====== ============ ============
 
 13.3 Power, drop and threshold voltages
 ---------------------------------------
 
-The workload run at 0.909 ns drew 83.1 mW, 54.7 mW of it in the
-macros, 7.7 mW in the clock tree and 1.3 mW as leakage, against the grade's
-87 mW. The static drop is 5.04 mV (0.72%) on VDD and 5.35 mV (0.765%) on
+The workload run at 0.909 ns drew 83.2 mW, 54.7 mW of it in the
+macros, 7.7 mW in the clock tree and 1.4 mW as leakage, against the grade's
+87 mW. The static drop is 5.07 mV (0.72%) on VDD and 5.32 mV (0.76%) on
 VSS, against the block's shares of 0.88% and 0.90%, which the grade keeps
 so that the top level's share does not shrink; the worst nodes are port
 buffers at the die's edges. M5 straps at a 2 um pitch and M6 straps at a 4
 um pitch over each macro, below the fixed M9 straps, hold the drop at the
-macros (design plan, section 10.4). Of the placed cells, 7.9% are SLVT
+macros (design plan, section 10.4). Of the placed cells, 11.1% are SLVT
 (limit 32%) and the rest LVT.
 
 13.4 Spare cells
@@ -633,8 +636,8 @@ netlist and SPEF, so that a library that holds both grades cannot pair one
 grade's layout with the other's timing. The views check shows that the
 renamed GDS, netlist and SPEF equal the signed-off files but for that
 name. The Liberty views are timed at 0.909 ns constraints and have shorter
-clock-to-output times, and the grade carries more cells (80,176 placed
-standard cells against 77,243, 79,219 without spares), 87 spare groups
+clock-to-output times, and the grade carries more cells (80,197 placed
+standard cells against 77,243, 79,240 without spares), 87 spare groups
 against 58, and the straps over the macros, which stand below M7 and
 leave the M7 pads where release 1.0's stand. The macro power and the drop rest on the macros'
 typical-only views, as at 800 MHz.

@@ -798,6 +798,8 @@ with the worst nodes at input and output port buffers on the die's edges
 and no longer at the macros. The release run of 2.0 (R39, 83.1 mW) read
 5.04 mV (0.72%) on VDD and 5.35 mV (0.765%) on VSS, the port skew 23.8 ps
 at SS, and the abstract's M7 band release 1.0's edges and 870 free tracks.
+The release run of 2.0.1 (R42, 83.2 mW) read 5.07 mV (0.72%) on VDD and
+5.32 mV (0.76%) on VSS.
 
 10.5 Spare cells
 ----------------
@@ -820,7 +822,8 @@ the outputs). In the release run of 2.0 (R35) it was 88.3 ps, on
 the outputs, while the block's worst path, inside it, had 15.9 ps. In the
 release run R39 it was 142.3 ps, into ``u_sc0_port.response_data[155]``,
 with 163.4 ps on the egress ready path and 180.7 ps on the outputs, and
-94.8 ps on the block's worst path.
+94.8 ps on the block's worst path; in release 2.0.1's R42, 141.5 ps, 164.2
+ps and 188.8 ps, with 117.1 ps on the worst path.
 
 A 27 um reach takes a grid of 6 by 10 cells of 26.5 by 25.6 um over the
 core, whose farthest point is 26.1 um from its centre, and the dense zones

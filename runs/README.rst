@@ -23,10 +23,11 @@ signoff_r08.txt. R09 is the release run of release 1.0, described in
 section 4, with its excerpt signoff_r09.txt. R17 is the release run of
 release 1.1, with its record and its excerpt signoff_r17.txt. R18 to R27
 led to releases 1.2 and 1.2.1 and have one record; the numbers R20 to R23
-are not used, because review findings carry them. R28 to R40 are the runs of
+are not used, because review findings carry them. R28 to R43 are the runs of
 release 2.0, the speed grade (g1100 in the table), with release 1.2.1
 signed off again as R28; R39 is release 2.0's release run and R40 the 800
-MHz level's run from the same commit; R24, R25 and R28 also name review findings. "partial" is a sign-off
+MHz level's run from the same commit, and R42 and R43 are those of release
+2.0.1; R24, R25 and R28 also name review findings. "partial" is a sign-off
 run limited to some checks, as the record says.
 
 ===== ======== ============== ======== ===== ======== ======== ===== ========= ============
@@ -65,10 +66,13 @@ R33   c450e89  partial g1100  +63      0     +2.9     0        --    --        R
 R34   80f456c  partial g1100  +67      0     +2.4     0        0     --        R28-R36 record
 R35   96ce4d0  release, FAIL  +16      0     +5.5     0        0     81,033    R28-R36 record
 R36   0698d02  sign-off, PASS +267     0     +2.3     0        0     77,243    R28-R36 record
-R37   631a3eb  partial g1100  +71      0     +7.8     --       --    --        R37-R40 record
-R38   dab0444  ECO fl. g1100  +73 fl.  0     -3.8 fl. --       --    --        R37-R40 record
-R39   50977d5  release, PASS  +95      0     +7.8     0        0     80,176    R37-R40 record
-R40   50977d5  sign-off, PASS +267     0     +2.3     0        0     77,243    R37-R40 record
+R37   631a3eb  partial g1100  +71      0     +7.8     --       --    --        R37-R43 record
+R38   dab0444  ECO fl. g1100  +73 fl.  0     -3.8 fl. --       --    --        R37-R43 record
+R39   50977d5  release, PASS  +95      0     +7.8     0        0     80,176    R37-R43 record
+R40   50977d5  sign-off, PASS +267     0     +2.3     0        0     77,243    R37-R43 record
+R41   5b4c17d  partial g1100  +117     0     +8.4     --       --    --        R37-R43 record
+R42   5b4c17d  release, PASS  +117     0     +8.4     0        0     80,197    R37-R43 record
+R43   5b4c17d  sign-off, PASS +267     0     +2.3     0        0     77,243    R37-R43 record
 ===== ======== ============== ======== ===== ======== ======== ===== ========= ============
 
 R10 to R15 are the repair cuts of release 1.1, each one fix ahead of the

@@ -29,22 +29,28 @@ Release Level        Commit   Run        Verdict          Record
 1.2.1   boxfish_mte  2f8552e  R28        SIGNOFF PASS     section 5 below
 2.0     g1100        96ce4d0  R35        SIGNOFF FAIL     R28 to R36 record, section 9
 --      boxfish_mte  0698d02  R36        SIGNOFF PASS     R28 to R36 record, section 10
-2.0     g1100        50977d5  R39        SIGNOFF PASS     R37 to R40 record, section 5
---      boxfish_mte  50977d5  R40        SIGNOFF PASS     R37 to R40 record, section 6
+2.0     g1100        50977d5  R39        SIGNOFF PASS     R37 to R43 record, section 5
+--      boxfish_mte  50977d5  R40        SIGNOFF PASS     R37 to R43 record, section 6
+2.0.1   g1100        5b4c17d  R42        SIGNOFF PASS     R37 to R43 record, section 9
+--      boxfish_mte  5b4c17d  R43        SIGNOFF PASS     R37 to R43 record, section 9
 ======= ============ ======== ========== ================ ================================
 
 Release 2.0 is the speed grade (level ``boxfish_mte_g1100``, g1100 in the
 table), signed off at commit 50977d5 by R39. Its first release run, R35 at
-96ce4d0, failed on port skew and is not the release. R40 is the 800 MHz
-level's ``make signoff`` from the same commit: SIGNOFF PASS with every
-figure equal to release 1.2.1's R27, so release 1.2.1 stays the current
-800 MHz release and commit 50977d5 builds both.
+96ce4d0, failed on port skew and is not the release. Release 2.0.1, at
+5b4c17d, is the current speed grade: the same RTL with the routing stage's
+setup margin at 80 ps by the stage-margin rule, which R39's routing stage
+missed, signed off by R42 with every own check passing but the wire RC
+(open under its row) and one count of the repair-class report. R40 and R43
+are the 800 MHz level's ``make signoff`` from 2.0's and 2.0.1's commits:
+SIGNOFF PASS with every figure equal to release 1.2.1's R27, so release
+1.2.1 stays the current 800 MHz release and each commit builds both levels.
 
 2 Rebuilding a release
 ======================
 
 The commands below rebuild a release from a clean clone, with its commit
-from the table (50977d5 for release 2.0, 2f8552e for release 1.2.1, 18ea4d5
+from the table (5b4c17d for release 2.0.1, 50977d5 for release 2.0, 2f8552e for release 1.2.1, 18ea4d5
 for release 1.2, c90fd95 for release 1.1, f5cd651 for release 1.0). The
 locked sign-off limits must stand beside the checkout, as for every sign-off
 run.
@@ -55,11 +61,12 @@ run.
    make signoff SIGNOFF_FLAGS=--record
    make views
 
-Release 2.0 is the speed grade's level, built in ``build/boxfish_mte_g1100``:
+Releases 2.0.1 and 2.0 are the speed grade's level, built in
+``build/boxfish_mte_g1100`` (5b4c17d for 2.0.1 below, 50977d5 for 2.0):
 
 .. code-block:: sh
 
-   git checkout 50977d5
+   git checkout 5b4c17d
    make DESIGN=boxfish_mte_g1100 signoff SIGNOFF_FLAGS=--record
    make DESIGN=boxfish_mte_g1100 views
 
@@ -105,8 +112,8 @@ compared one file). The speed grade's limits were locked after release
 1.2.1, and a dash marks a file that was not locked then.
 
 =========================================== ============ ============ ============ ============ ============
-File                                        1.0 (R09)    1.1 (R17)    1.2 (R26),   2.0 (R39)    today's lock
-                                                                      1.2.1 (R27)
+File                                        1.0 (R09)    1.1 (R17)    1.2 (R26),   2.0 (R39),   today's lock
+                                                                      1.2.1 (R27)  2.0.1 (R42)
 =========================================== ============ ============ ============ ============ ============
 ``signoff/boxfish_mte.limits.toml``         814cdae7c538 814cdae7c538 814cdae7c538 814cdae7c538 814cdae7c538
 ``signoff/boxfish_mte_g1100.limits.toml``   --           --           --           4579271038ae 4579271038ae

@@ -17,15 +17,15 @@ boxfish_mte,wire_length_um,815268
 boxfish_mte_g1100,bench_cmd_latency_cycles,9
 boxfish_mte_g1100,bench_egress_permille,999
 boxfish_mte_g1100,bench_ingress_permille,1000
-boxfish_mte_g1100,cell_area_um2,14258.8
+boxfish_mte_g1100,cell_area_um2,14305.9
 boxfish_mte_g1100,core_area_um2,40733
 boxfish_mte_g1100,die_area_um2,41634.2
 boxfish_mte_g1100,excepted_endpoints,0
 boxfish_mte_g1100,exceptions,1
-boxfish_mte_g1100,hold_slack_ns,0.007819
+boxfish_mte_g1100,hold_slack_ns,0.008389
 boxfish_mte_g1100,period_ns,0.909
-boxfish_mte_g1100,power_mw,83.1038
-boxfish_mte_g1100,setup_slack_ns,0.094771
+boxfish_mte_g1100,power_mw,83.1779
+boxfish_mte_g1100,setup_slack_ns,0.117104
 boxfish_mte_g1100,synth_cells,67627
 boxfish_mte_g1100,timed_endpoints,134598
-boxfish_mte_g1100,wire_length_um,849570
+boxfish_mte_g1100,wire_length_um,849994

@@ -1,12 +1,12 @@
 ..
    ============================================================================
-   r37_r40_release_2_0.rst
-   Runs R37 to R40: the speed grade's closure and release 2.0
+   r37_r43_release_2_0.rst
+   Runs R37 to R43: the speed grade's closure and releases 2.0 and 2.0.1
    ============================================================================
 
-=========================================================
-Runs R37 to R40: the speed grade's closure and release 2.0
-=========================================================
+==============================================================
+Runs R37 to R43: the speed grade's closure, releases 2.0, 2.0.1
+==============================================================
 
 1 Design
 ========
@@ -199,14 +199,13 @@ repair classes, base check and equivalence passed, and the wire RC stayed
 open under its row. Every bad case failed its planted fault, as it must,
 the metal-only change's among them.
 
-7 What stays open
-=================
+7 What R39 left open
+====================
 
 * The routing stage's setup margin on the speed grade: 43.1 ps optimistic
   against the final extraction with a spread of 17.7 ps, beyond its 40 ps.
-  The rule of the flow results, section 4.4, asks for 80 ps there. The
-  margin is the library's, shared with the 800 MHz level, so a grade's own
-  value needs a library option, and a new layout; it was not tried.
+  The rule of the flow results, section 4.4, asks for 80 ps there, which
+  R41 and R42 took (sections 8 and 9).
 * The repair-class report's count of the tree stage's hold cells, 2 more
   in the database than the router's log states, on the grade.
 * The wire RC correlation, 88.12% of loads on the grade, under its row.
@@ -229,3 +228,60 @@ slack,power,ir,electrical``: setup +117.1 ps at SS, hold +8.4 ps at FF,
 electrical item passed. The stage margins against sign-off were not
 measured on R41, since sign-off's extraction of its own layout was not
 written by those checks.
+
+9 Release run of 2.0.1 (R42) and the 800 MHz level (R43)
+========================================================
+
+R42, ``make DESIGN=boxfish_mte_g1100 signoff SIGNOFF_FLAGS=--record`` from
+a clean checkout of 5b4c17d with the locked files beside it, ended
+**SIGNOFF PASS** with 28 checks passed and ``record`` not judged (excerpt
+``signoff_r42.txt``; the grade's rows of ``signoff.csv`` now hold R42's
+figures). Its ECO layout equals R41's by digest (DEF ``c34bbc0d45d2``).
+R43, the 800 MHz level's ``make signoff`` from a second clean checkout of
+the same commit, beside R42, ended **SIGNOFF PASS** with 30 checks,
+``record`` among them, and every figure equal to R27's, R40's and R36's
+(excerpt ``signoff_r43.txt``); its route stage reads the library's 40 ps as
+before.
+
+=============================== ========================== ====================
+Figure                          Target                     R42
+=============================== ========================== ====================
+Setup at SS                     met at 0.909 ns            +117.1 ps
+Hold, every corner              met                        +8.4 ps at FF
+Scan shift, setup at SS         met at 10 ns               +5.29 ns
+Port skew, func                 at most 45 ps              23.1 ps at SS, 21.2
+                                                           at TT, 20.4 at FF
+Clock skew                      reported                   39.8 ps
+Bench                           990, 990, 12 cycles        1000, 999, 9
+Mutants                         29 of 30, 20 of 20         29 of 30, 20 of 20
+Coverage, lines and branches    100%, 98.9%                100%, 98.9%
+Cells at synthesis              reported                   67,627
+Placed standard cells           at most 95,000             80,197 (79,240
+                                                           without spares)
+SLVT share                      at most 32%                11.1%
+Utilization, placed             reported                   50.0%
+Power, workload run             at most 87 mW              83.2 mW
+Static drop, VDD and VSS        0.88%, 0.90%               0.72%, 0.76%
+Kept slack, ports and ready     80 ps (reach rule)         141.5 ps
+Spare groups                    reach 27 um                87 groups, farthest
+                                                           cell 25.9 um
+=============================== ========================== ====================
+
+The kept slack is 141.5 ps from the input ports (into
+``u_sc0_port.response_data[155]``), 188.8 ps to the output ports and
+164.2 ps from ``egr_tready``.
+
+Of R42's own checks, the reset check, the scan flush, the layout report
+(11 of 11), the views (33 of 33: the M7 band with release 1.0's edges and
+870 free tracks, the Liberty checks within 0.80 ps at SS, 0.43 ps at TT
+and 0.49 ps at FF, clock-to-output 587.0, 435.4 and 349.9 ps late) and
+the equivalence passed. The stage margins passed: against the final
+extraction the tree stage read 30.1 ps of optimism and the routing stage
+8.5 ps, against sign-off 17.9, 3.7 and, for the ECO stage, -4.3 ps, and the
+ECO stage's hold 5.5 ps against its 12 ps. The wire RC stayed open under
+its row at 88.31% of loads. The repair-class report missed one of 5 items,
+the tree stage's hold count as in R39 (the tree stage is R39's).
+
+Release 2.0.1 therefore closes every target of release 2.0 but the wire
+delay correlation, which stays under its pending row, and leaves the
+repair-class report's count of two hold cells open.

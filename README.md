@@ -4,13 +4,13 @@ Boxfish-MTE (`boxfish_mte`) is the remote-memory target engine of a far-memory N
 
 <img src="doc/img/boxfish_mte_routed.png" width="200" alt="Final layout, release run R27">
 
-<img src="doc/img/boxfish_mte_g1100_routed.png" width="200" alt="Speed grade layout, release run R39">
+<img src="doc/img/boxfish_mte_g1100_routed.png" width="200" alt="Speed grade layout, release run R42">
 
-The first picture is the final layout of the release run R27 of release 1.2.1, drawn by `make doc-picture` with the 58 groups of spare cells outlined in yellow. The staging macros stand as two columns on the centre line under the M7 band kept free for the top level, the descriptor store lies east of them, the NIC ports are on the west edge and the subchannel ports on the east edge. The second is the final layout of the speed grade's release run R39 of release 2.0, drawn by `make DESIGN=boxfish_mte_g1100 doc-picture` from a build of the same commit whose DEF equals R39's by digest, with its 87 spare groups.
+The first picture is the final layout of the release run R27 of release 1.2.1, drawn by `make doc-picture` with the 58 groups of spare cells outlined in yellow. The staging macros stand as two columns on the centre line under the M7 band kept free for the top level, the descriptor store lies east of them, the NIC ports are on the west edge and the subchannel ports on the east edge. The second is the final layout of the speed grade's release run R42 of release 2.0.1, drawn by `make DESIGN=boxfish_mte_g1100 doc-picture` in R42's checkout, with its 87 spare groups.
 
 ## Status
 
-The block has two levels built from one RTL: `boxfish_mte` at 800 MHz, and the 1.1 GHz speed grade `boxfish_mte_g1100` for channels of DDR5-8800 (Boxfish-MTE design plan, section 13). **Release 1.2.1 is the current 800 MHz release: commit 2f8552e**, as the releases table (`runs/releases.rst`) lists it. **Release 2.0, the speed grade `boxfish_mte_g1100`, is signed off at commit 50977d5**: its release run R39, `make DESIGN=boxfish_mte_g1100 signoff SIGNOFF_FLAGS=--record` from a clean checkout of that commit with the locked files beside it, ended SIGNOFF PASS with 28 checks passed and `record` not judged (a run with `--record` writes the record that the check reads). Setup met by 94.8 ps at SS, hold by 7.8 ps at FF, port skew 23.8 ps against 45 ps, power 83.1 mW against 87 mW, and the static drop 0.72% on VDD and 0.765% on VSS. Its views passed 33 of 33 items, with the outline, every pin, the M7 band and the M9 straps equal to release 1.0's abstract. Two own checks miss (see the open items): the routing stage's setup margin, and one count of the repair-class report. The 800 MHz level's `make signoff` from the same commit (R40) ended SIGNOFF PASS with 30 checks and every figure equal to R27's. The run records of R28 to R36 (`runs/r28_r36_release_2_0.rst`) and R37 to R40 (`runs/r37_r40_release_2_0.rst`) give the grade's runs; its first release run R35 at 96ce4d0 failed on port skew.
+The block has two levels built from one RTL: `boxfish_mte` at 800 MHz, and the 1.1 GHz speed grade `boxfish_mte_g1100` for channels of DDR5-8800 (Boxfish-MTE design plan, section 13). **Release 1.2.1 is the current 800 MHz release: commit 2f8552e**, as the releases table (`runs/releases.rst`) lists it. **Release 2.0.1 is the current speed grade release: commit 5b4c17d.** Its release run R42, `make DESIGN=boxfish_mte_g1100 signoff SIGNOFF_FLAGS=--record` from a clean checkout of that commit with the locked files beside it, ended SIGNOFF PASS with 28 checks passed and `record` not judged (a run with `--record` writes the record that the check reads). Setup met by 117.1 ps at SS, hold by 8.4 ps at FF, port skew 23.1 ps against 45 ps, power 83.2 mW against 87 mW, and the static drop 0.72% on VDD and 0.76% on VSS. Its views passed 33 of 33 items, with the outline, every pin, the M7 band and the M9 straps equal to release 1.0's abstract, and its stage margins hold at every stage. Release 2.0 (commit 50977d5, R39) was the first signed-off speed grade; its routing stage missed the stage-margin rule, which 2.0.1 meets with the same RTL and a routing margin of 80 ps. The 800 MHz level's `make signoff` from each of these commits (R40, R43) ended SIGNOFF PASS with 30 checks and every figure equal to R27's. The run records of R28 to R36 (`runs/r28_r36_release_2_0.rst`) and R37 to R43 (`runs/r37_r43_release_2_0.rst`) give the grade's runs; its first release run R35 at 96ce4d0 failed on port skew.
 
 Release 1.2.1 is **signed off**: the release run R27, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 2f8552e with the locked limits beside it, followed by `make views`, ended SIGNOFF PASS with 29 checks passed and `record` not judged (a run with `--record` writes the record that the check reads), among them sign-off's frozen check against release 1.2's base (no cell added, removed, resized or moved, 6 nets rerouted, the 6 that the change file names). The base was rebuilt in that run and found equal by content to release 1.2's recorded DEF and GDS before the change was made. Every own check passed but the wire delay target, and the views check passed 30 of 30 items, with the outline, every pin, the M7 band and the M9 straps equal to release 1.0's abstract. Run R28 signed release 1.2.1 off again from 2f8552e with today's locked files copied in, the speed grade's limits among them: SIGNOFF PASS with 30 checks, `record` included, and every figure equal to R27's (releases table, section 5). Release 1.2 (commit 18ea4d5, R26, 28 checks passed), the base, and releases 1.1 (c90fd95, R17) and 1.0 (f5cd651, R09) are rebuilt by `git checkout` of their commit and the commands of its README.
 
@@ -89,36 +89,34 @@ Release 1.2.1's own targets are met as below, against release 1.2's release run 
 | Stage margins | met | met | met, the same optimism as R26 at every stage |
 | Wire RC | 87.08% of loads | measured and listed | 87.08% of loads on the metal layout (open) |
 
-Release 2.0's own targets, from the release run R39 of the speed grade, are below against release 1.2.1's R27.
+The speed grade's targets, from the release run R42 of release 2.0.1, are below against release 1.2.1's R27.
 
-| Figure | 1.2.1 (R27, 800 MHz) | 2.0 target (`boxfish_mte_g1100`) | 2.0 (R39) |
+| Figure | 1.2.1 (R27, 800 MHz) | 2.0 target (`boxfish_mte_g1100`) | 2.0.1 (R42) |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS from a clean checkout with the locked limits | SIGNOFF PASS, 28 checks passed, `record` not judged (run with `--record`) |
-| Setup at SS, 5% OCV | +266.8 ps at 1.25 ns | met at 0.909 ns, 30 ps uncertainty | +94.8 ps |
-| Hold, every corner | +2.3 ps at FF | met with 8 ps uncertainty, on sign-off's extraction | +7.8 ps at FF |
-| Scan shift | +5.31 ns | met at 10 ns | +5.30 ns |
+| Setup at SS, 5% OCV | +266.8 ps at 1.25 ns | met at 0.909 ns, 30 ps uncertainty | +117.1 ps |
+| Hold, every corner | +2.3 ps at FF | met with 8 ps uncertainty, on sign-off's extraction | +8.4 ps at FF |
+| Scan shift | +5.31 ns | met at 10 ns | +5.29 ns |
 | Port budgets | 0.50 and 0.65 ns | 0.37 ns NIC, 0.52 ns subchannel, every port registered at its pin | met at every port (slack check); every port registered |
-| Port skew | 24.7 ps | at most 45 ps | 23.8 ps at SS, 22.0 at TT, 21.1 at FF |
+| Port skew | 24.7 ps | at most 45 ps | 23.1 ps at SS, 21.2 at TT, 20.4 at FF |
 | Bench | 1000, 999, 9 cycles | at least 990 and 990, at most 12 cycles, locked bench | 1000, 999, 9 cycles |
 | Mutants, coverage | 29 of 30, 20 of 20; 100%, 98.9% | at least these on the grade's RTL | 29 of 30, 20 of 20; 100%, 98.9% |
 | Cells at synthesis | 66,769 | reported | 67,627 |
-| Placed standard cells | 77,243 | at most 95,000, with and without spares | 80,176 with spares, 79,219 without |
-| SLVT share | 1.5% | at most 32% of instances | 7.9% |
-| Utilization | 49.5% placed | reported, in the same outline | 49.9% placed |
-| Power, workload run | 60.11 mW | at most 87 mW | 83.1 mW |
-| Static drop, VDD and VSS | 0.82%, 0.898% | within 0.88% and 0.90% | 0.72%, 0.765% |
+| Placed standard cells | 77,243 | at most 95,000, with and without spares | 80,197 with spares, 79,240 without |
+| SLVT share | 1.5% | at most 32% of instances | 11.1% |
+| Utilization | 49.5% placed | reported, in the same outline | 50.0% placed |
+| Power, workload run | 60.11 mW | at most 87 mW | 83.2 mW |
+| Static drop, VDD and VSS | 0.82%, 0.898% | within 0.88% and 0.90% | 0.72%, 0.76% |
 | Abstract | equal to 1.0's contract | equal, cell name `boxfish_mte_g1100` | equal: outline, every pin, the M7 band (870 free tracks) and the M9 straps |
-| Liberty checks | within 2 ps | within 2 ps at every corner | within 0.79 ps at SS, 0.43 at TT, 0.47 at FF; renamed GDS, netlist and SPEF equal the signed-off files |
-| Stage margins | met | set by the rule and met | tree stage 95 ps by the rule, covered (56.5 ps); ECO hold 12 ps, covered (4.4 ps); routing stage missed, 43.1 ps optimistic against the final extraction and its 40 ps (covered against sign-off, 23.3 ps) |
-| Wire RC | 87.08% of loads | measured and listed | 88.12% of loads (open, pending row) |
-| 800 MHz level at 2.0's commit | -- | SIGNOFF PASS with every figure as R27's | SIGNOFF PASS, 30 checks, every figure as R27's (R40, same commit 50977d5) |
+| Liberty checks | within 2 ps | within 2 ps at every corner | within 0.80 ps at SS, 0.43 at TT, 0.49 at FF; renamed GDS, netlist and SPEF equal the signed-off files |
+| Stage margins | met | set by the rule and met | met: tree stage 95 ps (30.1 ps measured), routing stage 80 ps (8.5 ps), ECO hold 12 ps (5.5 ps against sign-off) |
+| Wire RC | 87.08% of loads | measured and listed | 88.31% of loads (open, pending row) |
+| 800 MHz level at 2.0's commit | -- | SIGNOFF PASS with every figure as R27's | SIGNOFF PASS, 30 checks, every figure as R27's (R43, same commit 5b4c17d; R40 at 2.0's 50977d5) |
 
 ## Open items
 
-* Main carries one change to the speed grade after release 2.0: the routing stage keeps 80 ps of setup margin, the rule's figure from R39 (commit 5b4c17d; trial R41, run record of R37 to R40, section 8). Its layout is not yet signed off, so `make DESIGN=boxfish_mte_g1100 signoff` on main builds a layout other than release 2.0's; release 2.0 is rebuilt from 50977d5.
-* Release 2.0's routing stage margin misses: on R39 the routing stage read the worst 200 endpoints up to 43.1 ps better than the final extraction (spread 17.7 ps), beyond its 40 ps, while against sign-off it was 23.3 ps and covered. The rule of the flow results (section 4.4) asks for 80 ps; the margin is the library's, shared with the 800 MHz level, and a grade's own value, with the layout it gives, was not tried (run record of R37 to R40, section 7).
-* Release 2.0's repair-class report misses one of 5 items: the tree stage's hold repair put in 2,545 cells, numbered in one run, and its log states 2,543, so two hold cells are not accounted for by a log line.
-* Wire RC correlation, delay target. The layer values used before routing are fitted to sign-off's OpenRCX extraction of this block's routed wires, and they meet the capacitance target. The delay target is missed: 87.08% of loads within 10% on R27's routes, as on R26's (86.22% on R17's, 88.12% on the speed grade's R39), and 88.75% at best on R06's, against 90%. Three attempts have been made: fitted resistances in the estimate (33.9%), the extraction rules in the estimator (35.2%), and layer values judged on the routed wires (88.75%). Each net's capacitance follows its neighbours, which no per-layer value follows (Boxfish-MTE flow results, sections 3.5 and 3.6). The row stands in `signoff/pending`.
+* The speed grade's repair-class report misses one of 5 items (R39, R42): the tree stage's hold repair put in 2,545 cells, numbered in one run, and its log states 2,543, so two hold cells are not accounted for by a log line.
+* Wire RC correlation, delay target. The layer values used before routing are fitted to sign-off's OpenRCX extraction of this block's routed wires, and they meet the capacitance target. The delay target is missed: 87.08% of loads within 10% on R27's routes, as on R26's (86.22% on R17's, 88.31% on the speed grade's R42), and 88.75% at best on R06's, against 90%. Three attempts have been made: fitted resistances in the estimate (33.9%), the extraction rules in the estimator (35.2%), and layer values judged on the routed wires (88.75%). Each net's capacitance follows its neighbours, which no per-layer value follows (Boxfish-MTE flow results, sections 3.5 and 3.6). The row stands in `signoff/pending`.
 * Mutant 13 (review finding M1) survives the bench. It changes no port: the fields of a free conflict-table entry are written again before they are read, which the bench's entry context assertion holds over every run.
 * The hold slack at FF is 2.3 ps (R26, R27), against 4.8 ps in release 1.1 and 10.2 ps in release 1.0. The ECO stage repairs hold to 8 ps on the flow's extraction, and sign-off reads the worst path (an ingress fill register into a staging macro) up to 6.7 ps worse.
 * Electrical repair places 2,649 buffers, mostly on the selects of wide multiplexers that one register drives (180 to 256 pins each). The cut is a duplicated select register in the RTL, which this release does not change (run record of R18 to R27, section 4).
