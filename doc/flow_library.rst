@@ -311,24 +311,27 @@ first level's flow, so the first level's results stay equal by content.
 For Boxfish-MTE, ``make base-check`` rebuilt release 1.2's base equal by
 digest after each change below. The options are listed below.
 
-=========================== ============== ==========================================
-Setting                     File           Effect when set
-=========================== ============== ==========================================
-``block(macro_straps)``     pdn.tcl        M5 and M6 straps over the named macros
-                                           (``macro_m6_pitch`` spaces the M6
-                                           straps), joined to M9 only at the
-                                           straps that a macro pin of their
-                                           supply crosses in full
-``block(port_drivers)``     port_drivers   output drivers sized by port pattern, and
-                                           a buffer on every data input
-``KEEP_SDC``                scenes, common constraints read after the functional ones
-                                           by the layout alone
-``rail_end_blockages``      cts.tcl        the rail dead ends, for a block's clock
-                                           file to close them again after the tree
-``ECO_ROUNDS``              Makefile       repair rounds of the ECO stage, each on
-                                           the routing and extraction of the round
-                                           before (default 1)
-=========================== ============== ==========================================
+=============================== ============== ==========================================
+Setting                         File           Effect when set
+=============================== ============== ==========================================
+``block(macro_straps)``         pdn.tcl        M5 and M6 straps over the named macros
+                                               (``macro_m6_pitch`` spaces the M6
+                                               straps), joined to M9 only at the
+                                               straps that a macro pin of their
+                                               supply crosses in full
+``block(port_drivers)``         port_drivers   output drivers sized by port pattern, and
+                                               a buffer on every data input
+``KEEP_SDC``                    scenes, common constraints read after the functional ones
+                                               by the layout alone
+``rail_end_blockages``          cts.tcl        the rail dead ends, for a block's clock
+                                               file to close them again after the tree
+``block(route_setup_margin)``   route.tcl      the routing stage's setup margin, set by
+                                               the stage-margin rule on the block's own
+                                               layouts (default the library's 40 ps)
+``ECO_ROUNDS``                  Makefile       repair rounds of the ECO stage, each on
+                                               the routing and extraction of the round
+                                               before (default 1)
+=============================== ============== ==========================================
 
 A second round serves where the first round's repairs change nets whose
 extracted wires it keeps: the round times such a net on its old wire until
