@@ -280,7 +280,10 @@ extraction the tree stage read 30.1 ps of optimism and the routing stage
 8.5 ps, against sign-off 17.9, 3.7 and, for the ECO stage, -4.3 ps, and the
 ECO stage's hold 5.5 ps against its 12 ps. The wire RC stayed open under
 its row at 88.31% of loads. The repair-class report missed one of 5 items,
-the tree stage's hold count as in R39 (the tree stage is R39's).
+the tree stage's hold count as in R39 (the tree stage is R39's). Every bad
+case failed its planted fault, as it must. R43's own checks all passed but
+the wire RC, open under its row, with the base check and the metal-only
+change's bad cases among them.
 
 Release 2.0.1 therefore closes every target of release 2.0 but the wire
 delay correlation, which stays under its pending row, and leaves the
