@@ -387,6 +387,7 @@ RUN_STATE = $(or $(shell python3 scripts/run_state.py),$(error the checkout's co
 -include scripts/repair_classes.mk
 -include scripts/bench_assert.mk
 -include scripts/metal_eco.mk
+-include scripts/eco_sources.mk
 
 # ============================================================================
 # Continuous integration
