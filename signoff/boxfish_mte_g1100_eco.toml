@@ -1,0 +1,130 @@
+# ============================================================================
+# boxfish_mte_g1100_eco.toml
+# Sign-off configuration of releases 2.0.2 and later of the grade
+# ============================================================================
+
+include = "signoff/boxfish_mte_g1100.limits.toml"
+design = "design_g1100_eco.json"
+
+# Release 2.0.2 changes the function on release 2.0.1's layout through the
+# metal layers alone. The layout signed off is the change stage's, and the
+# base that it starts from is rebuilt and checked against the releases table
+# before the stage runs. The RTL, bench and model are the patched copies of
+# eco/.
+[files]
+synth = "build/boxfish_mte_g1100/synth_change/boxfish_mte.v"
+def   = "build/boxfish_mte_g1100/change/boxfish_mte.def"
+gds   = "build/boxfish_mte_g1100/change/boxfish_mte.gds"
+
+# No cell is added, removed, resized or moved, and the tree, the ports and
+# the layers above the change's wires stay as in the base. The function
+# changes, so the logic is not kept; the equivalence with the patched RTL
+# stands in for it.
+[frozen]
+start  = "build/boxfish_mte_g1100/eco/boxfish_mte.def"
+keep   = ["placement", "base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["M8", "M9", "V7", "V8"]
+
+# ============================================================================
+# Targets of the change
+# ============================================================================
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# the nets that the change file routes
+[[goal]]
+figure = "nets_rerouted"
+min = NETS
+max = NETS
+
+# release 2.0.1's 83.18 mW (R42) and 0.1 mW
+[[goal]]
+figure = "power_mw"
+max = 83.28
+
+# staging buffer, single port
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+# descriptor store; the kit's model has the wrong ports
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/boxfish_mte_g1100_func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc  = ["constraints/boxfish_mte_scan_shift.sdc"]
+
+# ============================================================================
+# Ports that the limits leave open
+# ============================================================================
+
+# clock port, driven like the data ports
+[[timing.port]]
+name   = "clk"
+driver = "BUFx4_ASAP7_75t_L"
+
+# synchronous reset, on the west edge with the NIC ports and their budget
+[[timing.port]]
+name     = "rst_n"
+modes    = ["func"]
+input_ns = [0.0, 0.37]
+driver   = "BUFx4_ASAP7_75t_L"
+
+# scan ports in capture, on the west edge with the NIC ports and their budget
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.37]
+output_ns = [0.0, 0.37]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 3.0
+
+# functional ports in shift, 40% of the shift period like the scan ports
+[[timing.port]]
+name       = ["ing_*", "egr_*", "rst_n"]
+modes      = ["scan_shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+driver     = "BUFx4_ASAP7_75t_L"
+load_ff    = 3.0
+
+[[timing.port]]
+name       = ["sc0_*", "sc1_*"]
+modes      = ["scan_shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+driver     = "BUFx4_ASAP7_75t_L"
+load_ff    = 6.0
+
+# header bits that the interface specification (section 3.1, request header) ignores
+[[allow]]
+what   = "unread_input"
+names  = ["ing_tuser[60]", "ing_tuser[61]", "ing_tuser[62]", "ing_tuser[63]"]
+reason = "bits 63 to 60 of the request header are reserved and ignored by the engine"
+
+# scan chains are stitched after placement
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the eight scan chains are stitched by location after the first global placement"
