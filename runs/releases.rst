@@ -99,6 +99,20 @@ figures as a second build of that commit in another checkout):
    threads   8
    versions  synthesis 0.19.0 source=058d8684d804 build=rules, layout 0.25.0 source=a6fef608b6be hooks abdd5738a737ba94ef9a3d2ac50bf8b1f460857568612dc2171425c20b0a5a19
 
+Release 2.0.1, from run R44: a rebuild of the speed grade at 8 threads,
+from synthesis to the ECO stage, in main's checkout at a20459c, whose
+RTL, constraints and flow scripts equal 5b4c17d's. Its ECO-stage DEF digest begins with
+``c34bbc0d45d2``, the twelve digits that R42 kept of its own, so the
+rebuild is taken as 2.0.1's base and its full digests are recorded here.
+
+::
+
+   release 2.0.1
+   def       c34bbc0d45d21a4d8f0890be6aacd869bcd6fab020c42a4bf8f18f123aee6fff
+   gds       12fd70dbfd3a0642d03e419e28389e8213af996d3782be000b35dddcd4220a39
+   threads   8
+   versions  synthesis 0.19.0 source=058d8684d804 build=rules, layout 0.25.0 source=a6fef608b6be hooks abdd5738a737ba94ef9a3d2ac50bf8b1f460857568612dc2171425c20b0a5a19
+
 4 Locked files
 ==============
 

@@ -18,10 +18,14 @@ VIEWS_CONTRACT := flow/boxfish_mte/abstract_contract_1_0.txt
 # The grade's views carry its own cell name.
 VIEWS_CELL     := boxfish_mte_g1100
 
-# Own checks: the grade has no metal-only change and no recorded base.
-OWN_CHECKS     := reset-check scan-flush layout-report views wire-rc stage-margins repair-classes equiv
+# The base of release 2.0.1, recorded in the releases table
+BASE_RELEASE   := 2.0.1
+
+# Own checks of release 2.0.1's layout
+OWN_CHECKS     := reset-check scan-flush layout-report views wire-rc stage-margins repair-classes base-check equiv
 OWN_BAD_CHECKS := reset-check-bad scan-flush-bad layout-report-bad cell-kinds-bad views-check-bad views-identity-bad \
-                  wire-rc-bad stage-margins-bad stage-margins-hold-bad repair-classes-bad equiv-bad own-checks-bad
+                  wire-rc-bad stage-margins-bad stage-margins-hold-bad repair-classes-bad base-check-bad equiv-bad \
+                  own-checks-bad
 
 # Slack that the layout keeps on the egress ready path
 KEEP_SDC       := constraints/boxfish_mte_g1100_keep.sdc

@@ -1,9 +1,9 @@
 # ============================================================================
 # base_digest_changed.sed
-# Base record with the last GDS digit changed
+# Base records with the last GDS digit changed
 # ============================================================================
 
-/^ *release  *1\.2$/,/^$/ {
+/^ *release  *[0-9.]*$/,/^$/ {
     /^ *gds / {
         s/[0-9a-f]$/&Z/
         s/0Z$/1/
