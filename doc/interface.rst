@@ -131,7 +131,9 @@ read or configuration with   completion with status LENGTH_ERROR; no
 more than one beat           effect; beats discarded up to tlast
 write-back with tlast before the page is written to the controller as 128
 beat 128                     beats, all with ``scN_wd_poison`` set, and
-                             completes with status LENGTH_ERROR
+                             completes with status LENGTH_ERROR, or
+                             CTRL_ERROR when its acknowledgement carries
+                             an error (4.3)
 write-back without tlast on  as above; beats after the 128th are
 beat 128                     discarded up to and including tlast
 configuration with weight 0  completion with status WEIGHT_REFUSED; the
@@ -144,6 +146,11 @@ one beat (LENGTH_ERROR), weight 0 (WEIGHT_REFUSED), the client share of 5.2
 (RETRY), and the held write-back rule of 7.2 (RETRY). A retried write-back
 reports RETRY even when its length is also wrong. The beats of a poisoned
 write-back carry zero data on ``scN_wd_data``.
+
+From releases 1.2.2 and 2.0.2 on, an admitted write-back with a length
+error completes with CTRL_ERROR when its write acknowledgement carries an
+error, and with LENGTH_ERROR otherwise. Earlier releases complete it with
+LENGTH_ERROR in both cases (4.3).
 
 A write-back with a length error is a full request in every other respect.
 It takes a table entry and a staging slot, is ordered with other requests to
@@ -209,10 +216,39 @@ any, not admitted   1        RETRY, LENGTH_ERROR or BAD_OPCODE
 =================== ======== ==============================================
 
 A one-beat completion has ``egr_tlast`` set, ``egr_tdata`` = 0 and bit 27
-= 0. A write-back with both a length error and an acknowledgement error
-reports LENGTH_ERROR. A write-back that completes with CTRL_ERROR has been
-sent to the controller in full, and later reads return what the controller
-holds.
+= 0.
+
+From releases 1.2.2 and 2.0.2 on, the status of an admitted write-back is
+taken in the order below, and the first that applies gives it:
+
+1. an error on the write acknowledgement (CTRL_ERROR);
+2. a length error (LENGTH_ERROR);
+3. otherwise OK.
+
+A write-back with both a length error and an acknowledgement error
+therefore completes with CTRL_ERROR, so that the NIC's error handler, which
+counts controller faults from completion statuses, also counts a fault on a
+malformed write-back. Earlier releases give the length error first. The
+status of a write-back with both errors is given below for each release.
+
+======= ===================== ==================
+Release Level                 Status
+======= ===================== ==================
+1.0     ``boxfish_mte``       LENGTH_ERROR (1)
+1.1     ``boxfish_mte``       LENGTH_ERROR (1)
+1.2     ``boxfish_mte``       LENGTH_ERROR (1)
+1.2.1   ``boxfish_mte``       LENGTH_ERROR (1)
+1.2.2   ``boxfish_mte``       CTRL_ERROR (6)
+2.0     ``boxfish_mte_g1100`` LENGTH_ERROR (1)
+2.0.1   ``boxfish_mte_g1100`` LENGTH_ERROR (1)
+2.0.2   ``boxfish_mte_g1100`` CTRL_ERROR (6)
+======= ===================== ==================
+
+A write-back that completes with CTRL_ERROR has been sent to the controller
+in full, as its 128 data beats or, after a length error, as 128 beats all
+with ``scN_wd_poison`` set. In the first case later reads return what the
+controller holds. In the second the controller discards every beat, so the
+page in memory is unchanged (3.3).
 
 A read's completion header leaves before the read has finished, and a
 write-back's after its acknowledgement. The entry is freed by whichever of
