@@ -24,7 +24,8 @@ SIGNOFF_FLAGS=--record`` from a clean checkout of that commit followed by
 ``make views``, and each names the check or make target of that run that
 produced it. Releases 1.2 and 1.2.1 keep release 1.0's function, ports,
 outline, pins, M7 band and supply straps, and sections 11 and 12 list what
-changed for integration.
+changed for integration. Section 14 describes releases 1.2.2 and 2.0.2,
+which change one completion status and are not yet signed off.
 
 1.1 Instantiation
 -----------------
@@ -641,3 +642,45 @@ standard cells against 77,243, 79,240 without spares), 87 spare groups
 against 58, and the straps over the macros, which stand below M7 and
 leave the M7 pads where release 1.0's stand. The macro power and the drop rest on the macros'
 typical-only views, as at 800 MHz.
+
+14 Releases 1.2.2 and 2.0.2
+===========================
+
+Releases 1.2.2 and 2.0.2 change one completion status through the metal
+layers alone. Release 1.2.2 is built on release 1.2's base layers, with
+release 1.2.1's change and the new one in a single change file, and release
+2.0.2 on release 2.0.1's layout. Neither is signed off yet.
+
+14.1 Status of a write-back with two errors
+-------------------------------------------
+
+A write-back that has a length error and whose write acknowledgement
+carries an error completes with CTRL_ERROR (status 6) in releases 1.2.2 and
+2.0.2. Every earlier release completes it with LENGTH_ERROR (status 1). The
+status by release is given in the Boxfish-MTE interface specification,
+section 4.3.
+
+The rule was changed for the NIC's error handler, which counts controller
+faults from completion statuses. Under the old rule a controller fault on a
+malformed write-back was never counted.
+
+Every other status is unchanged, as are the poisoned beats of a write-back
+with a length error, the page left unchanged in memory, the one-beat
+completion after the acknowledgement, admission, ordering and credits. The
+change adds, removes, resizes and moves no cell, and it keeps the placement,
+the clock tree, the ports, the pins and the outline of its base, which
+sign-off's frozen check holds each release to.
+
+14.2 Timing of the changed paths
+--------------------------------
+
+The setup slack at SS of the changed paths at each level, before and after
+the change, is given here once the release runs of 1.2.2 and 2.0.2 finish.
+
+14.3 Spare cells
+----------------
+
+Release 1.2.2 starts from release 1.2's 638 spare cells, two ``BUFx4`` of
+which release 1.2.1's change takes (section 12), and release 2.0.2 from
+release 2.0.1's 957 (section 13.4). The spare cells that the change uses and
+those left at each level are given here once the release runs finish.
