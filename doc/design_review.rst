@@ -19,8 +19,8 @@ reported only faults that they could show. The plan was fixed after the
 review, and its current state is the Boxfish-MTE design plan.
 
 A finding is rated high when its case loses, repeats or corrupts data,
-stalls a client or misses a target, and medium when it costs rate or margin
-only. Bench runs are named by their ``+test`` argument and flow runs by what
+stalls a client or misses a target, medium when it costs rate or margin
+only, and low when a check already in the flow would catch its case. Bench runs are named by their ``+test`` argument and flow runs by what
 they check. A finding is closed when its covering test or run passes.
 
 2 Findings
@@ -34,8 +34,11 @@ for releases 1.2 and 1.2.1 (spare cells and the first metal-only change),
 whose fixes are in the Boxfish-MTE design plan, section 7.5, and in the flow
 library notes. R24 to R28 came from the review of the plan for release
 2.0, the speed grade, whose fixes are in the Boxfish-MTE design plan,
-section 10. Their fixes are in the Boxfish-MTE interface
-specification, at the sections named. The findings are listed below.
+section 10. R29 to R33 came from the review of the plan for releases 1.2.2
+and 2.0.2, which change one completion status on the released bases through
+the metal layers alone (Boxfish-MTE interface specification, section 4.3).
+Their fixes are in the Boxfish-MTE interface specification, at the sections
+named. The findings are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -201,3 +204,28 @@ specification, at the sections named. The findings are listed below.
      - medium
      - The grade's views carry the cell name ``boxfish_mte_g1100``, written from the signed-off layout, and the views check reads the renamed GDS, netlist and SPEF back as equal to the signed-off files but for the name.
      - the grade's views check in R35, ``make views-identity-bad``
+   * - R29
+     - An ECO configuration under a new file name is taken to fail sign-off's lock check, and its design file names patched copies of the RTL and bench in the build folder, which a clean checkout lacks.
+     - high
+     - Partly rejected. A configuration that includes its level's locked limits passes the lock check. Kept: CI must apply the patches of ``eco/`` (``make eco-sources``) before sign-off's lock, design and bench checks on both ECO configurations.
+     - CI
+   * - R30
+     - The new gates were first planned between the registered response and the egress header. The status depends on the conflict table's completion lookup, indexed by the port's tag register, so the changed cone crosses the staging columns twice and ends at the status bits of every skid FIFO entry.
+     - high
+     - The setup slack of these paths is read on sign-off's extraction of the released layouts before spares are chosen, and it sets the number of gates in series and the wire length. Where the slack is short, the change is placed after the FIFO.
+     - setup at SS on the changed paths in the release runs of 1.2.2 and 2.0.2, with the slack before and after in the run record
+   * - R31
+     - Only release 1.2's base has recorded digests. A record of release 2.0.1's base written from a rebuild compares the rebuild with itself.
+     - medium
+     - Release 2.0.1's base identity is recorded only after a rebuild at 8 threads gives an ECO-stage DEF whose SHA-256 begins with ``c34bbc0d45d2``, the digest of release run R42. Release 1.2.2 starts from release 1.2's recorded base, with release 1.2.1's lines and the new ones in one change file.
+     - the base check of both levels in the release runs of 1.2.2 and 2.0.2, and ``nets_rerouted`` in sign-off's frozen check
+   * - R32
+     - The specification kept LENGTH_ERROR for a write-back with both a length error and an acknowledgement error, and said that a write-back completing with CTRL_ERROR had been sent to the controller in full.
+     - medium
+     - The specification states the new rule and the status by release, and its sentence on CTRL_ERROR also covers a write-back sent as poisoned beats (sections 3.3 and 4.3). The integration notes state the same.
+     - the specification's table of status by release, and the patched bench's directed case on each subchannel
+   * - R33
+     - In the patched RTL, status bit 2 equals the response error for reads and writes alike, so a synthesis that merges registers folds two bits of each skid FIFO entry into one, and a change written from the difference of two netlists would leave one bit on its old function.
+     - low
+     - The change is written from the next-state functions of the changed registers in the patched RTL, and it is checked against a synthesis that keeps every register unmerged, as the flow's synthesis does (Boxfish-MTE design plan, section 5.6.2).
+     - sign-off's equiv and rtl checks on both ECO layouts
