@@ -684,11 +684,15 @@ Port delays count from the mean register arrival, as at 800 MHz. The
 grade's constraints are ``constraints/boxfish_mte_g1100_func.sdc``, and the
 shift mode uses the 800 MHz level's shift constraints unchanged.
 
+The runs that led to the values of this section are described in the run
+records of R28 to R36 and of R37 to R43.
+
 10.2 Timing at the grade's period
 ---------------------------------
 
-Release 1.2.1's layout timed with the grade's limits (run R29) misses setup
-at SS by 72.1 ps on 454 of 53,923 endpoints, in the families below.
+The grade is laid out from the RTL of the 800 MHz level, unchanged. Timed
+with the grade's limits, release 1.2.1's layout misses setup at SS by
+72.1 ps on 454 of 53,923 endpoints (R29), in the families below.
 
 ==================================================== ========== ====
 Family (start to end)                                Worst (ps) Ends
@@ -703,31 +707,44 @@ the other 27 families                                -43.7      91
 ==================================================== ========== ====
 
 That layout was repaired against 1.25 ns and mapped to LVT alone. Laid out
-for the grade with the 800 MHz flow unchanged (R30), the same RTL met setup
-at SS by 77.7 ps on sign-off's extraction, with SLVT in 4.7% of the
-instances, so no family needs an RTL change. Placement alone, before any
-setup repair and with ideal clocks, reads -169.3 ps, since the repair behind
-the clock tree is the first that sizes for setup (section 3.2). That stage
-read +76.9 ps with propagated clocks, OCV, uncertainty, scan flops and clock
-gates in, which is the placed timing that routing starts from.
+for the grade, the same RTL meets setup by sizing, threshold voltage,
+placement and buffering, so no family needs an RTL change. With the 800 MHz
+flow unchanged it met setup at SS by 77.7 ps with SLVT in 4.7% of the
+instances (R30), and as released by 117.1 ps with 11.1% (R42), against the
+limit of 32%. Placement, before any setup repair and with ideal clocks,
+reads about -169 ps (R30), because the repair behind the clock tree is the
+first that sizes for setup (section 3.2).
 
-10.3 Output drivers
--------------------
+10.3 Port cells
+---------------
 
-Each NIC and subchannel output register drives its pin through one driver
-sized for the rated load, ``INVx3`` at the NIC ports (3 fF) and ``INVx4`` at
-the subchannel ports (6 fF). A register whose net also feeds logic inside
-the block, as ``ing_tready``, ``egr_tvalid`` and the subchannel command
-valid and write bits do, keeps that logic and gets a ``BUFx3`` or
-``BUFx4`` of its own for the pin, so that each output port net has the pin
-as its only load, as release 1.2.1's change gave the 800 MHz level. The
-drivers are sized once the clock tree stands and are then untouchable, so
-hold repair at an output goes between the register and the driver. Every
-data input likewise meets a ``BUFx2`` of its own first, which sign-off's
-port buffer check asks for: repair had buffered every input at 800 MHz,
-but one input of the grade reached its register directly (R33). Sized in
-placement, the same drivers took the tree builder from 1,972 to 3,254
-buffers and 3.7 mW more clock power with the sinks unchanged (R31).
+Each output register drives its pin through one driver sized for the rated
+load, and each data input meets a buffer before any other cell. The cells
+are listed below.
+
+====================== ============ ========== =================================
+Ports                  Cell         Rated load Where the register feeds logic
+====================== ============ ========== =================================
+``ing_*`` outputs      ``INVx3``    3 fF       ``BUFx3`` of its own for the pin
+``egr_*`` outputs      ``INVx3``    3 fF       ``BUFx3`` of its own for the pin
+``sc0_*``, ``sc1_*``   ``INVx4``    6 fF       ``BUFx4`` of its own for the pin
+outputs
+Data inputs            a buffer     --         --
+====================== ============ ========== =================================
+
+A register whose net also feeds logic inside the block, as ``ing_tready``,
+``egr_tvalid`` and the subchannel command valid and write bits do, keeps
+that logic, and its buffer drives the pin. Every output port net then has
+the pin as its only load, as release 1.2.1's change gave the 800 MHz level.
+Sign-off's port buffer check asks for a buffer on every data input. Repair
+buffers most of them, and an input that it leaves wired straight to a cell
+other than a buffer gets a ``BUFx2`` of its own, since one input of the
+grade reached its register directly (R33).
+
+The drivers are sized once the clock tree stands and are then untouchable,
+so hold repair at an output goes between the register and the driver.
+Sized in placement, the same drivers took the tree builder from 1,972 to
+3,254 buffers and 3.7 mW more clock power, with the sinks unchanged (R31).
 
 10.4 Power grid
 ---------------
@@ -735,100 +752,164 @@ buffers and 3.7 mW more clock power with the sinks unchanged (R31).
 The grade keeps the block's 800 MHz shares of the static drop, 0.88% on VDD
 (6.16 mV) and 0.90% on VSS (6.30 mV), since the top level's grid carries
 the faster engines' current too. The macros draw 1.375 times their 800 MHz
-power (2.75 mW for each staging macro and 1.65 mW for the store in the
-limits). On the 800 MHz grid the first full layout of the grade (R30, 81.9
-mW) dropped 7.86 mV (1.12%) on VDD and 8.58 mV (1.23%) on VSS, both at the
-descriptor store, and 6.55 mV on VDD at the staging macros of the west
-column.
+power, which is 2.75 mW for each staging macro and 1.65 mW for the store in
+the limits.
+
+The core grid is the 800 MHz level's (section 8): rails on M1 and M2, M8
+straps, and the 16 fixed M9 straps of each supply at a 10 um pitch. Over
+each macro the grade adds the straps below. The pitch is that of a pair of
+one VDD and one VSS strap.
+
+===== ======== ======== ======== ===============================================
+Layer Width    Pitch    Offset   Placement and connections
+===== ======== ======== ======== ===============================================
+M5    0.504 um 2 um     1.5 um   seven pairs over a staging macro and three over
+                                 the store, crossing every M4 supply pin and
+                                 clear of the pin edge on either side; joined to
+                                 the M4 pins and to M6
+M6    0.544 um 4 um     0.5 um   over the whole width of each macro; joined to
+                                 M5, and to M9 only at the M9 straps that a
+                                 macro pin of its supply crosses in full
+===== ======== ======== ======== ===============================================
+
+Every stack from a macro's pins or straps to M9 has at most four cuts a
+layer, since an M7 pad wider than 0.64 um breaks M7.W.2.
 
 Sign-off feeds each supply over the whole length of its M9 straps, so the
-drop is what lies between a strap and the cells. The store drew 7.69 mW in
-that workload run, 11.0 mA, and it reaches VSS through the one M9 strap that
+drop is what lies between a strap and the cells. On the 800 MHz grid the
+grade's first layout (R30, 81.9 mW) dropped 7.86 mV (1.12%) on VDD and
+8.58 mV (1.23%) on VSS, both at the descriptor store. The store drew
+7.69 mW there, 11.0 mA, and it reached VSS through the one M9 strap that
 crosses it, by 44 stacks from its M4 pins, 0.25 mA in each. A stack from a
-0.096 um pin passes V5 by a single cut (11.8 ohm), and the 8.58 mV over
-0.25 mA is 34 ohm a stack. More M8 straps or a finer M8 pitch change
-nothing there, because the current leaves the macro below M8. The grid is
-therefore strengthened over the macros alone, below M8:
+0.096 um pin passes V5 by a single cut (11.8 ohm), and 8.58 mV over 0.25 mA
+is 34 ohm a stack. The current leaves the macro below M8, so more M8 straps
+or a finer M8 pitch change nothing there, and the grid is strengthened over
+the macros alone, below M8.
 
-* M5 straps 0.504 um wide cross every M4 supply pin of a macro, in pairs of
-  VDD and VSS at a 2 um pitch from 1.5 um, seven pairs over a staging macro
-  and three over the store, so that they keep clear of the pin edge on
-  either side.
-* M6 straps 0.544 um wide run over the macro's height at a 2 um pitch and
-  join the M5 straps below and the M9 straps above, by stacks of at most
-  four cuts a layer, since a wider M7 pad breaks M7.W.2.
+The M6 pitch is set by the routing over the staging columns. There the
+macros block M1 to M4 and the signal layers end at M7, so M6 is the only
+layer on which a wire crosses the columns from east to west. A pair of
+straps 0.544 um wide covers 54% of M6 over the macros at a 2 um pitch and
+27% at 4 um, beside the 29% of the M6 tracks over the columns that the
+crossing buses take (section 7.3). At 2 um the router drew the clock net of
+the descriptor queues' write gate 215.6 um long over pins that span
+122.7 um, and five port registers came up to 63.4 ps after the mean
+arrival, against the limit of 45 ps (R35). At 4 um the worst port register
+came 21.7 ps from the mean in the flow's timing, and the drop stayed at
+0.746% on each supply (R37).
 
-Analysed on R30's layout with R30's power, the straps over the store alone
-took its drop below 5.70 mV, and over every macro they left the worst VDD
-drop at 6.33 mV, at a macro clock buffer on a rail dead end east of the
-second column. Each macro's clock buffer starts at the macro's clock pin,
-inside the halo, and legalization put it on the first site beyond, so it is
-now moved past the first strap of each supply as the tree buffers are, and
-the analysis then read 5.20 mV (0.74%) on VDD and 4.91 mV (0.70%) on VSS.
-The first layout with the straps (R31) read 0.80% and 0.96%: a repair buffer
-of the routing stage stood on the dead end west of the first column. The
-dead ends are therefore closed to cells again once the tree stands, and
-opened for the fill alone. The first release run of 2.0 (R35, 83.6 mW)
-read 5.22 mV (0.75%) on VDD and 5.29 mV (0.76%) on VSS.
+The M6 straps reach M9 only where a macro pin of their supply crosses the
+M9 strap in full, so that every M7 pad stands where a pin stack of the
+800 MHz level stands. Stacks at the west edge of the first column, where
+the pins stop short of the strap, and east of it, where the next macro's
+halo clips the strap, put M7 pads 0.396 um wide into the band and moved its
+edges out by 0.288 um on each side (R35). Without them the abstract's M7
+band has release 1.0's edges, 50.820 to 110.532 um, and 870 free tracks
+(R42).
 
-R35 showed what the M6 straps cost the routing. Over the staging columns
-the macros block M1 to M4 and the signal layers end at M7, so M6 is the
-only layer on which a wire crosses the columns from east to west, and
-straps 0.544 um wide at a 2 um pitch for each supply left little of it. The
-router drew the clock net of the descriptor queues' write gate, from the
-gate east of the columns to leaf buffers west of them, 215.6 um long over
-pins that span 122.7 um, where the 800 MHz level's net ran 192.4 um over
-187.7 um. The net's wire to its far leaf took 23.9 ps in the extraction
-against 7.6 ps in the tree stage's estimate, and five port registers came
-63.4 ps after the port registers' mean arrival. The same detours made the
-tree stage 142.0 ps optimistic (Boxfish-MTE flow results, section 4.8).
-The M6 straps now stand at a 4 um pitch.
+Each macro's clock buffer starts at the macro's clock pin, inside the halo,
+and legalization would put it on the first site beyond, at a rail dead end.
+It is moved past the first M9 strap of each supply, as the tree buffers
+are. The rail dead ends are closed to cells again once the tree stands and
+opened for the fill alone, because a repair buffer of the routing stage on
+the dead end west of the first column drew the VSS drop to 0.96% (R31).
 
-pdngen also joined the M6 straps to every M9 strap over a macro: also where
-the macro's M4 pins of that supply stop short of the strap, at the west
-edge of the first column, and where the halo of the macro beside it clips
-the strap, east of the first column. Those stacks had M7 pads 0.396 um wide
-where the 800 MHz level has none, and they moved the M7 band's edges out by
-0.288 um on each side. They are taken off, so that the M7 pads stand where
-release 1.0's stand, and the band keeps 1.0's edges and free tracks.
+The drop of the grade as released is given below, from the release run R42
+at 83.2 mW. The worst nodes of both rails are port buffers at the die's
+edges, and no longer the macros.
 
-With both changes, the first layout (R37, sign-off's power, drop, slack and
-electrical checks alone) dropped 5.22 mV (0.746%) on each supply at 83.0 mW,
-with the worst nodes at input and output port buffers on the die's edges
-and no longer at the macros. The release run of 2.0 (R39, 83.1 mW) read
-5.04 mV (0.72%) on VDD and 5.35 mV (0.765%) on VSS, the port skew 23.8 ps
-at SS, and the abstract's M7 band release 1.0's edges and 870 free tracks.
-The release run of 2.0.1 (R42, 83.2 mW) read 5.07 mV (0.72%) on VDD and
-5.32 mV (0.76%) on VSS.
+====== ======= =================
+Rail   Share   Drop (R42)
+====== ======= =================
+VDD    0.88%   5.07 mV (0.72%)
+VSS    0.90%   5.32 mV (0.76%)
+====== ======= =================
 
 10.5 Spare cells
 ----------------
 
-The grade carries spare groups of the kinds of section 7.5. Their reach
-comes from the slack that the grade keeps where late fixes are likeliest:
-the port paths and the egress ready path. A fix that puts one spare gate
-into such a path adds two nets of length L and the gate, 2 (0.84 L +
-0.0025 L^2) + 30 ps at SS (section 7.5). The grade keeps at least 80 ps on
-these paths, which gives a reach of 27 um (79.0 ps). The egress ready path
-runs from ``egr_tready`` into the clock gate of the egress skid stage, which
-the tree clocks some 170 ps early, and on the first layouts it was the
-block's worst path (40.0 ps in R32). The layout's repairs therefore time
-``egr_tready`` with 60 ps more outside
-(``constraints/boxfish_mte_g1100_keep.sdc``), which sign-off does not read.
-On the layout before the reach was set (R33) the kept slack was 85.6 ps, on
-an input of subchannel 0 (161.5 ps on the egress ready path and 163.9 ps on
-the outputs). In the release run of 2.0 (R35) it was 88.3 ps, on
-``sc1_rsp_tag[1]``, with 103.4 ps on the egress ready path and 156.2 ps on
-the outputs, while the block's worst path, inside it, had 15.9 ps. In the
-release run R39 it was 142.3 ps, into ``u_sc0_port.response_data[155]``,
-with 163.4 ps on the egress ready path and 180.7 ps on the outputs, and
-94.8 ps on the block's worst path; in release 2.0.1's R42, 141.5 ps, 164.2
-ps and 188.8 ps, with 117.1 ps on the worst path.
+The grade carries spare groups of the kinds of section 7.5. The 800 MHz
+rule of that section, which holds a fix within half the worst setup slack,
+gives no reach when the grade signs off with a few picoseconds of slack
+(review finding R27). The reach therefore comes from the slack that the
+grade keeps where late fixes are likeliest: the port paths and the egress
+ready path. The grade keeps at least 80 ps there, below the 85.6 ps that
+its layout kept on those paths before the reach was set (R33).
+
+A fix that puts one spare gate into such a path adds two nets of length L
+and the gate, 2 (0.84 L + 0.0025 L^2) + 30 ps at SS (section 7.5). The
+largest whole reach within 80 ps is 27 um, at 79.0 ps, since 28 um would
+take 81.0 ps.
+
+The egress ready path runs from ``egr_tready`` into the clock gate of the
+egress skid stage, which the tree clocks some 170 ps early, and on the
+first layouts it was the block's worst path (40.0 ps in R32). The layout's
+repairs therefore time ``egr_tready`` with 60 ps more outside, 430 ps
+against 370 ps (``constraints/boxfish_mte_g1100_keep.sdc``), which sign-off
+does not read.
 
 A 27 um reach takes a grid of 6 by 10 cells of 26.5 by 25.6 um over the
-core, whose farthest point is 26.1 um from its centre, and the dense zones
-of section 7.5 add 27 groups, for 87 groups of 11 cells, or 957 cells.
-Before layout they were counted against the grade's limits: 957 cells are
-1.0% of the 95,000 placed cells allowed, and at the 800 MHz groups' 0.001
-mW a group in the workload run, scaled by the clock, they draw about 0.1 mW
-of the 87 mW and add about 0.01 mV to the drop, as at 800 MHz.
+159.1 by 256.0 um core, whose farthest point is (26.5 + 25.6) / 2 =
+26.1 um from its centre. The dense zones of section 7.5 add 27 groups, for
+87 groups of 11 cells, or 957 cells. Before layout they were counted
+against the grade's limits. The 957 cells are 1.0% of the 95,000 placed
+cells allowed, and at the 800 MHz groups' 0.001 mW a group in the workload
+run, scaled by the clock, they draw about 0.1 mW of the 87 mW and add
+about 0.01 mV to the drop, as at 800 MHz.
+
+The kept slack of the release run R42 is given below against the 80 ps of
+the rule. Every placed cell lies within 25.9 um of a group.
+
+============================================ ============
+Paths                                        Setup at SS
+============================================ ============
+From the input ports                         141.5 ps
+From ``egr_tready``                          164.2 ps
+To the output ports                          188.8 ps
+The block's worst path, for comparison       117.1 ps
+============================================ ============
+
+10.6 Stage margins
+------------------
+
+The repairs of the grade keep the margins below, where they differ from the
+800 MHz level's. The rule of the Boxfish-MTE flow results, section 4.4,
+takes the worst optimism of a stage over the worst 200 endpoints and adds
+two spreads, rounded up to 5 ps. Setup is measured against the final
+extraction, and the ECO stage's hold against sign-off's fast-corner
+extraction.
+
+============ ====== ======= ============================== =================
+Stage        Check  Margin  Optimism and spread            Rule
+============ ====== ======= ============================== =================
+Clock tree   setup  95 ps   72.4 ps, 11.1 ps (R37)         94.6 ps, to 95
+Routing      setup  80 ps   43.1 ps, 17.7 ps (R39)         78.5 ps, to 80
+ECO          hold   12 ps   4.8 ps, 0.9 ps (R37)           6.6 ps, to 10
+============ ====== ======= ============================== =================
+
+The tree stage's figures come from the layout of the grid with the M6
+straps at 4 um, where the 800 MHz level's 60 ps fell short. The routing
+stage's figures come from R39's routing stage, whose 40 ps they exceeded.
+That margin is a block setting (``block(route_setup_margin)``), because
+the library's 40 ps is shared with the 800 MHz level, whose base must stay
+equal.
+
+The ECO stage's hold margin of 12 ps stands above the 10 ps of the rule.
+Sign-off's extraction read hold 8.4 ps worse than the flow's at the scan
+input of chain 3 in an attempt at R35's release run (commit 0698d02), where
+hold at FF missed by 0.25 ps, and the margin keeps those 8.4 ps with a
+spread of 3.6 ps in hand. A margin of 20 ps asked for 19,161 hold cells
+against 1,284 at 12 ps (R38), since 18,892 ends met hold by less than 20 ps
+there.
+
+The other margins are the 800 MHz level's: 5 ps of hold at the tree stage,
+-0.1 ps of hold at the routing stage and no setup margin at the ECO stage.
+Every margin was covered in the release run R42 (Boxfish-MTE flow results,
+section 4.8).
+
+The ECO stage runs two repair rounds, the second on the routing and
+extraction of the first, because a round times the nets that it changes on
+their old wires (Boxfish-MTE flow library notes, section 8). Each round
+keeps a tenth of each slew limit in hand, since a hold cell of the round
+drove two staging macros' data pins 33 um apart at 329 ps against the
+320 ps limit once routed (R37).
