@@ -764,11 +764,11 @@ one VDD and one VSS strap.
 Layer Width    Pitch    Offset   Placement and connections
 ===== ======== ======== ======== ===============================================
 M5    0.504 um 2 um     1.5 um   seven pairs over a staging macro and three over
-                                 the store, crossing every M4 supply pin and
-                                 clear of the pin edge on either side; joined to
-                                 the M4 pins and to M6
-M6    0.544 um 4 um     0.5 um   over the whole width of each macro; joined to
-                                 M5, and to M9 only at the M9 straps that a
+                                 the store, each across the M4 supply pins and
+                                 clear of the pin edge on either side, joined
+                                 to the M4 pins and to M6
+M6    0.544 um 4 um     0.5 um   across the whole width of each macro, joined
+                                 to M5, and to M9 only at the M9 straps that a
                                  macro pin of its supply crosses in full
 ===== ======== ======== ======== ===============================================
 
