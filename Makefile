@@ -30,6 +30,9 @@ KEEP_SDC     ?=
 
 # A level's settings for make (design JSON, signed-off layout, own checks)
 -include $(BLOCK_DIR)/level.mk
+
+# The layout that is signed off (see Sign-off below)
+SIGNED_STAGE ?= change
 FLOW_HOME    ?= /opt/orfs/flow
 export FLOW_HOME
 
@@ -95,6 +98,27 @@ $(BUILD)/synth/inputs.sha: $(TECH) FORCE
 $(NETLIST): $(BUILD)/synth/inputs.sha
 	rm -rf $(@D)/stages
 	$(call synth_run,$(TECH),$(SETUP),$(FUNC_SDC),$(@D),$(RTL_FILES)) 2>&1 | tee $(@D)/synth.log
+
+# The functional change's netlist: the patched RTL of eco/, synthesized with
+# the same script, whose registers keep their names and are never merged.
+# Sign-off compares the changed layout with it.
+ECO_DESIGN_JSON ?= design_eco.json
+CHANGE_RTL     := $(shell python3 -c 'import json; print(*json.load(open("$(ECO_DESIGN_JSON)"))["files"])')
+CHANGE_NETLIST := $(BUILD)/synth_change/$(TOP).v
+
+# The RTL that the checks of the signed-off layout compare it with
+CHECK_JSON     := $(if $(filter change,$(SIGNED_STAGE)),$(ECO_DESIGN_JSON),$(DESIGN_JSON))
+CHECK_SYNTH    := $(BUILD)/$(if $(filter change,$(SIGNED_STAGE)),synth_change,synth)
+
+.PHONY: synth-change
+synth-change: $(CHANGE_NETLIST)
+
+$(BUILD)/synth_change/inputs.sha: $(TECH) eco-sources FORCE
+	$(call stamp,$(CHANGE_RTL) $(FUNC_SDC) $(SETUP) $(BLOCK_DEPS) $(TECH) $(SYNTH_SCRIPT),$(SYNTH_VERSION))
+
+$(CHANGE_NETLIST): $(BUILD)/synth_change/inputs.sha
+	rm -rf $(@D)/stages
+	$(call synth_run,$(TECH),$(SETUP),$(FUNC_SDC),$(@D),$(CHANGE_RTL)) 2>&1 | tee $(@D)/synth.log
 
 # Cells by unit come from a second run that keeps the units as modules.
 .PHONY: synth-units
@@ -303,13 +327,18 @@ $(BUILD)/%/$(TOP).png: $(BUILD)/%/$(TOP).odb scripts/picture.tcl
 SIGNOFF_OUT   ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
 
-# The layout signed off is the metal-only change on the base (scripts/metal_eco.mk).
-SIGNED_STAGE  ?= metal
+# The layout signed off is the functional change on the level's released
+# base (scripts/metal_eco.mk), with the patched RTL, bench and model of
+# eco/. A released level before it is signed off again with its own stage
+# and configuration: SIGNED_STAGE=metal for release 1.2.1, SIGNED_STAGE=eco
+# for release 2.0.1.
 SIGNED_GDS    := $(BUILD)/$(SIGNED_STAGE)/$(TOP).gds
+SIGNOFF_CONFIG ?= signoff/$(DESIGN)$(if $(filter change,$(SIGNED_STAGE)),_eco).toml
+SIGNOFF_NEEDS := $(SIGNED_GDS) $(if $(filter change,$(SIGNED_STAGE)),$(CHANGE_NETLIST))
 
 .PHONY: signoff signoff-slack own-checks
-signoff: $(SIGNED_GDS)
-	status=0; signoff run signoff/$(DESIGN).toml -j 4 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+signoff: $(SIGNOFF_NEEDS)
+	status=0; signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 # The project's own checks of what sign-off does not measure, each beside its
@@ -320,7 +349,7 @@ signoff: $(SIGNED_GDS)
 OWN_CHECKS      ?= reset-check scan-flush layout-report views wire-rc stage-margins repair-classes base-check equiv
 OWN_BAD_CHECKS  ?= reset-check-bad scan-flush-bad layout-report-bad cell-kinds-bad views-check-bad views-identity-bad wire-rc-bad \
                    stage-margins-bad stage-margins-hold-bad repair-classes-bad base-check-bad metal-bad metal-routes-bad \
-                   metal-checks-bad equiv-bad own-checks-bad
+                   metal-checks-bad $(if $(filter change,$(SIGNED_STAGE)),equiv-change-bad) equiv-bad own-checks-bad
 OWN_KEYS        := wire-rc=wire_rc_correlation stage-margins=stage_margins
 OWN_LOGS        := $(BUILD)/own_checks
 OWN_PENDING     ?= signoff/pending
@@ -358,8 +387,8 @@ own-checks-bad:
 		{ echo "own-checks-bad: the loop did not show the planted miss as open" >&2; exit 1; }
 	@echo "own-checks-bad: the loop failed every planted crash and showed the planted miss as open, as it must"
 
-signoff-slack: $(SIGNED_GDS)
-	signoff run signoff/$(DESIGN).toml --only slack,electrical -j 4 --out build/signoff/slack
+signoff-slack: $(SIGNOFF_NEEDS)
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical -j 4 --out build/signoff/slack
 
 # ============================================================================
 # Run records
@@ -393,34 +422,45 @@ RUN_STATE = $(or $(shell python3 scripts/run_state.py),$(error the checkout's co
 # Continuous integration
 # ============================================================================
 
-# Lock, design, bench and mutants, the reset check from an unknown start, the
-# lockstep against release 1.0 with its bad cases, the bench's entry context
-# assertion on a planted fault, then
-# the flow through placement with its checks, the equivalence proof of its
-# last netlist and the early sign-off. The speed grade then gets sign-off's
-# lock, design and bench checks, and its own flow through placement with
-# its floorplan, scan and constraint checks.
+# Lock, design, bench and mutants of the released level, the reset check
+# from an unknown start, the lockstep against release 1.0 with its bad
+# cases, the bench's entry context assertion on a planted fault, then the
+# flow through placement with its checks, the equivalence proof of its last
+# netlist against the released RTL and the early sign-off. The speed grade
+# then gets sign-off's lock, design and bench checks, and its own flow
+# through placement with its floorplan, scan and constraint checks. Last,
+# the patches of eco/ are applied and each level's configuration of the
+# functional change gets sign-off's lock, design and bench checks.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
 SIGNOFF_JOBS      ?= 8
 GRADE             := boxfish_mte_g1100
 GRADE_CI_CHECKS   := lock,design,bench
+CHANGE_CI_CHECKS  := lock,design,bench
 
-.PHONY: ci ci-grade signoff-ci
+.PHONY: ci ci-grade ci-change signoff-ci signoff-ci-change
 signoff-ci:
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_$(DESIGN)
+
+signoff-ci-change: eco-sources
+	signoff run signoff/$(DESIGN)_eco.toml --only $(CHANGE_CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_$(DESIGN)_eco
 
 ci-grade:
 	$(MAKE) DESIGN=$(GRADE) SIGNOFF_CI_CHECKS=$(GRADE_CI_CHECKS) signoff-ci
 	$(MAKE) DESIGN=$(GRADE) ci-flow
+
+ci-change:
+	$(MAKE) signoff-ci-change
+	$(MAKE) DESIGN=$(GRADE) signoff-ci-change
 
 ci: signoff-ci
 	$(MAKE) reset-check reset-check-bad
 	$(MAKE) lockstep lockstep-bad lockstep-order-bad lockstep-ports-bad
 	$(MAKE) bench-assert-bad
 	$(MAKE) ci-flow
-	$(MAKE) equiv equiv-bad
+	$(MAKE) SIGNED_STAGE=eco equiv equiv-bad
 	$(MAKE) early
 	$(MAKE) ci-grade
+	$(MAKE) ci-change
 
 .PHONY: clean
 clean:

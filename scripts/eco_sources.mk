@@ -24,3 +24,7 @@ $(ECO_SOURCES): $(ECO_SRC)/inputs.sha
 			{ echo "eco-sources: $$file does not apply" >&2; exit 1; }; \
 	done
 	cd $(ECO_SRC) && find rtl tb -type f | sort | xargs sha256sum > applied.txt
+
+# A patched copy is made with all the others.
+$(ECO_SRC)/rtl/%.sv $(ECO_SRC)/tb/%.sv: $(ECO_SOURCES)
+	@test -f $@ || { echo "eco-sources: $@ was not made" >&2; exit 1; }

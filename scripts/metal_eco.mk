@@ -1,12 +1,18 @@
 # ============================================================================
 # metal_eco.mk
-# Metal-only change on the spares of a routed base
+# Metal-only changes on the spares of a routed base
 # ============================================================================
 
+# A level's changes each lay out into a folder of their own: release 1.2.1's
+# port drivers into metal/, and the functional change of releases 1.2.2 and
+# 2.0.2 into change/. SIGNED_STAGE names the one that is signed off, and the
+# bad cases run on its change file.
 BASE_DB        ?= $(BUILD)/eco/$(TOP).odb
 BASE_DEF       ?= $(BASE_DB:.odb=.def)
-CHANGE         ?= $(BLOCK_DIR)/change_1_2_1.txt
-METAL_OUT      := $(BUILD)/metal
+METAL_CHANGE   ?= $(BLOCK_DIR)/change_1_2_1.txt
+ECO_CHANGE     ?= $(BLOCK_DIR)/change_1_2_2.txt
+CHANGE         := $(if $(filter metal,$(SIGNED_STAGE)),$(METAL_CHANGE),$(ECO_CHANGE))
+METAL_OUT      := $(BUILD)/$(if $(filter metal,$(SIGNED_STAGE)),metal,change)
 METAL_SCRIPTS  := flow/lib/metal_eco.tcl scripts/metal_route.tcl scripts/metal_compare.py
 METAL_NO_SPARE ?= tests/cases/metal_no_spare.txt
 METAL_ROUTES   ?= tests/cases/metal_route_mismatch.txt
@@ -16,24 +22,32 @@ METAL_DISTURB  ?= tests/cases/metal_disturbed.tcl
 metal_env = FLOW_TECH=$(TECH) FLOW_SETUP=$(SETUP) FLOW_BLOCK_DIR=$(BLOCK_DIR) FLOW_SDC=$(FUNC_SDC) \
 	FLOW_SCAN_SDC=$(SCAN_SDC) FLOW_IN=$(BASE_DB) FLOW_BASE_DEF=$(BASE_DEF) FLOW_OUT=$(1) FLOW_CHANGE=$(2)
 
-.PHONY: metal metal-inputs metal-bad metal-routes-bad metal-checks-bad
+.PHONY: metal change metal-inputs metal-bad metal-routes-bad metal-checks-bad
 
-metal: $(METAL_OUT)/$(TOP).gds
+metal: $(BUILD)/metal/$(TOP).gds
+change: $(BUILD)/change/$(TOP).gds
 
 # A metal-only change has to start from the layout whose base layers are
 # already made. The flow builds the base, and the stage runs only once it
 # equals by content the base of release $(BASE_RELEASE) that the releases
 # table records.
 metal-inputs: base-check
-	@for file in $(BASE_DB) $(BASE_DEF) $(CHANGE); do \
+	@for file in $(BASE_DB) $(BASE_DEF); do \
 		test -f $$file || { echo "metal: $$file is missing" >&2; exit 1; }; \
 	done
 
-$(METAL_OUT)/inputs.sha: $(TECH) metal-inputs FORCE
-	$(call stamp,$(BASE_DB) $(BASE_DEF) $(CHANGE) $(SCENE_INPUTS) $(METAL_SCRIPTS),$(LAYOUT_VERSION) $(THREADS))
+# $(call metal_stage,FOLDER,CHANGE) lays one change out into $(BUILD)/FOLDER.
+define metal_stage
+$(BUILD)/$(1)/inputs.sha: $(TECH) metal-inputs FORCE
+	@test -f $(2) || { echo "metal: $(2) is missing" >&2; exit 1; }
+	$$(call stamp,$(BASE_DB) $(BASE_DEF) $(2) $(SCENE_INPUTS) $(METAL_SCRIPTS),$(LAYOUT_VERSION) $(THREADS))
 
-$(METAL_OUT)/$(TOP).odb: $(METAL_OUT)/inputs.sha
-	$(call metal_env,$(@D),$(CHANGE)) $(call layout_run,flow/lib/metal_eco.tcl,$(@D)/metal.log)
+$(BUILD)/$(1)/$(TOP).odb: $(BUILD)/$(1)/inputs.sha
+	$$(call metal_env,$$(@D),$(2)) $$(call layout_run,flow/lib/metal_eco.tcl,$$(@D)/metal.log)
+endef
+
+$(eval $(call metal_stage,metal,$(METAL_CHANGE)))
+$(eval $(call metal_stage,change,$(ECO_CHANGE)))
 
 # ============================================================================
 # Bad cases

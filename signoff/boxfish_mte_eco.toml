@@ -45,11 +45,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# the nets that the change file routes
+# the nets that the change file routes, release 1.2.1's six among them
 [[goal]]
 figure = "nets_rerouted"
-min = NETS
-max = NETS
+min = 24
+max = 24
 
 # release 1.2.1's 60.11 mW (R27) and 0.1 mW
 [[goal]]

@@ -48,8 +48,8 @@ max = 0
 # the nets that the change file routes
 [[goal]]
 figure = "nets_rerouted"
-min = NETS
-max = NETS
+min = 17
+max = 17
 
 # release 2.0.1's 83.18 mW (R42) and 0.1 mW
 [[goal]]
