@@ -417,6 +417,7 @@ RUN_STATE = $(or $(shell python3 scripts/run_state.py),$(error the checkout's co
 -include scripts/bench_assert.mk
 -include scripts/metal_eco.mk
 -include scripts/eco_sources.mk
+-include scripts/bench_eco.mk
 
 # ============================================================================
 # Continuous integration
