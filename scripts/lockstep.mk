@@ -19,11 +19,13 @@ LOCKSTEP_BENCH    := $(shell python3 -c 'import json; print(*json.load(open("des
 LOCKSTEP_PERIOD   := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
 .PHONY: lockstep lockstep-bad lockstep-order-bad lockstep-ports-bad
+.PHONY: lockstep-eco lockstep-eco-bad lockstep-eco-status-bad lockstep-eco-kept-bad
 
-# $(call lockstep_copies,DIR,CURRENT,WRAPPER)
+# $(call lockstep_copies,DIR,CURRENT,WRAPPER[,DESIGN_FILE])
 lockstep_copies = rm -rf $(1)/release $(1)/current && mkdir -p $(1) && \
 	python3 scripts/lockstep/rename.py --release $(LOCKSTEP_RELEASE) --prefix $(LOCKSTEP_PREFIX) \
-	--current-top $(LOCKSTEP_TOP) $(if $(2),--current $(2)) --wrapper $(3) --models $(LOCKSTEP_MODELS) --out $(1)
+	--current-top $(LOCKSTEP_TOP) $(if $(2),--current $(2)) $(if $(4),--design $(4)) --wrapper $(3) \
+	--models $(LOCKSTEP_MODELS) --out $(1)
 
 # Every bench run of design.json, with the wrapper as the design.
 # $(call lockstep_runs,DIR,CURRENT,pass|difference)
@@ -95,3 +97,70 @@ lockstep-ports-bad:
 	grep -q '^lockstep: port sc1_cmd_page is .output logic \[26:0\]' $(LOCKSTEP_PORTS_DIR)/rename.log || \
 		{ echo "lockstep-ports-bad: the port check failed for another reason" >&2; exit 1; }
 	@echo "lockstep-ports-bad: the port check failed on $(LOCKSTEP_PORTS_CASE), as it must"
+
+# ============================================================================
+# Patched RTL against release 1.0
+# ============================================================================
+
+# The copies of rtl/ and tb/ with every eco/*.patch applied, under their own
+# bench. A difference passes only as the status of a write-back completion
+# that had both a length error and an acknowledgement error, LENGTH_ERROR in
+# release 1.0 and CTRL_ERROR in the patched copy.
+LOCKSTEP_ECO_OUT    ?= build/lockstep_eco
+LOCKSTEP_ECO_DESIGN := design_eco.json
+LOCKSTEP_ECO_BENCH  := $(shell python3 -c 'import json; print(*json.load(open("$(LOCKSTEP_ECO_DESIGN)"))["bench"]["files"])')
+
+# $(call lockstep_eco_runs,DIR,status|status-difference,PLANTED_PORT)
+define lockstep_eco_runs
+python3 -c 'import json; print("\n".join(json.load(open("$(LOCKSTEP_ECO_DESIGN)"))["bench"]["plusargs"]))' > $(1)/runs.txt
+$(call sim_rtl_runs,boxfish_mte_tb,$(LOCKSTEP_LIST) $(1)/design.f, \
+	$(LOCKSTEP_ECO_BENCH) +period_ns=$(LOCKSTEP_PERIOD) +lockstep_status_change, \
+	$(1)/runs.txt,$(1),$(LOCKSTEP_JOBS),$(LOCKSTEP_SECONDS)) || echo "lockstep: the simulator ended non-zero"
+python3 scripts/lockstep/summary.py --runs $(1)/runs.txt --dir $(1)/runs --out $(1)/summary.txt --expect $(2) \
+	$(if $(3),--planted $(3)) \
+	--title "Release 1.0 ($(LOCKSTEP_RELEASE)) beside the patched RTL, bench runs of $(LOCKSTEP_ECO_DESIGN)"
+endef
+
+lockstep-eco: eco-sources
+	$(call lockstep_copies,$(LOCKSTEP_ECO_OUT),,scripts/lockstep/boxfish_mte_lockstep.sv,$(LOCKSTEP_ECO_DESIGN))
+	$(call lockstep_eco_runs,$(LOCKSTEP_ECO_OUT),status)
+
+# Bad cases of the patched lockstep plant their fault in the patched copy.
+# $(call lockstep_eco_plant,DIR,CASE,FILE)
+define lockstep_eco_plant
+$(call lockstep_copies,$(1),,scripts/lockstep/boxfish_mte_lockstep.sv,$(LOCKSTEP_ECO_DESIGN))
+mv $(3) $(3).orig
+sed -f $(2) $(3).orig > $(3)
+if diff $(3).orig $(3); then echo "$@: $(2) changed nothing in $(3)" >&2; exit 1; fi
+endef
+
+# The egress fault of lockstep-bad, in the patched copy
+LOCKSTEP_ECO_CASE      := tests/cases/lockstep_skid_last.sed
+LOCKSTEP_ECO_CASE_FILE := $(LOCKSTEP_ECO_OUT)/bad/current/build/eco_src/rtl/mte_egress.sv
+
+lockstep-eco-bad: eco-sources
+	$(call lockstep_eco_plant,$(LOCKSTEP_ECO_OUT)/bad,$(LOCKSTEP_ECO_CASE),$(LOCKSTEP_ECO_CASE_FILE))
+	$(call lockstep_eco_runs,$(LOCKSTEP_ECO_OUT)/bad,status-difference,egr_tlast)
+	@echo "lockstep-eco-bad: the patched lockstep failed on $(LOCKSTEP_ECO_CASE) at egr_tlast, as it must"
+
+# CTRL_ERROR on every write-back with a length error, with or without an
+# acknowledgement error. Only the status field changes, so only the release's
+# own record of the acknowledgement errors tells it from the patch.
+LOCKSTEP_ECO_STATUS_CASE := tests/cases/lockstep_eco_length_ctrl.sed
+LOCKSTEP_ECO_STATUS_FILE := $(LOCKSTEP_ECO_OUT)/status_bad/current/build/eco_src/rtl/mte_sc_port.sv
+
+lockstep-eco-status-bad: eco-sources
+	$(call lockstep_eco_plant,$(LOCKSTEP_ECO_OUT)/status_bad,$(LOCKSTEP_ECO_STATUS_CASE),$(LOCKSTEP_ECO_STATUS_FILE))
+	$(call lockstep_eco_runs,$(LOCKSTEP_ECO_OUT)/status_bad,status-difference,egr_tuser)
+	@echo "lockstep-eco-status-bad: the patched lockstep failed on $(LOCKSTEP_ECO_STATUS_CASE) at egr_tuser, as it must"
+
+# The released RTL under the patched bench must fail, because the write-back
+# with both errors keeps LENGTH_ERROR.
+LOCKSTEP_ECO_KEPT_OUT := $(LOCKSTEP_ECO_OUT)/kept_bad
+
+lockstep-eco-kept-bad: eco-sources
+	$(call lockstep_copies,$(LOCKSTEP_ECO_KEPT_OUT),,scripts/lockstep/boxfish_mte_lockstep.sv,design.json)
+	$(call lockstep_eco_runs,$(LOCKSTEP_ECO_KEPT_OUT),status-difference,egr_tuser)
+	grep -q '^lockstep: status changes 0, kept [1-9]' $(LOCKSTEP_ECO_KEPT_OUT)/runs/*.log || \
+		{ echo "lockstep-eco-kept-bad: no completion was reported as kept" >&2; exit 1; }
+	@echo "lockstep-eco-kept-bad: the patched lockstep failed on the released RTL's kept LENGTH_ERROR, as it must"

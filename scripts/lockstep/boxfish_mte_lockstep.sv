@@ -228,15 +228,173 @@ module boxfish_mte (
         end
     endfunction
 
+    // ========================================================================
+    // Status changes of a functional ECO
+    // ========================================================================
+
+    // With +lockstep_status_change the current copy may complete a write-back
+    // that had both a length error and an acknowledgement error with
+    // CTRL_ERROR where release 1.0 gives LENGTH_ERROR. Release 1.0's own
+    // subchannel ports name those write-backs, so the current copy cannot
+    // vouch for its own change.
+    localparam logic [2:0]  STATUS_LENGTH_ERROR = 3'd1;
+    localparam logic [2:0]  STATUS_CTRL_ERROR   = 3'd6;
+    localparam logic [63:0] STATUS_FIELD        = 64'h1c;
+
+    typedef struct {
+        int          subchannel;
+        int          cycle;
+        logic [5:0]  client;
+        logic [15:0] tag;
+        logic [7:0]  entry;
+        logic [27:0] page;
+    } double_error_t;
+
+    bit            status_change_allowed;
+    double_error_t double_errors[$];
+    logic [27:0]   command_page[2][256];
+    int            status_changes        = 0;
+    int            kept_statuses         = 0;
+    int            dropped_double_errors = 0;
+    bit            held_change           = 0;
+    logic [63:0]   held_current;
+    logic [63:0]   held_release;
+
+    initial status_change_allowed = $test$plusargs("lockstep_status_change");
+
+    function automatic void note_command(int subchannel, logic valid, logic write, logic [7:0] tag,
+                                         logic [27:0] page);
+        if (valid === 1'b1 && write === 1'b1)
+            command_page[subchannel][tag] = page;
+    endfunction
+
+    function automatic void note_acknowledgement(int subchannel, logic push, logic write, logic length_error,
+                                                 logic acknowledgement_error, logic [5:0] client,
+                                                 logic [15:0] tag, logic [7:0] entry);
+        double_error_t found;
+
+        if (push === 1'b1 && write === 1'b1 && length_error === 1'b1 && acknowledgement_error === 1'b1) begin
+            found.subchannel = subchannel;
+            found.cycle      = cycles;
+            found.client     = client;
+            found.tag        = tag;
+            found.entry      = entry;
+            found.page       = command_page[subchannel][entry];
+            double_errors.push_back(found);
+        end
+    endfunction
+
+    function automatic int find_double_error(logic [63:0] header, logic [7:0] entry);
+        foreach (double_errors[index])
+            if (double_errors[index].client === header[10:5] && double_errors[index].tag === header[26:11]
+                && double_errors[index].entry === entry)
+                return index;
+        return -1;
+    endfunction
+
+    function automatic void kept_status(string text);
+        differences++;
+        kept_statuses++;
+        if (first_cycle < 0) begin
+            first_cycle = cycles;
+            first_port  = "egr_tuser";
+        end
+        $error("lockstep: a double-error completion kept its status in cycle %0d", cycles);
+        $display("lockstep: cycle %0d, egr_tuser: %s", cycles, text);
+    endfunction
+
+    // Returns 1 when this cycle's egr_tuser difference is the allowed change.
+    // A changed header can wait behind egr_tready low, and stays in the
+    // output register after it moves until the next beat replaces it, so
+    // unchanged values after an allowed cycle are allowed too.
+    function automatic bit status_change(logic valid, logic ready, logic [63:0] current_user,
+                                         logic [63:0] release_user, logic [7:0] release_entry);
+        bit            first_write;
+        bit            changed;
+        bit            moves;
+        int            index;
+        double_error_t found;
+
+        first_write = release_user[1:0] === 2'd1 && release_user[4:2] === STATUS_LENGTH_ERROR
+                      && release_user[27] === 1'b0;
+        changed     = (current_user ^ release_user) === STATUS_FIELD && current_user[4:2] === STATUS_CTRL_ERROR;
+        moves       = valid === 1'b1 && ready === 1'b1;
+        index       = first_write ? find_double_error(release_user, release_entry) : -1;
+
+        if (moves && index >= 0) begin
+            found = double_errors[index];
+            double_errors.delete(index);
+            if (!changed) begin
+                kept_status($sformatf("write-back of client %0d, tag %0d had both errors, but its completion is not release 1.0's with CTRL_ERROR (current status %0d)",
+                                      found.client, found.tag, current_user[4:2]));
+                held_change = 0;
+                return 0;
+            end
+            status_changes++;
+            $display("lockstep: status change in cycle %0d, subchannel %0d, client %0d, tag %0d, page %0d, entry %0d, acknowledged in cycle %0d: release 1.0 %0d, current %0d",
+                     cycles, found.subchannel, found.client, found.tag, found.page, found.entry, found.cycle,
+                     release_user[4:2], current_user[4:2]);
+            held_change  = 1;
+            held_current = current_user;
+            held_release = release_user;
+            return 1;
+        end
+
+        if (changed && first_write && !moves
+            && (index >= 0 || (held_change && current_user === held_current && release_user === held_release))) begin
+            held_change  = 1;
+            held_current = current_user;
+            held_release = release_user;
+            return 1;
+        end
+
+        held_change = 0;
+        return 0;
+    endfunction
+
+    // Called from the comparison below, so that every cycle number agrees.
+    function automatic void note_double_errors();
+        // A reset empties both copies, so write-backs that wait for their
+        // completion are dropped with it.
+        if ($sampled(u_release.u_sc0_port.reset) !== 1'b0 || $sampled(u_release.u_sc1_port.reset) !== 1'b0
+            || $sampled(u_release.u_egress.reset) !== 1'b0) begin
+            dropped_double_errors += double_errors.size();
+            double_errors.delete();
+        end
+        note_command(0, $sampled(release_sc0_cmd_valid), $sampled(release_sc0_cmd_write),
+                     $sampled(release_sc0_cmd_tag), $sampled(release_sc0_cmd_page));
+        note_command(1, $sampled(release_sc1_cmd_valid), $sampled(release_sc1_cmd_write),
+                     $sampled(release_sc1_cmd_tag), $sampled(release_sc1_cmd_page));
+        note_acknowledgement(0, $sampled(u_release.u_sc0_port.response_push),
+                             $sampled(u_release.u_sc0_port.lookup_write),
+                             $sampled(u_release.u_sc0_port.lookup_length_error),
+                             $sampled(u_release.u_sc0_port.response_error),
+                             $sampled(u_release.u_sc0_port.lookup_client),
+                             $sampled(u_release.u_sc0_port.lookup_request_tag),
+                             $sampled(u_release.u_sc0_port.response_tag));
+        note_acknowledgement(1, $sampled(u_release.u_sc1_port.response_push),
+                             $sampled(u_release.u_sc1_port.lookup_write),
+                             $sampled(u_release.u_sc1_port.lookup_length_error),
+                             $sampled(u_release.u_sc1_port.response_error),
+                             $sampled(u_release.u_sc1_port.lookup_client),
+                             $sampled(u_release.u_sc1_port.lookup_request_tag),
+                             $sampled(u_release.u_sc1_port.response_tag));
+    endfunction
+
     // Values are taken as sampled before the edge, so the outputs of either
     // copy that change on this edge, also through its gated clocks, do not
     // race with the comparison. The cycle number counts edges from the start,
     // as the bench's own cycle count does.
     always @(posedge clk) begin
+        if (status_change_allowed)
+            note_double_errors();
         compare("ing_tready",     1,   $sampled(ing_tready),     $sampled(release_ing_tready));
         compare("egr_tvalid",     1,   $sampled(egr_tvalid),     $sampled(release_egr_tvalid));
         compare("egr_tdata",      256, $sampled(egr_tdata),      $sampled(release_egr_tdata));
-        compare("egr_tuser",      64,  $sampled(egr_tuser),      $sampled(release_egr_tuser));
+        if (!status_change_allowed || !status_change($sampled(release_egr_tvalid), $sampled(egr_tready),
+                                                     $sampled(egr_tuser), $sampled(release_egr_tuser),
+                                                     $sampled(u_release.u_egress.output_entry)))
+            compare("egr_tuser",  64,  $sampled(egr_tuser),      $sampled(release_egr_tuser));
         compare("egr_tlast",      1,   $sampled(egr_tlast),      $sampled(release_egr_tlast));
         compare("sc0_cmd_valid",  1,   $sampled(sc0_cmd_valid),  $sampled(release_sc0_cmd_valid));
         compare("sc0_cmd_write",  1,   $sampled(sc0_cmd_write),  $sampled(release_sc0_cmd_write));
@@ -319,6 +477,9 @@ module boxfish_mte (
                      cycles, differences, first_port, first_cycle);
         $display("lockstep: descriptor order %s, %0d words written, %0d read, %0d broken",
                  order_broken == 0 ? "PASS" : "FAIL", order_writes, order_reads, order_broken);
+        if (status_change_allowed)
+            $display("lockstep: status changes %0d, kept %0d, dropped by reset %0d, pending %0d",
+                     status_changes, kept_statuses, dropped_double_errors, double_errors.size());
     end
 
 endmodule

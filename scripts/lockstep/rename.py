@@ -16,6 +16,7 @@ parser.add_argument("--repo", default=".")
 parser.add_argument("--release", required=True, help="git revision of the release")
 parser.add_argument("--prefix", required=True, help="prefix of every module of the release")
 parser.add_argument("--current", default="", help="git revision of the current RTL, the work tree if empty")
+parser.add_argument("--design", default="design.json", help="design file that lists the current RTL")
 parser.add_argument("--current-top", required=True, help="new name of the current top")
 parser.add_argument("--wrapper", required=True)
 parser.add_argument("--models", nargs="*", default=[], help="leaf models shared by both copies")
@@ -199,12 +200,15 @@ for path, text in release_sources.items():
 # ============================================================================
 
 if args.current:
-    current_design_text = git_show(args.current, "design.json")
+    current_design_text = git_show(args.current, args.design)
     if current_design_text is None:
-        fail(f"no design.json in {args.current}")
+        fail(f"no {args.design} in {args.current}")
     current_design = json.loads(current_design_text)
 else:
-    current_design = json.load(open(os.path.join(args.repo, "design.json")))
+    try:
+        current_design = json.load(open(os.path.join(args.repo, args.design)))
+    except (OSError, ValueError) as error:
+        fail(f"cannot read {args.design}: {error}")
 current_top = current_design["top"]
 top_pattern = re.compile(r"(?<![\w$`])" + re.escape(current_top) + r"(?![\w$])")
 
@@ -258,6 +262,6 @@ write(os.path.join(args.out, "design.f"), "\n".join(release_files + current_file
 print(f"lockstep: {len(release_names)} modules of {args.release} renamed with {args.prefix} "
       f"({replaced} names in {len(release_files)} files)")
 print(f"lockstep: current top renamed {args.current_top}, {len(current_files)} files "
-      f"from {args.current or 'the work tree'}")
+      f"of {args.design} from {args.current or 'the work tree'}")
 print(f"lockstep: shared models {' '.join(shared_models) or 'none'}")
 print(f"lockstep: {len(current_ports)} ports alike in the current top, the release top and the wrapper")
