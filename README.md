@@ -143,6 +143,8 @@ Every command below builds the 800 MHz level `boxfish_mte`. With `DESIGN=boxfish
 | `make wire-rc`, `make stage-margins` | the two flow results, after a whole sign-off run |
 | `make unit-sizes` | synthesis of each unit alone, for the planned size |
 | `make lockstep` | release 1.0's RTL (from f5cd651) beside the current RTL over all twelve bench runs, every output port compared every cycle |
+| `make lockstep-eco` | release 1.0's RTL beside the patched copies of `make eco-sources`, under the patched bench, over all twelve bench runs of `design_eco.json`. A difference passes only in the status of a write-back completion that had both a length error and an acknowledgement error (LENGTH_ERROR in release 1.0, CTRL_ERROR in the patched RTL), and every such completion must change. The summary lists each one with its run, cycle, subchannel, client, tag, page and both statuses |
+| `make lockstep-eco-bad`, `lockstep-eco-status-bad`, `lockstep-eco-kept-bad` | the bad cases of `make lockstep-eco`, each passing only when the lockstep fails on its planted fault: the egress fault of `lockstep-bad` in the patched copy, CTRL_ERROR on every write-back with a length error, and the released RTL, which keeps LENGTH_ERROR |
 | `make repair-classes` | the repair cells of a layout by stage, check, hold scene and path class |
 | `make model` | the Murphi models of the ordering protocol (not in CI; needs the Debian package rumur) |
 
