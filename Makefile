@@ -430,8 +430,10 @@ RUN_STATE = $(or $(shell python3 scripts/run_state.py),$(error the checkout's co
 # netlist against the released RTL and the early sign-off. The speed grade
 # then gets sign-off's lock, design and bench checks, and its own flow
 # through placement with its floorplan, scan and constraint checks. Last,
-# the patches of eco/ are applied and each level's configuration of the
-# functional change gets sign-off's lock, design and bench checks.
+# the patches of eco/ are applied, each level's configuration of the
+# functional change gets sign-off's lock, design and bench checks, the locked
+# bench is shown to fail on the patched RTL, and the patched RTL runs in
+# lockstep with release 1.0 with its bad cases.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
 SIGNOFF_JOBS      ?= 8
 GRADE             := boxfish_mte_g1100
@@ -452,9 +454,12 @@ ci-grade:
 ci-change:
 	$(MAKE) signoff-ci-change
 	$(MAKE) DESIGN=$(GRADE) signoff-ci-change
+	$(MAKE) reset-check
+	$(MAKE) bench-eco-locked-bad
+	$(MAKE) lockstep-eco lockstep-eco-bad lockstep-eco-status-bad lockstep-eco-kept-bad
 
 ci: signoff-ci
-	$(MAKE) reset-check reset-check-bad
+	$(MAKE) SIGNED_STAGE=eco reset-check reset-check-bad
 	$(MAKE) lockstep lockstep-bad lockstep-order-bad lockstep-ports-bad
 	$(MAKE) bench-assert-bad
 	$(MAKE) ci-flow

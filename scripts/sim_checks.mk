@@ -36,12 +36,13 @@ endef
 # ============================================================================
 
 RESET_CHECK_DIR   := $(SIM_CHECKS_OUT)/reset_check
-RESET_CHECK_RTL   := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+# The RTL of the layout that is signed off: the patched copies for a change
+RESET_CHECK_RTL   := $(shell python3 -c 'import json; print(*json.load(open("$(CHECK_JSON)"))["files"])')
 RESET_CHECK_LIST  := scripts/reset_check/reset_check.f
 # The shortest reset that the interface specification accepts, one edge
 RESET_CHECK_EDGES := 1
 
-reset-check:
+reset-check: $(RESET_CHECK_RTL)
 	mkdir -p $(RESET_CHECK_DIR)
 	$(call sim_timed,$(call sim_rtl,reset_check_tb,$(RESET_CHECK_LIST),$(RESET_CHECK_RTL) \
 		+reset_edges=$(RESET_CHECK_EDGES),$(RESET_CHECK_DIR)/reset_check.log),$(RESET_CHECK_DIR)/reset_check.log)
@@ -49,10 +50,10 @@ reset-check:
 
 # The bad case is a copy of one RTL file with a counter left out of reset.
 RESET_CHECK_CASE  := tests/cases/reset_check_credit_reset.sed
-RESET_CHECK_FILE  := rtl/mte_sc_port.sv
+RESET_CHECK_FILE  := $(filter %/mte_sc_port.sv,$(RESET_CHECK_RTL))
 RESET_CHECK_COPY  := $(RESET_CHECK_DIR)/bad/$(notdir $(RESET_CHECK_FILE))
 
-reset-check-bad:
+reset-check-bad: $(RESET_CHECK_RTL)
 	mkdir -p $(RESET_CHECK_DIR)/bad
 	sed -f $(RESET_CHECK_CASE) $(RESET_CHECK_FILE) > $(RESET_CHECK_COPY)
 	if diff $(RESET_CHECK_FILE) $(RESET_CHECK_COPY); then \
