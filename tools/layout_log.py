@@ -18,4 +18,9 @@ PATTERNS = {
     "placement pass": re.compile(r"\bGPL-0100\] Timing-driven iteration at (\d+), virtual: (\w+)"),
     "placement slack": re.compile(r"\bGPL-0106\] Timing-driven: worst slack (\S+)"),
     "rebuilt cones":  re.compile(r"\bRSZ-9903\] Rebuilt (\d+) cones"),
+    # The setup repair's near-miss pass prints its table and counts (RSZ-0094
+    # to RSZ-9903, RSZ-0032 among them) only under repair_timing -verbose.
+    # Without that option its RSZ-9940 line is the only sign that it ran.
+    "near miss":      re.compile(r"\bRSZ-9940\] A near miss is worth more"),
+    "command end":    re.compile(r"\bLPN-0001\] \w+: wall"),
 }
