@@ -132,20 +132,26 @@ def read_hold(path):
 # ============================================================================
 
 def read_log(path):
-    """Counts of inserted cells that the log states, and lines that show an
-    insertion without a count."""
+    """Counts of inserted cells that the log states, lines that show an
+    insertion without a count, and the hold insertions in their order."""
     if not path.exists():
         raise CannotRun(f"{path} is missing")
     counts = collections.Counter()
     evidence = collections.defaultdict(list)
     pending = collections.Counter()
     kept = None
+    steps = []
+    search_step = 0
+    searches = 0
     for line in path.read_text(errors="replace").splitlines():
         if LOG["setup search"].search(line):
             pending.clear()
+            search_step = len(steps)
+            searches += 1
         if match := LOG["hold inserted"].search(line):
             counts["hold"] += int(match.group(1))
             pending["hold"] += int(match.group(1))
+            steps.append(["hold", int(match.group(1))])
         if match := LOG["setup final"].match(line):
             counts["setup"] += int(match.group(3))
             pending["setup"] = int(match.group(3))
@@ -154,6 +160,15 @@ def read_log(path):
                 counts[kind] -= count
             evidence["taken back"].append(line.strip())
             pending.clear()
+            for step in steps[search_step:]:
+                if step[0] == "hold":
+                    step[1] = 0
+        # A near-miss pass that printed its own search has been counted
+        # with it. One that printed none left its cells out of the counts.
+        if LOG["near miss"].search(line) and searches < 2:
+            steps.append(["near miss", line.strip()])
+        if LOG["command end"].search(line):
+            searches = 0
         if match := LOG["buffers removed"].search(line):
             counts["buffers removed"] += int(match.group(1))
         if match := LOG["buffers"].search(line):
@@ -186,7 +201,7 @@ def read_log(path):
             counts["input port buffers"] += int(match.group(1))
         if re.match(r"scan reorder: \d+ buffers without load removed", line):
             evidence["removed"].append(line.strip())
-    return counts, evidence
+    return counts, evidence, steps
 
 
 def stage_logs(folder, stage):
@@ -194,13 +209,50 @@ def stage_logs(folder, stage):
     stage of several rounds keeps in round<N> folders, summed."""
     counts = collections.Counter()
     evidence = collections.defaultdict(list)
+    steps = []
     rounds = sorted(folder.glob(f"round*/{stage}.log"), key=lambda path: int(path.parent.name[5:]))
     for path in rounds + [folder / f"{stage}.log"]:
-        more_counts, more_evidence = read_log(path)
+        more_counts, more_evidence, more_steps = read_log(path)
         counts.update(more_counts)
         for kind, lines in more_evidence.items():
             evidence[kind].extend(lines)
-    return counts, evidence
+        steps += more_steps
+    return counts, evidence, steps
+
+
+def cell_number(name):
+    return int(re.search(r"(\d+)$", name).group(1))
+
+
+def near_miss_cells(hold_names, steps, setup_numbers):
+    """Hold cells of one stage that a near-miss pass put in without a count
+    in the log, or None and the reason that none can be given to it.
+
+    Repair numbers the cells that it adds in the order it adds them. The
+    counted hold steps before the pass take the lowest numbers and those
+    after it the highest, and the pass's own cells lie between. They must
+    follow a setup cell that the pass added after the counted steps before
+    it, and they must run on without a gap into the cells of the next
+    counted step, since nothing else adds cells between the two."""
+    passes = [index for index, step in enumerate(steps) if step[0] == "near miss"]
+    if len(passes) != 1:
+        return None, f"{len(passes)} near-miss passes without counts in the log"
+    at = passes[0]
+    cells = sorted(hold_names, key=cell_number)
+    before = sum(step[1] for step in steps[:at] if step[0] == "hold")
+    after = [step[1] for step in steps[at + 1:] if step[0] == "hold" and step[1]]
+    extra = len(cells) - before - sum(after)
+    if extra <= 0:
+        return None, "no hold cell left over for the near-miss pass"
+    ours = cells[before:before + extra]
+    floor = cell_number(cells[before - 1]) if before else -1
+    if not any(floor < number < cell_number(ours[0]) for number in setup_numbers):
+        since = f"after {cells[before - 1]}" if before else "at all"
+        return None, f"no setup cell numbered before {ours[0]} {since}"
+    run = [cell_number(name) for name in cells[before:before + extra + (after[0] if after else 0)]]
+    if run != list(range(run[0], run[0] + len(run))):
+        return None, f"hold cells {ours[0]} to {cells[before + len(run) - 1]} are not numbered in one run"
+    return ours, ""
 
 
 # ============================================================================
@@ -492,6 +544,7 @@ def main():
     # ========================================================================
 
     added = collections.defaultdict(collections.Counter)
+    added_names = collections.defaultdict(lambda: collections.defaultdict(list))
     removed = collections.defaultdict(collections.Counter)
     stage_of = {}
     unknown = []
@@ -505,6 +558,7 @@ def main():
                 unknown.append(f"{name} ({new[name]}, {STAGE_TITLES[stage]})")
                 kind = "no known kind"
             added[stage][kind] += 1
+            added_names[stage][kind].append(name)
             stage_of[name] = stage
         for name in old.keys() - new.keys():
             if old[name] in physical:
@@ -576,11 +630,16 @@ def main():
     report.line("  than the buffers that the stage's setup repair removed and the cones of logic")
     report.line("  that it rebuilt. Where the log states no")
     report.line("  count, a line that shows the insertion must be there, and the row says so.")
+    report.line("  Setup repair's near-miss pass states its counts only in a verbose log. Where a log")
+    report.line("  shows the pass without them, the hold cells beyond the counts are given to the pass")
+    report.line("  if their numbers place them after the pass's own setup cells and directly before")
+    report.line("  the cells of the next counted hold step.")
     report.line()
-    log_rows, log_misses, uncounted = [], [], []
+    log_rows, log_misses, uncounted, near_misses = [], [], [], []
     kinds = CHECKS + [kind for kind, pattern in OTHER_KINDS] + [SPARE_KIND[0], "no known kind"]
     for stage in STAGES[1:]:
-        counts, evidence = logs[stage]
+        counts, evidence, steps = logs[stage]
+        setup_numbers = [cell_number(name) for kind in ("setup", "remapping") for name in added_names[stage][kind]]
         for kind in kinds:
             in_db = added[stage][kind]
             if kind in counts and kind not in ("buffers removed", "cones rebuilt"):
@@ -593,6 +652,15 @@ def main():
                 allowed = counts["buffers removed"] + counts["cones rebuilt"]
                 ok = short == 0 or 0 < short <= allowed
                 result = "PASS" if short == 0 else f"PASS, {short} gone" if ok else "FAIL"
+                if kind == "hold" and short < 0 and any(step[0] == "near miss" for step in steps):
+                    cells, reason = near_miss_cells(added_names[stage]["hold"], steps, setup_numbers)
+                    ok = cells is not None
+                    if ok:
+                        result = f"PASS, {len(cells)} near miss"
+                        line = next(step[1] for step in steps if step[0] == "near miss")
+                        near_misses.append((stage, cells, line))
+                    else:
+                        near_misses.append((stage, [], reason))
                 log_rows.append([STAGE_TITLES[stage], kind, in_db, counts[kind], result])
             elif in_db:
                 ok = bool(evidence.get(kind))
@@ -604,14 +672,20 @@ def main():
                 continue
             if not ok:
                 log_misses.append(f"{STAGE_TITLES[stage]} {kind}")
-    report.table(["stage", "kind", "added", "log", "result"], log_rows, [14, 18, 9, 9, 16])
+    report.table(["stage", "kind", "added", "log", "result"], log_rows, [14, 18, 9, 9, 18])
     if uncounted:
         report.line()
         report.line("  Rows without a count rest on these lines, the first of each:")
         for stage, kind, text in uncounted:
             report.line(f"    {STAGE_TITLES[stage]}, {kind}: {text}")
+    for stage, cells, text in near_misses:
+        if cells:
+            masters = ", ".join(f"{name} ({stage_cells[stage][name]})" for name in cells)
+            report.line(f"    {STAGE_TITLES[stage]}, hold cells of the near-miss pass: {masters}, after: {text}")
+        else:
+            report.line(f"    {STAGE_TITLES[stage]}, hold cells beyond the log's count, not the near-miss pass's: {text}")
     for stage in STAGES[1:]:
-        counts, evidence = logs[stage]
+        counts, evidence, steps = logs[stage]
         for text in evidence.get("taken back", []):
             report.line(f"    {STAGE_TITLES[stage]}, repair taken back with its hold buffers: {text}")
         for text in evidence.get("removed", []):
