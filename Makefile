@@ -348,8 +348,8 @@ signoff: $(SIGNOFF_NEEDS)
 # failure fails it.
 OWN_CHECKS      ?= reset-check scan-flush layout-report views wire-rc stage-margins repair-classes base-check equiv
 OWN_BAD_CHECKS  ?= reset-check-bad scan-flush-bad layout-report-bad cell-kinds-bad views-check-bad views-identity-bad wire-rc-bad \
-                   stage-margins-bad stage-margins-hold-bad repair-classes-bad base-check-bad metal-bad metal-routes-bad \
-                   metal-checks-bad $(if $(filter change,$(SIGNED_STAGE)),equiv-change-bad) equiv-bad own-checks-bad
+                   stage-margins-bad stage-margins-hold-bad repair-classes-bad repair-classes-hold-bad base-check-bad metal-bad \
+                   metal-routes-bad metal-checks-bad $(if $(filter change,$(SIGNED_STAGE)),equiv-change-bad) equiv-bad own-checks-bad
 OWN_KEYS        := wire-rc=wire_rc_correlation stage-margins=stage_margins
 OWN_LOGS        := $(BUILD)/own_checks
 OWN_PENDING     ?= signoff/pending

@@ -29,7 +29,7 @@ BASE_RELEASE   := 2.0.1
 # cases where that is signed off
 OWN_CHECKS     := reset-check scan-flush layout-report views wire-rc stage-margins repair-classes base-check equiv
 OWN_BAD_CHECKS  = reset-check-bad scan-flush-bad layout-report-bad cell-kinds-bad views-check-bad views-identity-bad \
-                  wire-rc-bad stage-margins-bad stage-margins-hold-bad repair-classes-bad base-check-bad \
+                  wire-rc-bad stage-margins-bad stage-margins-hold-bad repair-classes-bad repair-classes-hold-bad base-check-bad \
                   $(if $(filter change,$(SIGNED_STAGE)),metal-bad metal-routes-bad metal-checks-bad equiv-change-bad) \
                   equiv-bad own-checks-bad
 
