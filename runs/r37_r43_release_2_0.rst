@@ -288,3 +288,73 @@ change's bad cases among them.
 Release 2.0.1 therefore closes every target of release 2.0 but the wire
 delay correlation, which stays under its pending row, and leaves the
 repair-class report's count of two hold cells open.
+
+10 The tree stage's two hold cells
+==================================
+
+The repair-class report's miss on the grade (sections 5 and 9) does not
+come from hold repair. Setup repair in the tree stage ends with an endpoint
+just short of its 95 ps margin, so the router runs a second, near-miss pass
+on it after the first pass's counts are printed. That pass put in 2 hold
+buffers, 76 setup buffers and 105 rebuilt cones and took out 293 buffers,
+but it prints its table and counts only when repair is run verbose. The
+built log shows only its closing line. The hold repair that follows put in
+exactly the 2,543 cells that its log states. The 800 MHz level's tree stage
+ends its setup repair at 222.6 ps and runs no such pass.
+
+The stage was run again by hand at 4 threads with verbose repair, from the
+placed database of a build whose ECO DEF equals R42's (``c34bbc0d45d2``).
+Its DEF equals the built one (``3cb8ecc7316d``), and its log states the
+pass's count. The router's lines of both runs are kept with the tools. The
+cells of the stage's database split as follows.
+
+=========================== ============ ============ ========================
+Step                        Built log    Verbose log  Cells in the database
+=========================== ============ ============ ========================
+Setup repair, first pass    73           73           ``hold50391`` to
+                                                      ``hold50463``
+Setup repair, near-miss     not stated   2            ``hold51023``
+pass                                                  (``HB3xp67``),
+                                                      ``hold51024``
+                                                      (``HB2xp67``)
+Hold repair                 2,543        2,543        ``hold51025`` to
+                                                      ``hold53567``
+=========================== ============ ============ ========================
+
+``hold51023`` sits between ``port_buffer_sc0_rsp_last`` and
+``u_sc0_port.response_last``, and ``hold51024`` before
+``u_ingress.fill_slot[1]``. Both registers are SLVT flops (``SDFHx2``).
+
+The report now reads the pass's closing line. Where a log shows the pass
+and no count of its own, the hold cells beyond the counted steps are given
+to the pass, but only if they are numbered after a setup cell that the pass
+added and in one unbroken run with the next hold repair's cells. A planted
+hold cell numbered below the stage's others must still fail the row
+(``make repair-classes-hold-bad``, on both levels). The report's results
+on R42's layout and on the 800 MHz level's are given below.
+
+=============================== ======================= ====================
+Target                          Before                  After
+=============================== ======================= ====================
+Grade, ``repair-classes``       4 of 5, tree stage hold 5 of 5, tree stage
+                                2,618 against 2,616     hold with 2 near-miss
+                                                        cells
+Grade, ``repair-classes-bad``   failed its planted      failed its planted
+                                fault (R42)             fault
+Grade,                          --                      failed its planted
+``repair-classes-hold-bad``                             fault, 2,619 against
+                                                        2,616
+800 MHz, ``repair-classes``     5 of 5                  5 of 5, the same rows
+800 MHz,                        --                      failed its planted
+``repair-classes-hold-bad``                             fault, 2,687 against
+                                                        2,686
+=============================== ======================= ====================
+
+The pass's count is inferred from the numbering and not read. A hold cell
+numbered in one run with the hold repair's cells could still be taken for
+the pass's. The pass's 76 setup buffers and 293 removals are not in the
+built log either, and the tree stage's setup row passes only within its
+allowance for removed buffers and rebuilt cones. A verbose setup repair in
+the stage scripts would make the log exact. It was left out because it
+would restamp every layout stage of both released levels, and only the
+grade's tree stage was shown to stay equal with it.

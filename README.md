@@ -115,7 +115,6 @@ The speed grade's targets, from the release run R42 of release 2.0.1, are below 
 
 ## Open items
 
-* The speed grade's repair-class report misses one of 5 items (R39, R42): the tree stage's hold repair put in 2,545 cells, numbered in one run, and its log states 2,543, so two hold cells are not accounted for by a log line.
 * Wire RC correlation, delay target. The layer values used before routing are fitted to sign-off's OpenRCX extraction of this block's routed wires, and they meet the capacitance target. The delay target is missed: 87.08% of loads within 10% on R27's routes, as on R26's (86.22% on R17's, 88.31% on the speed grade's R42), and 88.75% at best on R06's, against 90%. Three attempts have been made: fitted resistances in the estimate (33.9%), the extraction rules in the estimator (35.2%), and layer values judged on the routed wires (88.75%). Each net's capacitance follows its neighbours, which no per-layer value follows (Boxfish-MTE flow results, sections 3.5 and 3.6). The row stands in `signoff/pending`.
 * Mutant 13 (review finding M1) survives the bench. It changes no port: the fields of a free conflict-table entry are written again before they are read, which the bench's entry context assertion holds over every run.
 * The hold slack at FF is 2.3 ps (R26, R27), against 4.8 ps in release 1.1 and 10.2 ps in release 1.0. The ECO stage repairs hold to 8 ps on the flow's extraction, and sign-off reads the worst path (an ingress fill register into a staging macro) up to 6.7 ps worse.
@@ -145,7 +144,7 @@ Every command below builds the 800 MHz level `boxfish_mte`. With `DESIGN=boxfish
 | `make lockstep` | release 1.0's RTL (from f5cd651) beside the current RTL over all twelve bench runs, every output port compared every cycle |
 | `make lockstep-eco` | release 1.0's RTL beside the patched copies of `make eco-sources`, under the patched bench, over all twelve bench runs of `design_eco.json`. A difference passes only in the status of a write-back completion that had both a length error and an acknowledgement error (LENGTH_ERROR in release 1.0, CTRL_ERROR in the patched RTL), and every such completion must change. The summary lists each one with its run, cycle, subchannel, client, tag, page and both statuses |
 | `make lockstep-eco-bad`, `lockstep-eco-status-bad`, `lockstep-eco-kept-bad` | the bad cases of `make lockstep-eco`, each passing only when the lockstep fails on its planted fault: the egress fault of `lockstep-bad` in the patched copy, CTRL_ERROR on every write-back with a length error, and the released RTL, which keeps LENGTH_ERROR |
-| `make repair-classes` | the repair cells of a layout by stage, check, hold scene and path class |
+| `make repair-classes` | the repair cells of a layout by stage, check, hold scene and path class, with its bad cases `repair-classes-bad` (a buffer of no known kind) and `repair-classes-hold-bad` (a hold buffer in the tree stage that no log counts) |
 | `make model` | the Murphi models of the ordering protocol (not in CI; needs the Debian package rumur) |
 
 Each stage saves its database and is redone only when the content of its inputs changes. Build results go to `build/`, which is never committed. In R27 the flow to GDS with the metal-only change, the sign-off run and the own checks took 54.5 minutes on this machine, and `make views` 36 s. CI takes about 9 minutes.
