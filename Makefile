@@ -346,10 +346,12 @@ signoff: $(SIGNOFF_NEEDS)
 # that misses its target. Such a miss that stands in the pending file under
 # the check's key is shown as open and does not fail the run. Every other
 # failure fails it.
-OWN_CHECKS      ?= reset-check scan-flush layout-report views wire-rc stage-margins repair-classes base-check equiv
+OWN_CHECKS      ?= reset-check scan-flush layout-report views wire-rc stage-margins repair-classes base-check equiv \
+                   $(if $(filter change,$(SIGNED_STAGE)),change-slack)
 OWN_BAD_CHECKS  ?= reset-check-bad scan-flush-bad layout-report-bad cell-kinds-bad views-check-bad views-identity-bad wire-rc-bad \
                    stage-margins-bad stage-margins-hold-bad repair-classes-bad repair-classes-hold-bad base-check-bad metal-bad \
-                   metal-routes-bad metal-checks-bad $(if $(filter change,$(SIGNED_STAGE)),equiv-change-bad) equiv-bad own-checks-bad
+                   metal-routes-bad metal-checks-bad $(if $(filter change,$(SIGNED_STAGE)),equiv-change-bad change-slack-bad) equiv-bad \
+                   own-checks-bad
 OWN_KEYS        := wire-rc=wire_rc_correlation stage-margins=stage_margins
 OWN_LOGS        := $(BUILD)/own_checks
 OWN_PENDING     ?= signoff/pending
@@ -418,6 +420,7 @@ RUN_STATE = $(or $(shell python3 scripts/run_state.py),$(error the checkout's co
 -include scripts/metal_eco.mk
 -include scripts/eco_sources.mk
 -include scripts/bench_eco.mk
+-include scripts/change_slack.mk
 
 # ============================================================================
 # Continuous integration
