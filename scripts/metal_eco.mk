@@ -36,18 +36,23 @@ metal-inputs: base-check
 		test -f $$file || { echo "metal: $$file is missing" >&2; exit 1; }; \
 	done
 
-# $(call metal_stage,FOLDER,CHANGE) lays one change out into $(BUILD)/FOLDER.
+# $(call metal_stage,FOLDER,CHANGE,SPACING) lays one change out into
+# $(BUILD)/FOLDER, its nets at SPACING times each layer's spacing if given.
 define metal_stage
 $(BUILD)/$(1)/inputs.sha: $(TECH) metal-inputs FORCE
-	@test -f $(2) || { echo "metal: $(2) is missing" >&2; exit 1; }
-	$$(call stamp,$(BASE_DB) $(BASE_DEF) $(2) $(SCENE_INPUTS) $(METAL_SCRIPTS),$(LAYOUT_VERSION) $(THREADS))
+	@test -f "$(2)" || { echo "metal: $(2) is missing" >&2; exit 1; }
+	$$(call stamp,$(BASE_DB) $(BASE_DEF) $(2) $(SCENE_INPUTS) $(METAL_SCRIPTS),$(LAYOUT_VERSION) $(THREADS)$(if $(3), spacing $(3)))
 
 $(BUILD)/$(1)/$(TOP).odb: $(BUILD)/$(1)/inputs.sha
-	$$(call metal_env,$$(@D),$(2)) $$(call layout_run,flow/lib/metal_eco.tcl,$$(@D)/metal.log)
+	$(if $(3),FLOW_METAL_SPACING='$(3)') $$(call metal_env,$$(@D),$(2)) $$(call layout_run,flow/lib/metal_eco.tcl,$$(@D)/metal.log)
 endef
 
+# The functional change's nets keep three times each layer's spacing from
+# every other wire, so that their coupling leaves the held nets' timing.
+CHANGE_SPACING ?= *3
+
 $(eval $(call metal_stage,metal,$(METAL_CHANGE)))
-$(eval $(call metal_stage,change,$(ECO_CHANGE)))
+$(eval $(call metal_stage,change,$(ECO_CHANGE),$(CHANGE_SPACING)))
 
 # ============================================================================
 # Bad cases

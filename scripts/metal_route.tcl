@@ -61,6 +61,16 @@ foreach net [$db_block getNets] {
 }
 puts "metal route: $held nets held with $held_shapes shapes, [dict size $route_nets] to route"
 
+# A change may ask for a wider space around its nets, so that their coupling
+# leaves the timing of the held nets, the clock tree's among them, as it was.
+if {[info exists ::env(FLOW_METAL_SPACING)]} {
+    create_ndr -name metal_change_spacing -spacing $::env(FLOW_METAL_SPACING)
+    foreach name [dict keys $route_nets] {
+        assign_ndr -ndr metal_change_spacing -net $name
+    }
+    puts "metal route: [dict size $route_nets] nets spaced at $::env(FLOW_METAL_SPACING) of each layer's spacing"
+}
+
 # ============================================================================
 # Route
 # ============================================================================

@@ -368,7 +368,11 @@ proc lay_wire {net entry} {
             continue
         }
         if {$word eq ";"} break
-        if {$word eq "NEW"} {
+        if {$word eq "TAPER"} {
+            # a path of default width near a pin, as every path of a
+            # spacing rule is drawn
+            incr index
+        } elseif {$word eq "NEW"} {
             set fresh 1
             incr index
         } elseif {$word eq "+"} {
