@@ -47,9 +47,10 @@ $(BUILD)/$(1)/$(TOP).odb: $(BUILD)/$(1)/inputs.sha
 	$(if $(3),FLOW_METAL_SPACING='$(3)') $$(call metal_env,$$(@D),$(2)) $$(call layout_run,flow/lib/metal_eco.tcl,$$(@D)/metal.log)
 endef
 
-# The functional change's nets keep three times each layer's spacing from
-# every other wire, so that their coupling leaves the held nets' timing.
-CHANGE_SPACING ?= *3
+# The functional change's nets keep five times each layer's spacing from
+# every other wire, so that their coupling leaves the held nets' timing and
+# the tree's arrivals (three times still moved a gated clock by 0.3 fF).
+CHANGE_SPACING ?= *5
 
 $(eval $(call metal_stage,metal,$(METAL_CHANGE)))
 $(eval $(call metal_stage,change,$(ECO_CHANGE),$(CHANGE_SPACING)))
