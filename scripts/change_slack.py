@@ -107,4 +107,10 @@ else:
         verdict = "FAIL"
 pathlib.Path(args.out).write_text("\n".join(lines) + "\n")
 print("\n".join(lines))
+# Endpoints moved outside the cone are a measured miss, which the own-check
+# loop shows as open under its pending row. Any other failure is not.
+cone_passed = worst_change is not None and worst_change >= 0
+if outside_misses and cone_passed:
+    print(f"MISS change slack: {len(outside_misses)} endpoints outside the changed cone moved by more than "
+          f"{args.tolerance_ps:.1f} ps, the largest {outside_worst[0]:+.2f} ps ({where})")
 sys.exit(0 if verdict == "PASS" else 1)
