@@ -302,20 +302,25 @@ picture-route: $(BUILD)/route/$(TOP).png
 doc-picture: $(BUILD)/$(SIGNED_STAGE)/$(TOP).png
 	convert $< -resize 400x -colors 64 -strip doc/img/$(DESIGN)_routed.png
 
-# Spare groups are outlined in yellow. The drawing must end in .png, or the
-# picture is written under another name.
+# Spare groups are outlined in yellow. In a metal-only change's layout the
+# rerouted nets are drawn in cyan and the used spares circled in magenta.
+# The drawing must end in .png, or the picture is written under another name.
 picture_raw = $(@:.png=_raw.png)
 $(BUILD)/%/$(TOP).png: $(BUILD)/%/$(TOP).odb scripts/picture.tcl
-	rm -f $(picture_raw) $(picture_raw).spares
-	QT_QPA_PLATFORM=offscreen FLOW_TECH=$(TECH) FLOW_DEF=$(BUILD)/$*/$(TOP).def FLOW_PNG=$(picture_raw) \
+	rm -f $(picture_raw) $(picture_raw).spares $(picture_raw).change
+	change=; if [ -f $(BUILD)/$*/route/nets.txt ]; then \
+		change="FLOW_CHANGE_NETS=$(BUILD)/$*/route/nets.txt FLOW_CHANGE_SPARES=$(BUILD)/$*/reports/spares.txt"; fi; \
+	env $$change QT_QPA_PLATFORM=offscreen FLOW_TECH=$(TECH) FLOW_DEF=$(BUILD)/$*/$(TOP).def FLOW_PNG=$(picture_raw) \
 		openroad -no_init -no_splash -exit scripts/picture.tcl
 	test -s $(picture_raw) || { echo "picture: $(picture_raw) was not written" >&2; exit 1; }
 	if [ -s $(picture_raw).spares ]; then \
-		convert $(picture_raw) -fill none -stroke yellow -strokewidth 5 -draw "$$(cat $(picture_raw).spares)" $@; \
+		convert $(picture_raw) -fill none -stroke yellow -strokewidth 5 -draw "$$(cat $(picture_raw).spares)" \
+			$(if $(wildcard $(BUILD)/$*/route/nets.txt),-stroke cyan -strokewidth 3 -draw "$$(cat $(picture_raw).change | grep '^line')" \
+			-stroke magenta -strokewidth 4 -draw "$$(cat $(picture_raw).change | grep '^circle')") $@; \
 	else \
 		mv $(picture_raw) $@; \
 	fi
-	rm -f $(picture_raw) $(picture_raw).spares
+	rm -f $(picture_raw) $(picture_raw).spares $(picture_raw).change
 
 # ============================================================================
 # Sign-off

@@ -49,3 +49,52 @@ dict for {group box} $groups {
 }
 close $channel
 puts "picture: [dict size $groups] spare groups marked"
+
+# ============================================================================
+# Metal-only change
+# ============================================================================
+
+# A change's layout also gets its rerouted nets as lines and its used spares
+# as circles, in pixels, in a file of their own.
+if {[info exists ::env(FLOW_CHANGE_NETS)] && [info exists ::env(FLOW_CHANGE_SPARES)]} {
+    proc pixel {x y} {
+        global die scale height
+        list [expr {round(($x - [$die xMin]) * $scale)}] [expr {$height - round(($y - [$die yMin]) * $scale)}]
+    }
+    set channel [open $::env(FLOW_PNG).change w]
+    set paths [odb::dbWirePathItr]
+    set path  [odb::dbWirePath]
+    set step  [odb::dbWirePathShape]
+    set lines 0
+    set names [split [string trim [read [set listing [open $::env(FLOW_CHANGE_NETS)]]]] \n]
+    close $listing
+    foreach name $names {
+        set net [$db_block findNet $name]
+        if {$net eq "NULL"} { error "picture: no net $name in $::env(FLOW_DEF)" }
+        if {[$net getWire] eq "NULL"} continue
+        $paths begin [$net getWire]
+        while {[$paths getNextPath $path]} {
+          while {[$paths getNextShape $step]} {
+            set shape [$step cget -shape]
+            if {[$shape isVia]} continue
+            lassign [pixel [$shape xMin] [$shape yMin]] x_low y_high
+            lassign [pixel [$shape xMax] [$shape yMax]] x_high y_low
+            puts $channel [format "line %d,%d %d,%d" $x_low $y_low $x_high $y_high]
+            incr lines
+          }
+        }
+    }
+    set used 0
+    set listing [open $::env(FLOW_CHANGE_SPARES)]
+    foreach line [lrange [split [string trim [read $listing]] \n] 1 end] {
+        set inst [$db_block findInst [lindex $line 2]]
+        if {$inst eq "NULL"} { error "picture: no spare [lindex $line 2] in $::env(FLOW_DEF)" }
+        set box [$inst getBBox]
+        lassign [pixel [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] x y
+        puts $channel [format "circle %d,%d %d,%d" $x $y [expr {$x + 9}] $y]
+        incr used
+    }
+    close $listing
+    close $channel
+    puts "picture: $lines wire segments of [llength $names] rerouted nets and $used used spares marked"
+}
