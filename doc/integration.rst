@@ -674,13 +674,40 @@ sign-off's frozen check holds each release to.
 14.2 Timing of the changed paths
 --------------------------------
 
-The setup slack at SS of the changed paths at each level, before and after
-the change, is given here once the release runs of 1.2.2 and 2.0.2 finish.
+The changed cone runs from each subchannel port's tag register, through the
+conflict table's completion lookup west of the staging columns, back to
+the status bits of the port's 16 read skid FIFO entries. The table gives
+the worst setup slack at SS into those bits, on sign-off's extraction, in
+the released layouts (run R45) and in the release runs of 1.2.2 (R49) and
+2.0.2 (R50). The worse subchannel is given for each bit.
+
+============================ ========= ========= ========= =========
+FIFO entry bit               1.2.1     1.2.2     2.0.1     2.0.2
+============================ ========= ========= ========= =========
+0 (write)                    +419.5    +393.0    +232.4    +216.1
+2 (status bit 0)             +347.0    +231.1    +197.5    +107.7
+3 (status bit 1)             +353.4    +410.3    +188.4    +145.7
+4 (status bit 2)             +338.8    +342.6    +204.6    +159.7
+============================ ========= ========= ========= =========
+
+Figures are in ps. Status bit 0 carries the added gates (two spares after
+the old bit at 800 MHz, one spare OAI22 in place of the old gate on the
+grade), and the other bits keep their old gates with one input moved. Every
+other endpoint keeps its timing within 1 ps but for 577 endpoint checks of
+1.2.2 and 184 of 2.0.2 beside rerouted wires, which move by at most 7.4 ps
+and 5.5 ps with every limit met (run record of R44 to R50, section 5).
 
 14.3 Spare cells
 ----------------
 
-Release 1.2.2 starts from release 1.2's 638 spare cells, two ``BUFx4`` of
-which release 1.2.1's change takes (section 12), and release 2.0.2 from
-release 2.0.1's 957 (section 13.4). The spare cells that the change uses and
-those left at each level are given here once the release runs finish.
+The spare cells used and left at each level are listed below. Every used
+spare keeps its name, master and place.
+
+========= ================================================== ====== ======
+Release   Spares used                                        Used   Left
+========= ================================================== ====== ======
+1.2.1     two ``BUFx4`` (port drivers)                       2      636
+1.2.2     two ``BUFx4``, two ``INVx1``, two ``AOI22x1``      6      632
+2.0.1     none                                               0      957
+2.0.2     two ``OAI22x1``                                    2      955
+========= ================================================== ====== ======
