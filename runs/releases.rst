@@ -33,24 +33,35 @@ Release Level        Commit   Run        Verdict          Record
 --      boxfish_mte  50977d5  R40        SIGNOFF PASS     R37 to R43 record, section 6
 2.0.1   g1100        5b4c17d  R42        SIGNOFF PASS     R37 to R43 record, section 9
 --      boxfish_mte  5b4c17d  R43        SIGNOFF PASS     R37 to R43 record, section 9
+1.2.2   boxfish_mte  8d49f69  R49        SIGNOFF PASS     R44 to R50 record, section 6
+2.0.2   g1100        8d49f69  R50        SIGNOFF PASS     R44 to R50 record, section 6
 ======= ============ ======== ========== ================ ================================
 
 Release 2.0 is the speed grade (level ``boxfish_mte_g1100``, g1100 in the
 table), signed off at commit 50977d5 by R39. Its first release run, R35 at
 96ce4d0, failed on port skew and is not the release. Release 2.0.1, at
-5b4c17d, is the current speed grade: the same RTL with the routing stage's
+5b4c17d, was the speed grade before 2.0.2: the same RTL with the routing stage's
 setup margin at 80 ps by the stage-margin rule, which R39's routing stage
 missed, signed off by R42 with every own check passing but the wire RC
 (open under its row) and one count of the repair-class report. R40 and R43
 are the 800 MHz level's ``make signoff`` from 2.0's and 2.0.1's commits:
-SIGNOFF PASS with every figure equal to release 1.2.1's R27, so release
-1.2.1 stays the current 800 MHz release and each commit builds both levels.
+SIGNOFF PASS with every figure equal to release 1.2.1's R27, so each commit
+builds both levels.
+
+Releases 1.2.2 and 2.0.2, at one commit, are the current releases of the
+two levels. They change one completion status through the metal layers
+alone, on release 1.2's base (with release 1.2.1's change in the same
+change file) and on release 2.0.1's layout, with the RTL, bench and model
+patched from ``eco/``. A write-back with both a length error and an
+acknowledgement error completes with CTRL_ERROR in them and with
+LENGTH_ERROR in every earlier release (Boxfish-MTE interface
+specification, section 4.3).
 
 2 Rebuilding a release
 ======================
 
 The commands below rebuild a release from a clean clone, with its commit
-from the table (5b4c17d for release 2.0.1, 50977d5 for release 2.0, 2f8552e for release 1.2.1, 18ea4d5
+from the table (8d49f69 for releases 1.2.2 and 2.0.2, 5b4c17d for release 2.0.1, 50977d5 for release 2.0, 2f8552e for release 1.2.1, 18ea4d5
 for release 1.2, c90fd95 for release 1.1, f5cd651 for release 1.0). The
 locked sign-off limits must stand beside the checkout, as for every sign-off
 run.
@@ -61,6 +72,18 @@ run.
    make signoff SIGNOFF_FLAGS=--record
    make views
 
+Releases 1.2.2 and 2.0.2 are built from one commit, each level in its own
+build folder, and each run rebuilds its base and checks it against
+section 3 before the change is laid out:
+
+.. code-block:: sh
+
+   git checkout 8d49f69
+   make signoff SIGNOFF_FLAGS=--record
+   make views
+   make DESIGN=boxfish_mte_g1100 signoff SIGNOFF_FLAGS=--record
+   make DESIGN=boxfish_mte_g1100 views
+
 Releases 2.0.1 and 2.0 are the speed grade's level, built in
 ``build/boxfish_mte_g1100`` (5b4c17d for 2.0.1 below, 50977d5 for 2.0):
 
@@ -70,7 +93,7 @@ Releases 2.0.1 and 2.0 are the speed grade's level, built in
    make DESIGN=boxfish_mte_g1100 signoff SIGNOFF_FLAGS=--record
    make DESIGN=boxfish_mte_g1100 views
 
-Release 1.2.1 is current. It is a metal-only change on release 1.2's base
+Release 1.2.1 is a metal-only change on release 1.2's base
 layers, and its build rebuilds that base and stops unless it equals the
 record of section 3. Releases 1.2 and 1.2.1 keep release 1.0's function,
 clock, corners, port budgets, outline, pins, M7 band and supply straps,
@@ -123,19 +146,34 @@ with. Release 1.0 was signed off with the limits alone, release 1.1 with
 the limits and the bench (its lock check held the bench's pending list
 too), and releases 1.2 and 1.2.1 with the limits alone (R27's lock check
 compared one file). The speed grade's limits were locked after release
-1.2.1, and a dash marks a file that was not locked then.
+1.2.1, and the thirteen RTL files for releases 1.2.2 and 2.0.2, equal to
+the RTL of every release since 1.1. A dash marks a file that was not
+locked then.
 
-=========================================== ============ ============ ============ ============ ============
-File                                        1.0 (R09)    1.1 (R17)    1.2 (R26),   2.0 (R39),   today's lock
-                                                                      1.2.1 (R27)  2.0.1 (R42)
-=========================================== ============ ============ ============ ============ ============
-``signoff/boxfish_mte.limits.toml``         814cdae7c538 814cdae7c538 814cdae7c538 814cdae7c538 814cdae7c538
-``signoff/boxfish_mte_g1100.limits.toml``   --           --           --           4579271038ae 4579271038ae
-``tb/boxfish_mte_tb.sv``                    --           a945d7d49289 --           9e312d9a992c 9e312d9a992c
-``tb/mte_ref_model.sv``                     --           d0ed9dc86784 --           deb07bbfa2d4 deb07bbfa2d4
-``tb/mte_tb_controller.sv``                 --           30b72fced14d --           30b72fced14d 30b72fced14d
-``tb/mte_tb_pkg.sv``                        --           1d0bd51979a9 --           1d0bd51979a9 1d0bd51979a9
-=========================================== ============ ============ ============ ============ ============
+=========================================== ============ ============ ============ ============ ============ ============
+File                                        1.0 (R09)    1.1 (R17)    1.2 (R26),   2.0 (R39),   1.2.2 (R49), today's lock
+                                                                      1.2.1 (R27)  2.0.1 (R42)  2.0.2 (R50)
+=========================================== ============ ============ ============ ============ ============ ============
+``signoff/boxfish_mte.limits.toml``         814cdae7c538 814cdae7c538 814cdae7c538 814cdae7c538 814cdae7c538 814cdae7c538
+``signoff/boxfish_mte_g1100.limits.toml``   --           --           --           4579271038ae 4579271038ae 4579271038ae
+``tb/boxfish_mte_tb.sv``                    --           a945d7d49289 --           9e312d9a992c 9e312d9a992c 9e312d9a992c
+``tb/mte_ref_model.sv``                     --           d0ed9dc86784 --           deb07bbfa2d4 deb07bbfa2d4 deb07bbfa2d4
+``tb/mte_tb_controller.sv``                 --           30b72fced14d --           30b72fced14d 30b72fced14d 30b72fced14d
+``tb/mte_tb_pkg.sv``                        --           1d0bd51979a9 --           1d0bd51979a9 1d0bd51979a9 1d0bd51979a9
+``rtl/boxfish_mte.sv``                      --           --           --           --           62066a9a3e7d 62066a9a3e7d
+``rtl/mte_clock_gate.sv``                   --           --           --           --           34180900cc94 34180900cc94
+``rtl/mte_conflict_table.sv``               --           --           --           --           c9252793e95c c9252793e95c
+``rtl/mte_desc_queues.sv``                  --           --           --           --           be92cf591cec be92cf591cec
+``rtl/mte_dwrr.sv``                         --           --           --           --           9cecff011afb 9cecff011afb
+``rtl/mte_egress.sv``                       --           --           --           --           e341da854193 e341da854193
+``rtl/mte_ingress.sv``                      --           --           --           --           ea846c2175ef ea846c2175ef
+``rtl/mte_lowest_set.sv``                   --           --           --           --           003273468e7d 003273468e7d
+``rtl/mte_reset_tree.sv``                   --           --           --           --           0529f80115d4 0529f80115d4
+``rtl/mte_sc_port.sv``                      --           --           --           --           36e265478d0e 36e265478d0e
+``rtl/mte_sram_128x64_1r1w.sv``             --           --           --           --           c16b081dd9ef c16b081dd9ef
+``rtl/mte_sram_256x64.sv``                  --           --           --           --           f938690ed17b f938690ed17b
+``rtl/mte_staging.sv``                      --           --           --           --           7a18a7151408 7a18a7151408
+=========================================== ============ ============ ============ ============ ============ ============
 
 Every file under the lock must stand in a checkout that is signed off, and
 a checkout of an older release lacks the files locked after it. An older
