@@ -10,7 +10,9 @@ The first picture is the final layout of the release run R27 of release 1.2.1, d
 
 ## Status
 
-The block has two levels built from one RTL: `boxfish_mte` at 800 MHz, and the 1.1 GHz speed grade `boxfish_mte_g1100` for channels of DDR5-8800 (Boxfish-MTE design plan, section 13). **Release 1.2.1 is the current 800 MHz release: commit 2f8552e**, as the releases table (`runs/releases.rst`) lists it. **Release 2.0.1 is the current speed grade release: commit 5b4c17d.** Its release run R42, `make DESIGN=boxfish_mte_g1100 signoff SIGNOFF_FLAGS=--record` from a clean checkout of that commit with the locked files beside it, ended SIGNOFF PASS with 28 checks passed and `record` not judged (a run with `--record` writes the record that the check reads). Setup met by 117.1 ps at SS, hold by 8.4 ps at FF, port skew 23.1 ps against 45 ps, power 83.2 mW against 87 mW, and the static drop 0.72% on VDD and 0.76% on VSS. Its views passed 33 of 33 items, with the outline, every pin, the M7 band and the M9 straps equal to release 1.0's abstract, and its stage margins hold at every stage. Release 2.0 (commit 50977d5, R39) was the first signed-off speed grade; its routing stage missed the stage-margin rule, which 2.0.1 meets with the same RTL and a routing margin of 80 ps. The 800 MHz level's `make signoff` from each of these commits (R40, R43) ended SIGNOFF PASS with 30 checks and every figure equal to R27's. The run records of R28 to R36 (`runs/r28_r36_release_2_0.rst`) and R37 to R43 (`runs/r37_r43_release_2_0.rst`) give the grade's runs; its first release run R35 at 96ce4d0 failed on port skew.
+The block has two levels built from one RTL: `boxfish_mte` at 800 MHz, and the 1.1 GHz speed grade `boxfish_mte_g1100` for channels of DDR5-8800 (Boxfish-MTE design plan, section 10). **Release 1.2.2 is the current 800 MHz release and release 2.0.2 the current speed grade, both at commit 8d49f69**, as the releases table (`runs/releases.rst`) lists them. They change one rule of the function through the metal layers alone: a write-back with both a length error and an acknowledgement error completes with CTRL_ERROR, where every earlier release gives LENGTH_ERROR (Boxfish-MTE interface specification, section 4.3; integration notes, section 14). Their release runs, `make signoff SIGNOFF_FLAGS=--record` (R49) and `make DESIGN=boxfish_mte_g1100 signoff SIGNOFF_FLAGS=--record` (R50) from clean checkouts of that commit with the locked files beside them, each rebuilt its level's base, found it equal to the recorded digests (release 1.2's and 2.0.1's), laid the change out on it and ended SIGNOFF PASS with 29 checks passed and `record` not judged (a run with `--record` writes the record that the check reads). Sign-off's frozen check found no cell added, removed, resized or moved, and the rerouted nets exactly the change file's (24 and 17). The patched bench passed every run, the netlists are proved equal to the patched RTL, and every own check passed but two open under their rows in `signoff/pending`: the wire RC delay target, and the change's endpoint comparison, which found 577 (1.2.2) and 184 (2.0.2) endpoint checks outside the changed cone moved by more than 1 ps, by at most 7.4 ps and 5.5 ps with every limit met. The run record of R44 to R50 (`runs/r44_r50_releases_1_2_2_2_0_2.rst`) gives the runs.
+
+The releases before them stay signed off at their own commits (releases table, section 2): release 1.2.1 (commit 2f8552e, R27) and release 2.0.1 (commit 5b4c17d, R42). Their configurations stay in main, selected by `make signoff SIGNED_STAGE=metal` and `make DESIGN=boxfish_mte_g1100 signoff SIGNED_STAGE=eco`; main rebuilds 1.2.1's layout to the same DEF, and R45 timed both layouts with sign-off from main (timing only, no whole run). Release 2.0.1's run R42 ended SIGNOFF PASS with 28 checks passed and `record` not judged, with setup met by 117.1 ps at SS, hold by 8.4 ps at FF, port skew 23.1 ps against 45 ps, power 83.2 mW against 87 mW and the static drop 0.72% on VDD and 0.76% on VSS. The tree stage's two hold cells that its repair-class report missed in R42 come from the setup repair's near-miss pass, which the report now counts (run record of R37 to R43, section 10). Release 2.0 (commit 50977d5, R39) was the first signed-off speed grade. The run records of R28 to R36 and R37 to R43 give the grade's runs.
 
 Release 1.2.1 is **signed off**: the release run R27, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 2f8552e with the locked limits beside it, followed by `make views`, ended SIGNOFF PASS with 29 checks passed and `record` not judged (a run with `--record` writes the record that the check reads), among them sign-off's frozen check against release 1.2's base (no cell added, removed, resized or moved, 6 nets rerouted, the 6 that the change file names). The base was rebuilt in that run and found equal by content to release 1.2's recorded DEF and GDS before the change was made. Every own check passed but the wire delay target, and the views check passed 30 of 30 items, with the outline, every pin, the M7 band and the M9 straps equal to release 1.0's abstract. Run R28 signed release 1.2.1 off again from 2f8552e with today's locked files copied in, the speed grade's limits among them: SIGNOFF PASS with 30 checks, `record` included, and every figure equal to R27's (releases table, section 5). Release 1.2 (commit 18ea4d5, R26, 28 checks passed), the base, and releases 1.1 (c90fd95, R17) and 1.0 (f5cd651, R09) are rebuilt by `git checkout` of their commit and the commands of its README.
 
@@ -113,9 +115,29 @@ The speed grade's targets, from the release run R42 of release 2.0.1, are below 
 | Wire RC | 87.08% of loads | measured and listed | 88.31% of loads (open, pending row) |
 | 800 MHz level at 2.0's commit | -- | SIGNOFF PASS with every figure as R27's | SIGNOFF PASS, 30 checks, every figure as R27's (R43, same commit 5b4c17d; R40 at 2.0's 50977d5) |
 
+The targets of releases 1.2.2 and 2.0.2, the status change in the metal layers, are met as below, against their base releases (R27 for 1.2.1, R42 for 2.0.1). Slack is sign-off's.
+
+| Figure | 1.2.1 (R27), 2.0.1 (R42) | 1.2.2 and 2.0.2 target | 1.2.2 (R49) | 2.0.2 (R50) |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS of each ECO configuration from a clean checkout with the locked files | SIGNOFF PASS, 29 checks (record not judged) | SIGNOFF PASS, 29 checks (record not judged) |
+| Frozen check | 1.2.1: 0 added, removed, resized, moved; 6 rerouted | 0 added, removed, resized or moved; rerouted nets exactly the change file's | 0, 0, 0, 0; 24 rerouted, 24 named | 0, 0, 0, 0; 17 rerouted, 17 named |
+| Base identity | 1.2's digests | 1.2's and 2.0.1's bases rebuilt equal to their digests | equal to 1.2's | equal to 2.0.1's (recorded from R44) |
+| Function | LENGTH_ERROR for both errors | CTRL_ERROR for both errors on both subchannels, every other bench check as before | CTRL_ERROR on both subchannels; every bench run passes | as 1.2.2 |
+| Bench | 1000, 999, 9 cycles | at least 990 and 990, at most 12 cycles, patched bench | 1000, 999, 9 cycles | 1000, 999, 9 cycles |
+| Mutants, coverage | 29 of 30, 20 of 20; 100%, 98.9% | at least these on the patched RTL | 29 of 30, 20 of 20; 100%, 98.9% | 29 of 30, 20 of 20; 100%, 98.9% |
+| Equivalence | proved against the released RTL | proved against the patched RTL; released RTL shown different | proved (`make equiv`, sign-off's equiv and rtl); released RTL different (`make equiv-change-bad`) | as 1.2.2 |
+| Setup at SS | +266.8 ps, +117.1 ps | every locked limit met | +231.1 ps (status bit 0 of subchannel 1, was +347.0) | +107.7 ps (status bit 0 of subchannel 0, was +197.5) |
+| Hold at FF, scan shift, port skew | +2.3 ps, +5.31 ns, 24.7 ps; +8.4 ps, +5.29 ns, 23.1 ps | every locked limit met | +2.2 ps, +5.31 ns, 24.7 ps | +8.0 ps, +5.29 ns, 26.7 ps |
+| Paths outside the changed nets | -- | within 1 ps of the base release's slack | 577 endpoint checks moved by more than 1 ps, at most 7.4 ps (open, pending row) | 184 checks, at most 5.5 ps (open, pending row) |
+| Power | 60.11 mW, 83.18 mW | at most the base release's plus 0.1 mW | 60.11 mW (+0.004) | 83.18 mW (+0.00) |
+| Static drop, VDD and VSS | 0.82%, 0.898%; 0.72%, 0.76% | within 0.88% and 0.90% | 0.82%, 0.898% | 0.72%, 0.76% |
+| Spares | 636 unused; 957 | used and left counted per level | 6 used (2 of them 1.2.1's), 632 left | 2 used, 955 left |
+| Wire RC, stage margins | 87.08%, 88.31% (open); margins met | measured on the ECO layouts, the wire RC listed while it misses | 87.07% (open); margins met | 88.30% (open); margins met |
+
 ## Open items
 
 * Wire RC correlation, delay target. The layer values used before routing are fitted to sign-off's OpenRCX extraction of this block's routed wires, and they meet the capacitance target. The delay target is missed: 87.08% of loads within 10% on R27's routes, as on R26's (86.22% on R17's, 88.31% on the speed grade's R42), and 88.75% at best on R06's, against 90%. Three attempts have been made: fitted resistances in the estimate (33.9%), the extraction rules in the estimator (35.2%), and layer values judged on the routed wires (88.75%). Each net's capacitance follows its neighbours, which no per-layer value follows (Boxfish-MTE flow results, sections 3.5 and 3.6). The row stands in `signoff/pending`.
+* Timing of paths outside the functional change. The change's wires are routed at five times each layer's spacing, and its rerouted nets lose their old wires, so the neighbours of those wires move: 577 endpoint checks of 1.2.2 and 184 of 2.0.2 by more than 1 ps, by at most 7.4 ps and 5.5 ps, every limit met (R49, R50). Three attempts (the router's default spacing, three times and five times) are in the run record of R44 to R50, section 5. The row `change_slack` stands in `signoff/pending`.
 * Mutant 13 (review finding M1) survives the bench. It changes no port: the fields of a free conflict-table entry are written again before they are read, which the bench's entry context assertion holds over every run.
 * The hold slack at FF is 2.3 ps (R26, R27), against 4.8 ps in release 1.1 and 10.2 ps in release 1.0. The ECO stage repairs hold to 8 ps on the flow's extraction, and sign-off reads the worst path (an ingress fill register into a staging macro) up to 6.7 ps worse.
 * Electrical repair places 2,649 buffers, mostly on the selects of wide multiplexers that one register drives (180 to 256 pins each). The cut is a duplicated select register in the RTL, which this release does not change (run record of R18 to R27, section 4).
@@ -127,18 +149,24 @@ The speed grade's targets, from the release run R42 of release 2.0.1, are below 
 
 The block builds from its own checkout with the installed tools. The tools used for each step, and their versions, are listed in [tools/README.rst](tools/README.rst). The machine's sign-off command `signoff` is required: it is the project's sign-off, and only SIGNOFF PASS from it counts as signed off.
 
-Every command below builds the 800 MHz level `boxfish_mte`. With `DESIGN=boxfish_mte_g1100` it builds the speed grade instead, in `build/boxfish_mte_g1100/`: for example `make DESIGN=boxfish_mte_g1100 signoff` and `make DESIGN=boxfish_mte_g1100 views`. The grade has no metal-only change, so its signed-off layout is the ECO stage's, and `make metal` and `make base-check` belong to the 800 MHz level alone.
+Every command below builds the 800 MHz level `boxfish_mte`. With `DESIGN=boxfish_mte_g1100` it builds the speed grade instead, in `build/boxfish_mte_g1100/`: for example `make DESIGN=boxfish_mte_g1100 signoff` and `make DESIGN=boxfish_mte_g1100 views`. The layout signed off is the functional change's (`SIGNED_STAGE=change`, the default) with the patched copies of `eco/`. `SIGNED_STAGE=metal` selects release 1.2.1's layout and configuration, and `SIGNED_STAGE=eco` release 2.0.1's; release 1.2.1's metal stage (`make metal`) belongs to the 800 MHz level alone.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench and mutants checks, the reset check, the lockstep against release 1.0 with its bad cases, the flow through placement with its floorplan, scan and constraint checks, the equivalence proof of the placed netlist with its bad case, and the early sign-off; then, for the speed grade, sign-off's lock, design and bench checks and its flow through placement with the floorplan, scan and constraint checks (`make ci-grade`) |
+| `make ci` | the test command: sign-off's lock, design, bench and mutants checks, the reset check, the lockstep against release 1.0 with its bad cases, the flow through placement with its floorplan, scan and constraint checks, the equivalence proof of the placed netlist with its bad case, and the early sign-off; then, for the speed grade, sign-off's lock, design and bench checks and its flow through placement with the floorplan, scan and constraint checks (`make ci-grade`); last, with the patches of `eco/` applied, sign-off's lock, design and bench checks of both ECO configurations, the patched RTL's reset check, `make bench-eco-locked-bad` and `make lockstep-eco` with its bad cases (`make ci-change`) |
 | `make place` | synthesis, floorplan, scan insertion and placement |
 | `make eco` | the whole flow to GDS: clock tree, routing, final extraction and the ECO round on the routed database (the speed grade's signed-off layout) |
-| `make metal` | the base, checked against release 1.2's digests (`make base-check`), then the metal-only change of `flow/boxfish_mte/change_1_2_1.txt` on it |
-| `make signoff` | the whole flow with the metal-only change (the ECO round for the speed grade), then the whole sign-off run of `signoff/$(DESIGN).toml`, with the frozen check against the base at 800 MHz, and the project's own checks (`make own-checks`) |
+| `make metal` | the base, checked against release 1.2's digests (`make base-check`), then release 1.2.1's metal-only change of `flow/boxfish_mte/change_1_2_1.txt` on it |
+| `make eco-sources` | the patched copies of `rtl/` and `tb/` in `build/eco_src`, with every patch of `eco/` applied (the RTL change and the bench and model change) |
+| `make change` | the base, checked against its recorded digests (release 1.2's, or 2.0.1's for the speed grade), then the functional change of `flow/boxfish_mte/change_1_2_2.txt` (`flow/boxfish_mte_g1100/change_2_0_2.txt`) on it, its nets routed at five times each layer's spacing |
+| `make synth-change` | synthesis of the patched RTL, registers kept and never merged, the netlist that sign-off compares the changed layout with |
+| `make signoff` | the whole flow with the functional change, then the whole sign-off run of `signoff/$(DESIGN)_eco.toml`, with the frozen check against the base, and the project's own checks (`make own-checks`); with `SIGNED_STAGE=metal` or `eco`, the released level before it and `signoff/$(DESIGN).toml` |
+| `make change-slack` | sign-off's timing of the base release's layout in a run of its own, and every endpoint's slack against the change's sign-off run: only endpoints behind a changed net may move by more than 1 ps. Its bad case `change-slack-bad` takes no endpoint as changed and must fail on the FIFO status bits |
+| `make bench-eco-locked-bad` | the locked bench on the patched RTL, which must fail on its case of a write-back with both errors on subchannel 1 and on no other line |
 | `make own-checks`, `make own-checks-bad` | the project's own checks with their bad cases. A check is shown as open only when its script ended on a measured miss (a line starting `MISS`) and its key has a row in `signoff/pending`. Any other failure, a crash or a missing input included, fails the run. The bad case plants crashes and misses under pending rows of a copy of that file |
 | `make views` | the hand-off views of the signed-off layout: GDS, abstract LEF, Liberty at SS, TT and FF (one session each), netlist, SPEF and SDCs, read back by the views check. Every view carries the cell name `VIEWS_CELL` (`boxfish_mte`, and `boxfish_mte_g1100` for the speed grade), and the check finds the GDS, netlist and SPEF equal to the signed-off files but for that name |
-| `make equiv`, `make equiv-bad` | the equivalence proof of the last netlist (the metal-only stage's, else the placed one) against the RTL, and its bad case |
+| `make equiv`, `make equiv-bad` | the equivalence proof of the last netlist (the signed-off stage's, else the placed one) against the RTL of that layout (the patched copies for the functional change), and its bad case |
+| `make equiv-change-bad` | the changed layout's netlist against the released RTL, which must end as a difference |
 | `make wire-rc`, `make stage-margins` | the two flow results, after a whole sign-off run |
 | `make unit-sizes` | synthesis of each unit alone, for the planned size |
 | `make lockstep` | release 1.0's RTL (from f5cd651) beside the current RTL over all twelve bench runs, every output port compared every cycle |
@@ -147,7 +175,7 @@ Every command below builds the 800 MHz level `boxfish_mte`. With `DESIGN=boxfish
 | `make repair-classes` | the repair cells of a layout by stage, check, hold scene and path class, with its bad cases `repair-classes-bad` (a buffer of no known kind) and `repair-classes-hold-bad` (a hold buffer in the tree stage that no log counts) |
 | `make model` | the Murphi models of the ordering protocol (not in CI; needs the Debian package rumur) |
 
-Each stage saves its database and is redone only when the content of its inputs changes. Build results go to `build/`, which is never committed. In R27 the flow to GDS with the metal-only change, the sign-off run and the own checks took 54.5 minutes on this machine, and `make views` 36 s. CI takes about 9 minutes.
+Each stage saves its database and is redone only when the content of its inputs changes. Build results go to `build/`, which is never committed. In R27 the flow to GDS with the metal-only change, the sign-off run and the own checks took 54.5 minutes on this machine, and `make views` 36 s. CI took 899 s on a clean clone of 4e75185.
 
 ## Documents
 
