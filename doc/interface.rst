@@ -215,8 +215,8 @@ configuration       1        OK or WEIGHT_REFUSED
 any, not admitted   1        RETRY, LENGTH_ERROR or BAD_OPCODE
 =================== ======== ==============================================
 
-A one-beat completion has ``egr_tlast`` set, ``egr_tdata`` = 0 and bit 27
-= 0.
+A one-beat completion has ``egr_tlast`` set, ``egr_tdata`` = 0 and
+bit 27 = 0.
 
 From releases 1.2.2 and 2.0.2 on, the status of an admitted write-back is
 taken in the order below, and the first that applies gives it:
