@@ -3,10 +3,10 @@
 # Slack of the functional change against its base release
 # ============================================================================
 
-# The base release's layout is timed by sign-off in a run of its own, and
-# its endpoints are compared with those of the change's sign-off run. Only
-# endpoints behind a net that the change touches, in either layout, may move
-# by more than 1 ps.
+# The base release's layout is timed by sign-off's slack check in a run of
+# its own, and its endpoints are compared with those of the change's
+# sign-off run. Only endpoints behind a net that the change touches, in
+# either layout, may move by more than 1 ps.
 CHANGE_BASE_STAGE  ?= metal
 CHANGE_BASE_CONFIG ?= signoff/$(DESIGN).toml
 CHANGE_BASE_OUT    ?= build/signoff/base_$(DESIGN)
@@ -25,7 +25,7 @@ change-slack: $(BUILD)/$(CHANGE_BASE_STAGE)/$(TOP).gds $(BUILD)/change/$(TOP).od
 	@test -f $(SIGNOFF_OUT)/timing/func/SS/sta.tsv || \
 		{ echo "change-slack: no sign-off timing of the change in $(SIGNOFF_OUT)" >&2; exit 1; }
 	mkdir -p $(CHANGE_SLACK_OUT)
-	signoff run $(CHANGE_BASE_CONFIG) --only timing -j 4 --out $(CHANGE_BASE_OUT) > $(CHANGE_SLACK_OUT)/base_signoff.log 2>&1 || \
+	signoff run $(CHANGE_BASE_CONFIG) --only slack -j 4 --out $(CHANGE_BASE_OUT) > $(CHANGE_SLACK_OUT)/base_signoff.log 2>&1 || \
 		echo "change-slack: the base's sign-off timing did not pass, see $(CHANGE_SLACK_OUT)/base_signoff.log"
 	$(call change_cone,$(BUILD)/$(CHANGE_BASE_STAGE)/$(TOP).odb,$(CHANGE_SLACK_OUT)/cone_base.txt)
 	$(call change_cone,$(BUILD)/change/$(TOP).odb,$(CHANGE_SLACK_OUT)/cone_change.txt)
