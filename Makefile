@@ -300,7 +300,7 @@ picture-route: $(BUILD)/route/$(TOP).png
 # The README's picture is the final layout, scaled down.
 .PHONY: doc-picture
 doc-picture: $(BUILD)/$(SIGNED_STAGE)/$(TOP).png
-	convert $< -resize 400x -colors 64 -strip doc/img/$(DESIGN)_routed.png
+	convert $< -resize 400x -colors 64 -strip doc/img/$(DESIGN)_$(SIGNED_STAGE).png
 
 # Spare groups are outlined in yellow. In a metal-only change's layout the
 # rerouted nets are drawn in cyan and the used spares circled in magenta.

@@ -2,11 +2,11 @@
 
 Boxfish-MTE (`boxfish_mte`) is the remote-memory target engine of a far-memory NIC. It takes 4 KB page reads and write-backs from up to 64 remote clients on a 256-bit AXI4-Stream port, orders requests that meet on one page, schedules them onto the two subchannel controllers of one DDR5-6400 channel by weighted deficit round-robin, and returns completions on a second 256-bit stream. It is one flat ASAP7 block at 800 MHz with nine SRAM macros (eight 256x64 staging macros and one 128x64 descriptor store).
 
-<img src="doc/img/boxfish_mte_routed.png" width="200" alt="Final layout, release run R27">
+<img src="doc/img/boxfish_mte_change.png" width="200" alt="Layout of release 1.2.2, release run R49">
 
-<img src="doc/img/boxfish_mte_g1100_routed.png" width="200" alt="Speed grade layout, release run R42">
+<img src="doc/img/boxfish_mte_g1100_change.png" width="200" alt="Layout of release 2.0.2, release run R50">
 
-The first picture is the final layout of the release run R27 of release 1.2.1, drawn by `make doc-picture` with the 58 groups of spare cells outlined in yellow. The staging macros stand as two columns on the centre line under the M7 band kept free for the top level, the descriptor store lies east of them, the NIC ports are on the west edge and the subchannel ports on the east edge. The second is the final layout of the speed grade's release run R42 of release 2.0.1, drawn by `make DESIGN=boxfish_mte_g1100 doc-picture` in R42's checkout, with its 87 spare groups.
+The pictures are the layouts of the release runs R49 (release 1.2.2 at 800 MHz) and R50 (release 2.0.2, the speed grade), drawn from each run's build by the picture rule of main's Makefile (`make doc-picture`, whose marks of the change came after the release commit) and scaled down. Spare groups are outlined in yellow, the spares that the change uses are circled in magenta, and its rerouted nets are drawn in cyan. The staging macros stand as two columns on the centre line under the M7 band kept free for the top level, the descriptor store lies east of them, the NIC ports are on the west edge and the subchannel ports on the east edge.
 
 ## Status
 
