@@ -6,7 +6,7 @@ Boxfish-MTE (`boxfish_mte`) is the remote-memory target engine of a far-memory N
 
 <img src="doc/img/boxfish_mte_g1100_change.png" width="200" alt="Layout of release 2.0.2, release run R50">
 
-The pictures are the layouts of the release runs R49 (release 1.2.2 at 800 MHz) and R50 (release 2.0.2, the speed grade), drawn from each run's build by the picture rule of main's Makefile (`make doc-picture`, whose marks of the change came after the release commit) and scaled down. Spare groups are outlined in yellow, the spares that the change uses are circled in magenta, and its rerouted nets are drawn in cyan. The staging macros stand as two columns on the centre line under the M7 band kept free for the top level, the descriptor store lies east of them, the NIC ports are on the west edge and the subchannel ports on the east edge.
+The pictures are the layouts of the release runs R49 (release 1.2.2 at 800 MHz) and R50 (release 2.0.2, the speed grade), drawn from each run's build with `scripts/picture.tcl` and the marks of `make doc-picture`, both of main after the release commit, and scaled down. Spare groups are outlined in yellow, the spares that the change uses are circled in magenta, and its rerouted nets are drawn in cyan. The staging macros stand as two columns on the centre line under the M7 band kept free for the top level, the descriptor store lies east of them, the NIC ports are on the west edge and the subchannel ports on the east edge.
 
 ## Status
 
