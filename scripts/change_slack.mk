@@ -14,7 +14,7 @@ CHANGE_SLACK_OUT   ?= $(BUILD)/report/change_slack
 CHANGE_NETS        := $(BUILD)/change/route/nets.txt
 CHANGE_EMPTY_CONE  ?= tests/cases/change_slack_no_cone.txt
 
-change_cone = $(report_env) FLOW_IN=$(1) FLOW_CHANGE_NETS=$(CHANGE_NETS) FLOW_CHANGE_CONE=$(2) \
+change_cone = $(report_env) FLOW_IN=$(1) FLOW_OUT=$(CHANGE_SLACK_OUT) FLOW_CHANGE_NETS=$(CHANGE_NETS) FLOW_CHANGE_CONE=$(2) \
 	$(call layout_run,scripts/change_cone.tcl,$(2:.txt=.log))
 change_compare = python3 scripts/change_slack.py --base $(CHANGE_BASE_OUT)/timing --change $(SIGNOFF_OUT)/timing \
 	$(foreach cone,$(1),--cone $(cone)) --out $(2) --run 'make change-slack at $(RUN_STATE)'
