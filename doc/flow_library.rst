@@ -288,6 +288,26 @@ Each base-layer input of the flow (the set-up, the library's stage scripts,
 the hooks, the constraints, the RTL and the GDS writer) must stay as the
 base release had it, or the base check stops the build.
 
+A change of the function takes the same steps, with the differences below
+(Boxfish-MTE's releases 1.2.2 and 2.0.2).
+
+* The RTL, bench and model changes are patches in ``eco/``, which ``make
+  eco-sources`` applies to copies in ``build/eco_src``. A second design
+  file lists the copies (``ECO_DESIGN_JSON``), and ``make synth-change``
+  synthesizes them, registers kept, for the configuration's
+  ``files.synth``.
+* The change file is named in ``ECO_CHANGE`` and laid out by ``make
+  change`` into ``build/<block>/change/``. Its nets are routed at
+  ``CHANGE_SPACING`` times each layer's spacing (five by default), so that
+  their coupling leaves the held nets' timing, the tree's among them.
+* The sign-off configuration ``signoff/<block>_eco.toml`` leaves ``logic``
+  out of ``[frozen]``, since the equivalence with the patched RTL stands in
+  for it, and ``make signoff`` signs it off with ``SIGNED_STAGE=change``.
+* ``make change-slack`` times the base release's layout with sign-off and
+  compares every endpoint's slack with the change's run, and ``make
+  equiv-change-bad`` proves that the released RTL differs from the changed
+  netlist.
+
 8 A second level of a block
 ===========================
 
