@@ -649,7 +649,7 @@ typical-only views, as at 800 MHz.
 Releases 1.2.2 and 2.0.2 change one completion status through the metal
 layers alone. Release 1.2.2 is built on release 1.2's base layers, with
 release 1.2.1's change and the new one in a single change file, and release
-2.0.2 on release 2.0.1's layout. Neither is signed off yet.
+2.0.2 on release 2.0.1's layout. Both are signed off (release runs R51 and R52).
 
 14.1 Status of a write-back with two errors
 -------------------------------------------
@@ -678,8 +678,8 @@ The changed cone runs from each subchannel port's tag register, through the
 conflict table's completion lookup west of the staging columns, back to
 the status bits of the port's 16 read skid FIFO entries. The table gives
 the worst setup slack at SS into those bits, on sign-off's extraction, in
-the released layouts (run R45) and in the release runs of 1.2.2 (R49) and
-2.0.2 (R50). The worse subchannel is given for each bit.
+the released layouts (run R45) and in the release runs of 1.2.2 (R51) and
+2.0.2 (R52). The worse subchannel is given for each bit.
 
 ============================ ========= ========= ========= =========
 FIFO entry bit               1.2.1     1.2.2     2.0.1     2.0.2
@@ -695,7 +695,7 @@ the old bit at 800 MHz, one spare OAI22 in place of the old gate on the
 grade), and the other bits keep their old gates with one input moved. Every
 other endpoint keeps its timing within 1 ps but for 577 endpoint checks of
 1.2.2 and 184 of 2.0.2 beside rerouted wires, which move by at most 7.4 ps
-and 5.5 ps with every limit met (run record of R44 to R50, section 5).
+and 5.5 ps with every limit met (run record of R44 to R52, section 5).
 
 14.3 Spare cells
 ----------------

@@ -27,10 +27,10 @@ are not used, because review findings carry them. R28 to R43 are the runs of
 release 2.0, the speed grade (g1100 in the table), with release 1.2.1
 signed off again as R28; R39 is release 2.0's release run and R40 the 800
 MHz level's run from the same commit, and R42 and R43 are those of release
-2.0.1; R24, R25 and R28 also name review findings. R44 to R50 are the runs
-of releases 1.2.2 and 2.0.2, the status change in the metal layers: R49 and
-R50 are their release runs, from one commit, and R50's figures are the
-speed grade's. "partial" is a sign-off
+2.0.1; R24, R25 and R28 also name review findings. R44 to R52 are the runs
+of releases 1.2.2 and 2.0.2, the status change in the metal layers: R51 and
+R52 are their release runs, from one commit, after R49 and R50 stopped in
+an own check, and R50's and R52's figures are the speed grade's. "partial" is a sign-off
 run limited to some checks, as the record says.
 
 ===== ======== ============== ======== ===== ======== ======== ===== ========= ============
@@ -76,17 +76,19 @@ R40   50977d5  sign-off, PASS +267     0     +2.3     0        0     77,243    R
 R41   5b4c17d  partial g1100  +117     0     +8.4     --       --    --        R37-R43 record
 R42   5b4c17d  release, PASS  +117     0     +8.4     0        0     80,197    R37-R43 record
 R43   5b4c17d  sign-off, PASS +267     0     +2.3     0        0     77,243    R37-R43 record
-R44   a20459c  ECO fl. g1100  +100 fl. 0     --       --       --    80,197    R44-R50 record
-R45   b7de73d  partial        +267     0     +2.3     --       --    77,243    R44-R50 record
-R45   b7de73d  partial g1100  +117     0     +8.4     --       --    80,197    R44-R50 record
-R46   9452496  sign-off, FAIL +219     0     +2.3     0        0     77,243    R44-R50 record
-R46   9452496  FAIL g1100     +92      0     +4.3     0        0     80,197    R44-R50 record
-R47   6ca24f6  partial        +239     0     +2.2     --       --    77,243    R44-R50 record
-R47   6ca24f6  partial g1100  +115     0     +8.2     --       --    80,197    R44-R50 record
-R48   5359210  partial        +231     0     +2.2     --       --    77,243    R44-R50 record
-R48   5359210  partial g1100  +108     0     +8.0     --       --    80,197    R44-R50 record
-R49   8d49f69  release, PASS  +231     0     +2.2     0        0     77,243    R44-R50 record
-R50   8d49f69  release, PASS  +108     0     +8.0     0        0     80,197    R44-R50 record
+R44   a20459c  ECO fl. g1100  +100 fl. 0     --       --       --    80,197    R44-R52 record
+R45   b7de73d  partial        +267     0     +2.3     --       --    77,243    R44-R52 record
+R45   b7de73d  partial g1100  +117     0     +8.4     --       --    80,197    R44-R52 record
+R46   9452496  sign-off, FAIL +219     0     +2.3     0        0     77,243    R44-R52 record
+R46   9452496  FAIL g1100     +92      0     +4.3     0        0     80,197    R44-R52 record
+R47   6ca24f6  partial        +239     0     +2.2     --       --    77,243    R44-R52 record
+R47   6ca24f6  partial g1100  +115     0     +8.2     --       --    80,197    R44-R52 record
+R48   5359210  partial        +231     0     +2.2     --       --    77,243    R44-R52 record
+R48   5359210  partial g1100  +108     0     +8.0     --       --    80,197    R44-R52 record
+R49   8d49f69  release, PASS  +231     0     +2.2     0        0     77,243    R44-R52 record
+R50   8d49f69  release, PASS  +108     0     +8.0     0        0     80,197    R44-R52 record
+R51   9df5d90  release, PASS  +231     0     +2.2     0        0     77,243    R44-R52 record
+R52   9df5d90  release, PASS  +108     0     +8.0     0        0     80,197    R44-R52 record
 ===== ======== ============== ======== ===== ======== ======== ===== ========= ============
 
 R10 to R15 are the repair cuts of release 1.1, each one fix ahead of the

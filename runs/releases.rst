@@ -33,8 +33,10 @@ Release Level        Commit   Run        Verdict          Record
 --      boxfish_mte  50977d5  R40        SIGNOFF PASS     R37 to R43 record, section 6
 2.0.1   g1100        5b4c17d  R42        SIGNOFF PASS     R37 to R43 record, section 9
 --      boxfish_mte  5b4c17d  R43        SIGNOFF PASS     R37 to R43 record, section 9
-1.2.2   boxfish_mte  8d49f69  R49        SIGNOFF PASS     R44 to R50 record, section 6
-2.0.2   g1100        8d49f69  R50        SIGNOFF PASS     R44 to R50 record, section 6
+--      boxfish_mte  8d49f69  R49        SIGNOFF PASS     R44 to R52 record, section 6
+--      g1100        8d49f69  R50        SIGNOFF PASS     R44 to R52 record, section 6
+1.2.2   boxfish_mte  9df5d90  R51        SIGNOFF PASS     R44 to R52 record, section 6
+2.0.2   g1100        9df5d90  R52        SIGNOFF PASS     R44 to R52 record, section 6
 ======= ============ ======== ========== ================ ================================
 
 Release 2.0 is the speed grade (level ``boxfish_mte_g1100``, g1100 in the
@@ -55,13 +57,15 @@ change file) and on release 2.0.1's layout, with the RTL, bench and model
 patched from ``eco/``. A write-back with both a length error and an
 acknowledgement error completes with CTRL_ERROR in them and with
 LENGTH_ERROR in every earlier release (Boxfish-MTE interface
-specification, section 4.3).
+specification, section 4.3). Their first release runs, R49 and R50 at
+8d49f69, ended SIGNOFF PASS, but one own check stopped on a fault of its
+own script, so they are not the releases.
 
 2 Rebuilding a release
 ======================
 
 The commands below rebuild a release from a clean clone, with its commit
-from the table (8d49f69 for releases 1.2.2 and 2.0.2, 5b4c17d for release 2.0.1, 50977d5 for release 2.0, 2f8552e for release 1.2.1, 18ea4d5
+from the table (9df5d90 for releases 1.2.2 and 2.0.2, 5b4c17d for release 2.0.1, 50977d5 for release 2.0, 2f8552e for release 1.2.1, 18ea4d5
 for release 1.2, c90fd95 for release 1.1, f5cd651 for release 1.0). The
 locked sign-off limits must stand beside the checkout, as for every sign-off
 run.
@@ -78,7 +82,7 @@ section 3 before the change is laid out:
 
 .. code-block:: sh
 
-   git checkout 8d49f69
+   git checkout 9df5d90
    make signoff SIGNOFF_FLAGS=--record
    make views
    make DESIGN=boxfish_mte_g1100 signoff SIGNOFF_FLAGS=--record
@@ -151,7 +155,7 @@ the RTL of every release since 1.1. A dash marks a file that was not
 locked then.
 
 =========================================== ============ ============ ============ ============ ============ ============
-File                                        1.0 (R09)    1.1 (R17)    1.2 (R26),   2.0 (R39),   1.2.2 (R49), today's lock
+File                                        1.0 (R09)    1.1 (R17)    1.2 (R26),   2.0 (R39),   1.2.2 (R51), today's lock
                                                                       1.2.1 (R27)  2.0.1 (R42)  2.0.2 (R50)
 =========================================== ============ ============ ============ ============ ============ ============
 ``signoff/boxfish_mte.limits.toml``         814cdae7c538 814cdae7c538 814cdae7c538 814cdae7c538 814cdae7c538 814cdae7c538

@@ -1,11 +1,11 @@
 ..
    ============================================================================
-   r44_r50_releases_1_2_2_2_0_2.rst
-   Runs R44 to R50: the status change in the metal layers
+   r44_r52_releases_1_2_2_2_0_2.rst
+   Runs R44 to R52: the status change in the metal layers
    ============================================================================
 
 =========================================================
-Runs R44 to R50: releases 1.2.2 and 2.0.2 in metal alone
+Runs R44 to R52: releases 1.2.2 and 2.0.2 in metal alone
 =========================================================
 
 1 Design
@@ -28,8 +28,10 @@ R45       b7de73d   sign-off timing of the released layouts 1.2.1 and 2.0.1
 R46       9452496   trial sign-off of both changed layouts, default wire spacing
 R47       6ca24f6   sign-off timing of both changed layouts, three times the spacing
 R48       5359210   sign-off timing of both changed layouts, five times the spacing
-R49       8d49f69   release run of 1.2.2, clean checkout, ``--record``
-R50       8d49f69   release run of 2.0.2, clean checkout, ``--record``
+R49       8d49f69   first release run of 1.2.2, clean checkout, ``--record``
+R50       8d49f69   first release run of 2.0.2, clean checkout, ``--record``
+R51       9df5d90   release run of 1.2.2, clean checkout, ``--record``
+R52       9df5d90   release run of 2.0.2, clean checkout, ``--record``
 ========= ========= ================================================================
 
 2 The bases (R44)
@@ -149,7 +151,48 @@ rerouted nets, which are removed, so their neighbours lose coupling
 staging macro's ``wd_in[56]`` on the grade). That part of the target is
 open under the pending row ``change_slack``.
 
-6 Release runs (R49, R50)
-=========================
+6 Release runs (R49 to R52)
+===========================
 
-To be completed.
+R49 and R50 ran ``make signoff SIGNOFF_FLAGS=--record`` and ``make
+views`` for each level from clean checkouts of 8d49f69 with the locked
+files beside them. Each rebuilt its base, which the base check found equal
+to release 1.2's and 2.0.1's digests, laid the change out and ended
+SIGNOFF PASS with 29 checks passed and ``record`` not judged. The views
+passed 33 of 33 items at both levels. Every own check passed or stood open
+under its row but one: ``change-slack`` stopped before its comparison,
+because its cone sessions lacked the output folder that the flow's common
+set-up reads, so ``make signoff`` ended in an error. The fix (9df5d90)
+touches that check's make include alone, and R51 and R52 ran the same
+commands from clean checkouts of 9df5d90. Their sign-off figures equal
+R49's and R50's.
+
+================================= ================ ================ ================ ================
+Figure                            1.2.1 (R27)      1.2.2 (R51)      2.0.1 (R42)      2.0.2 (R52)
+================================= ================ ================ ================ ================
+Verdict                           PASS, 29 checks  PASS, 29 checks  PASS, 28 checks  PASS, 29 checks
+Frozen: added, removed, resized   0, 0, 0, 0       0, 0, 0, 0       --               0, 0, 0, 0
+and moved cells
+Nets rerouted                     6                24               --               17
+Setup at SS                       +266.8 ps        +231.1 ps        +117.1 ps        +107.7 ps
+Hold at FF                        +2.3 ps          +2.2 ps          +8.4 ps          +8.0 ps
+Scan shift setup                  +5.31 ns         +5.31 ns         +5.29 ns         +5.29 ns
+Port skew (figure)                24.7 ps          24.7 ps          26.7 ps          26.7 ps
+Power                             60.11 mW         60.114 mW        83.18 mW         83.181 mW
+Drop VDD, VSS                     0.82%, 0.898%    0.82%, 0.898%    0.72%, 0.76%     0.72%, 0.76%
+Bench                             1000, 999, 9     1000, 999, 9     1000, 999, 9     1000, 999, 9
+Mutants                           29/30, 20/20     29/30, 20/20     29/30, 20/20     29/30, 20/20
+Coverage                          100%, 98.9%      100%, 98.9%      100%, 98.9%      100%, 98.9%
+Spares used, left                 2, 636           6, 632           0, 957           2, 955
+================================= ================ ================ ================ ================
+
+The worst setup path of each release is its changed cone's status bit 0
+(section 3 and the integration notes, section 14.2). Hold at FF moved by
+less than 0.4 ps at both levels, and power by 0.004 mW and 0.003 mW.
+OWN_CHECKS_RESULT
+
+What was not run: the change's function was checked by the bench, the
+lockstep, the proofs and sign-off's gate simulations, and no gate-level
+run with timing. The random bench runs reached a write-back with both
+errors (``+test=random +seed=3`` failed on it before the bench patch
+existed), and the directed cases carry the check on each subchannel.

@@ -2,15 +2,15 @@
 
 Boxfish-MTE (`boxfish_mte`) is the remote-memory target engine of a far-memory NIC. It takes 4 KB page reads and write-backs from up to 64 remote clients on a 256-bit AXI4-Stream port, orders requests that meet on one page, schedules them onto the two subchannel controllers of one DDR5-6400 channel by weighted deficit round-robin, and returns completions on a second 256-bit stream. It is one flat ASAP7 block at 800 MHz with nine SRAM macros (eight 256x64 staging macros and one 128x64 descriptor store).
 
-<img src="doc/img/boxfish_mte_change.png" width="200" alt="Layout of release 1.2.2, release run R49">
+<img src="doc/img/boxfish_mte_change.png" width="200" alt="Layout of release 1.2.2, release run R51">
 
-<img src="doc/img/boxfish_mte_g1100_change.png" width="200" alt="Layout of release 2.0.2, release run R50">
+<img src="doc/img/boxfish_mte_g1100_change.png" width="200" alt="Layout of release 2.0.2, release run R52">
 
-The pictures are the layouts of the release runs R49 (release 1.2.2 at 800 MHz) and R50 (release 2.0.2, the speed grade), drawn from each run's build with `scripts/picture.tcl` and the marks of `make doc-picture`, both of main after the release commit, and scaled down. Spare groups are outlined in yellow, the spares that the change uses are circled in magenta, and its rerouted nets are drawn in cyan. The staging macros stand as two columns on the centre line under the M7 band kept free for the top level, the descriptor store lies east of them, the NIC ports are on the west edge and the subchannel ports on the east edge.
+The pictures are the layouts of releases 1.2.2 at 800 MHz and 2.0.2, the speed grade, drawn from the builds of their first release runs R49 and R50 (the changed layouts' DEFs of R51 and R52 equal theirs by SHA-256) with `scripts/picture.tcl` and the marks of `make doc-picture`, both of main after the release commit, and scaled down. Spare groups are outlined in yellow, the spares that the change uses are circled in magenta, and its rerouted nets are drawn in cyan. The staging macros stand as two columns on the centre line under the M7 band kept free for the top level, the descriptor store lies east of them, the NIC ports are on the west edge and the subchannel ports on the east edge.
 
 ## Status
 
-The block has two levels built from one RTL: `boxfish_mte` at 800 MHz, and the 1.1 GHz speed grade `boxfish_mte_g1100` for channels of DDR5-8800 (Boxfish-MTE design plan, section 10). **Release 1.2.2 is the current 800 MHz release and release 2.0.2 the current speed grade, both at commit 8d49f69**, as the releases table (`runs/releases.rst`) lists them. They change one rule of the function through the metal layers alone: a write-back with both a length error and an acknowledgement error completes with CTRL_ERROR, where every earlier release gives LENGTH_ERROR (Boxfish-MTE interface specification, section 4.3; integration notes, section 14). Their release runs, `make signoff SIGNOFF_FLAGS=--record` (R49) and `make DESIGN=boxfish_mte_g1100 signoff SIGNOFF_FLAGS=--record` (R50) from clean checkouts of that commit with the locked files beside them, each rebuilt its level's base, found it equal to the recorded digests (release 1.2's and 2.0.1's), laid the change out on it and ended SIGNOFF PASS with 29 checks passed and `record` not judged (a run with `--record` writes the record that the check reads). Sign-off's frozen check found no cell added, removed, resized or moved, and the rerouted nets exactly the change file's (24 and 17). The patched bench passed every run, the netlists are proved equal to the patched RTL, and every own check passed but two open under their rows in `signoff/pending`: the wire RC delay target, and the change's endpoint comparison, which found 577 (1.2.2) and 184 (2.0.2) endpoint checks outside the changed cone moved by more than 1 ps, by at most 7.4 ps and 5.5 ps with every limit met. The run record of R44 to R50 (`runs/r44_r50_releases_1_2_2_2_0_2.rst`) gives the runs.
+The block has two levels built from one RTL: `boxfish_mte` at 800 MHz, and the 1.1 GHz speed grade `boxfish_mte_g1100` for channels of DDR5-8800 (Boxfish-MTE design plan, section 10). **Release 1.2.2 is the current 800 MHz release and release 2.0.2 the current speed grade, both at commit 9df5d90**, as the releases table (`runs/releases.rst`) lists them. They change one rule of the function through the metal layers alone: a write-back with both a length error and an acknowledgement error completes with CTRL_ERROR, where every earlier release gives LENGTH_ERROR (Boxfish-MTE interface specification, section 4.3; integration notes, section 14). Their release runs, `make signoff SIGNOFF_FLAGS=--record` (R51) and `make DESIGN=boxfish_mte_g1100 signoff SIGNOFF_FLAGS=--record` (R52) from clean checkouts of that commit with the locked files beside them, each rebuilt its level's base, found it equal to the recorded digests (release 1.2's and 2.0.1's), laid the change out on it and ended SIGNOFF PASS with 29 checks passed and `record` not judged (a run with `--record` writes the record that the check reads). Sign-off's frozen check found no cell added, removed, resized or moved, and the rerouted nets exactly the change file's (24 and 17). The patched bench passed every run, the netlists are proved equal to the patched RTL, and every own check passed but two open under their rows in `signoff/pending`: the wire RC delay target, and the change's endpoint comparison, which found 577 (1.2.2) and 184 (2.0.2) endpoint checks outside the changed cone moved by more than 1 ps, by at most 7.4 ps and 5.5 ps with every limit met. The run record of R44 to R52 (`runs/r44_r52_releases_1_2_2_2_0_2.rst`) gives the runs.
 
 The releases before them stay signed off at their own commits (releases table, section 2): release 1.2.1 (commit 2f8552e, R27) and release 2.0.1 (commit 5b4c17d, R42). Their configurations stay in main, selected by `make signoff SIGNED_STAGE=metal` and `make DESIGN=boxfish_mte_g1100 signoff SIGNED_STAGE=eco`; main rebuilds 1.2.1's layout to the same DEF, and R45 timed both layouts with sign-off from main (timing only, no whole run). Release 2.0.1's run R42 ended SIGNOFF PASS with 28 checks passed and `record` not judged, with setup met by 117.1 ps at SS, hold by 8.4 ps at FF, port skew 23.1 ps against 45 ps, power 83.2 mW against 87 mW and the static drop 0.72% on VDD and 0.76% on VSS. The tree stage's two hold cells that its repair-class report missed in R42 come from the setup repair's near-miss pass, which the report now counts (run record of R37 to R43, section 10). Release 2.0 (commit 50977d5, R39) was the first signed-off speed grade. The run records of R28 to R36 and R37 to R43 give the grade's runs.
 
@@ -117,7 +117,7 @@ The speed grade's targets, from the release run R42 of release 2.0.1, are below 
 
 The targets of releases 1.2.2 and 2.0.2, the status change in the metal layers, are met as below, against their base releases (R27 for 1.2.1, R42 for 2.0.1). Slack is sign-off's.
 
-| Figure | 1.2.1 (R27), 2.0.1 (R42) | 1.2.2 and 2.0.2 target | 1.2.2 (R49) | 2.0.2 (R50) |
+| Figure | 1.2.1 (R27), 2.0.1 (R42) | 1.2.2 and 2.0.2 target | 1.2.2 (R51) | 2.0.2 (R52) |
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS of each ECO configuration from a clean checkout with the locked files | SIGNOFF PASS, 29 checks (record not judged) | SIGNOFF PASS, 29 checks (record not judged) |
 | Frozen check | 1.2.1: 0 added, removed, resized, moved; 6 rerouted | 0 added, removed, resized or moved; rerouted nets exactly the change file's | 0, 0, 0, 0; 24 rerouted, 24 named | 0, 0, 0, 0; 17 rerouted, 17 named |
@@ -137,7 +137,7 @@ The targets of releases 1.2.2 and 2.0.2, the status change in the metal layers, 
 ## Open items
 
 * Wire RC correlation, delay target. The layer values used before routing are fitted to sign-off's OpenRCX extraction of this block's routed wires, and they meet the capacitance target. The delay target is missed: 87.08% of loads within 10% on R27's routes, as on R26's (86.22% on R17's, 88.31% on the speed grade's R42), and 88.75% at best on R06's, against 90%. Three attempts have been made: fitted resistances in the estimate (33.9%), the extraction rules in the estimator (35.2%), and layer values judged on the routed wires (88.75%). Each net's capacitance follows its neighbours, which no per-layer value follows (Boxfish-MTE flow results, sections 3.5 and 3.6). The row stands in `signoff/pending`.
-* Timing of paths outside the functional change. The change's wires are routed at five times each layer's spacing, and its rerouted nets lose their old wires, so the neighbours of those wires move: 577 endpoint checks of 1.2.2 and 184 of 2.0.2 by more than 1 ps, by at most 7.4 ps and 5.5 ps, every limit met (R49, R50). Three attempts (the router's default spacing, three times and five times) are in the run record of R44 to R50, section 5. The row `change_slack` stands in `signoff/pending`.
+* Timing of paths outside the functional change. The change's wires are routed at five times each layer's spacing, and its rerouted nets lose their old wires, so the neighbours of those wires move: 577 endpoint checks of 1.2.2 and 184 of 2.0.2 by more than 1 ps, by at most 7.4 ps and 5.5 ps, every limit met (R51, R52). Three attempts (the router's default spacing, three times and five times) are in the run record of R44 to R52, section 5. The row `change_slack` stands in `signoff/pending`.
 * Mutant 13 (review finding M1) survives the bench. It changes no port: the fields of a free conflict-table entry are written again before they are read, which the bench's entry context assertion holds over every run.
 * The hold slack at FF is 2.3 ps (R26, R27), against 4.8 ps in release 1.1 and 10.2 ps in release 1.0. The ECO stage repairs hold to 8 ps on the flow's extraction, and sign-off reads the worst path (an ingress fill register into a staging macro) up to 6.7 ps worse.
 * Electrical repair places 2,649 buffers, mostly on the selects of wide multiplexers that one register drives (180 to 256 pins each). The cut is a duplicated select register in the RTL, which this release does not change (run record of R18 to R27, section 4).
