@@ -189,7 +189,18 @@ Spares used, left                 2, 636           6, 632           0, 957      
 The worst setup path of each release is its changed cone's status bit 0
 (section 3 and the integration notes, section 14.2). Hold at FF moved by
 less than 0.4 ps at both levels, and power by 0.004 mW and 0.003 mW.
-OWN_CHECKS_RESULT
+Every own check of R51 and R52 passed, with every bad case failing on its
+planted fault, but two that stand open under their rows: the wire RC
+(87.07% and 88.30% of wire delays within 10%, against 90%) and
+``change-slack``. The latter found the changed cone's worst slack at
++10.9 ps (hold, 1.2.2) and +66.5 ps (hold, 2.0.2) and 577 and 184 endpoint
+checks outside the cone moved by more than 1 ps, by at most 7.44 ps
+(``egr_tdata[219]``, output hold, 156.9 to 149.4 ps) and 5.51 ps (a
+staging macro's ``wd_in[56]``, setup, 561.4 to 567.0 ps), the figures of
+R48 (section 5). The repair-class report passed at both levels, with the
+speed grade's tree stage counting the two hold cells of its near-miss pass
+(run record of R37 to R43, section 10), and the base check found both
+bases equal to their recorded digests.
 
 What was not run: the change's function was checked by the bench, the
 lockstep, the proofs and sign-off's gate simulations, and no gate-level
