@@ -131,7 +131,7 @@ The targets of releases 1.2.2 and 2.0.2, the status change in the metal layers, 
 | Paths outside the changed nets | -- | within 1 ps of the base release's slack | 577 endpoint checks moved by more than 1 ps, at most 7.4 ps (open, pending row) | 184 checks, at most 5.5 ps (open, pending row) |
 | Power | 60.11 mW, 83.18 mW | at most the base release's plus 0.1 mW | 60.11 mW (+0.004) | 83.18 mW (+0.00) |
 | Static drop, VDD and VSS | 0.82%, 0.898%; 0.72%, 0.76% | within 0.88% and 0.90% | 0.82%, 0.898% | 0.72%, 0.76% |
-| Abstract, Liberty | equal to 1.0's contract; within 2 ps | equal; within 2 ps at every corner | equal (outline, 1801 pins, M7 band of 870 free tracks, supply straps); every port figure within 2 ps at SS, TT and FF; views check 33 of 33 (R49's views, the same layout by DEF digest) | as 1.2.2, cell name `boxfish_mte_g1100` (R50's views) |
+| Abstract, Liberty | equal to 1.0's contract; within 2 ps | equal; within 2 ps at every corner | equal (outline, 1801 pins, M7 band of 870 free tracks, supply straps); every port figure within 2 ps at SS, TT and FF; views check 33 of 33 (R51) | as 1.2.2, cell name `boxfish_mte_g1100`, views check 33 of 33 (R52) |
 | Spares | 636 unused; 957 | used and left counted per level | 6 used (2 of them 1.2.1's), 632 left | 2 used, 955 left |
 | Wire RC, stage margins | 87.08%, 88.31% (open); margins met | measured on the ECO layouts, the wire RC listed while it misses | 87.07% (open); margins met | 88.30% (open); margins met |
 
