@@ -23,12 +23,19 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The staging and descriptor macros have a typical view only. Derate them by
-# 10% each way so that the slow and fast corners are covered.
+# The staging and descriptor macros have a typical view only, so timing that
+# rests on them is an estimate at the slow and fast corners. Their delay arcs
+# are derated by 10% each way, and their setup and hold checks by 10% in the
+# pessimistic direction: both checks grow, the hold check through the early
+# factor, which hold analysis reads.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x64]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 
 # ============================================================================
 # Ports by interface
