@@ -32,7 +32,7 @@ KEEP_SDC     ?=
 -include $(BLOCK_DIR)/level.mk
 
 # The layout that is signed off (see Sign-off below)
-SIGNED_STAGE ?= change
+SIGNED_STAGE ?= eco
 FLOW_HOME    ?= /opt/orfs/flow
 export FLOW_HOME
 
@@ -43,7 +43,10 @@ include tools/tools.mk
 # ============================================================================
 
 design_field  = $(shell python3 -c 'import json; print(*json.load(open("$(DESIGN_JSON)"))$(1))')
-RTL_FILES    := $(call design_field,["files"])
+# The function laid out: rtl/ and tb/ as released, with the patches of eco/
+# applied to copies in the build folder (scripts/eco_sources.mk)
+ECO_DESIGN_JSON ?= design_eco.json
+RTL_FILES    := $(shell python3 -c 'import json; print(*json.load(open("$(ECO_DESIGN_JSON)"))["files"])')
 FUNC_SDC     := $(firstword $(call design_field,["flow"]["sdc"]))
 SCAN_SDC     ?= constraints/$(DESIGN)_scan_shift.sdc
 
@@ -92,33 +95,16 @@ $(TECH): $(BUILD)/tech/inputs.sha
 .PHONY: synth
 synth: $(NETLIST)
 
-$(BUILD)/synth/inputs.sha: $(TECH) FORCE
+$(BUILD)/synth/inputs.sha: $(TECH) eco-sources FORCE
 	$(call stamp,$(RTL_FILES) $(FUNC_SDC) $(SETUP) $(BLOCK_DEPS) $(TECH) $(SYNTH_SCRIPT),$(SYNTH_VERSION))
 
 $(NETLIST): $(BUILD)/synth/inputs.sha
 	rm -rf $(@D)/stages
 	$(call synth_run,$(TECH),$(SETUP),$(FUNC_SDC),$(@D),$(RTL_FILES)) 2>&1 | tee $(@D)/synth.log
 
-# The functional change's netlist: the patched RTL of eco/, synthesized with
-# the same script, whose registers keep their names and are never merged.
-# Sign-off compares the changed layout with it.
-ECO_DESIGN_JSON ?= design_eco.json
-CHANGE_RTL     := $(shell python3 -c 'import json; print(*json.load(open("$(ECO_DESIGN_JSON)"))["files"])')
-CHANGE_NETLIST := $(BUILD)/synth_change/$(TOP).v
-
 # The RTL that the checks of the signed-off layout compare it with
-CHECK_JSON     := $(if $(filter change,$(SIGNED_STAGE)),$(ECO_DESIGN_JSON),$(DESIGN_JSON))
-CHECK_SYNTH    := $(BUILD)/$(if $(filter change,$(SIGNED_STAGE)),synth_change,synth)
-
-.PHONY: synth-change
-synth-change: $(CHANGE_NETLIST)
-
-$(BUILD)/synth_change/inputs.sha: $(TECH) eco-sources FORCE
-	$(call stamp,$(CHANGE_RTL) $(FUNC_SDC) $(SETUP) $(BLOCK_DEPS) $(TECH) $(SYNTH_SCRIPT),$(SYNTH_VERSION))
-
-$(CHANGE_NETLIST): $(BUILD)/synth_change/inputs.sha
-	rm -rf $(@D)/stages
-	$(call synth_run,$(TECH),$(SETUP),$(FUNC_SDC),$(@D),$(CHANGE_RTL)) 2>&1 | tee $(@D)/synth.log
+CHECK_JSON     := $(ECO_DESIGN_JSON)
+CHECK_SYNTH    := $(BUILD)/synth
 
 # Cells by unit come from a second run that keeps the units as modules.
 .PHONY: synth-units
@@ -216,38 +202,6 @@ $(BUILD)/%/$(TOP).gds: $(BUILD)/%/$(TOP).odb scripts/gds_merge.py
 		2>&1 | grep -v 'DEF UNITS does not match' | tee $(BUILD)/$*/gds_merge.log
 
 # ============================================================================
-# Base identity
-# ============================================================================
-
-# A metal-only release starts from the base that an earlier release signed
-# off. The base is rebuilt from the same inputs at the recorded thread count,
-# and its DEF and GDS must equal the recorded ones by content.
-BASE_RELEASE  ?= 1.2
-BASE_RECORD   ?= runs/releases.rst
-BASE_IDENTITY := $(BUILD)/eco/base_identity.txt
-base_check = python3 scripts/base_check.py --def $(BUILD)/eco/$(TOP).def --gds $(BUILD)/eco/$(TOP).gds \
-	--threads $(THREADS) --versions '$(STEP_VERSIONS)' --out $(1)
-
-.PHONY: base-identity base-check base-check-bad
-base-identity: $(BUILD)/eco/$(TOP).gds
-	$(call base_check,$(BASE_IDENTITY))
-
-base-check: $(BUILD)/eco/$(TOP).gds
-	$(call base_check,$(BASE_IDENTITY)) --releases $(BASE_RECORD) --release $(BASE_RELEASE)
-
-# The check must stop on a record whose GDS digest differs in one digit.
-base-check-bad: $(BUILD)/eco/$(TOP).gds
-	mkdir -p $(BUILD)/eco/bad
-	sed -f tests/cases/base_digest_changed.sed $(BASE_RECORD) > $(BUILD)/eco/bad/releases.rst
-	if $(call base_check,$(BUILD)/eco/bad/base_identity.txt) --releases $(BUILD)/eco/bad/releases.rst \
-		--release $(BASE_RELEASE) > $(BUILD)/eco/bad/base_check.log 2>&1; then \
-		echo "base-check-bad: the check passed a changed digest" >&2; exit 1; \
-	fi
-	grep -q '^base check: gds differs' $(BUILD)/eco/bad/base_check.log || \
-		{ echo "base-check-bad: the check did not stop on the GDS digest" >&2; exit 1; }
-	@echo "base-check-bad: the check stopped on the changed digest, as it must"
-
-# ============================================================================
 # Checks
 # ============================================================================
 
@@ -302,25 +256,20 @@ picture-route: $(BUILD)/route/$(TOP).png
 doc-picture: $(BUILD)/$(SIGNED_STAGE)/$(TOP).png
 	convert $< -resize 400x -colors 64 -strip doc/img/$(DESIGN)_$(SIGNED_STAGE).png
 
-# Spare groups are outlined in yellow. In a metal-only change's layout the
-# rerouted nets are drawn in cyan and the used spares circled in magenta.
-# The drawing must end in .png, or the picture is written under another name.
+# Spare groups are outlined in yellow. The drawing must end in .png, or the
+# picture is written under another name.
 picture_raw = $(@:.png=_raw.png)
 $(BUILD)/%/$(TOP).png: $(BUILD)/%/$(TOP).odb scripts/picture.tcl
-	rm -f $(picture_raw) $(picture_raw).spares $(picture_raw).change
-	change=; if [ -f $(BUILD)/$*/route/nets.txt ]; then \
-		change="FLOW_CHANGE_NETS=$(BUILD)/$*/route/nets.txt FLOW_CHANGE_SPARES=$(BUILD)/$*/reports/spares.txt"; fi; \
-	env $$change QT_QPA_PLATFORM=offscreen FLOW_TECH=$(TECH) FLOW_DEF=$(BUILD)/$*/$(TOP).def FLOW_PNG=$(picture_raw) \
+	rm -f $(picture_raw) $(picture_raw).spares
+	QT_QPA_PLATFORM=offscreen FLOW_TECH=$(TECH) FLOW_DEF=$(BUILD)/$*/$(TOP).def FLOW_PNG=$(picture_raw) \
 		openroad -no_init -no_splash -exit scripts/picture.tcl
 	test -s $(picture_raw) || { echo "picture: $(picture_raw) was not written" >&2; exit 1; }
 	if [ -s $(picture_raw).spares ]; then \
-		convert $(picture_raw) -fill none -stroke yellow -strokewidth 5 -draw "$$(cat $(picture_raw).spares)" \
-			$(if $(wildcard $(BUILD)/$*/route/nets.txt),-stroke cyan -strokewidth 3 -draw "$$(cat $(picture_raw).change | grep '^line')" \
-			-stroke magenta -strokewidth 4 -draw "$$(cat $(picture_raw).change | grep '^circle')") $@; \
+		convert $(picture_raw) -fill none -stroke yellow -strokewidth 5 -draw "$$(cat $(picture_raw).spares)" $@; \
 	else \
 		mv $(picture_raw) $@; \
 	fi
-	rm -f $(picture_raw) $(picture_raw).spares $(picture_raw).change
+	rm -f $(picture_raw) $(picture_raw).spares
 
 # ============================================================================
 # Sign-off
@@ -332,14 +281,10 @@ $(BUILD)/%/$(TOP).png: $(BUILD)/%/$(TOP).odb scripts/picture.tcl
 SIGNOFF_OUT   ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
 
-# The layout signed off is the functional change on the level's released
-# base (scripts/metal_eco.mk), with the patched RTL, bench and model of
-# eco/. A released level before it is signed off again with its own stage
-# and configuration: SIGNED_STAGE=metal for release 1.2.1, SIGNED_STAGE=eco
-# for release 2.0.1.
+# The layout signed off is the ECO stage's, laid out from the patched RTL.
 SIGNED_GDS    := $(BUILD)/$(SIGNED_STAGE)/$(TOP).gds
-SIGNOFF_CONFIG ?= signoff/$(DESIGN)$(if $(filter change,$(SIGNED_STAGE)),_eco).toml
-SIGNOFF_NEEDS := $(SIGNED_GDS) $(if $(filter change,$(SIGNED_STAGE)),$(CHANGE_NETLIST))
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+SIGNOFF_NEEDS := $(SIGNED_GDS)
 
 .PHONY: signoff signoff-slack own-checks
 signoff: $(SIGNOFF_NEEDS)
@@ -351,12 +296,9 @@ signoff: $(SIGNOFF_NEEDS)
 # that misses its target. Such a miss that stands in the pending file under
 # the check's key is shown as open and does not fail the run. Every other
 # failure fails it.
-OWN_CHECKS      ?= reset-check scan-flush layout-report views wire-rc stage-margins repair-classes base-check equiv \
-                   $(if $(filter change,$(SIGNED_STAGE)),change-slack)
+OWN_CHECKS      ?= reset-check scan-flush layout-report views wire-rc stage-margins repair-classes equiv
 OWN_BAD_CHECKS  ?= reset-check-bad scan-flush-bad layout-report-bad cell-kinds-bad views-check-bad views-identity-bad wire-rc-bad \
-                   stage-margins-bad stage-margins-hold-bad repair-classes-bad repair-classes-hold-bad base-check-bad metal-bad \
-                   metal-routes-bad metal-checks-bad $(if $(filter change,$(SIGNED_STAGE)),equiv-change-bad change-slack-bad) equiv-bad \
-                   own-checks-bad
+                   stage-margins-bad stage-margins-hold-bad repair-classes-bad repair-classes-hold-bad equiv-bad own-checks-bad
 OWN_KEYS        := wire-rc=wire_rc_correlation stage-margins=stage_margins
 OWN_LOGS        := $(BUILD)/own_checks
 OWN_PENDING     ?= signoff/pending
@@ -422,59 +364,49 @@ RUN_STATE = $(or $(shell python3 scripts/run_state.py),$(error the checkout's co
 -include scripts/lockstep.mk
 -include scripts/repair_classes.mk
 -include scripts/bench_assert.mk
--include scripts/metal_eco.mk
 -include scripts/eco_sources.mk
 -include scripts/bench_eco.mk
--include scripts/change_slack.mk
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
 
-# Lock, design, bench and mutants of the released level, the reset check
-# from an unknown start, the lockstep against release 1.0 with its bad
+# Lock, design, bench and mutants of the 800 MHz level, whose RTL and bench
+# are rtl/ and tb/ with the patches of eco/, the reset check from an unknown
+# start, the lockstep of the released RTL against release 1.0 with its bad
 # cases, the bench's entry context assertion on a planted fault, then the
 # flow through placement with its checks, the equivalence proof of its last
-# netlist against the released RTL and the early sign-off. The speed grade
+# netlist against the patched RTL and the early sign-off. The speed grade
 # then gets sign-off's lock, design and bench checks, and its own flow
 # through placement with its floorplan, scan and constraint checks. Last,
-# the patches of eco/ are applied, each level's configuration of the
-# functional change gets sign-off's lock, design and bench checks, the locked
-# bench is shown to fail on the patched RTL, and the patched RTL runs in
-# lockstep with release 1.0 with its bad cases.
+# the locked bench is shown to fail on the patched RTL, and the patched RTL
+# runs in lockstep with release 1.0 with its bad cases.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
 SIGNOFF_JOBS      ?= 8
 GRADE             := boxfish_mte_g1100
 GRADE_CI_CHECKS   := lock,design,bench
-CHANGE_CI_CHECKS  := lock,design,bench
 
-.PHONY: ci ci-grade ci-change signoff-ci signoff-ci-change
-signoff-ci:
+.PHONY: ci ci-grade ci-patched signoff-ci
+signoff-ci: eco-sources
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_$(DESIGN)
-
-signoff-ci-change: eco-sources
-	signoff run signoff/$(DESIGN)_eco.toml --only $(CHANGE_CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_$(DESIGN)_eco
 
 ci-grade:
 	$(MAKE) DESIGN=$(GRADE) SIGNOFF_CI_CHECKS=$(GRADE_CI_CHECKS) signoff-ci
 	$(MAKE) DESIGN=$(GRADE) ci-flow
 
-ci-change:
-	$(MAKE) signoff-ci-change
-	$(MAKE) DESIGN=$(GRADE) signoff-ci-change
-	$(MAKE) reset-check
+ci-patched:
 	$(MAKE) bench-eco-locked-bad
 	$(MAKE) lockstep-eco lockstep-eco-bad lockstep-eco-status-bad lockstep-eco-kept-bad
 
 ci: signoff-ci
-	$(MAKE) SIGNED_STAGE=eco reset-check reset-check-bad
+	$(MAKE) reset-check reset-check-bad
 	$(MAKE) lockstep lockstep-bad lockstep-order-bad lockstep-ports-bad
 	$(MAKE) bench-assert-bad
 	$(MAKE) ci-flow
-	$(MAKE) SIGNED_STAGE=eco equiv equiv-bad
+	$(MAKE) equiv equiv-bad
 	$(MAKE) early
 	$(MAKE) ci-grade
-	$(MAKE) ci-change
+	$(MAKE) ci-patched
 
 .PHONY: clean
 clean:

@@ -3,9 +3,9 @@
 # Patched copies of the released RTL and bench
 # ============================================================================
 
-# A functional change on a released base keeps rtl/ and tb/ as released. Its
-# RTL, bench and model changes are patches under eco/, applied to copies in
-# the build folder, which the ECO levels' design files list.
+# rtl/ and tb/ stay as released and locked. The RTL, bench and model changes
+# since are patches under eco/, applied in name order to copies in the build
+# folder, which both levels' design files list.
 ECO_SRC      := build/eco_src
 ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
 ECO_SOURCES  := $(ECO_SRC)/applied.txt

@@ -18,7 +18,7 @@ results_env = FLOW_TECH=$(RESULTS_TECH) FLOW_SETUP=$(SETUP) FLOW_BLOCK_DIR=$(BLO
 # ============================================================================
 
 # The judged comparison is against sign-off's OpenRCX extraction of the
-# database that sign-off read, the metal-only stage's.
+# database that sign-off read, the ECO stage's.
 WIRE_RC_STAGE   ?= $(SIGNED_STAGE)
 WIRE_RC_BASE     = $(RESULTS_FROM)/$(WIRE_RC_STAGE)/$(TOP)
 WIRE_RC_OUT     ?= $(RESULTS_DIR)/wire_rc/$(WIRE_RC_STAGE)

@@ -36,7 +36,7 @@ endef
 # ============================================================================
 
 RESET_CHECK_DIR   := $(SIM_CHECKS_OUT)/reset_check
-# The RTL of the layout that is signed off: the patched copies for a change
+# The RTL of the layout that is signed off, the patched copies of eco/
 RESET_CHECK_RTL   := $(shell python3 -c 'import json; print(*json.load(open("$(CHECK_JSON)"))["files"])')
 RESET_CHECK_LIST  := scripts/reset_check/reset_check.f
 # The shortest reset that the interface specification accepts, one edge

@@ -4,26 +4,15 @@
 # ============================================================================
 
 include = "signoff/boxfish_mte.limits.toml"
-design = "design.json"
+design = "design_eco.json"
 
-# Release 1.2.1 is a metal-only change on release 1.2's base: the layout
-# signed off is the metal stage's, and the base that it starts from is
-# rebuilt and checked against the releases table before the stage runs.
+# The block is laid out whole from rtl/ and tb/ with the patches of eco/
+# applied, with spare cells in its base; the layout signed off is the ECO
+# stage's.
 [files]
 synth = "build/boxfish_mte/synth/boxfish_mte.v"
-def   = "build/boxfish_mte/metal/boxfish_mte.def"
-gds   = "build/boxfish_mte/metal/boxfish_mte.gds"
-
-# The change may only reconnect spares and reroute the nets whose pins it
-# moves. Everything in the base layers stays: no cell is added, removed,
-# resized or moved, the tree and the ports keep their cells and shapes, and
-# the layers above the change's wires (M8, M9 and their vias, the supply
-# straps) stay as they were. No exception is needed, since a used spare
-# keeps its name, master and place.
-[frozen]
-start  = "build/boxfish_mte/eco/boxfish_mte.def"
-keep   = ["logic", "placement", "base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["M8", "M9", "V7", "V8"]
+def   = "build/boxfish_mte/eco/boxfish_mte.def"
+gds   = "build/boxfish_mte/eco/boxfish_mte.gds"
 
 # staging buffer, single port
 [[macro]]

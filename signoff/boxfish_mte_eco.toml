@@ -1,6 +1,6 @@
 # ============================================================================
 # boxfish_mte_eco.toml
-# Sign-off configuration of releases 1.2.2 and later at 800 MHz
+# Sign-off configuration of release 1.2.2, run at commit 9df5d90
 # ============================================================================
 
 include = "signoff/boxfish_mte.limits.toml"

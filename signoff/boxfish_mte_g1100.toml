@@ -4,10 +4,10 @@
 # ============================================================================
 
 include = "signoff/boxfish_mte_g1100.limits.toml"
-design = "design_g1100.json"
+design = "design_g1100_eco.json"
 
-# The grade is laid out whole from the same RTL, with spare cells in its
-# base; the layout signed off is the ECO stage's.
+# The grade is laid out whole from the RTL of the 800 MHz level, with spare
+# cells in its base; the layout signed off is the ECO stage's.
 [files]
 synth = "build/boxfish_mte_g1100/synth/boxfish_mte.v"
 def   = "build/boxfish_mte_g1100/eco/boxfish_mte.def"

@@ -1,6 +1,6 @@
 # ============================================================================
 # boxfish_mte_g1100_eco.toml
-# Sign-off configuration of releases 2.0.2 and later of the grade
+# Sign-off configuration of release 2.0.2, run at commit 9df5d90
 # ============================================================================
 
 include = "signoff/boxfish_mte_g1100.limits.toml"
