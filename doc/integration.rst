@@ -151,16 +151,17 @@ edge *r* the first at which it is sampled high again.
    * - Ports
      - During reset
    * - ``ing_tready``
-     - Low from cycle 1. Its first high cycle ends reset, no later than
-       cycle *r* + 8.
+     - Low from cycle 1 until reset ends. Its first high cycle ends reset,
+       no later than cycle *r* + 8.
    * - ``egr_tvalid``, ``scN_cmd_valid``, ``scN_wd_valid``,
        ``scN_rsp_credit``
-     - Low from cycle 1 until reset ends.
+     - Low from cycle 1 up to and including the cycle in which reset ends.
    * - Other outputs
      - Not specified while their valid is low.
    * - All inputs
-     - Any transfer at edge 0 or later, up to the end of reset, is void
-       on both sides.
+     - Every transfer at edges 0 to *r* + 2 is void on both sides of every
+       port, and inputs count from edge *r* + 3 (releases 1.3 and 2.1 on,
+       interface specification, section 9.1).
    * - ``scN_rsp_*``
      - From edge *r* on, the controllers may answer only commands sent
        after reset.

@@ -292,8 +292,11 @@ is freed only after the controller has answered its command, and the command
 leaves only after its descriptor has been read, so the word of a newly
 admitted request is always free. A write-back header waits until an entry
 and a slot are both free, even when the match then answers it with RETRY.
+A write-back takes a free slot in the bank that the drain does not need
+next, and waits while every free slot is in that bank.
 
-When a resource is short and the request can wait for it, ``ing_tready``
+When a resource is short and the request can wait for it, the header waits.
+While a header waits, ``ing_tready`` falls after at most four more beats and
 stays low until the resource is free. A configuration packet and a request
 that is answered with RETRY, LENGTH_ERROR or BAD_OPCODE at the header use
 no table entry, no descriptor word and no slot.
@@ -336,7 +339,8 @@ data with status OK. The engine does not check the rule.
 Completions that need no table entry (configuration, RETRY, LENGTH_ERROR of
 a read or configuration, BAD_OPCODE) wait in a queue of four entries in
 ingress order. While that queue is full, every header waits, whatever its
-kind.
+kind. Up to three more such completions wait in the egress merge, so with
+egress stopped the queue is full once seven are pending.
 
 6 Configuration and scheduling
 ==============================
@@ -347,8 +351,10 @@ kind.
 Each client has one weight from 1 to 255, used by both subchannel
 schedulers. Every weight is 1 after reset. A configuration packet for
 client *c* with weight *w* > 0 sets the weight of *c* to *w*. The new value
-is used from the next time the round reaches *c*. The completion of the
-configuration packet leaves after the weight has been written.
+is used from the next time the round reaches *c*. A turn of *c* that starts
+between the acceptance of the configuration header and its completion takes
+either weight, whole. The completion of the configuration packet leaves
+after the weight has been written.
 
 6.2 Subchannel selection
 ------------------------
@@ -372,7 +378,8 @@ Each subchannel issues commands in the order below.
    is held, or whose queue is empty, is skipped and keeps no deficit.
 
 Reads of one client on one subchannel are issued in order of admission.
-After reset the round starts at client 0.
+The round visits the clients in ascending order, from 63 back to 0, and
+moves only when a read is issued. After reset the round starts at client 0.
 Write-backs are not charged to any deficit.
 
 6.4 Fairness
@@ -446,7 +453,9 @@ A write-back's 128 beats are sent on ``scN_wd_*`` after its command has been
 sent, with ``scN_wd_last`` on the 128th beat. Write data follows the order of
 write commands on that subchannel. The engine starts with 256 write-data
 credits on each subchannel and spends one per beat. The controller returns
-one credit for each pulse of ``scN_wd_credit``.
+one credit for each pulse of ``scN_wd_credit``. One drain serves both
+subchannels in the order of write commands, so the write data of one
+subchannel can wait for the other's write-data credits.
 
 8.3 Responses
 -------------
@@ -456,8 +465,9 @@ with ``scN_rsp_last`` set, and a write with one beat with ``scN_rsp_write``
 and ``scN_rsp_last`` set. The beats of one response follow each other with
 no beat of another response between them. Responses to different commands
 may come in any order. The controller starts with 16 response credits,
-spends one per beat, and the engine returns one per beat that leaves its
-read skid FIFO, by a pulse of ``scN_rsp_credit``.
+spends one per beat, and the engine returns one per beat, write
+acknowledgements included, as the beat leaves its read skid FIFO, by a
+pulse of ``scN_rsp_credit``.
 
 8.4 Credit timing
 -----------------
@@ -476,16 +486,21 @@ credit.
 Let edge 0 be the first edge at which ``rst_n`` is sampled low. The events
 below follow.
 
-========================== ================================================
-Cycle                      At the ports
-========================== ================================================
-1 until reset ends         ``ing_tready``, ``egr_tvalid``, every
-                           ``scN_cmd_valid``, ``scN_wd_valid`` and
-                           ``scN_rsp_credit`` are low
-========================== ================================================
+=================================================== ==========================
+Cycles                                              At the ports
+=================================================== ==========================
+1 until reset ends                                  ``ing_tready`` is low
+1 up to and including the cycle in which reset ends ``egr_tvalid``, every
+                                                    ``scN_cmd_valid``,
+                                                    ``scN_wd_valid`` and
+                                                    ``scN_rsp_credit`` are low
+=================================================== ==========================
 
-Every transfer at edge 0 or later, up to the end of reset, is void on both
-sides of every port. All requests in flight are lost, with no completion.
+Every transfer at edges 0 to *r* + 2 is void on both sides of every port,
+and inputs count from edge *r* + 3 (*r* is defined in 9.2). This holds from
+releases 1.3 and 2.1 on. Earlier releases count a credit or a response beat
+that a subchannel port samples at edge *r* + 2. All requests in flight are
+lost, with no completion.
 
 The engine's reset is the channel's reset. The two subchannel controllers,
 and the transport block's ingress sender and egress receiver for this
@@ -526,7 +541,9 @@ write-data credits are 256, and the response skid FIFOs are empty.
 10.1 Latency
 ------------
 
-Without contention, a read or write-back header accepted at edge *a*
+Without contention, that is with no earlier packet waiting at ingress, no
+other request of that subchannel outstanding and every command credit of
+that subchannel free, a read or write-back header accepted at edge *a*
 produces its command at the subchannel port with ``scN_cmd_valid`` sampled
 high at edge *a* + *n*, with *n* at most 12. The testbench reports the
 largest *n* as the figure ``cmd_latency_cycles``.
