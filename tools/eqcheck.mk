@@ -13,11 +13,11 @@ EQCHECK_SYNTH   ?= $(CHECK_SYNTH)/$(TOP).v
 
 # The last netlist is chosen when the recipe runs, because the flow may write
 # it earlier in the same make call: the signed-off stage's once it stands
-# (the metal-only change's at 800 MHz, the ECO round's for the speed grade),
-# else the placed one, and until the flow places, the synthesized one.
+# (the ECO round's), else the placed one, and until the flow places, the
+# synthesized one.
 EQCHECK_NETLIST ?= $$(for n in $(EQCHECK_METAL) $(EQCHECK_PLACED); do test -f $$n && { echo $$n; exit; }; done; echo $(EQCHECK_SYNTH))
 
-# RTL and libraries: the patched RTL where the functional change is signed off
+# RTL and libraries: the patched RTL of eco/
 EQCHECK_RTL     := $(shell python3 -c 'import json; print(*json.load(open("$(CHECK_JSON)"))["files"])')
 EQCHECK_INCLUDE := $(shell python3 -c 'import json; print(*json.load(open("$(CHECK_JSON)"))["inc"])')
 EQCHECK_RELEASED_RTL := $(shell python3 -c 'import json; print(*json.load(open("$(DESIGN_JSON)"))["files"])')
@@ -62,8 +62,9 @@ equiv-bad: $(EQCHECK_RTL)
 	cd $(EQCHECK_DIR)/bad && { eqcheck --config job.yaml; status=$$?; \
 	    test $$status -eq 1 || { echo "equiv-bad: exit $$status, where a changed gate must give 1" >&2; exit 1; }; }
 
-# The changed layout's netlist against the released RTL must end as 1: the
-# proof sees the change.
+# The metal-only change's netlist against the released RTL must end as 1:
+# the proof sees the change. It serves releases 1.2.2 and 2.0.2 at commit
+# 9df5d90.
 .PHONY: equiv-change-bad
 equiv-change-bad: EQCHECK_RTL := $(EQCHECK_RELEASED_RTL)
 equiv-change-bad: EQCHECK_STAGES := $(BUILD)/synth/stages
