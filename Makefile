@@ -379,8 +379,9 @@ RUN_STATE = $(or $(shell python3 scripts/run_state.py),$(error the checkout's co
 # netlist against the patched RTL and the early sign-off. The speed grade
 # then gets sign-off's lock, design and bench checks, and its own flow
 # through placement with its floorplan, scan and constraint checks. Last,
-# the locked bench is shown to fail on the patched RTL, and the patched RTL
-# runs in lockstep with release 1.0 with its bad cases.
+# the locked bench is shown to fail on the patched RTL, the link reset test
+# to fail on the RTL without its mend, and the patched RTL runs in lockstep
+# with release 1.0 with its bad cases.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
 SIGNOFF_JOBS      ?= 8
 GRADE             := boxfish_mte_g1100
@@ -396,6 +397,7 @@ ci-grade:
 
 ci-patched:
 	$(MAKE) bench-eco-locked-bad
+	$(MAKE) bench-link-reset-bad
 	$(MAKE) lockstep-eco lockstep-eco-bad lockstep-eco-status-bad lockstep-eco-kept-bad
 
 ci: signoff-ci
