@@ -105,16 +105,24 @@ lockstep-ports-bad:
 # The copies of rtl/ and tb/ with every eco/*.patch applied, under their own
 # bench. A difference passes only as the status of a write-back completion
 # that had both a length error and an acknowledgement error, LENGTH_ERROR in
-# release 1.0 and CTRL_ERROR in the patched copy.
+# release 1.0 and CTRL_ERROR in the patched copy. The egress payload is
+# compared only while egr_tvalid is high, since the link reset mend changes
+# what the idle egress register shows after a reset. The link reset test is
+# left out, because it drives the credits and response beats that release
+# 1.0 counts at edge r + 2 and the mend voids; bench-link-reset-bad shows
+# that difference.
 LOCKSTEP_ECO_OUT    ?= build/lockstep_eco
 LOCKSTEP_ECO_DESIGN := design_eco.json
 LOCKSTEP_ECO_BENCH  := $(shell python3 -c 'import json; print(*json.load(open("$(LOCKSTEP_ECO_DESIGN)"))["bench"]["files"])')
+LOCKSTEP_ECO_SKIP   := +then=link_reset
 
 # $(call lockstep_eco_runs,DIR,status|status-difference,PLANTED_PORT)
 define lockstep_eco_runs
-python3 -c 'import json; print("\n".join(json.load(open("$(LOCKSTEP_ECO_DESIGN)"))["bench"]["plusargs"]))' > $(1)/runs.txt
+python3 -c 'import json; print("\n".join(run.replace(" $(LOCKSTEP_ECO_SKIP)", "") \
+	for run in json.load(open("$(LOCKSTEP_ECO_DESIGN)"))["bench"]["plusargs"]))' > $(1)/runs.txt
+grep -q 'link_reset' $(1)/runs.txt && { echo "$@: the link reset test is still among the runs" >&2; exit 1; } || true
 $(call sim_rtl_runs,boxfish_mte_tb,$(LOCKSTEP_LIST) $(1)/design.f, \
-	$(LOCKSTEP_ECO_BENCH) +period_ns=$(LOCKSTEP_PERIOD) +lockstep_status_change, \
+	$(LOCKSTEP_ECO_BENCH) +period_ns=$(LOCKSTEP_PERIOD) +lockstep_status_change +lockstep_idle_payload, \
 	$(1)/runs.txt,$(1),$(LOCKSTEP_JOBS),$(LOCKSTEP_SECONDS)) || echo "lockstep: the simulator ended non-zero"
 python3 scripts/lockstep/summary.py --runs $(1)/runs.txt --dir $(1)/runs --out $(1)/summary.txt --expect $(2) \
 	$(if $(3),--planted $(3)) \

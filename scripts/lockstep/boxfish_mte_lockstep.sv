@@ -262,6 +262,14 @@ module boxfish_mte (
 
     initial status_change_allowed = $test$plusargs("lockstep_status_change");
 
+    // With +lockstep_idle_payload the egress payload is compared only in
+    // cycles where either copy holds egr_tvalid high. The link reset mend
+    // leaves the read skid FIFO's data registers unloaded by a void beat of
+    // edge 0, so the payload that the egress register shows while idle can
+    // differ from release 1.0's, where the interface leaves it unspecified.
+    bit idle_payload_free;
+    initial idle_payload_free = $test$plusargs("lockstep_idle_payload");
+
     function automatic void note_command(int subchannel, logic valid, logic write, logic [7:0] tag,
                                          logic [27:0] page);
         if (valid === 1'b1 && write === 1'b1)
@@ -390,12 +398,14 @@ module boxfish_mte (
             note_double_errors();
         compare("ing_tready",     1,   $sampled(ing_tready),     $sampled(release_ing_tready));
         compare("egr_tvalid",     1,   $sampled(egr_tvalid),     $sampled(release_egr_tvalid));
-        compare("egr_tdata",      256, $sampled(egr_tdata),      $sampled(release_egr_tdata));
-        if (!status_change_allowed || !status_change($sampled(release_egr_tvalid), $sampled(egr_tready),
-                                                     $sampled(egr_tuser), $sampled(release_egr_tuser),
-                                                     $sampled(u_release.u_egress.output_entry)))
-            compare("egr_tuser",  64,  $sampled(egr_tuser),      $sampled(release_egr_tuser));
-        compare("egr_tlast",      1,   $sampled(egr_tlast),      $sampled(release_egr_tlast));
+        if (!idle_payload_free || $sampled(egr_tvalid) || $sampled(release_egr_tvalid)) begin
+            compare("egr_tdata",      256, $sampled(egr_tdata),      $sampled(release_egr_tdata));
+            if (!status_change_allowed || !status_change($sampled(release_egr_tvalid), $sampled(egr_tready),
+                                                         $sampled(egr_tuser), $sampled(release_egr_tuser),
+                                                         $sampled(u_release.u_egress.output_entry)))
+                compare("egr_tuser",  64,  $sampled(egr_tuser),      $sampled(release_egr_tuser));
+            compare("egr_tlast",      1,   $sampled(egr_tlast),      $sampled(release_egr_tlast));
+        end
         compare("sc0_cmd_valid",  1,   $sampled(sc0_cmd_valid),  $sampled(release_sc0_cmd_valid));
         compare("sc0_cmd_write",  1,   $sampled(sc0_cmd_write),  $sampled(release_sc0_cmd_write));
         compare("sc0_cmd_page",   28,  $sampled(sc0_cmd_page),   $sampled(release_sc0_cmd_page));
