@@ -1,50 +1,45 @@
 --- a/rtl/mte_sc_port.sv
 +++ b/rtl/mte_sc_port.sv
-@@ -112,9 +112,13 @@
+@@ -111,19 +111,31 @@
+     logic       command_return;
      logic       data_return;
      logic [8:0] data_credits;
++    logic       port_reset_late;
++    logic       link_void;
  
-+    // A link input sampled at edges 0 to r + 2 of a reset is void. The
-+    // capture is cleared while the port reset is high (edges 1 to r + 2), and
-+    // a capture of edge 0 is not counted, since the port reset is high at
-+    // edge 1 while the unit reset rises only later.
      always_ff @(posedge clk) begin
--        command_return <= cmd_credit;
--        data_return    <= wd_credit;
-+        command_return <= cmd_credit & ~port_reset;
-+        data_return    <= wd_credit & ~port_reset;
+         command_return <= cmd_credit;
+         data_return    <= wd_credit;
      end
  
++    // A link input sampled at edges 0 to r + 2 of a reset is void. Its
++    // capture reaches the counters and the FIFO one edge later, at edges 1 to
++    // r + 3, where the port reset or its one-cycle copy is high. The inputs
++    // keep a plain register at the pin, so the gate follows the capture.
++    always_ff @(posedge clk) begin
++        port_reset_late <= port_reset;
++    end
++
++    assign link_void = port_reset | port_reset_late;
++
      always_ff @(posedge clk) begin
-@@ -122,8 +126,8 @@
+         if (reset) begin
              command_credits <= 4'd8;
              data_credits    <= 9'd256;
          end else begin
 -            command_credits <= command_credits + 4'(command_return) - 4'(command_spend);
 -            data_credits    <= data_credits + 9'(data_return) - 9'(data_spend);
-+            command_credits <= command_credits + 4'(command_return & ~port_reset) - 4'(command_spend);
-+            data_credits    <= data_credits + 9'(data_return & ~port_reset) - 9'(data_spend);
++            command_credits <= command_credits + 4'(command_return & ~link_void) - 4'(command_spend);
++            data_credits    <= data_credits + 9'(data_return & ~link_void) - 9'(data_spend);
          end
      end
  
-@@ -168,8 +172,10 @@
-     logic [2:0]   response_status;
-     logic [26:0]  response_header;
- 
-+    // A response beat sampled at edges 0 to r + 2 of a reset is void, as a
-+    // credit is above: it is neither pushed nor given a credit back.
-     always_ff @(posedge clk) begin
--        response_valid <= rsp_valid;
-+        response_valid <= rsp_valid & ~port_reset;
-         response_data  <= rsp_data;
-         response_tag   <= rsp_tag;
-         response_last  <= rsp_last;
-@@ -177,7 +183,7 @@
+@@ -177,7 +189,7 @@
          response_error <= rsp_error;
      end
  
 -    assign response_push = response_valid & ~reset;
-+    assign response_push = response_valid & ~reset & ~port_reset;
++    assign response_push = response_valid & ~reset & ~link_void;
      assign finish_valid  = response_push & response_last;
  
      // The header is built on every beat, and the egress merge uses it only
