@@ -69,6 +69,15 @@ set block(pin_scan_span)     12.0
 # each pin on the shape that 1.0's abstract gave it.
 set block(held_pins)         abstract_contract_1_0.txt
 
+# egr_tvalid and ing_tready also feed logic inside the block. Each pin gets
+# a buffer of its own, placed once the tree stands, so that the port net has
+# the pin as its only load and the Liberty input checks hold at the ports'
+# own loads, as in release 1.2.1.
+set block(port_drivers) {
+    egr_tvalid  BUFx4_ASAP7_75t_L
+    ing_tready  BUFx4_ASAP7_75t_L
+}
+
 # ============================================================================
 # Power grid
 # ============================================================================

@@ -28,6 +28,11 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 # ============================================================================
 
 source [file join $::env(FLOW_BLOCK_DIR) clock.tcl]
+
+# Output port drivers, where the level's clock file has not sized them
+if {[info exists block(port_drivers)] && ![info exists ::port_drivers_sized]} {
+    source [file join [file dirname [info script]] port_drivers.tcl]
+}
 source scripts/scan_reorder.tcl
 detailed_placement
 

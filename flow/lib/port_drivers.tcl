@@ -77,6 +77,7 @@ foreach bterm [$port_block getBTerms] {
     $net setDoNotTouch 1
 }
 puts "port drivers: $resized resized, $buffered buffered, $kept kept"
+set ::port_drivers_sized 1
 
 # ============================================================================
 # Input buffers
@@ -84,7 +85,9 @@ puts "port drivers: $resized resized, $buffered buffered, $kept kept"
 
 # Each data input meets a buffer first. Most inputs get one from repair, but
 # an input that drives one register nearby can reach it directly, so such an
-# input gets a buffer of its own, untouchable like the drivers.
+# input gets a buffer of its own, untouchable like the drivers. A level that
+# names no input buffer leaves its inputs to hold repair.
+if {![info exists block(port_input_buffer)]} return
 set input_master [$port_db findMaster $block(port_input_buffer)]
 if {$input_master eq "NULL"} { error "port drivers: no cell $block(port_input_buffer)" }
 set input_buffers 0
