@@ -78,6 +78,12 @@ set block(port_drivers) {
     ing_tready  BUFx4_ASAP7_75t_L
 }
 
+# Every other input is captured by a register, and hold repair puts the
+# buffers at those pins. egr_tready is the one input that meets logic, so it
+# gets a buffer of its own.
+set block(port_input_buffer) BUFx2_ASAP7_75t_L
+set block(port_input_ports)  {egr_tready}
+
 # ============================================================================
 # Power grid
 # ============================================================================

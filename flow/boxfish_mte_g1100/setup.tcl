@@ -36,6 +36,7 @@ set block(port_drivers) {
     sc1_*  INVx4_ASAP7_75t_L
 }
 set block(port_input_buffer) BUFx2_ASAP7_75t_L
+set block(port_input_ports)  {*}
 
 # ============================================================================
 # Power grid

@@ -85,7 +85,8 @@ set ::port_drivers_sized 1
 
 # Each data input meets a buffer first. Most inputs get one from repair, but
 # an input that drives one register nearby can reach it directly, so such an
-# input gets a buffer of its own, untouchable like the drivers. A level that
+# input gets a buffer of its own, untouchable like the drivers. Only the
+# inputs that match block(port_input_ports) are looked at, and a level that
 # names no input buffer leaves its inputs to hold repair.
 if {![info exists block(port_input_buffer)]} return
 set input_master [$port_db findMaster $block(port_input_buffer)]
@@ -93,6 +94,11 @@ if {$input_master eq "NULL"} { error "port drivers: no cell $block(port_input_bu
 set input_buffers 0
 foreach bterm [$port_block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getName] eq $block(clock_port)} continue
+    set listed 0
+    foreach pattern $block(port_input_ports) {
+        if {[string match $pattern [$bterm getName]]} { set listed 1 }
+    }
+    if {!$listed} continue
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     set bare 0
