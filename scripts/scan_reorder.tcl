@@ -179,18 +179,25 @@ dict for {port head} $heads {
     $tail_load connect $previous
 }
 
-# Buffers left with no load behind a moved scan input
+# Buffers left with no load behind a moved scan input. A removed buffer can
+# leave the buffer ahead of it without load, so the sweep is repeated until
+# it removes nothing.
 set removed 0
-foreach inst [$reorder_block getInsts] {
-    set output [$inst findITerm Y]
-    if {$output eq "NULL" || [[$inst getMaster] isBlock]} continue
-    set net [$output getNet]
-    if {$net eq "NULL"} continue
-    if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]] && [$inst findITerm A] ne "NULL"} {
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-        incr removed
+set swept 1
+while {$swept > 0} {
+    set swept 0
+    foreach inst [$reorder_block getInsts] {
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [[$inst getMaster] isBlock]} continue
+        set net [$output getNet]
+        if {$net eq "NULL"} continue
+        if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]] && [$inst findITerm A] ne "NULL"} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr swept
+        }
     }
+    incr removed $swept
 }
 
 puts "scan reorder: $removed buffers without load removed"
