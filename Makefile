@@ -298,7 +298,8 @@ signoff: $(SIGNOFF_NEEDS)
 # failure fails it.
 OWN_CHECKS      ?= reset-check scan-flush layout-report views wire-rc stage-margins repair-classes equiv
 OWN_BAD_CHECKS  ?= reset-check-bad scan-flush-bad layout-report-bad cell-kinds-bad views-check-bad views-identity-bad wire-rc-bad \
-                   stage-margins-bad stage-margins-hold-bad repair-classes-bad repair-classes-hold-bad equiv-bad own-checks-bad
+                   stage-margins-bad stage-margins-hold-bad repair-classes-bad repair-classes-hold-bad repair-classes-setup-bad \
+                   equiv-bad own-checks-bad
 OWN_KEYS        := wire-rc=wire_rc_correlation stage-margins=stage_margins
 OWN_LOGS        := $(BUILD)/own_checks
 OWN_PENDING     ?= signoff/pending

@@ -12,6 +12,7 @@ REPAIR_SPEF     ?= $(REPAIR_BUILD)/eco/$(TOP).spef
 REPAIR_RUN      ?= make repair-classes at $(RUN_STATE)
 REPAIR_BAD      ?= tests/cases/repair_classes_stray.tcl
 REPAIR_HOLD_BAD ?= tests/cases/repair_classes_hold_uncounted.tcl
+REPAIR_SETUP_BAD ?= tests/cases/repair_classes_setup_uncounted.tcl
 REPAIR_STAGES   := floorplan place cts route final eco
 
 repair_env = FLOW_TECH=$(REPAIR_TECH) FLOW_SETUP=$(SETUP) FLOW_SDC=$(FUNC_SDC) FLOW_SCAN_SDC=$(SCAN_SDC)
@@ -32,7 +33,7 @@ repair_sessions = mkdir -p $(1) && \
 repair_report = python3 scripts/repair_classes.py --build $(REPAIR_BUILD) --dumps $(1) \
 	--out $(1)/repair_classes.txt --run '$(2)'
 
-.PHONY: repair-classes repair-classes-bad repair-classes-hold-bad repair-classes-inputs
+.PHONY: repair-classes repair-classes-bad repair-classes-hold-bad repair-classes-setup-bad repair-classes-inputs
 
 repair-classes-inputs:
 	@for file in $(REPAIR_TECH) $(REPAIR_SPEF) $(foreach stage,$(REPAIR_STAGES),$(REPAIR_BUILD)/$(stage)/$(TOP).odb \
@@ -69,3 +70,16 @@ repair-classes-hold-bad: repair-classes-inputs
 	grep -q '^FAIL  stage logs  *1 rows differ, first clock tree hold$$' $(REPAIR_OUT)/repair_classes/hold_bad/repair_classes.txt || \
 		{ echo "repair-classes-hold-bad: the report did not fail on the tree stage's hold count" >&2; exit 1; }
 	@echo "repair-classes-hold-bad: the report failed the uncounted hold cell, as it must"
+
+# The report must fail on a routing stage that holds a setup buffer which no
+# count in its log covers and which the near-miss pass cannot have put in.
+repair-classes-setup-bad: repair-classes-inputs
+	$(call repair_sessions,$(REPAIR_OUT)/repair_classes/setup_bad,$(REPAIR_SETUP_BAD),route)
+	if $(call repair_report,$(REPAIR_OUT)/repair_classes/setup_bad,make repair-classes-setup-bad) \
+		> $(REPAIR_OUT)/repair_classes/setup_bad/report.log; then \
+		echo "repair-classes-setup-bad: the report passed a setup cell that no log counts" >&2; exit 1; \
+	fi
+	grep -Eq '^  routing +setup +[0-9]+ +[0-9]+ +FAIL$$' $(REPAIR_OUT)/repair_classes/setup_bad/repair_classes.txt && \
+	grep -q '^FAIL  stage logs  *1 rows differ, first routing setup$$' $(REPAIR_OUT)/repair_classes/setup_bad/repair_classes.txt || \
+		{ echo "repair-classes-setup-bad: the report did not fail on the routing stage's setup count" >&2; exit 1; }
+	@echo "repair-classes-setup-bad: the report failed the uncounted setup cell, as it must"

@@ -255,6 +255,28 @@ def near_miss_cells(hold_names, steps, setup_numbers):
     return ours, ""
 
 
+def near_miss_setup_cells(setup_names, counted, hold_names, steps):
+    """Setup cells of one stage beyond the log's count that a near-miss pass
+    put in, or None and the reason that they cannot be given to it.
+
+    The pass runs after the counted setup repair and before the next counted
+    hold step, so its cells are the highest numbered setup cells, and every
+    one of them is numbered below the cells of the hold steps after it."""
+    passes = [index for index, step in enumerate(steps) if step[0] == "near miss"]
+    if len(passes) != 1:
+        return None, f"{len(passes)} near-miss passes without counts in the log"
+    cells = sorted(setup_names, key=cell_number)
+    extra = len(cells) - counted
+    if extra <= 0:
+        return None, "no setup cell left over for the near-miss pass"
+    ours = cells[len(cells) - extra:]
+    after = sum(step[1] for step in steps[passes[0] + 1:] if step[0] == "hold")
+    later_holds = sorted(hold_names, key=cell_number)[len(hold_names) - after:] if after else []
+    if later_holds and cell_number(ours[-1]) > cell_number(later_holds[0]):
+        return None, f"setup cell {ours[-1]} is numbered after {later_holds[0]}, a hold cell counted after the pass"
+    return ours, ""
+
+
 # ============================================================================
 # Kinds
 # ============================================================================
@@ -633,7 +655,8 @@ def main():
     report.line("  Setup repair's near-miss pass states its counts only in a verbose log. Where a log")
     report.line("  shows the pass without them, the hold cells beyond the counts are given to the pass")
     report.line("  if their numbers place them after the pass's own setup cells and directly before")
-    report.line("  the cells of the next counted hold step.")
+    report.line("  the cells of the next counted hold step, and the setup cells beyond the counts if")
+    report.line("  they are the stage's last setup cells and numbered before that step's cells.")
     report.line()
     log_rows, log_misses, uncounted, near_misses = [], [], [], []
     kinds = CHECKS + [kind for kind, pattern in OTHER_KINDS] + [SPARE_KIND[0], "no known kind"]
@@ -652,15 +675,25 @@ def main():
                 allowed = counts["buffers removed"] + counts["cones rebuilt"]
                 ok = short == 0 or 0 < short <= allowed
                 result = "PASS" if short == 0 else f"PASS, {short} gone" if ok else "FAIL"
+                if kind == "setup" and short < 0 and any(step[0] == "near miss" for step in steps):
+                    cells, reason = near_miss_setup_cells(added_names[stage]["setup"], counts[kind],
+                                                          added_names[stage]["hold"], steps)
+                    ok = cells is not None
+                    if ok:
+                        result = f"PASS, {len(cells)} near miss"
+                        line = next(step[1] for step in steps if step[0] == "near miss")
+                        near_misses.append((stage, cells, line, "setup"))
+                    else:
+                        near_misses.append((stage, [], reason, "setup"))
                 if kind == "hold" and short < 0 and any(step[0] == "near miss" for step in steps):
                     cells, reason = near_miss_cells(added_names[stage]["hold"], steps, setup_numbers)
                     ok = cells is not None
                     if ok:
                         result = f"PASS, {len(cells)} near miss"
                         line = next(step[1] for step in steps if step[0] == "near miss")
-                        near_misses.append((stage, cells, line))
+                        near_misses.append((stage, cells, line, "hold"))
                     else:
-                        near_misses.append((stage, [], reason))
+                        near_misses.append((stage, [], reason, "hold"))
                 log_rows.append([STAGE_TITLES[stage], kind, in_db, counts[kind], result])
             elif in_db:
                 ok = bool(evidence.get(kind))
@@ -678,12 +711,12 @@ def main():
         report.line("  Rows without a count rest on these lines, the first of each:")
         for stage, kind, text in uncounted:
             report.line(f"    {STAGE_TITLES[stage]}, {kind}: {text}")
-    for stage, cells, text in near_misses:
+    for stage, cells, text, kind in near_misses:
         if cells:
             masters = ", ".join(f"{name} ({stage_cells[stage][name]})" for name in cells)
-            report.line(f"    {STAGE_TITLES[stage]}, hold cells of the near-miss pass: {masters}, after: {text}")
+            report.line(f"    {STAGE_TITLES[stage]}, {kind} cells of the near-miss pass: {masters}, after: {text}")
         else:
-            report.line(f"    {STAGE_TITLES[stage]}, hold cells beyond the log's count, not the near-miss pass's: {text}")
+            report.line(f"    {STAGE_TITLES[stage]}, {kind} cells beyond the log's count, not the near-miss pass's: {text}")
     for stage in STAGES[1:]:
         counts, evidence, steps = logs[stage]
         for text in evidence.get("taken back", []):
