@@ -17,8 +17,12 @@ read_spef $::env(FLOW_SPEF)
 
 # Sign-off's extraction read hold 8.4 ps worse than the flow's on the scan
 # input of chain 3 (the release run's first attempt at 0698d02), so hold is
-# repaired here with that and a spread of 3.6 ps in hand.
-set eco_setup_margin  0
+# repaired here with that and a spread of 3.6 ps in hand. The round read
+# setup up to 0.4 ps better than sign-off, with a spread of 6.0 ps, on the
+# worst 200 endpoints of release run R57, so by the rule of the tree and
+# routing stages (worst optimism and two spreads, rounded up to 5 ps) setup
+# is repaired with 15 ps in hand.
+set eco_setup_margin 15
 set eco_hold_margin  12
 set eco_cell_padding  2
 
