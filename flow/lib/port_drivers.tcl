@@ -92,6 +92,10 @@ if {![info exists block(port_input_buffer)]} return
 set input_master [$port_db findMaster $block(port_input_buffer)]
 if {$input_master eq "NULL"} { error "port drivers: no cell $block(port_input_buffer)" }
 set input_buffers 0
+# A buffer at its pin would stand on the dead end of the rails between the
+# core edge and the first M9 strap of each supply, where a row of them drew
+# the grade's VDD drop to 0.98% (R57). Each starts past those straps instead.
+set input_rail_ends [lrange [rail_end_zones] end-1 end]
 foreach bterm [$port_block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getName] eq $block(clock_port)} continue
     set listed 0
@@ -116,7 +120,16 @@ foreach bterm [$port_block getBTerms] {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $inner
     set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-    $buffer setLocation [$pin_box xCenter] [$pin_box yCenter]
+    set buffer_x [$pin_box xCenter]
+    foreach zone $input_rail_ends {
+        lassign $zone zone_low zone_high y_low y_high side
+        if {$side eq "east" && $buffer_x < $zone_high} {
+            set buffer_x $zone_high
+        } elseif {$side eq "west" && $buffer_x > $zone_low - [$input_master getWidth]} {
+            set buffer_x [expr {$zone_low - [$input_master getWidth]}]
+        }
+    }
+    $buffer setLocation $buffer_x [$pin_box yCenter]
     $buffer setPlacementStatus PLACED
     $buffer setDoNotTouch 1
     incr input_buffers
