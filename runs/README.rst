@@ -30,7 +30,11 @@ MHz level's run from the same commit, and R42 and R43 are those of release
 2.0.1; R24, R25 and R28 also name review findings. R44 to R52 are the runs
 of releases 1.2.2 and 2.0.2, the status change in the metal layers: R51 and
 R52 are their release runs, from one commit, after R49 and R50 stopped in
-an own check, and R50's and R52's figures are the speed grade's. "partial" is a sign-off
+an own check, and R50's and R52's figures are the speed grade's. R53 to R61
+are the runs of releases 1.3 and 2.1, both levels laid out anew with the
+link reset mend and the macros' check derate: R60 and R61 are their release
+runs, after R56 and R57 failed own checks and R58 and R59 were stopped, and
+R53's and R55's second rows and R57, R59 and R61 are the speed grade's. "partial" is a sign-off
 run limited to some checks, as the record says.
 
 ===== ======== ============== ======== ===== ======== ======== ===== ========= ============
@@ -89,6 +93,17 @@ R49   8d49f69  release, PASS  +231     0     +2.2     0        0     77,243    R
 R50   8d49f69  release, PASS  +108     0     +8.0     0        0     80,197    R44-R52 record
 R51   9df5d90  release, PASS  +231     0     +2.2     0        0     77,243    R44-R52 record
 R52   9df5d90  release, PASS  +108     0     +8.0     0        0     80,197    R44-R52 record
+R53   5d6a2c6  sign-off, stop +215     0     +3.9     --       --    --        R53-R61 record
+R53   5d6a2c6  stop g1100     +106     0     +7.8     --       --    --        R53-R61 record
+R54   3081b4a  partial, FAIL  +226     0     +3.7     --       --    --        R53-R61 record
+R55   bd9b4b9  partial        +194     0     +2.9     --       --    78,549    R53-R61 record
+R55   bd9b4b9  partial g1100  +78      0     +6.0     --       --    80,947    R53-R61 record
+R56   346bee4  release, PASS  +194     0     +2.9     0        0     78,549    R53-R61 record
+R57   346bee4  release, PASS  +78      0     +6.0     0        0     80,947    R53-R61 record
+R58   1ec7269  stopped        +269     0     +4.9     --       --    --        R53-R61 record
+R59   1ec7269  partial g1100  +60      0     +3.7     --       --    --        R53-R61 record
+R60   27ab087  release, PASS  +249     0     +4.0     0        0     78,551    R53-R61 record
+R61   27ab087  release, PASS  +60      0     +3.7     0        0     80,548    R53-R61 record
 ===== ======== ============== ======== ===== ======== ======== ===== ========= ============
 
 R10 to R15 are the repair cuts of release 1.1, each one fix ahead of the

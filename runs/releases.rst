@@ -37,6 +37,12 @@ Release Level        Commit   Run        Verdict          Record
 --      g1100        8d49f69  R50        SIGNOFF PASS     R44 to R52 record, section 6
 1.2.2   boxfish_mte  9df5d90  R51        SIGNOFF PASS     R44 to R52 record, section 6
 2.0.2   g1100        9df5d90  R52        SIGNOFF PASS     R44 to R52 record, section 6
+--      boxfish_mte  346bee4  R56        SIGNOFF PASS     R53 to R61 record, section 5
+--      g1100        346bee4  R57        SIGNOFF PASS     R53 to R61 record, section 5
+--      boxfish_mte  1ec7269  R58        stopped          R53 to R61 record, section 6
+--      g1100        1ec7269  R59        stopped          R53 to R61 record, section 6
+1.3     boxfish_mte  27ab087  R60        SIGNOFF PASS     R53 to R61 record, section 7
+2.1     g1100        27ab087  R61        SIGNOFF PASS     R53 to R61 record, section 7
 ======= ============ ======== ========== ================ ================================
 
 Release 2.0 is the speed grade (level ``boxfish_mte_g1100``, g1100 in the
@@ -50,9 +56,18 @@ are the 800 MHz level's ``make signoff`` from 2.0's and 2.0.1's commits:
 SIGNOFF PASS with every figure equal to release 1.2.1's R27, so each commit
 builds both levels.
 
-Releases 1.2.2 and 2.0.2, at one commit, are the current releases of the
-two levels. They change one completion status through the metal layers
-alone, on release 1.2's base (with release 1.2.1's change in the same
+Releases 1.3 and 2.1, at one commit, are the current releases of the two
+levels. Both are laid out anew from the RTL of ``rtl/`` with the patches of
+``eco/``: they void every link transfer at edges 0 to *r* + 2 of a reset
+(Boxfish-MTE interface specification, section 9.1), derate the macros'
+setup and hold checks by 10%, and keep release 1.2.2's status order. Their
+first release runs, R56 and R57 at 346bee4, ended SIGNOFF PASS, but own
+checks failed (the repair-class report at both levels and the stage margins
+of the speed grade), so they are not the releases. R58 and R59, at 1ec7269,
+were stopped once the speed grade's static drop was found over its share.
+
+Releases 1.2.2 and 2.0.2, at one commit, were the releases before them.
+They change one completion status through the metal layers alone, on release 1.2's base (with release 1.2.1's change in the same
 change file) and on release 2.0.1's layout, with the RTL, bench and model
 patched from ``eco/``. A write-back with both a length error and an
 acknowledgement error completes with CTRL_ERROR in them and with
@@ -65,7 +80,7 @@ own script, so they are not the releases.
 ======================
 
 The commands below rebuild a release from a clean clone, with its commit
-from the table (9df5d90 for releases 1.2.2 and 2.0.2, 5b4c17d for release 2.0.1, 50977d5 for release 2.0, 2f8552e for release 1.2.1, 18ea4d5
+from the table (27ab087 for releases 1.3 and 2.1, 9df5d90 for releases 1.2.2 and 2.0.2, 5b4c17d for release 2.0.1, 50977d5 for release 2.0, 2f8552e for release 1.2.1, 18ea4d5
 for release 1.2, c90fd95 for release 1.1, f5cd651 for release 1.0). The
 locked sign-off limits must stand beside the checkout, as for every sign-off
 run.
@@ -75,6 +90,17 @@ run.
    git checkout 2f8552e
    make signoff SIGNOFF_FLAGS=--record
    make views
+
+Releases 1.3 and 2.1 are built from one commit, each level in its own
+build folder, from synthesis:
+
+.. code-block:: sh
+
+   git checkout 27ab087
+   make signoff SIGNOFF_FLAGS=--record
+   make views
+   make DESIGN=boxfish_mte_g1100 signoff SIGNOFF_FLAGS=--record
+   make DESIGN=boxfish_mte_g1100 views
 
 Releases 1.2.2 and 2.0.2 are built from one commit, each level in its own
 build folder, and each run rebuilds its base and checks it against
@@ -150,34 +176,36 @@ with. Release 1.0 was signed off with the limits alone, release 1.1 with
 the limits and the bench (its lock check held the bench's pending list
 too), and releases 1.2 and 1.2.1 with the limits alone (R27's lock check
 compared one file). The speed grade's limits were locked after release
-1.2.1, and the thirteen RTL files for releases 1.2.2 and 2.0.2, equal to
-the RTL of every release since 1.1. A dash marks a file that was not
-locked then.
+1.2.1, the thirteen RTL files for releases 1.2.2 and 2.0.2, equal to the
+RTL of every release since 1.1, and the limits of a derivative with two
+256x256 staging macros, which neither level reads, for releases 1.3 and
+2.1. A dash marks a file that was not locked then.
 
-=========================================== ============ ============ ============ ============ ============ ============
-File                                        1.0 (R09)    1.1 (R17)    1.2 (R26),   2.0 (R39),   1.2.2 (R51), today's lock
-                                                                      1.2.1 (R27)  2.0.1 (R42)  2.0.2 (R50)
-=========================================== ============ ============ ============ ============ ============ ============
-``signoff/boxfish_mte.limits.toml``         814cdae7c538 814cdae7c538 814cdae7c538 814cdae7c538 814cdae7c538 814cdae7c538
-``signoff/boxfish_mte_g1100.limits.toml``   --           --           --           4579271038ae 4579271038ae 4579271038ae
-``tb/boxfish_mte_tb.sv``                    --           a945d7d49289 --           9e312d9a992c 9e312d9a992c 9e312d9a992c
-``tb/mte_ref_model.sv``                     --           d0ed9dc86784 --           deb07bbfa2d4 deb07bbfa2d4 deb07bbfa2d4
-``tb/mte_tb_controller.sv``                 --           30b72fced14d --           30b72fced14d 30b72fced14d 30b72fced14d
-``tb/mte_tb_pkg.sv``                        --           1d0bd51979a9 --           1d0bd51979a9 1d0bd51979a9 1d0bd51979a9
-``rtl/boxfish_mte.sv``                      --           --           --           --           62066a9a3e7d 62066a9a3e7d
-``rtl/mte_clock_gate.sv``                   --           --           --           --           34180900cc94 34180900cc94
-``rtl/mte_conflict_table.sv``               --           --           --           --           c9252793e95c c9252793e95c
-``rtl/mte_desc_queues.sv``                  --           --           --           --           be92cf591cec be92cf591cec
-``rtl/mte_dwrr.sv``                         --           --           --           --           9cecff011afb 9cecff011afb
-``rtl/mte_egress.sv``                       --           --           --           --           e341da854193 e341da854193
-``rtl/mte_ingress.sv``                      --           --           --           --           ea846c2175ef ea846c2175ef
-``rtl/mte_lowest_set.sv``                   --           --           --           --           003273468e7d 003273468e7d
-``rtl/mte_reset_tree.sv``                   --           --           --           --           0529f80115d4 0529f80115d4
-``rtl/mte_sc_port.sv``                      --           --           --           --           36e265478d0e 36e265478d0e
-``rtl/mte_sram_128x64_1r1w.sv``             --           --           --           --           c16b081dd9ef c16b081dd9ef
-``rtl/mte_sram_256x64.sv``                  --           --           --           --           f938690ed17b f938690ed17b
-``rtl/mte_staging.sv``                      --           --           --           --           7a18a7151408 7a18a7151408
-=========================================== ============ ============ ============ ============ ============ ============
+=========================================== ============ ============ ============ ============ ============ ============ ============
+File                                        1.0 (R09)    1.1 (R17)    1.2 (R26),   2.0 (R39),   1.2.2 (R51), 1.3 (R60),    today's lock
+                                                                      1.2.1 (R27)  2.0.1 (R42)  2.0.2 (R50)  2.1 (R61)
+=========================================== ============ ============ ============ ============ ============ ============ ============
+``signoff/boxfish_mte.limits.toml``         814cdae7c538 814cdae7c538 814cdae7c538 814cdae7c538 814cdae7c538 814cdae7c538 814cdae7c538
+``signoff/boxfish_mte_g1100.limits.toml``   --           --           --           4579271038ae 4579271038ae 4579271038ae 4579271038ae
+``signoff/boxfish_mte_s256.limits.toml``    --           --           --           --           --           b3c5552d003e b3c5552d003e
+``tb/boxfish_mte_tb.sv``                    --           a945d7d49289 --           9e312d9a992c 9e312d9a992c 9e312d9a992c 9e312d9a992c
+``tb/mte_ref_model.sv``                     --           d0ed9dc86784 --           deb07bbfa2d4 deb07bbfa2d4 deb07bbfa2d4 deb07bbfa2d4
+``tb/mte_tb_controller.sv``                 --           30b72fced14d --           30b72fced14d 30b72fced14d 30b72fced14d 30b72fced14d
+``tb/mte_tb_pkg.sv``                        --           1d0bd51979a9 --           1d0bd51979a9 1d0bd51979a9 1d0bd51979a9 1d0bd51979a9
+``rtl/boxfish_mte.sv``                      --           --           --           --           62066a9a3e7d 62066a9a3e7d 62066a9a3e7d
+``rtl/mte_clock_gate.sv``                   --           --           --           --           34180900cc94 34180900cc94 34180900cc94
+``rtl/mte_conflict_table.sv``               --           --           --           --           c9252793e95c c9252793e95c c9252793e95c
+``rtl/mte_desc_queues.sv``                  --           --           --           --           be92cf591cec be92cf591cec be92cf591cec
+``rtl/mte_dwrr.sv``                         --           --           --           --           9cecff011afb 9cecff011afb 9cecff011afb
+``rtl/mte_egress.sv``                       --           --           --           --           e341da854193 e341da854193 e341da854193
+``rtl/mte_ingress.sv``                      --           --           --           --           ea846c2175ef ea846c2175ef ea846c2175ef
+``rtl/mte_lowest_set.sv``                   --           --           --           --           003273468e7d 003273468e7d 003273468e7d
+``rtl/mte_reset_tree.sv``                   --           --           --           --           0529f80115d4 0529f80115d4 0529f80115d4
+``rtl/mte_sc_port.sv``                      --           --           --           --           36e265478d0e 36e265478d0e 36e265478d0e
+``rtl/mte_sram_128x64_1r1w.sv``             --           --           --           --           c16b081dd9ef c16b081dd9ef c16b081dd9ef
+``rtl/mte_sram_256x64.sv``                  --           --           --           --           f938690ed17b f938690ed17b f938690ed17b
+``rtl/mte_staging.sv``                      --           --           --           --           7a18a7151408 7a18a7151408 7a18a7151408
+=========================================== ============ ============ ============ ============ ============ ============ ============
 
 Every file under the lock must stand in a checkout that is signed off, and
 a checkout of an older release lacks the files locked after it. An older

@@ -2,18 +2,18 @@ name,figure,value
 boxfish_mte,bench_cmd_latency_cycles,9
 boxfish_mte,bench_egress_permille,999
 boxfish_mte,bench_ingress_permille,1000
-boxfish_mte,cell_area_um2,14083.1
+boxfish_mte,cell_area_um2,14554.9
 boxfish_mte,core_area_um2,40733
 boxfish_mte,die_area_um2,41634.2
 boxfish_mte,excepted_endpoints,0
 boxfish_mte,exceptions,1
-boxfish_mte,hold_slack_ns,0.002258
+boxfish_mte,hold_slack_ns,0.004002
 boxfish_mte,period_ns,1.25
-boxfish_mte,power_mw,60.1129
-boxfish_mte,setup_slack_ns,0.266792
-boxfish_mte,synth_cells,66769
-boxfish_mte,timed_endpoints,134511
-boxfish_mte,wire_length_um,815268
+boxfish_mte,power_mw,62.0326
+boxfish_mte,setup_slack_ns,0.248649
+boxfish_mte,synth_cells,66723
+boxfish_mte,timed_endpoints,134533
+boxfish_mte,wire_length_um,835649
 boxfish_mte_eco,bench_cmd_latency_cycles,9
 boxfish_mte_eco,bench_egress_permille,999
 boxfish_mte_eco,bench_ingress_permille,1000
@@ -32,18 +32,18 @@ boxfish_mte_eco,wire_length_um,815545
 boxfish_mte_g1100,bench_cmd_latency_cycles,9
 boxfish_mte_g1100,bench_egress_permille,999
 boxfish_mte_g1100,bench_ingress_permille,1000
-boxfish_mte_g1100,cell_area_um2,14305.9
+boxfish_mte_g1100,cell_area_um2,14292
 boxfish_mte_g1100,core_area_um2,40733
 boxfish_mte_g1100,die_area_um2,41634.2
 boxfish_mte_g1100,excepted_endpoints,0
 boxfish_mte_g1100,exceptions,1
-boxfish_mte_g1100,hold_slack_ns,0.008389
+boxfish_mte_g1100,hold_slack_ns,0.003702
 boxfish_mte_g1100,period_ns,0.909
-boxfish_mte_g1100,power_mw,83.1779
-boxfish_mte_g1100,setup_slack_ns,0.117104
-boxfish_mte_g1100,synth_cells,67627
-boxfish_mte_g1100,timed_endpoints,134598
-boxfish_mte_g1100,wire_length_um,849994
+boxfish_mte_g1100,power_mw,82.6969
+boxfish_mte_g1100,setup_slack_ns,0.059643
+boxfish_mte_g1100,synth_cells,68140
+boxfish_mte_g1100,timed_endpoints,134593
+boxfish_mte_g1100,wire_length_um,847044
 boxfish_mte_g1100_eco,bench_cmd_latency_cycles,9
 boxfish_mte_g1100_eco,bench_egress_permille,999
 boxfish_mte_g1100_eco,bench_ingress_permille,1000
