@@ -229,3 +229,18 @@ named. The findings are listed below.
      - low
      - The change is written from the next-state functions of the changed registers in the patched RTL, and it is checked against a synthesis that keeps every register unmerged, as the flow's synthesis does (Boxfish-MTE design plan, section 5.6.2).
      - sign-off's equiv and rtl checks on both ECO layouts
+   * - R34
+     - A credit or a response beat that a subchannel port samples at edge *r* + 2 of a reset is counted, because its capture register has no reset and the counters and the read skid FIFO run from edge *r* + 3. The port then holds 9 command or 257 write-data credits, or sends a completion that nobody asked for.
+     - high
+     - Every transfer at edges 0 to *r* + 2 is void, and inputs count from edge *r* + 3 (Boxfish-MTE interface specification, section 9.1). Each port keeps a one-cycle copy of its port reset, and a capture is counted or pushed only where neither is high, so the inputs keep a plain register at the pin.
+     - the link reset test in every bench run list, ``make bench-link-reset-bad``, and the release runs of 1.3 and 2.1
+   * - R35
+     - A command credit sampled at edge 0 of a reset, while the engine holds all 8, is counted at edge 1 and fires the port's credit-count assertion at edge 2, although the transfer is void.
+     - medium
+     - Mended by the same change: the port reset is high at edge 1, so the capture of edge 0 is not counted.
+     - case 5 of the link reset test, which fails on the port's assertion without the mend
+   * - R36
+     - The SDC files derate the macros' delay arcs alone, so their setup and hold checks are timed at the typical value at SS and FF, and the block's worst hold path at FF, into a staging macro, rests on that value.
+     - medium
+     - Both checks are derated by 10% in the pessimistic direction in every SDC file of both levels, hold is repaired against the derated check, and every figure that rests on the macros' typical view is marked as an estimate.
+     - sign-off's slack check at FF in both modes in the release runs of 1.3 and 2.1, and the hold checks at the macros' pins in the run record of R53 to R61

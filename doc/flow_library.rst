@@ -247,7 +247,12 @@ scan chains before stitching. ``make layout-report`` counts them by kind
 and use, and checks the groups, the reach and the flops.
 
 A metal-only change on a signed-off base is made in the steps below. The
-change is Boxfish-MTE's release 1.2.1 on release 1.2's base.
+change is Boxfish-MTE's release 1.2.1 on release 1.2's base. The make
+includes and targets named in this section (``scripts/metal_eco.mk``,
+``scripts/change_slack.mk`` and the base identity targets) run at commit
+9df5d90, where Boxfish-MTE last signed off such a change. Main lays both
+levels out whole from the patched RTL, and the scripts, change files and
+configurations stay in the tree for the next change of this kind.
 
 1. Release the base: ``make signoff SIGNOFF_FLAGS=--record`` from a clean
    checkout, then ``make base-identity``, which writes the digests of the

@@ -187,7 +187,8 @@ request.
 Both macros have a typical-corner view only, so they are timed with a 10%
 derate, and figures that rest on them are estimates. Their views give
 218 ps from clock to read data (240 ps derated) and 50 ps of setup and hold
-on each input. Read data is registered before any logic. The kit's model of
+on each input (55 ps derated, at SS and FF alike, from releases 1.3 and 2.1
+on). Read data is registered before any logic. The kit's model of
 the register file has the wrong ports, so the project supplies a model.
 
 5 Sizes and margins
@@ -710,8 +711,8 @@ That layout was repaired against 1.25 ns and mapped to LVT alone. Laid out
 for the grade, the same RTL meets setup by sizing, threshold voltage,
 placement and buffering, so no family needs an RTL change. With the 800 MHz
 flow unchanged it met setup at SS by 77.7 ps with SLVT in 4.7% of the
-instances (R30), and as released by 117.1 ps with 11.1% (R42), against the
-limit of 32%. Placement, before any setup repair and with ideal clocks,
+instances (R30), and as released in 2.1 by 59.6 ps with 4.4% (R61), against
+the limit of 32%. Placement, before any setup repair and with ideal clocks,
 reads about -169 ps (R30), because the repair behind the clock tree is the
 first that sizes for setup (section 3.2).
 
@@ -814,15 +815,18 @@ are. The rail dead ends are closed to cells again once the tree stands and
 opened for the fill alone, because a repair buffer of the routing stage on
 the dead end west of the first column drew the VSS drop to 0.96% (R31).
 
-The drop of the grade as released is given below, from the release run R42
-at 83.2 mW. The worst nodes of both rails are port buffers at the die's
-edges, and no longer the macros.
+Input port buffers start past the first M9 strap of each supply at the core
+edge, as the tree buffers do, because a row of them at their pins drew the
+VDD drop to 0.98% (R57). The drop of the grade as released in 2.1 is given
+below, from the release run R61 at 82.7 mW, an estimate like every figure
+that rests on the macros' power. The worst nodes of both rails lie inside
+the core.
 
 ====== ======= =================
-Rail   Share   Drop (R42)
+Rail   Share   Drop (R61)
 ====== ======= =================
-VDD    0.88%   5.07 mV (0.72%)
-VSS    0.90%   5.32 mV (0.76%)
+VDD    0.88%   5.96 mV (0.852%)
+VSS    0.90%   5.73 mV (0.818%)
 ====== ======= =================
 
 10.5 Spare cells
@@ -856,6 +860,10 @@ against the grade's limits. The 957 cells are 1.0% of the 95,000 placed
 cells allowed, and at the 800 MHz groups' 0.001 mW a group in the workload
 run, scaled by the clock, they draw about 0.1 mW of the 87 mW and add
 about 0.01 mV to the drop, as at 800 MHz.
+
+The dense zones follow the placement of their units, and on release 2.1's
+placement they took 22 groups, for 82 groups or 902 cells, with every
+placed cell within 25.8 um of a group (R61).
 
 The kept slack of the release run R42 is given below against the 80 ps of
 the rule. Every placed cell lies within 25.9 um of a group.
@@ -902,9 +910,11 @@ spread of 3.6 ps in hand. A margin of 20 ps asked for 19,161 hold cells
 against 1,284 at 12 ps (R38), since 18,892 ends met hold by less than 20 ps
 there.
 
-The other margins are the 800 MHz level's: 5 ps of hold at the tree stage,
--0.1 ps of hold at the routing stage and no setup margin at the ECO stage.
-Every margin was covered in the release run R42 (Boxfish-MTE flow results,
+The other margins are the 800 MHz level's: 5 ps of hold at the tree stage
+and -0.1 ps of hold at the routing stage. The ECO stage keeps 15 ps of
+setup, by the rule of the tree and routing stages, since it read setup
+0.4 ps better than sign-off with a spread of 6.0 ps in release run R57.
+Every margin was covered in the release run R61 (Boxfish-MTE flow results,
 section 4.8).
 
 The ECO stage runs two repair rounds, the second on the routing and
