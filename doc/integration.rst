@@ -475,7 +475,7 @@ The items below are open on the released block.
   ``u_staging.g_bank[1].g_macro[3]``. On the speed grade such a path is the
   block's worst hold path (section 12.2).
 * Power. The workload run draws 62.0 mW (section 8.2, an estimate), 1.3 mW
-  above the 60.7 mW that the Boxfish-MTE design plan holds a respin of the
+  above the 60.7 mW that the Boxfish-MTE design plan, section 8, holds the
   800 MHz level to. Most of the excess is in the clock network, whose tree
   has 2,974 buffers (``make layout-report``, R60).
 * Unused descriptor words. The descriptor store has the 128 words that the
@@ -633,10 +633,11 @@ FF     343.1 ps     334.3 ps
 
 The workload run at 0.909 ns drew 82.7 mW, 54.7 mW of it in the macros,
 7.5 mW in the clock tree, 1.3 mW as leakage and 0.11 mW in the spare
-cells, against the grade's 87 mW (sign-off's power check in R61). The
-static drop is 5.96 mV (0.85%) on VDD and 5.73 mV (0.82%) on VSS (IR check
-in R61), against the block's shares of 0.88% and 0.90%, which the grade
-keeps so that the top level's share does not shrink. On VDD the worst node
+cells, against the grade's 87 mW (Boxfish-MTE design plan, section 8;
+sign-off's power check in R61). The static drop is 5.96 mV (0.85%) on
+VDD and 5.73 mV (0.82%) on VSS (IR check in R61), against the block's
+shares of 0.88% and 0.90%, which the grade keeps so that the top level's
+share does not shrink. On VDD the worst node
 is the output inverter of ``egr_tdata[215]`` just south of the second
 staging column, at (82.0, 41.9) um, and on VSS a cell just west of the
 first column, at (59.0, 104.8) um. M5 straps at a 2 um pitch and M6

@@ -607,9 +607,10 @@ below M8 is added only where the drop analysis shows the need.
 The static drop must stay within 2.5% of the supply on each rail, which is
 17.5 mV at the typical 0.7 V, with 2.0 mW for each staging macro and 1.2 mW
 for the descriptor store. The macros alone draw 17.2 mW (about 25 mA). The
-standard cells' part comes from the workload run on the final netlist, and
-the strap pitch is set from that figure. The top level's drop to the M9 pins
-adds to the block's drop.
+workload run may draw at most 60.7 mW at 800 MHz and at most 87 mW on the
+speed grade. The standard cells' part comes from the workload run on the
+final netlist, and the strap pitch is set from that figure. The top level's
+drop to the M9 pins adds to the block's drop.
 
 Beside a macro the M1 and M2 rails end at its halo, and the stretch from
 the rail end to the nearer M9 strap is fed from one side only. Cells on

@@ -41,7 +41,7 @@ The table gives each target of the specification with the release run that measu
 | Header to command | at most 12 cycles | 9 | 9 |
 | Port skew at port registers | 62.5 ps; 45 ps | 15.9 ps at SS, 18.4 ps at FF | 41.9 ps at SS, 40.1 ps at FF |
 | Static IR drop per rail | at most 2.5%, and the level's shares of 0.88% VDD and 0.90% VSS | 0.823% VDD, 0.898% VSS (est.) | 0.852% VDD, 0.818% VSS (est.) |
-| Power in the workload run | at most 60.7 mW; 87 mW | 62.03 mW, 40.0 mW of it in the macros (est.); misses 60.7 mW, see open items | 82.70 mW, 54.7 mW of it in the macros (est.) |
+| Power in the workload run | at most 60.7 mW; 87 mW (design plan, section 8) | 62.03 mW, 40.0 mW of it in the macros (est.); misses 60.7 mW, see open items | 82.70 mW, 54.7 mW of it in the macros (est.) |
 | DRC and router markers | none beyond a stock block's | 0 and 0 | 0 and 0 |
 | Coverage | 90% of lines and branches | 100% and 98.9% | 100% and 98.9% |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
@@ -62,7 +62,7 @@ The own checks that measured the rows below the bench rows are `make layout-repo
 
 ## Open items
 
-* Power of release 1.3 in the workload run: 62.03 mW (R60, estimate) against the 60.7 mW that the design plan holds a respin of the 800 MHz level to. The clock network draws 1.75 mW more than in release 1.2.1, because the tree builder made 2,974 buffers where release 1.2's base had 2,064: its leaves aim at the libraries' slew of 33.1 ps wherever rows leave room, and the new placement leaves more room. Three trials (leaf slew aimed at 40 ps and at 50 ps, larger tree cells only) gave 2,787, 2,621 and 3,179 buffers, at best some 0.6 mW of the 1.35 mW needed, and the tree is left as built (run record of R53 to R61, section 6). The row `release_1_3_power` stands in `signoff/pending`.
+* Power of release 1.3 in the workload run: 62.03 mW (R60, estimate) against the 60.7 mW that the design plan, section 8, holds the 800 MHz level to. The clock network draws 1.75 mW more than in release 1.2.1, because the tree builder made 2,974 buffers where release 1.2's base had 2,064: its leaves aim at the libraries' slew of 33.1 ps wherever rows leave room, and the new placement leaves more room. Three trials (leaf slew aimed at 40 ps and at 50 ps, larger tree cells only) gave 2,787, 2,621 and 3,179 buffers, at best some 0.6 mW of the 1.35 mW needed, and the tree is left as built (run record of R53 to R61, section 6). The row `release_1_3_power` stands in `signoff/pending`.
 * Wire RC correlation, delay target. The layer values used before routing are fitted to sign-off's OpenRCX extraction of this block's routed wires, and they meet the capacitance target. The delay target is missed: 87.35% of loads within 10% on R60's routes and 87.47% on R61's, and 88.75% at best on R06's, against 90%. Three attempts have been made: fitted resistances in the estimate (33.9%), the extraction rules in the estimator (35.2%), and layer values judged on the routed wires (88.75%). Each net's capacitance follows its neighbours, which no per-layer value follows (Boxfish-MTE flow results, sections 3.5 and 3.6). The row stands in `signoff/pending`.
 * Mutant 13 (review finding M1) survives the bench. It changes no port: the fields of a free conflict-table entry are written again before they are read, which the bench's entry context assertion holds over every run.
 * Stage-margin check at 800 MHz, re-timing item (R60): the routing stage's database re-timed in a fresh session reads 2.7 ps below the stage's own report, against the 1.5 ps that earlier runs set (0.2 to 1.2 ps in R07, R08 and R16). Every margin was covered against the final extraction and against sign-off. The cause of the larger step was not found in this release.
