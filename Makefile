@@ -159,10 +159,12 @@ $(CLOCKED): $(BUILD)/cts/inputs.sha
 route: $(ROUTED)
 
 $(BUILD)/route/inputs.sha: $(CLOCKED) FORCE
-	$(call stamp,$(CLOCKED) $(SCENE_INPUTS) flow/lib/route.tcl,$(LAYOUT_VERSION) $(THREADS))
+	$(call stamp,$(CLOCKED) $(SCENE_INPUTS) flow/lib/route.tcl flow/lib/route_reports.tcl,$(LAYOUT_VERSION) $(THREADS))
 
+# The stage's reports time the saved database in a session of their own.
 $(ROUTED): $(BUILD)/route/inputs.sha
 	$(call layout_env,$(CLOCKED)) $(call layout_run,flow/lib/route.tcl,$(@D)/route.log)
+	$(call layout_env,$@) $(call layout_run,flow/lib/route_reports.tcl,$(@D)/route_reports.log)
 
 .PHONY: final eco
 final: $(BUILD)/final/$(TOP).gds

@@ -330,8 +330,15 @@ timed in both modes at both corners with propagated clocks and the placement
 estimate, and the routing database likewise with the global-route estimate.
 The final and ECO databases are timed with their extracted SPEF. Each
 session's worst setup slack of func mode at the slow corner must equal the
-figure in the stage's own summary report to within 0.1 ps, or the check
-fails. All five matched.
+figure in the stage's own summary report to within 0.1 ps, the report's
+rounding, or the check fails.
+
+Each stage's report times the database that the stage saved. The routing
+stage writes its reports in a session of its own on the saved database,
+because the database keeps the global routes only as guides: the session
+that routed estimates its wires from the routes it still holds, and on
+R60's routing database that estimate read the worst endpoint 2.7 ps better
+than the estimate from the saved guides, which every later session reads.
 
 The endpoints are the 200 with the least setup slack in func mode at the
 slow corner after final extraction (254.6 to 279.1 ps). For each endpoint and
@@ -465,8 +472,8 @@ ECO                 sign-off  -14.2      -27.3      0        covered
 =================== ========= ========== ========== ======== =========
 
 The re-timed worst slack of the routing stage differed from its own report
-by 0.2 ps in these builds and by 0.5 ps in R07. The check allows 0.5 ps,
-where it allowed 0.1 ps before.
+by 0.2 ps in these builds and by 0.5 ps in R07, and the check then allowed
+0.5 ps.
 
 4.5 Hold margins
 ----------------
@@ -480,7 +487,7 @@ because its clocks are ideal and placement repairs no hold. One more session
 times the ECO database on sign-off's fast-corner SPEF, named by
 ``MARGIN_HOLD_SPEF``. Each session's worst hold slack must equal the lesser
 of the two fast-corner hold figures in the stage's own summary report to
-within 0.5 ps, or the check fails.
+within 0.1 ps, or the check fails.
 
 Two sets of 200 endpoints are compared. The first holds the endpoints with
 the least hold slack of the final database on its extraction, and the
@@ -546,7 +553,7 @@ placement, whose cause was not measured apart. By the rule
 of section 4.4 (the worst optimism and two spreads, rounded up to 5 ps) the
 margins become 90 ps for the tree stage and 40 ps for the routing stage.
 The routing stage's re-timed worst slack differed from its own report by
-1.2 ps in R16, so the check now allows 1.5 ps.
+1.2 ps in R16, and the check then allowed 1.5 ps.
 
 R16 measured hold as below, in ps, at the fast corner in both modes. The
 ECO stage's margin of 8 ps covers its 4.9 ps of optimism against sign-off's
@@ -625,8 +632,8 @@ in R17 at 90 ps.
 
 The release run R26 of release 1.2 (commit 18ea4d5) measured the stages
 with these margins as below, in ps. Every margin held, and the routing
-stage's re-timed worst slack was within the check's 1.5 ps of its report.
-The tree stage's spread
+stage's re-timed worst slack was within the 1.5 ps that the check then
+allowed. The tree stage's spread
 over these endpoints was 14.1 ps against the final extraction, so the rule
 applied to R26 alone would ask 65 ps; the margin is judged by its cover,
 which holds with 26.9 ps to spare, and each setting gives another layout

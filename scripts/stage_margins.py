@@ -272,11 +272,11 @@ def main():
             lines.append(f"{name:<24} {retimed:>9.1f} {report if report is not None else 'none':>9}")
             if report is None:
                 failures.append(f"no report of {name} to check its re-timing against")
-            # The routing stage reports its slack from the session that routed,
-            # and the saved database, timed in a fresh session, has come 0.2 to
-            # 1.2 ps away from it (R08, R07, R16). A larger step means a session
-            # set up differently.
-            elif abs(retimed - report) > 1.5:
+            # Each stage's report times the database that the stage saved, so
+            # a fresh session must give the same slack, to the report's 0.1 ps
+            # rounding. A larger step means a session set up differently, or a
+            # report of something that the database does not keep.
+            elif abs(retimed - report) > 0.1:
                 failures.append(f"{name} re-timed to {retimed:.1f} ps, its report says {report:.1f} ps")
 
     if setup_given:

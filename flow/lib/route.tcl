@@ -97,27 +97,15 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
     -output_drc [file join $report_dir drc.rpt] -verbose 1
 
 # ============================================================================
-# Reports
+# Saving
 # ============================================================================
 
-estimate_parasitics -global_routing
-
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 \
-    > [file join $report_dir setup_paths.txt]
-report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 \
-    > [file join $report_dir hold_paths.txt]
-report_check_types -max_slew -max_capacitance -max_fanout -violators \
-    > [file join $report_dir electrical.txt]
-report_clock_skew -digits 1          > [file join $report_dir skew.txt]
-report_clock_latency -digits 1       > [file join $report_dir latency.txt]
-report_cell_usage -verbose           > [file join $report_dir cells.txt]
-
-set channel [open [file join $report_dir summary.txt] w]
-scene_slacks $channel
-puts $channel [format "%-28s %12.1f" "setup TNS (ps)" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-puts $channel [format "%-28s %12.1f" "hold TNS (ps)" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
-puts $channel [format "%-28s %12.4f" "SLVT share" [slvt_share]]
-puts $channel [format "%-28s %12d" "antenna violations" $antenna_faults]
+# The reports are written by route_reports.tcl, in a session of its own on
+# the saved database. Timed here, the session's global routes would be read,
+# and the database keeps them only as guides (Boxfish-MTE flow results,
+# section 4.1).
+set channel [open [file join $report_dir antenna_count.txt] w]
+puts $channel $antenna_faults
 close $channel
 report_design_area
 
