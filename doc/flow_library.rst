@@ -156,9 +156,10 @@ own table once ``make wire-rc`` has run on its first signed-off layout.
      - repairs true misses only; measured, not judged (section 4.6)
    * - ``eco_hold_margin``
      - ``flow/boxfish_mte/eco.tcl``
-     - 8 ps
-     - judged: covers the ECO stage's 4.9 ps of hold optimism against
-       sign-off's fast-corner extraction in R16 (section 4.6)
+     - 15 ps
+     - judged: the ECO stage's 8.6 ps of hold optimism against sign-off's
+       fast-corner extraction and two spreads of 1.2 ps in R62, rounded up
+       to 5 ps (section 4.5)
    * - ``clock_wire_layer``
      - ``flow/boxfish_mte/clock.tcl``
      - M5

@@ -505,7 +505,7 @@ Stage               Hold (ps)  Setting                 Hold figures
 Placement           none       --                      not measured
 Clock tree          5          ``cts_hold_margin``     measured
 Routing             -0.1       ``route_hold_margin``   measured
-ECO                 8          ``eco_hold_margin``     judged against sign-off
+ECO                 15         ``eco_hold_margin``     judged against sign-off
 =================== ========== ======================= ========================
 
 One item is judged. The ECO database on the flow's own extraction is
@@ -516,6 +516,14 @@ the extraction alone. Without sign-off's SPEF the ECO stage's margin is not
 judged, and the check fails. The figures of the clock tree and routing
 stages are listed but not judged, because every later stage repairs hold
 again.
+
+At 800 MHz the ECO stage's hold margin is 15 ps. On R62's layout, with
+the tree of the Boxfish-MTE design plan, section 3.2, the stage at its
+earlier 8 ps read hold up to 8.6 ps better than sign-off's fast-corner
+extraction, with a spread of 1.2 ps, and sign-off's hold at FF missed by
+0.35 ps at ``u_egress.skid_data[228]``, whose launch and capture registers
+hang on two gated branches of the tree 48 ps apart. By the rule of
+section 4.4, 8.6 + 2 x 1.2 ps rounds up to 15 ps.
 
 Sign-off's own hold slacks at FF in both modes, named by
 ``MARGIN_HOLD_SIGNOFF``, are set beside the session on its SPEF as a further

@@ -133,6 +133,18 @@ within the register skew and save hold cells on their inputs. Port registers
 sit beside their pins and are clocked near the mean arrival, because the port
 budgets count from it (section 6.2).
 
+At 800 MHz the tree is built to a skew bound of 30 ps, and its leaves aim
+at 40 ps of slew at the registers at SS; sign-off holds that slew to 60 ps.
+The tree builder keeps back some 46 ps of its bound for what cells,
+legalizing and routing add later. Held to 25 ps, it balanced R60's tree
+with 2,974 buffers, 534 of them above the leaves, and the clock network
+drew 7.45 mW of the workload run's 62.03 mW, over the 60.7 mW of section 8.
+On the same placement, bounds of 30 to 55 ps gave one tree of 2,245
+buffers and 28.2 ps of skew, and leaves aimed at 40 ps brought it to 1,808
+buffers (run record of R62 and R63, section 2). The speed grade keeps a
+bound of 25 ps and leaves at the libraries' pace, because its port skew
+reads 41.9 ps of its 45 ps (section 10).
+
 3.3 Reset
 ---------
 

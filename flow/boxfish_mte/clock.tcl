@@ -6,7 +6,7 @@
 set clock_port        clk
 set tree_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set tree_root_buffer  BUFx16f_ASAP7_75t_L
-set tree_max_skew     25
+set tree_max_skew     $block(tree_max_skew)
 set clock_wire_layer  M5
 set register_cells    SDFH*
 set macro_levels_up   2
@@ -57,8 +57,14 @@ foreach iterm $macro_pins {
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
+# A level may set the slew that the leaves aim at; otherwise the builder
+# takes the libraries' pace.
+set tree_options {}
+if {[info exists block(tree_leaf_slew)]} {
+    lappend tree_options -max_slew $block(tree_leaf_slew)
+}
 clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers \
-    -max_skew $tree_max_skew -apply_ndr none
+    -max_skew $tree_max_skew -apply_ndr none {*}$tree_options
 
 # ============================================================================
 # Macros on the register tree

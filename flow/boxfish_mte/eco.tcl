@@ -15,11 +15,18 @@ set_dont_use $tech(dont_use)
 # The round is timed on the extracted wires of the layout that it starts from.
 read_spef $::env(FLOW_SPEF)
 
-# Sign-off's extraction read input hold up to 6 ps worse than the flow's on
-# the routed block, so hold is repaired here with that much in hand.
+# Sign-off's extraction read hold up to 8.6 ps worse than the flow's, with a
+# spread of 1.2 ps, on the worst 200 hold endpoints of R62's layout, so by
+# the rule of the tree and routing stages (worst optimism and two spreads,
+# rounded up to 5 ps) hold is repaired here with 15 ps in hand.
 set eco_setup_margin  0
-set eco_hold_margin   8
+set eco_hold_margin   15
 set eco_cell_padding  2
+
+# The round's cells are placed on estimated wires. A hold cell of the round
+# drove its net at 322.7 ps against the 320 ps limit once routed (R62), so a
+# tenth of each slew limit is kept in hand.
+set eco_slew_margin  10
 
 set channel [open [file join $report_dir slack_before.txt] w]
 scene_slacks $channel
@@ -71,8 +78,12 @@ foreach name $marked_nets {
 }
 puts "eco: [llength $marked_cells] cells padded and [llength $marked_nets] nets routed again for router markers"
 
-repair_design
+repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+# A hold cell that drives a long net is buffered or sized, and the hold that
+# this costs is repaired again.
+repair_design -slew_margin $eco_slew_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 global_route -end_incremental
@@ -115,6 +126,8 @@ report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -di
 report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 \
     > [file join $report_dir hold_paths.txt]
 report_cell_usage -verbose > [file join $report_dir cells.txt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > [file join $report_dir electrical.txt]
 
 set channel [open [file join $report_dir summary.txt] w]
 scene_slacks $channel

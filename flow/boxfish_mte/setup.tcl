@@ -85,6 +85,18 @@ set block(port_input_buffer) BUFx2_ASAP7_75t_L
 set block(port_input_ports)  {egr_tready}
 
 # ============================================================================
+# Clock tree
+# ============================================================================
+
+# Bound on the tree's skew, in ps, and the slew at the registers that its
+# leaves aim at, in ps at SS. The builder keeps back some 46 ps of the bound
+# for what cells, legalizing and routing add; held to 25 ps it balanced the
+# tree with 2,974 buffers, against 1,808 with these settings on the same
+# placement (Boxfish-MTE design plan, section 3.2).
+set block(tree_max_skew)     30
+set block(tree_leaf_slew)    40
+
+# ============================================================================
 # Power grid
 # ============================================================================
 

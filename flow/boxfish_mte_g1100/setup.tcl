@@ -39,6 +39,15 @@ set block(port_input_buffer) BUFx2_ASAP7_75t_L
 set block(port_input_ports)  {*}
 
 # ============================================================================
+# Clock tree
+# ============================================================================
+
+# The grade keeps the tree of release 2.1: a 25 ps bound and leaves at the
+# libraries' pace, since its port skew reads 41.9 ps of its 45 ps (R61).
+set block(tree_max_skew)     25
+unset -nocomplain block(tree_leaf_slew)
+
+# ============================================================================
 # Power grid
 # ============================================================================
 
