@@ -32,10 +32,14 @@ of releases 1.2.2 and 2.0.2, the status change in the metal layers: R51 and
 R52 are their release runs, from one commit, after R49 and R50 stopped in
 an own check, and R50's and R52's figures are the speed grade's. R53 to R61
 are the runs of releases 1.3 and 2.1, both levels laid out anew with the
-link reset mend and the macros' check derate: R60 and R61 are their release
-runs, after R56 and R57 failed own checks and R58 and R59 were stopped, and
-R53's and R55's second rows and R57, R59 and R61 are the speed grade's. "partial" is a sign-off
-run limited to some checks, as the record says.
+link reset mend and the macros' check derate: R61 is release 2.1's release
+run, after R56 and R57 failed own checks and R58 and R59 were stopped, and
+R53's and R55's second rows and R57, R59 and R61 are the speed grade's.
+R62 and R63 are the runs of release 1.3 laid out again at 800 MHz, with
+the clock tree, ECO round and routing reports changed: R63 is its release
+run, and R60 is not a release, since an own check failed and its power
+missed the design plan's. "partial" is a sign-off run limited to some
+checks, as the record says.
 
 ===== ======== ============== ======== ===== ======== ======== ===== ========= ============
 Run   Commit   Stage          WNS (ps) TNS   Hold(ps) Overflow DRC   Cells     Record
@@ -104,6 +108,8 @@ R58   1ec7269  stopped        +269     0     +4.9     --       --    --        R
 R59   1ec7269  partial g1100  +60      0     +3.7     --       --    --        R53-R61 record
 R60   27ab087  release, PASS  +249     0     +4.0     0        0     78,551    R53-R61 record
 R61   27ab087  release, PASS  +60      0     +3.7     0        0     80,548    R53-R61 record
+R62   d482489  partial        +203     0     +8.3     --       --    80,353    R62-R63 record
+R63   bb0c86b  release, PASS  +203     0     +8.3     0        0     80,353    R62-R63 record
 ===== ======== ============== ======== ===== ======== ======== ===== ========= ============
 
 R10 to R15 are the repair cuts of release 1.1, each one fix ahead of the

@@ -41,8 +41,9 @@ Release Level        Commit   Run        Verdict          Record
 --      g1100        346bee4  R57        SIGNOFF PASS     R53 to R61 record, section 5
 --      boxfish_mte  1ec7269  R58        stopped          R53 to R61 record, section 6
 --      g1100        1ec7269  R59        stopped          R53 to R61 record, section 6
-1.3     boxfish_mte  27ab087  R60        SIGNOFF PASS     R53 to R61 record, section 7
+--      boxfish_mte  27ab087  R60        SIGNOFF PASS     R53 to R61 record, section 7
 2.1     g1100        27ab087  R61        SIGNOFF PASS     R53 to R61 record, section 7
+1.3     boxfish_mte  bb0c86b  R63        SIGNOFF PASS     R62 and R63 record, section 5
 ======= ============ ======== ========== ================ ================================
 
 Release 2.0 is the speed grade (level ``boxfish_mte_g1100``, g1100 in the
@@ -56,15 +57,21 @@ are the 800 MHz level's ``make signoff`` from 2.0's and 2.0.1's commits:
 SIGNOFF PASS with every figure equal to release 1.2.1's R27, so each commit
 builds both levels.
 
-Releases 1.3 and 2.1, at one commit, are the current releases of the two
-levels. Both are laid out anew from the RTL of ``rtl/`` with the patches of
-``eco/``: they void every link transfer at edges 0 to *r* + 2 of a reset
-(Boxfish-MTE interface specification, section 9.1), derate the macros'
-setup and hold checks by 10%, and keep release 1.2.2's status order. Their
-first release runs, R56 and R57 at 346bee4, ended SIGNOFF PASS, but own
-checks failed (the repair-class report at both levels and the stage margins
-of the speed grade), so they are not the releases. R58 and R59, at 1ec7269,
-were stopped once the speed grade's static drop was found over its share.
+Releases 1.3 (bb0c86b) and 2.1 (27ab087) are the current releases of the
+two levels. Both are laid out anew from the RTL of ``rtl/`` with the
+patches of ``eco/``: they void every link transfer at edges 0 to *r* + 2
+of a reset (Boxfish-MTE interface specification, section 9.1), derate the
+macros' setup and hold checks by 10%, and keep release 1.2.2's status
+order. Their first release runs, R56 and R57 at 346bee4, ended SIGNOFF
+PASS, but own checks failed (the repair-class report at both levels and the
+stage margins of the speed grade), so they are not the releases. R58 and
+R59, at 1ec7269, were stopped once the speed grade's static drop was found
+over its share. R60, at 27ab087, ended SIGNOFF PASS, but the stage-margin
+check failed its re-timing item and the workload run drew 62.03 mW against
+the design plan's 60.7 mW, so it is not the release. Release 1.3 at
+bb0c86b changes the 800 MHz level's clock tree, ECO round and routing
+reports; with those changes the speed grade's layout equals 2.1's by
+digest at every stage (R62).
 
 Releases 1.2.2 and 2.0.2, at one commit, were the releases before them.
 They change one completion status through the metal layers alone, on release 1.2's base (with release 1.2.1's change in the same
@@ -80,7 +87,7 @@ own script, so they are not the releases.
 ======================
 
 The commands below rebuild a release from a clean clone, with its commit
-from the table (27ab087 for releases 1.3 and 2.1, 9df5d90 for releases 1.2.2 and 2.0.2, 5b4c17d for release 2.0.1, 50977d5 for release 2.0, 2f8552e for release 1.2.1, 18ea4d5
+from the table (bb0c86b for release 1.3, 27ab087 for release 2.1, 9df5d90 for releases 1.2.2 and 2.0.2, 5b4c17d for release 2.0.1, 50977d5 for release 2.0, 2f8552e for release 1.2.1, 18ea4d5
 for release 1.2, c90fd95 for release 1.1, f5cd651 for release 1.0). The
 locked sign-off limits must stand beside the checkout, as for every sign-off
 run.
@@ -91,14 +98,15 @@ run.
    make signoff SIGNOFF_FLAGS=--record
    make views
 
-Releases 1.3 and 2.1 are built from one commit, each level in its own
-build folder, from synthesis:
+Releases 1.3 and 2.1 are each built from synthesis, in the level's own
+build folder:
 
 .. code-block:: sh
 
-   git checkout 27ab087
+   git checkout bb0c86b
    make signoff SIGNOFF_FLAGS=--record
    make views
+   git checkout 27ab087
    make DESIGN=boxfish_mte_g1100 signoff SIGNOFF_FLAGS=--record
    make DESIGN=boxfish_mte_g1100 views
 
@@ -182,7 +190,7 @@ RTL of every release since 1.1, and the limits of a derivative with two
 2.1. A dash marks a file that was not locked then.
 
 =========================================== ============ ============ ============ ============ ============ ============ ============
-File                                        1.0 (R09)    1.1 (R17)    1.2 (R26),   2.0 (R39),   1.2.2 (R51), 1.3 (R60),    today's lock
+File                                        1.0 (R09)    1.1 (R17)    1.2 (R26),   2.0 (R39),   1.2.2 (R51), 1.3 (R63),    today's lock
                                                                       1.2.1 (R27)  2.0.1 (R42)  2.0.2 (R50)  2.1 (R61)
 =========================================== ============ ============ ============ ============ ============ ============ ============
 ``signoff/boxfish_mte.limits.toml``         814cdae7c538 814cdae7c538 814cdae7c538 814cdae7c538 814cdae7c538 814cdae7c538 814cdae7c538

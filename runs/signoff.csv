@@ -2,18 +2,18 @@ name,figure,value
 boxfish_mte,bench_cmd_latency_cycles,9
 boxfish_mte,bench_egress_permille,999
 boxfish_mte,bench_ingress_permille,1000
-boxfish_mte,cell_area_um2,14554.9
+boxfish_mte,cell_area_um2,14257.8
 boxfish_mte,core_area_um2,40733
 boxfish_mte,die_area_um2,41634.2
 boxfish_mte,excepted_endpoints,0
 boxfish_mte,exceptions,1
-boxfish_mte,hold_slack_ns,0.004002
+boxfish_mte,hold_slack_ns,0.008268
 boxfish_mte,period_ns,1.25
-boxfish_mte,power_mw,62.0326
-boxfish_mte,setup_slack_ns,0.248649
+boxfish_mte,power_mw,59.7972
+boxfish_mte,setup_slack_ns,0.203449
 boxfish_mte,synth_cells,66723
 boxfish_mte,timed_endpoints,134533
-boxfish_mte,wire_length_um,835649
+boxfish_mte,wire_length_um,834360
 boxfish_mte_eco,bench_cmd_latency_cycles,9
 boxfish_mte_eco,bench_egress_permille,999
 boxfish_mte_eco,bench_ingress_permille,1000
