@@ -739,26 +739,27 @@ The larger routing margin raised the SLVT share from 7.9% to 11.1% and the
 power from 83.1 to 83.2 mW. On R42's routed wires 88.31% of loads had
 their wire delay within 10% of OpenRCX.
 
-Releases 1.3 and 2.1 lay both levels out anew (release runs R60 and R61,
-commit 27ab087). The grade's ECO stage read setup 0.4 ps better than
-sign-off in R57 against a margin of 0 ps, so it keeps 15 ps by the rule of
-section 4.4. The margins measured in the release runs are given below.
+Releases 1.3 and 2.1 lay both levels out anew (release runs R63 at
+bb0c86b and R61 at 27ab087). The grade's ECO stage read setup 0.4 ps better
+than sign-off in R57 against a margin of 0 ps, so it keeps 15 ps by the
+rule of section 4.4, and the 800 MHz level's ECO stage keeps 15 ps of hold
+by that rule (section 4.5). The margins measured in the release runs are
+given below.
 
 =================== ========= ========= ============== ==============
-Stage               Check     Against   1.3 (R60)      2.1 (R61)
+Stage               Check     Against   1.3 (R63)      2.1 (R61)
 =================== ========= ========= ============== ==============
-Clock tree          setup     sign-off  +35.8 (60)     +52.8 (95)
-Routing             setup     sign-off  +3.9 (40)      +48.1 (80)
-ECO                 setup     sign-off  -5.8 (0)       -3.4 (15)
-ECO                 hold      sign-off  +5.6 (8)       +8.6 (12)
+Clock tree          setup     sign-off  +35.0 (60)     +52.8 (95)
+Routing             setup     sign-off  -6.7 (40)      +48.1 (80)
+ECO                 setup     sign-off  -3.8 (0)       -3.4 (15)
+ECO                 hold      sign-off  +10.1 (15)     +8.6 (12)
 =================== ========= ========= ============== ==============
 
 Each figure is the stage's worst optimism in ps, with its margin in
-brackets, and every margin was covered. At 800 MHz the routing stage's
-database re-timed in a fresh session 2.7 ps below the stage's own report
-(220.1 against 222.8 ps), beyond the 1.5 ps that the check allows, so that
-item failed; its cause was not found. On the routed wires 87.35% (R60) and
-87.47% (R61) of loads had their wire delay within 10% of OpenRCX.
+brackets, and every margin was covered. Every stage of R63 re-timed to its
+report, the routing stage to 188.9 ps of 188.9 ps. On the routed wires
+87.43% (R63) and 87.47% (R61) of loads had their wire delay within 10% of
+OpenRCX.
 
 5 Runs
 ======

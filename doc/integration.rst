@@ -17,9 +17,9 @@ once for each DDR5-6400 channel. It is one flat ASAP7 block of
 The protocols of its ports are given in the Boxfish-MTE interface
 specification.
 
-This document describes release 1.3 of the block and release 2.1 of its
-1.1 GHz speed grade (section 12), both built from commit 27ab087. The
-figures of the 800 MHz level were measured in its release run R60, and
+This document describes release 1.3 of the block (commit bb0c86b) and
+release 2.1 of its 1.1 GHz speed grade (commit 27ab087, section 12). The
+figures of the 800 MHz level were measured in its release run R63, and
 those of the speed grade in R61. Each release run is ``make signoff
 SIGNOFF_FLAGS=--record`` from a clean checkout of the commit followed by
 ``make views``, and each figure names the check or make target of its run
@@ -108,18 +108,18 @@ clock ``core_clk`` has a period of 1.25 ns, and the scan shift clock
 and the transport block run on the same clock, and no port crosses a domain.
 
 The insertion delay from ``clk`` to the registers is given below, as
-measured by sign-off's clocks check in R60.
+measured by sign-off's clocks check in R63.
 
 ====== =============== ========================= ===========================
 Corner Conditions      Mean register arrival     Port-register skew
 ====== =============== ========================= ===========================
-SS     0.63 V, 100 C   331.8 ps                  15.9 ps
-TT     0.70 V, 25 C    247.1 ps                  17.8 ps
-FF     0.77 V, 0 C     198.5 ps                  18.4 ps
+SS     0.63 V, 100 C   300.2 ps                  47.2 ps
+TT     0.70 V, 25 C    225.8 ps                  29.1 ps
+FF     0.77 V, 0 C     183.3 ps                  23.4 ps
 ====== =============== ========================= ===========================
 
-At SS the register arrivals lie between 315.7 and 344.2 ps
-(``make layout-report``, R60). The port-register skew limit is 62.5 ps,
+At SS the register arrivals lie between 286.0 and 348.1 ps
+(``make layout-report``, R63). The port-register skew limit is 62.5 ps,
 which is 5% of the period.
 
 The port budgets of section 5 count from the mean register arrival. The top
@@ -177,7 +177,7 @@ engine must be reset by the same signal. A reset of the engine alone, with
 its partners running, is not supported.
 
 The reset check (``make reset-check``) starts the RTL from an unknown state
-and holds ``rst_n`` low for exactly one edge, the shortest reset. In R60 it
+and holds ``rst_n`` low for exactly one edge, the shortest reset. In R63 it
 passed 149 of 149 checks with no assertion fired, and reset ended in cycle
 4. The bench never drives a shorter reset, since none exists.
 
@@ -185,9 +185,9 @@ passed 149 of 149 checks with no assertion fired, and reset ended in cycle
 ======
 
 The scan structure is given below. Chain lengths were traced on the routed
-netlist by ``make scan-flush`` in R60, which also shifted each chain over
+netlist by ``make scan-flush`` in R63, which also shifted each chain over
 its full length in the simulator. Shift timing is from sign-off's slack
-check in R60.
+check in R63.
 
 ===================== =====================================================
 Item                  Value
@@ -200,8 +200,8 @@ Shift clock           ``scan_clk`` on ``clk``, 10 ns (100 MHz)
 ``scan_en``           high in shift, low in operation and capture
 Capture               functional clock (1.25 ns) with ``scan_en`` low
 One load              3,228 shifts, 32.3 us
-Shift setup slack     +5.32 ns at SS
-Shift hold slack      +4.0 ps at FF
+Shift setup slack     +5.36 ns at SS
+Shift hold slack      +8.3 ps at FF
 ===================== =====================================================
 
 ``scan_en`` drives a buffer tree and the test enables of the clock gates,
@@ -240,10 +240,10 @@ the ``func`` mode.
 the clock gates of the egress output stage in the cycle in which it is
 sampled, within the same 500 ps budget.
 
-Sign-off's slack check in R60 found no failing path in either mode at the
-three corners. The worst output had 282.0 ps of setup slack at SS
-(``sc0_wd_data[205]``) and 36.6 ps of hold slack at FF
-(``sc1_cmd_page[21]``).
+Sign-off's slack check in R63 found no failing path in either mode at the
+three corners. The worst output had 278.2 ps of setup slack at SS
+(``sc0_wd_data[239]``) and 44.2 ps of hold slack at FF
+(``sc0_wd_valid``).
 
 6 Pins
 ======
@@ -277,7 +277,7 @@ east of the block, across the memory spine.
 A vertical band of M7 over the two staging-macro columns is kept free for
 the top level, which routes the other engines' subchannel buses through it.
 Its position and free tracks are given below (``make layout-report`` and
-``make views``, R60).
+``make views``, R63).
 
 ============================== ============================================
 Item                           Value
@@ -302,7 +302,7 @@ obstructions, and may route no other layer over the block.
 8.1 Supply pins
 ---------------
 
-The block's supply pins are its M9 straps, as listed below from R60's
+The block's supply pins are its M9 straps, as listed below from R63's
 abstract LEF, which the views check found equal to release 1.0's. The grid
 inside the block uses M8 and M9, with rails on M1 and M2. The top level
 connects its grid to these pins and runs no wire over the block on M8 or
@@ -318,7 +318,7 @@ VSS    M9      16      1.0 um  10.0 um  3.08 to 153.08 um  1.04 to 257.08 um
 8.2 Power in the workload run
 -----------------------------
 
-The power of the block is given below, from sign-off's power check in R60.
+The power of the block is given below, from sign-off's power check in R63.
 It was computed at TT in the ``func`` mode at 1.25 ns, from the activity of
 the bench's workload test over 39.4 us. The activity comes from a run
 without cell delays, so glitch power is left out. The figures are
@@ -329,9 +329,9 @@ Part                           Power
 ============================== ============
 SRAM macros                    40.0 mW
 Registers                      9.3 mW
-Clock network                  7.5 mW
-Other logic                    5.2 mW
-Total                          62.0 mW
+Clock network                  5.0 mW
+Other logic                    5.5 mW
+Total                          59.8 mW
 Of it, leakage                 1.3 mW
 Of it, spare cells             0.06 mW
 ============================== ============
@@ -339,7 +339,7 @@ Of it, spare cells             0.06 mW
 8.3 Static IR drop
 ------------------
 
-The drop inside the block was measured by sign-off's IR check in R60. The
+The drop inside the block was measured by sign-off's IR check in R63. The
 check is static, with the workload power and ideal supplies at the 16 M9
 straps of each net. The block's limit is 2.5% of the 0.7 V supply on each
 rail, which is 17.5 mV.
@@ -350,7 +350,7 @@ must hold its drop to the block's M9 pins within the rest. The shares and
 release 1.3's drops are given below.
 
 ====== ======== ============ ====================== ========================
-Rail   Share    Drop in R60  Left for the top level  Worst point (um)
+Rail   Share    Drop in R63  Left for the top level  Worst point (um)
 ====== ======== ============ ====================== ========================
 VDD    0.88%    5.76 mV      11.32 mV, 1.62%         126.3, 129.3
 VSS    0.90%    6.29 mV      11.21 mV, 1.60%         126.3, 128.9
@@ -419,17 +419,17 @@ macro is therefore an estimate.
 
 The worst clock-to-output time of each Liberty view, measured from ``clk``
 with the insertion delay included, is given below as an estimate (views
-check of ``make views``, R60).
+check of ``make views``, R63).
 
 ====== ============ ============
 View   Late         Early
 ====== ============ ============
-SS     631.8 ps     595.3 ps
-TT     473.1 ps     446.6 ps
-FF     383.9 ps     363.3 ps
+SS     550.3 ps     535.0 ps
+TT     398.8 ps     387.8 ps
+FF     311.9 ps     305.0 ps
 ====== ============ ============
 
-In R60 the views check passed 33 of 33 items, among them the abstract's
+In R63 the views check passed 33 of 33 items, among them the abstract's
 outline, pins, M7 band and supply straps against release 1.0's. Each view
 was read back with all ports, and all 1,854 arcs of the FF view were faster
 than in the SS view.
@@ -442,8 +442,8 @@ model's input checks, which the writer computes with the outputs at their
 rated load, hold at the ports' own loads too. For 20 sampled ports (the
 first, middle and last of each interface and direction) the setup, hold
 and clock-to-output figures of each Liberty view agree with that timing
-within the check's tolerance of 2 ps. In R60 the largest difference was
-0.54 ps (``ing_tready``, late, SS view). The views carry no on-chip
+within the check's tolerance of 2 ps. In R63 the largest difference was
+0.83 ps (``ing_tready``, late, SS view). The views carry no on-chip
 variation derate, because the writer applied it to the checks but not to
 clock-to-output. The top level applies its own derate to the block's arcs.
 Each Liberty file is marked as an estimate in its second line, because the
@@ -455,29 +455,26 @@ macros have a typical view only.
 The items below are open on the released block.
 
 * Wire RC correlation. The layer values used before routing are fitted to
-  sign-off's OpenRCX extraction and put the total wire capacitance 1.38%
+  sign-off's OpenRCX extraction and put the total wire capacitance 1.45%
   below it at 800 MHz and 2.23% below it on the speed grade, within its 5%
-  target. Of the loads, 87.35% (R60) and 87.47% (R61) have their wire delay
+  target. Of the loads, 87.43% (R63) and 87.47% (R61) have their wire delay
   within 10% of OpenRCX (``make wire-rc``), against a target of 90%,
   because each net's coupling to its neighbours varies more than any
   per-layer value can follow (Boxfish-MTE flow results, section 3.6). The
   views rest on extraction and not on the estimate.
-* Hold slack. The worst hold slack at FF is 4.0 ps (R60), between two
-  registers of the subchannel 0 port (``u_sc0_port.response_data[123]`` to
-  ``u_sc0_port.g_fifo[6].data_q[123]``). Hold repair mends only the ends
-  under its margin of 8 ps on the flow's extraction, which reads hold up to
-  5.6 ps better than sign-off on the worst 200 endpoints (``make
-  stage-margins``, R60).
+* Hold slack. The worst hold slack at FF is 8.3 ps (R63), from the flags
+  of the subchannel 0 port's FIFO into the conflict table
+  (``u_sc0_port.g_fifo[14].flags_q[4]`` to
+  ``u_conflict_table.g_entry[44].client_q[3]``). Hold repair mends only the
+  ends under its margin of 15 ps on the flow's extraction, which reads hold
+  up to 10.1 ps better than sign-off on the worst 200 endpoints (``make
+  stage-margins``, R63).
 * Hold into the macros. The macros' hold checks rest on their typical-only
   view, so the hold slack of every path into a macro is an estimate. The
-  worst at FF is 5.2 ps (R60), from the ingress fill register
-  ``u_ingress.fill_data[200]`` to ``wd_in[8]`` of staging macro
-  ``u_staging.g_bank[1].g_macro[3]``. On the speed grade such a path is the
+  worst at FF is 12.0 ps (R63), from the ingress fill register
+  ``u_ingress.fill_data[219]`` to ``wd_in[27]`` of staging macro
+  ``u_staging.g_bank[0].g_macro[3]``. On the speed grade such a path is the
   block's worst hold path (section 12.2).
-* Power. The workload run draws 62.0 mW (section 8.2, an estimate), 1.3 mW
-  above the 60.7 mW that the Boxfish-MTE design plan, section 8, holds the
-  800 MHz level to. Most of the excess is in the clock network, whose tree
-  has 2,974 buffers (``make layout-report``, R60).
 * Unused descriptor words. The descriptor store has the 128 words that the
   requirements give it, and each request's word is the one of its table
   entry, so words 96 to 127 are never used. They have no logic of their
@@ -509,6 +506,12 @@ Releases 1.3 and 2.1 take the place at the top level of releases 1.2.2 and
 * Unchanged. Both releases keep release 1.2.2's write-back status order
   (interface specification, section 4.3) and release 1.0's outline, pins,
   M7 band and supply straps (section 6).
+* Clock. Release 1.3's tree is built to a 30 ps skew bound with its leaves
+  aimed at 40 ps of slew (Boxfish-MTE design plan, section 3.2). The mean
+  register arrival at SS is 300.2 ps against 317.2 ps in release 1.2.2,
+  and the port-register skew 47.2 ps against 24.7 ps, within the 62.5 ps
+  limit (section 2). The top level clocks the neighbours' port registers
+  from the new mean.
 * Spare cells. Both levels carry spare cells in their base layers, and
   none is used (section 11.2).
 
@@ -519,17 +522,17 @@ The figures that changed are listed below, each from the release run named
 in its column.
 
 =============================== =============== =============== =============== ===============
-Figure                          1.2.2 (R51)     1.3 (R60)       2.0.2 (R52)     2.1 (R61)
+Figure                          1.2.2 (R51)     1.3 (R63)       2.0.2 (R52)     2.1 (R61)
 =============================== =============== =============== =============== ===============
 Cells at synthesis              66,962          66,723          67,508          68,140
-Placed standard cells           77,243          78,551          80,197          80,548
+Placed standard cells           77,243          80,353          80,197          80,548
 Spare cells, unused             632             682             955             902
-Power, workload run (est.)      60.11 mW        62.03 mW        83.18 mW        82.70 mW
+Power, workload run (est.)      60.11 mW        59.80 mW        83.18 mW        82.70 mW
 Static drop, VDD, VSS (est.)    0.82%, 0.898%   0.82%, 0.898%   0.72%, 0.76%    0.85%, 0.82%
-Mean clock latency, SS          317.2 ps        331.8 ps        --              296.3 ps
-Setup slack, func at SS         +231.1 ps       +248.6 ps       +107.7 ps       +59.6 ps
-Hold slack, FF                  +2.2 ps         +4.0 ps         +8.0 ps         +3.7 ps (est.)
-Port skew, worst case           24.7 ps         18.6 ps         26.7 ps         41.9 ps
+Mean clock latency, SS          317.2 ps        300.2 ps        --              296.3 ps
+Setup slack, func at SS         +231.1 ps       +203.4 ps       +107.7 ps       +59.6 ps
+Hold slack, FF                  +2.2 ps         +8.3 ps         +8.0 ps         +3.7 ps (est.)
+Port skew, worst case           24.7 ps         47.2 ps         26.7 ps         41.9 ps
 Scan chain length               3,226 to 3,227  3,227 to 3,228  --              3,229 to 3,230
 =============================== =============== =============== =============== ===============
 
@@ -551,7 +554,7 @@ of the spare flops. The counts are given below, from ``make layout-report``
 of each release run.
 
 ============================== ================ ================
-Item                           1.3 (R60)        2.1 (R61)
+Item                           1.3 (R63)        2.1 (R61)
 ============================== ================ ================
 Groups                         62               82
 Cells, all unused              682              902
@@ -664,9 +667,9 @@ differ in the cell name, ``boxfish_mte_g1100`` in the GDS, LEF, Liberty,
 netlist and SPEF, so that a library that holds both grades cannot pair one
 grade's layout with the other's timing. The views check shows that the
 renamed GDS, netlist and SPEF equal the signed-off files but for that
-name. The Liberty views are timed at 0.909 ns constraints and have shorter
-clock-to-output times. The grade carries more cells (80,548 placed
-standard cells in R61 against 78,551 in R60, or 79,646 against 77,869
-without spares), 82 spare groups against 62, and the straps over the
-macros, which stand below M7 and leave the M7 pads where release 1.0's
-stand.
+name. The Liberty views are timed at 0.909 ns constraints, and their
+clock-to-output times differ (569.9 ps late at SS against 550.3 ps). The
+grade carries 80,548 placed standard cells in R61 against 80,353 in R63
+(79,646 against 79,671 without spares), 82 spare groups against 62, and
+the straps over the macros, which stand below M7 and leave the M7 pads
+where release 1.0's stand.

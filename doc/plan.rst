@@ -141,9 +141,11 @@ with 2,974 buffers, 534 of them above the leaves, and the clock network
 drew 7.45 mW of the workload run's 62.03 mW, over the 60.7 mW of section 8.
 On the same placement, bounds of 30 to 55 ps gave one tree of 2,245
 buffers and 28.2 ps of skew, and leaves aimed at 40 ps brought it to 1,808
-buffers (run record of R62 and R63, section 2). The speed grade keeps a
-bound of 25 ps and leaves at the libraries' pace, because its port skew
-reads 41.9 ps of its 45 ps (section 10).
+buffers (run record of R62 and R63, section 2). Release 1.3's run R63
+drew 59.80 mW with 5.03 mW in the clock network, and its port-register
+skew is 47.2 ps of the 62.5 ps limit. The speed grade keeps a bound of
+25 ps and leaves at the libraries' pace, because its port skew reads
+41.9 ps of its 45 ps (section 10).
 
 3.3 Reset
 ---------
