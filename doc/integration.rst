@@ -318,7 +318,8 @@ VSS    M9      16      1.0 um  10.0 um  3.08 to 153.08 um  1.04 to 257.08 um
 8.2 Power in the workload run
 -----------------------------
 
-The power of the block is given below, from sign-off's power check in R63.
+The power of the block is given below, from sign-off's power check in R63,
+against the 60.7 mW of the Boxfish-MTE design plan, section 8.
 It was computed at TT in the ``func`` mode at 1.25 ns, from the activity of
 the bench's workload test over 39.4 us. The activity comes from a run
 without cell delays, so glitch power is left out. The figures are
